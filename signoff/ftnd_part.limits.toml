@@ -1,0 +1,33 @@
+# Detector partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 48000                  # ceiling: twice the partition's planned 24,000
+
+[limits]
+ir_drop_pct = 0.3              # the partition's share of 3% at 1.25 times the load (2.4% at the load)
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Clocks, first match binds
+[[timing.clock]]
+name = "shift_clk"
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "capture", "mbist"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.010, 0.030]
+
+# Throughput: 256 symbols retired every 736 cycles
+[[goal]]
+figure = "bench_cycles_per_256_llrs"
+max = 736
