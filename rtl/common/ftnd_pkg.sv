@@ -13,7 +13,7 @@ package ftnd_pkg;
   // Stream interfaces
   localparam int PARTITIONS     = 8;
   localparam int SMP_FIFO_BEATS = 16;
-  localparam int LLR_CREDITS    = 4;
+  localparam int LLR_CREDITS    = 12;
   localparam int WINDOW_SAMPLES = 160;
   localparam int WINDOW_BEATS   = 40;
   localparam int WINDOW_WORDS   = 32;
@@ -26,5 +26,18 @@ package ftnd_pkg;
   localparam int LLR1_BITS    = 5;
   localparam int LLR2_BITS    = 6;
   localparam int SOFT_BITS    = 5;
+
+  // Window storage in the macros
+  localparam int SMP_WORDS  = 54;
+  localparam int LLR1_LANES = 5;
+  localparam int OUT_LANES  = 4;
+  localparam int OUT_FIRST  = 16;
+  localparam int OUT_LAST   = 143;
+
+  // Engine phases
+  localparam logic [1:0] PHASE_P1F = 2'd0;
+  localparam logic [1:0] PHASE_P1B = 2'd1;
+  localparam logic [1:0] PHASE_P2F = 2'd2;
+  localparam logic [1:0] PHASE_P2B = 2'd3;
 
 endpackage
