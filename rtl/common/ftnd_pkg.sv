@@ -5,9 +5,9 @@
 package ftnd_pkg;
 
   // Canceller and scan sizing
-  localparam int CANCEL_PAIRS     = 8;
-  localparam int PART_SCAN_CHAINS = 6;
-  localparam int TOP_SCAN_CHAINS  = 4;
+  localparam int CANCEL_PAIRS     = 12;
+  localparam int PART_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS  = 6;
   localparam int CLUSTER_SCAN_CHAINS = 8 * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Stream interfaces
