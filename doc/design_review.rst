@@ -1,0 +1,139 @@
+============================================
+Ovenbird-FTND Detector Cluster Design Review
+============================================
+
+1 Findings
+==========
+
+The plan of the cluster was reviewed twice, each time from the requirements and the plan
+alone. Each review worked concrete cases through the plan and reported only faults that it
+could show. Findings R1 to R11 come from the first review and S1 to S6 from the second. A
+blocking finding stops the design from meeting its function or a target, a serious one
+gives wrong results or a missed target in some cases, and a minor one costs margin or
+leaves a check open. The fixes are part of the Detector Cluster Specification. A cover
+marked as planned is not yet in place. The findings are listed below.
+
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| Id  | Failing case                           | Severity | Fix                                | Covered by                                 |
++=====+========================================+==========+====================================+============================================+
+| R1  | The pair clock gates had their test    | blocking | The pair and top gates have their  | Scan shift simulation through all chains,  |
+|     | enable on scan_en. In shift all four   |          | test enable tied low and take a    | which measures each pair clock (planned).  |
+|     | passed each clk edge, and all          |          | ring bit as enable in shift. The   | Shift-mode timing with the four shift      |
+|     | partitions shifted at 1 GHz on the     |          | ring runs on the free-running clk, | clocks.                                    |
+|     | same edge, with four times the planned |          | is reset by rst_n and is not       |                                            |
+|     | shift power and a period shorter than  |          | scanned.                           |                                            |
+|     | the 1.8 ns scan port budget. The ring  |          |                                    |                                            |
+|     | ran on shift_clk0 and stopped after    |          |                                    |                                            |
+|     | its first pulse.                       |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| R2  | After an egress stall the ingress      | blocking | Pass-1 LLRs are stored as 5 bits,  | Cluster and partition runs ``bursts``.     |
+|     | refilled at 4 samples per cycle and    |          | five to a word, and each engine    | Model test                                 |
+|     | window k+8 started about 273 cycles    |          | owns 32 words of llr1_ram.         | ``test_bursts_after_output_gaps``.         |
+|     | after window k. Engine 1 then          |          |                                    |                                            |
+|     | overwrote pass-1 LLRs in llr1_ram      |          |                                    |                                            |
+|     | before engine 0's P2F had read them.   |          |                                    |                                            |
+|     | Two windows of 40 words do not fit in  |          |                                    |                                            |
+|     | 64.                                    |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| R3  | With in_valid always high a window     | blocking | A window is loaded only after its  | Cluster and partition runs ``sustained``   |
+|     | reaches the same engine every 683      |          | engine has finished P2B. The       | with in_valid always high, bit for bit     |
+|     | cycles, while the engine needs up to   |          | ingress credits stop meanwhile and | against the model. Model test              |
+|     | 727. The load overwrote samples that   |          | throttle the stream.               | ``test_unread_word_is_protected``.         |
+|     | P2B still had to read and corrupted    |          |                                    |                                            |
+|     | the first 23 symbols of the window.    |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| R4  | An ingress FIFO of 8 samples covers    | blocking | The FIFO holds 16 beats (64        | Figure bench_llrs_per_kcycle of the        |
+|     | 2.9 cycles at 2.78 samples per cycle,  |          | samples), and the specification    | cluster run ``sustained``. Model test      |
+|     | against a credit loop of about 6       |          | derives the depth from the credit  | ``test_sustained_rate``.                   |
+|     | cycles to the far column. The stream   |          | round trip.                        |                                            |
+|     | was limited to 1.3 samples per cycle.  |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| R5  | Forward metrics stored as 8-bit        | serious  | The distance of each state below   | Model tests                                |
+|     | differences to state 0 clipped the     |          | the best state of its step is      | ``test_saturated_storage_keeps_decisions`` |
+|     | best state when it lay more than 127   |          | stored, saturated at 255.          | and ``test_wrapped_metrics_match``. Case   |
+|     | above state 0. For a realistic channel |          |                                    | corner in the bit-exact runs.              |
+|     | that happened at about half of the     |          |                                    |                                            |
+|     | positions and nearly doubled the       |          |                                    |                                            |
+|     | pass-1 errors.                         |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| R6  | With one active tap set per partition  | serious  | Each engine has an active set and  | Cluster and partition runs ``commit``.     |
+|     | and two engines that are never idle    |          | takes the shadow set when it       |                                            |
+|     | together, a commit changed I(s) and    |          | starts a marked window. S2         |                                            |
+|     | the canceller taps in the middle of    |          | extended the marking to 16         |                                            |
+|     | windows, at different stream positions |          | windows.                           |                                            |
+|     | in different columns.                  |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| R7  | At power-up with tck stopped and       | serious  | The TAP and the reset              | Four-state simulation after reset with tck |
+|     | tap_trst_n low, the synchronously      |          | synchronizers use the kit's flop   | stopped (planned). Cluster run             |
+|     | reset TAP flops stayed unknown, and    |          | with asynchronous clear.           | ``tap_reset``.                             |
+|     | the BIST sequencer passed the unknown  |          |                                    |                                            |
+|     | value to all partitions.               |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| R8  | The IR split of 0.5% in the partition  | serious  | The split is 0.3% and 2.1% at the  | Sign-off IR check at both levels. Sum of   |
+|     | and 1.9% in the cluster grid left no   |          | load. Bumps are modelled as pads   | both levels at 1.25 times the larger load  |
+|     | margin. A point-fed bump model gives   |          | on the M9 straps, and the bumps    | (planned).                                 |
+|     | about 4.6% in the cluster grid and a   |          | beside the keep-out are checked    |                                            |
+|     | pad-fed one about 1.8%.                |          | first.                             |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| R9  | Tap words left the register file on    | minor    | The coefficient bus is registered  | Flat timing of the hierarchy at the fast   |
+|     | axi_clk and reached the partitions'    |          | on clk in the spine before it fans | corner (planned).                          |
+|     | gated clk over about 300 um with no    |          | out.                               |                                            |
+|     | register between, and each coefficient |          |                                    |                                            |
+|     | bit needed hold buffers.               |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| R10 | scan_en is a constant in shift and in  | minor    | The clock generator closes all     | Scan shift simulation across the handover  |
+|     | capture, and its change against the    |          | gates for at least 8 clk cycles    | (planned). Cluster run ``test_mode``.      |
+|     | free-running clk was not timed.        |          | around the change. S3 extended the |                                            |
+|     |                                        |          | sequence.                          |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| R11 | rst_n alone cleared the partitions'    | minor    | After rst_n the tap set is sent    | Cluster run ``reset``.                     |
+|     | tap sets but not the AXI registers,    |          | again with a commit before         |                                            |
+|     | which then showed taps that the        |          | in_ready rises. S6 refined which   |                                            |
+|     | detector no longer used.               |          | set is sent.                       |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| S1  | After reset at 4 samples per cycle,    | blocking | Both ports are arbitrated with     | Model tests                                |
+|     | engine 0 can run P2F while engine 1    |          | writes first. P2F reads llr1_ram   | ``test_llr1_ram_shared_by_p2f_and_p1b``,   |
+|     | runs P1B, both using the single        |          | ahead of use, and the out_ram      | ``test_out_ram_read_out_meets_p2b`` and    |
+|     | llr1_ram port every 5 cycles. When     |          | read-out pauses for a P2B write.   | ``test_canceller_interlock``. Partition    |
+|     | both accesses fall in one cycle, one   |          | The arbiters also cover the        | run ``s1``. One-user assertions in the     |
+|     | is lost. A delayed out_ram read-out    |          | hazards between the phases of one  | model and the RTL.                         |
+|     | meets the other engine's P2B in the    |          | engine.                            |                                            |
+|     | same way.                              |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| S2  | Only the first window after a commit   | blocking | Sixteen consecutive windows are    | Cluster runs ``idle_commit`` and           |
+|     | was marked. The other 15 engines did   |          | marked. Tap writes and COMMIT      | ``commit``.                                |
+|     | not take the set, the commit stayed    |          | complete at once in the register   |                                            |
+|     | pending and the next tap write waited  |          | file, and only the transfer to the |                                            |
+|     | indefinitely. Without sample traffic a |          | partitions waits.                  |                                            |
+|     | tap write after a commit got no        |          |                                    |                                            |
+|     | response.                              |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| S3  | The flops saw a scan_en change before  | blocking | The clock generator makes the scan | Scan shift simulation at each phase of     |
+|     | the clock generator did. At the end of |          | enable of all flops. It finishes   | scan_en against the ring (planned).        |
+|     | shift pair 1 could capture over its    |          | the ring round, closes the gates,  | Cluster run ``test_mode``.                 |
+|     | pattern while pairs 2 and 3 got one    |          | switches the scan enable between   |                                            |
+|     | shift fewer than pair 0. At the end of |          | two waits of 8 cycles and reopens  |                                            |
+|     | capture the chains shifted at 1 GHz    |          | at ring bit 0.                     |                                            |
+|     | until the gates closed.                |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| S4  | In capture the gates stayed open, and  | blocking | Capture passes two clk pulses to   | Scan shift simulation that counts the      |
+|     | the number of capture edges depended   |          | the partitions and the top level   | capture pulses (planned). Capture-mode     |
+|     | on how long scan_en was low and on its |          | and one axi_clk pulse to the AXI   | timing.                                    |
+|     | phase against clk. test_mode also      |          | domain. The AXI test clock         |                                            |
+|     | switched the AXI domain to the 1.0 ns  |          | multiplexer follows the internal   |                                            |
+|     | top clock.                             |          | scan enable.                       |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| S5  | An asynchronous reset assertion        | serious  | Two ordinary flops follow each     | Cluster run ``axi_reset``, with axi_rst_n  |
+|     | reached synchronously reset flops at   |          | reset synchronizer and clock the   | in each clk cycle of a transfer.           |
+|     | any point in the cycle. axi_rst_n      |          | assertion as well. The minimum     |                                            |
+|     | during a tap transfer could clear the  |          | reset lengths include them.        |                                            |
+|     | address but not the valid, or look     |          |                                    |                                            |
+|     | like a commit, and the core took a     |          |                                    |                                            |
+|     | wrong tap or a false commit.           |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| S6  | rst_n alone while software was part    | serious  | After rst_n the last committed set | Cluster run ``reset``.                     |
+|     | way through a new set sent the         |          | is sent, not the shadow values.    |                                            |
+|     | uncommitted shadow values with a       |          |                                    |                                            |
+|     | commit. The engines then used a mix of |          |                                    |                                            |
+|     | two sets that was never committed.     |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+

@@ -1,0 +1,779 @@
+============================================
+Ovenbird-FTND Detector Cluster Specification
+============================================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+The cluster detects one real rail (I or Q of one polarization) of a 32 GBd DP-QPSK link
+whose symbol spacing is compressed to 0.8 of the Nyquist spacing. Twelve clusters serve
+each rail, 48 in all. Each symbol b(n) is +1 or -1, and the matched-filter output is
+
+::
+
+   y(n) = sum over m of g(m) b(n-m) + noise,        g(-m) = g(m)
+
+The detector is max-log-MAP on the Ungerboeck observation model. A trellis of 8 states
+covers taps 1 to 3. Pass 1 runs the trellis on y. Pass 2 first removes the tail beyond the
+trellis memory on both sides with a soft canceller, which uses soft symbols made from the
+pass-1 LLRs, and then runs the trellis again on the cancelled samples. The cluster takes
+four 8-bit samples per cycle from the equalizer and delivers four 6-bit LLRs per cycle to
+the SD-FEC decoder.
+
+1.2 Levels and units
+--------------------
+
+The cluster ``ftnd_cluster`` is the top level and contains eight copies of the hardened
+partition ``ftnd_part`` (``u_part0`` to ``u_part7``). Both levels are signed off
+separately, each with its configuration and limits. The top level contains the units
+below.
+
+===================  =========================================================================
+Unit                 Function
+===================  =========================================================================
+distributor          ingress skid buffer, window cutter, sample broadcast with one credit
+                     counter per partition, marking of windows after a tap commit
+spine                pipeline registers between the spine units and the partition columns
+collector            in-order merge of the eight LLR streams into the egress port
+AXI4-Lite slave      register file with the shadow and committed tap sets
+transfer unit        sends the committed tap set on the coefficient bus (clk domain)
+TAP                  IEEE 1149.1 controller with the BIST instructions
+BIST sequencer       starts the partitions' BIST and collects done and fail
+clock generator      pair clock gates, shift-phase ring, internal scan enable
+reset control        one synchronizer for each reset and clock domain, reset distribution
+===================  =========================================================================
+
+The partition contains the units below.
+
+===================  =========================================================================
+Unit                 Function
+===================  =========================================================================
+ingress              16-beat sample FIFO with credit return, window beat count, 4-to-3
+                     repacking, load into the sample RAM of the engine that owns the window
+scheduler            phase sequence of both engines, canceller interlock
+coefficient regs     shadow tap set, and one active set with its eight I(s) per engine
+engine 0, engine 1   sample reader, branch metrics, forward and backward ACS arrays,
+                     normalizer, LLR unit, word packers
+canceller            soft mapper, soft-symbol window and pipelined sum, shared by the engines
+llr1 port            arbiter of the single llr1_ram port
+egress               arbiter of the single out_ram port, in-order read-out, LLR credits
+memory BIST          one March controller for the six macros
+===================  =========================================================================
+
+The canceller size K is the parameter ``CANCEL_PAIRS``, which is 12. Values from 6 to 12
+are accepted. K changes the canceller's area and the arithmetic of pass 2, but not the
+schedule or the throughput.
+
+2 Arithmetic
+============
+
+The reference model and the RTL implement this section bit for bit. All values are
+two's complement integers unless noted.
+
+2.1 Samples, taps and trellis
+-----------------------------
+
+Input samples y(n) have 8 bits. Inside the partition a sample has 9 bits, which holds
+both a sign-extended y(n) and a cancelled sample c(n). The taps g(1) to g(15) have 8 bits
+each. g(0) is not used, because its term is constant for b = +1 or -1. Taps 1 to 3 form
+the trellis and taps 4 to 3+K feed the canceller. Taps above 3+K are stored and ignored.
+
+A symbol b = +1 is the bit d = 0 and b = -1 is d = 1. The state before step n is
+s = 4 d(n-1) + 2 d(n-2) + d(n-3). The input bit u = d(n) leads to the next state
+s' = 4u + (s >> 1). The two predecessors of s' = 4u + t are therefore 2t and 2t+1.
+
+The interference of a state is
+
+::
+
+   I(s) = g(1) b(n-1) + g(2) b(n-2) + g(3) b(n-3)
+
+It is at most 384 in magnitude and is held in 10 bits. Each engine computes its eight
+I(s) values when it takes a tap set. The branch metric is
+
+::
+
+   gamma(n, s, u) = (1 - 2u) (x(n) - I(s))
+
+where x(n) is y(n) in pass 1 and c(n) in pass 2. The magnitude of x - I is at most 640,
+which needs 11 bits.
+
+2.2 Recursions
+--------------
+
+A window has 160 positions, n = 0 to 159. The recursions are defined on unbounded
+integers as follows.
+
+::
+
+   A_0(s)       = 0
+   A_n+1(s')    = max over the two predecessors s of  A_n(s) + gamma(n, s, u)
+   B_160(s)     = 0
+   B_n(s)       = max over u of  B_n+1(4u + (s >> 1)) + gamma(n, s, u)
+
+The ACS arrays keep A and B modulo 2^13 (13-bit wrap) and compare a >= b as
+((a - b) mod 2^13) < 2^12. The result is identical to the unbounded one because all
+differences that are compared or stored stay below 2^12 in magnitude:
+
+* Each state at step n is reached from each state at step n-3 by one path only. Two paths
+  of three steps from the same state differ by at most 3 x 512 in their sample terms and
+  9 x 256 in their tap terms. The spread of A_n or B_n over the eight states is therefore
+  at most 3840.
+* The two candidates of one ACS differ in a single symbol. Flipping one symbol changes the
+  branch of that symbol by at most 1280 and the three following branches by at most 768
+  together. The candidates therefore differ by at most 2048.
+
+2.3 Stored forward metrics and LLRs
+-----------------------------------
+
+The forward phase stores each state's distance below the best state of that step,
+saturated at 255:
+
+::
+
+   F_n(s) = min(255, max over r of A_n(r) - A_n(s))         n = 0 .. 159
+
+F_0 is zero in all states. The backward phase forms the LLR of step n from the stored
+F_n and the B_n+1 that it has just computed:
+
+::
+
+   V(s, u) = -F_n(s) + gamma(n, s, u) + B_n+1(4u + (s >> 1))
+   L(n)    = max over s of V(s, 0)  -  max over s of V(s, 1)
+
+A positive L favours b(n) = +1. V and L are formed from B values taken relative to
+state 0 and need 14 bits. The LLRs are scaled by an arithmetic shift right by 3 and
+saturated as shown below.
+
+==========  ================================  ========  ==================
+LLR         Value                             Width     Positions
+==========  ================================  ========  ==================
+Q1(n)       clamp(floor(L/8), -15, 15)        5 bits    0 to 159
+Q2(n)       clamp(floor(L/8), -31, 31)        6 bits    16 to 143
+==========  ================================  ========  ==================
+
+2.4 Soft symbols and canceller
+------------------------------
+
+The soft symbol is S(q) = sign(q) T[abs(q)] in units of 1/16, held in 5 bits. T[k] is
+15 tanh(k/4) rounded to an integer, as listed below.
+
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+k       0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15
+T       0   4   7  10  11  13  14  14  14  15  15  15  15  15  15  15
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+With S(j) = S(Q1(j)) inside the window and S(j) = 0 for j < 0 or j > 159, the cancelled
+sample is
+
+::
+
+   acc(n) = sum for m = 4 to 3+K of g(m) (S(n-m) + S(n+m))
+   c(n)   = clamp(y(n) - ((acc(n) + 8) >> 4), -256, 255)
+
+Each product is at most 3840 in magnitude, and a sum of at most 12 terms fits an 18-bit
+accumulator. The shift is arithmetic. c(n) replaces y(n) in the sample RAM during P2F.
+
+2.5 Widths
+----------
+
+The widths below hold for all accepted values of K.
+
+=========================  =======  ===========================================
+Quantity                   Bits     Range
+=========================  =======  ===========================================
+sample y                   8        -128 .. 127
+sample x (y or c)          9        -256 .. 255
+tap g(m)                   8        -128 .. 127
+interference I(s)          10       -384 .. 384
+branch metric              11       -640 .. 640
+path metrics A, B          13       modulo 2^13
+stored forward metric F    8        0 .. 255, unsigned
+V and L                    14
+canceller accumulator      18
+soft symbol S              5        -15 .. 15
+=========================  =======  ===========================================
+
+3 Windows
+=========
+
+The distributor cuts the sample stream into windows of 160 samples that overlap their
+neighbours by 16 samples on each side. Window k holds stream samples 128k-16 to 128k+143
+and retires symbols 128k to 128k+127, which are window positions 16 to 143. In beats of
+four samples, window k is stream beats 32k-4 to 32k+35, and its last 8 beats are the first
+8 beats of window k+1. Those 8 beats are sent to both partitions at once. Window k is
+processed by partition k mod 8 on engine floor(k/8) mod 2.
+
+The stream starts at sample 0 after each rst_n. Samples with a negative index are zero, so
+window 0 begins with four zero beats that the distributor makes itself once the first
+ingress beat is present. Both recursions start with all states equal, the forward one at
+position 0 and the backward one at position 159. The canceller reaches at most 3+K = 15
+positions to either side of a retired symbol, and the overlap of 16 covers that reach for
+all retired symbols. A window is processed only once all 160 samples have arrived. The
+stream has no flush. The last, incomplete window of a stream stays in its partition until
+more samples arrive or rst_n is asserted.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+Each partition holds six single-port macros of the kit behind wrappers (``sram_256x64``,
+``sram_64x28``) that add the BIST multiplexers. The macros and their use are listed below.
+
+==========  ===============  ========  ===================================================
+Instance    Macro            Owner     Use
+==========  ===============  ========  ===================================================
+fwd_ram0    fakeram_256x64   engine 0  forward metrics of the current forward phase
+fwd_ram1    fakeram_256x64   engine 1
+smp_ram0    fakeram7_64x28   engine 0  received samples, replaced by the cancelled samples
+smp_ram1    fakeram7_64x28   engine 1  during P2F
+llr1_ram    fakeram7_64x28   shared    pass-1 LLRs, one half of 32 words for each engine
+out_ram     fakeram7_64x28   shared    pass-2 LLRs, one half of 32 words for each engine
+==========  ===============  ========  ===================================================
+
+A wrapper registers the macro inputs behind the BIST multiplexers and registers the read
+data. A request made in cycle t reaches the macro in cycle t+1, and its read data can be
+used in cycle t+3. A read of a word in the cycle after a write of that word returns the
+new word. The project provides the simulation models of both macros, because the kit has
+none for fakeram7_64x28.
+
+4.2 Word formats
+----------------
+
+The words are laid out as below, where e is the engine. Unused upper bits are zero.
+
+==========  =============  ==========================================================
+Macro       Word           Content
+==========  =============  ==========================================================
+smp_ram     w = 0 .. 53    sample of position 3w+j in bits 9j+8 to 9j, word 53 holds
+                           position 159 only
+fwd_ram     n = 0 .. 159   F_n(s) in bits 8s+7 to 8s
+llr1_ram    32e + w        Q1 of position 5w+j in bits 5j+4 to 5j
+out_ram     32e + w        Q2 of position 16+4w+j in bits 6j+5 to 6j
+==========  =============  ==========================================================
+
+5 Schedule
+==========
+
+5.1 Phases
+----------
+
+Each engine takes a window through a load and four phases, as listed below. P1F, P1B, P2F
+and P2B are pass-1 forward, pass-1 backward, pass-2 forward and pass-2 backward. One
+trellis step enters an engine per cycle at most, and P2F reads llr1_ram through the soft
+mapper and the canceller.
+
+=====  =========  =============  ===========================  =======================
+Phase  Length     Positions      Reads                        Writes
+=====  =========  =============  ===========================  =======================
+load   54 words                  ingress FIFO                 smp_ram (y)
+P1F    160 steps  0 to 159       smp_ram (y)                  fwd_ram
+P1B    160 steps  159 to 0       smp_ram (y), fwd_ram         llr1_ram (Q1)
+P2F    160 steps  0 to 159       smp_ram (y), llr1_ram        smp_ram (c), fwd_ram
+P2B    144 steps  159 to 16      smp_ram (c), fwd_ram         out_ram (Q2)
+=====  =========  =============  ===========================  =======================
+
+P2B stops after step 16, because the backward metrics below position 16 feed no output. A
+window is loaded only when its engine has issued the last step of P2B of its previous
+window. Until then the window's beats stay in the ingress FIFO, its credits stop, and the
+stream is throttled. The load starts when the first beat of the window is at the head of
+the FIFO, and P1F starts in the next cycle. The P1F reader has priority over the load on
+the smp_ram port and reads a word only after the load has written it. While P1F runs, the
+load therefore writes two words in three cycles. An engine copies the shadow set into its
+active set when it starts the load of a marked window.
+
+A backward phase starts its first step only after the last fwd_ram word of the forward
+phase before it has been written. P2B also waits until the engine's previous output has
+been read out of out_ram, and P2F waits until the canceller is free. When both engines
+wait for the canceller, the one that did not use it last goes first.
+
+5.2 Cycle budget
+----------------
+
+The engine period is 736 cycles, four slots of 160 steps and 24 cycles. The budget for one
+window on one engine is given below.
+
+===========================================================  ===========
+Item                                                         Cycles
+===========================================================  ===========
+recursion steps, 3 x 160 + 144                               624
+last Q1 of P1B to first pass-2 branch metric                 at most 24
+P1F to P1B, P2F to P2B, and last P2B step to the next load,  at most 8
+together
+P1F lag behind the load start at 2.78 samples per cycle      at most 55
+total                                                        at most 711
+===========================================================  ===========
+
+The total leaves 25 cycles of the period.
+
+5.3 Engine pipeline
+-------------------
+
+The stages of one trellis step, counted from the cycle t in which it is issued, are given
+below.
+
+=====  ==================================================================================
+Cycle  Stage
+=====  ==================================================================================
+t      sample issued, and in a backward phase the fwd_ram read of F_n requested
+t+1    x(n) - I(s) for the eight states
+t+2    branch metrics registered with both signs, ACS step
+t+3    normalizer stage 1 (metrics relative to state 0), LLR stage 1
+t+4    normalizer stage 2 and fwd_ram write of F_n, LLR stage 2
+t+5    LLR stage 3
+t+6    LLR stage 4 (best for u = 0 and u = 1)
+t+7    LLR stage 5 (L, shift by 3 and clamp)
+t+8    Q1 or Q2 in the word packer, and a full word requests its RAM port
+=====  ==================================================================================
+
+Each ACS array is a one-cycle loop of 13-bit modulo metrics and holds nothing else. Stored
+forward metrics and LLRs are formed outside the loops from metrics taken relative to
+state 0.
+
+The canceller holds the soft symbols S(n-3-K) to S(n+3+K) in a shift register of 2K+7
+entries. At the start of a P2F it reads words 0 to 3 of the engine's half of llr1_ram and
+loads the entries of positions 0 to K+3 as the words arrive, with the lower K+3 entries at
+zero. After that one soft symbol is shifted in per step from a prefetch buffer of two
+words. The sum is pipelined over five stages (pair sums, products with the taps of the
+engine served, two sums of four, the total, and the rounded subtraction with its clamp).
+c(n) goes to the engine's branch metric unit and, three to a word, back into its smp_ram.
+
+5.4 Shared ports
+----------------
+
+The engines keep no fixed offset, and their phases can meet in any way, for example after
+reset or after a stall at the egress. Each port with more than one user is arbitrated in
+each cycle by the rules below.
+
+============  =======================================  ================================================
+Port          Users                                    Rule
+============  =======================================  ================================================
+smp_ram e     c(n) write-back, sample reader, load     write-back first, then the reader, then the load
+fwd_ram e     forward write, backward read             never together, because of the phase sequence
+llr1_ram      P1B writes of both engines, canceller    writes first, engine 0 before engine 1, a
+              prefetch read                            losing write waits one cycle, and the read takes
+                                                       any cycle without a write
+out_ram       P2B writes of both engines, read-out     writes first, engine 0 before engine 1, and the
+                                                       read-out pauses for a write
+canceller     P2F of both engines                      one P2F at a time
+============  =======================================  ================================================
+
+The rules also cover the hazards inside one engine, such as the last P1B write to llr1_ram
+against the same engine's P2F prefetch. The model and the RTL assert at most one user per
+cycle of the canceller and of each macro port, that no beat arrives at a full FIFO, and
+that no finished LLR word overwrites one that still waits for its port.
+
+5.5 Throughput
+--------------
+
+Each partition must retire 256 symbols in 736 cycles. The cluster then retires
+8 x 256 / 736 = 2.78 symbols per cycle. The link needs 32 / 12 = 2.67 samples per cycle
+for each cluster, which leaves a margin of 4.3%. The reference model runs the schedule
+cycle by cycle and must show at most 736 cycles per 256 retired symbols in each partition
+with the ingress at its sustained rate.
+
+6 Flow control
+==============
+
+6.1 Sample credits
+------------------
+
+The distributor holds one credit counter for each partition, preset to the depth D of the
+partition's ingress FIFO (``SMP_FIFO_BEATS`` = 16 beats). A beat is sent to a partition
+only while that partition holds a credit, and a beat in the overlap of two windows takes a
+credit from each. The partition returns one credit on ``smp_credit`` for each beat that
+leaves its FIFO, at most 8 cycles after the beat reached its port while the FIFO drains.
+
+The credit round trip R runs from the send decision to the restored counter. For the
+partitions of column 3, the farthest from the distributor, it is 14 cycles: five registers
+out (the distributor's output register, three chain stages and the column register), three
+cycles in the partition, five registers back (the column register, three chain stages and
+the distributor's input register) and the counter. Column 0 takes 8 cycles.
+
+A partition receives the 40 beats of its window while it drains them into the sample RAM
+at the load rate r, in beats per cycle. The distributor can send beat n of the window once
+n - D beats have left the FIFO and their credits have come back, which is R + (n - D) / r
+cycles after the first beat. At 2.78 samples per cycle the stream advances one window
+(32 beats) in 46 cycles, and the 33rd beat of a window is the first beat of the next one.
+The depth must therefore meet
+
+::
+
+   R + (33 - D) / r  <=  46          D >= 33 - r (46 - R)
+
+The load alone writes one word of three samples per cycle (r = 0.75). While P1F runs it
+takes one port cycle in three, which brings r down towards 0.5. With R = 14 and D = 16 the
+FIFO must drain at least 17 beats in 32 cycles, an average r of 0.53. The margin is small,
+and the sustained throughput measurement is the check that it holds. A depth of 18 beats
+would cover r = 0.5 at this round trip.
+
+6.2 LLR credits
+---------------
+
+The collector holds a buffer of ``LLR_CREDITS`` = 12 words for each partition, and each
+partition starts with that many credits. The collector merges the streams in window order
+and drains one partition at a time. A partition then delivers at most LLR_CREDITS / R
+words per cycle for a round trip of R cycles, and the egress needs 2.78 / 4 = 0.70 words
+per cycle. The round trip to column 0, the farthest from the collector, is 16 cycles. It
+runs from the collector's pop through the credit flop, three chain stages and the column
+register, the partition's input register and output flops, and the column register and
+chain stages back into the buffer. Column 0 therefore drains at 12 / 16 = 0.75 words per
+cycle, above the 0.70 needed. A full word per cycle, which shortens the catch-up after an
+``out_ready`` stall, would need LLR_CREDITS = 16.
+
+7 Tap sets
+==========
+
+7.1 Commit rule
+---------------
+
+Software writes the taps into the shadow set of the register file and then writes COMMIT.
+A commit copies the shadow set into the committed set at once. The transfer unit in the
+clk domain sends the committed set to the partitions once no earlier commit is pending
+there, as 15 words with ``coef_index`` 1 to 15 followed by one commit word with
+``coef_index`` 0. A COMMIT while an earlier one is still pending overwrites the committed
+set, and only the latest set is sent once the partitions are free. An intermediate set may
+then not reach the detector at all. A COMMIT that arrives while a set is being sent,
+before its commit word, makes the transfer unit send the new set from its first word
+again.
+
+In the cycle in which the commit word enters the sample broadcast, the distributor marks
+the next 16 windows whose first beat enters it after that cycle. The coefficient bus and
+the sample bus share all registers from there to each partition. A partition therefore
+sees the commit word before the first beat of a marked window. Each engine copies the
+shadow set into its active set, and computes its I(s), when it starts the load of a marked
+window. The canceller uses the active set of the engine that it serves. Sixteen
+consecutive windows reach all 16 engines, and the rule below holds for all windows.
+
+   A window is detected with the tap set whose commit word entered the sample broadcast
+   last before the window's first beat.
+
+``commit_pending`` in the STATUS register is high from the COMMIT write until the set has
+been sent and, after a guard of 16 clk cycles, the ``coef_busy`` outputs of all partitions
+are low. Tap writes and COMMIT always complete at once in the register file, also while a
+commit is pending and without sample traffic.
+
+7.2 Taps after a reset
+----------------------
+
+After rst_n alone, the transfer unit sends the committed set, not the uncommitted
+shadow values, followed by a commit word, before ``in_ready`` rises, and the first 16
+windows after rst_n are marked. The partitions and the COMMITTED_TAP registers therefore
+agree again before the first sample is taken. If no COMMIT has been written since
+axi_rst_n, the committed set is zero, which is what the partitions hold after rst_n, so
+``in_ready`` rises without a resend. After rst_n and axi_rst_n together, all taps are
+zero. ``commit_pending`` is also high during the transfer unit's start-up of 16 clk cycles
+after rst_n, and until the engines have taken a resent set.
+
+8 Clocks and modes
+==================
+
+8.1 Clocks
+----------
+
+The cluster has three clock inputs and makes four shift clocks, as listed below.
+
+===========================  ======================================  =========  ========================
+Clock                        Source                                  Period     Drives
+===========================  ======================================  =========  ========================
+clk                          port                                    1.0 ns     partitions and top level
+axi_clk                      port, clk divided by 2 outside the      2.0 ns     AXI slave and register
+                             block, same time origin                            file
+tck                          port, asynchronous to both              20 ns      TAP
+shift_clk0 to shift_clk3     clk through the pair clock gates        4.0 ns     shift mode only
+===========================  ======================================  =========  ========================
+
+The tap transfer from the register file into the clk domain needs no synchronizer, because
+axi_clk is timed synchronously with clk. The coefficient bus is registered on clk in the
+spine before it fans out. Partition pair q is column q of the floorplan, with
+``u_part(2q)`` south and ``u_part(2q+1)`` north, and takes the output of pair clock gate q
+on its port ``clk``. At the partition level the clock is named ``clk`` in the func,
+capture and mbist modes and ``shift_clk`` in shift.
+
+8.2 Modes
+---------
+
+The design has the four timing modes below, named alike at both levels.
+
+=======  =======  =========  =================================  ===============================
+Mode     scan_en  test_mode  Clocks                             Use
+=======  =======  =========  =================================  ===============================
+func     0        0          clk, axi_clk, tck                  normal operation
+shift    1        1          clk, shift_clk0 to 3, tck          scan load and unload, staggered
+capture  0        1          clk, axi_clk, tck                  launch and capture
+mbist    0        0          clk, axi_clk, tck                  BIST multiplexers selected
+=======  =======  =========  =================================  ===============================
+
+scan_en and test_mode are constant within each mode.
+
+8.3 Clock generator
+-------------------
+
+The clock generator runs on the free-running clk. It contains five clock gates (pair gates
+0 to 3 and a top gate that opens with pair gate 0), a four-bit one-hot ring that is reset
+to bit 0 by rst_n, and the internal scan enable ``scan_en_int``. The gates' test enables
+are tied low. The ring and ``scan_en_int`` are on no scan chain. ``scan_en_int`` drives
+the scan enable of all scan flops and the test enable of all functional clock gates at
+both levels, which opens the functional gates in shift. Eight copies of it, one for each
+partition, drive the partitions' ``scan_en`` ports one cycle behind the top level's own.
+The ports ``scan_en`` and ``test_mode`` are synchronized with two flops each and act only
+through the generator.
+
+In func, all gates are enabled and ``scan_en_int`` is 0. In shift, gate q is enabled in
+ring bit q and the top gate in ring bit 0. Each pair clock then pulses once in 4 ns, and
+the four pairs pulse 1 ns apart. The AXI domain takes axi_clk through a separate gate, and
+in shift it takes the top gate's clock through a test clock multiplexer that
+``scan_en_int`` selects.
+
+When the synchronized ``scan_en`` changes, the generator goes through the steps below.
+
+1. It finishes the current ring round, up to and including ring bit 3.
+2. It closes all gates and waits 8 clk cycles.
+3. It switches ``scan_en_int`` and waits 8 more clk cycles.
+4. Into shift, it reopens the gates with the ring at bit 0. Into capture
+   (``test_mode`` = 1, ``scan_en_int`` = 0), it passes exactly two clk pulses to all pair
+   gates and the top gate together (launch and capture) and one axi_clk pulse to the AXI
+   domain, and then keeps all gates closed until ``scan_en`` rises again.
+
+All pairs therefore get the same number of shift pulses, and no flop is clocked while its
+scan enable changes. The first shift pulse comes 9 clk cycles after ``scan_en_int``
+switches. The AXI gate stays closed in shift.
+
+9 Resets
+========
+
+The cluster has three resets, each asserted asynchronously from outside and released
+synchronously in its domain. The rst_n and axi_rst_n paths begin with a synchronizer of
+two asynchronous-clear flops behind the ``reset_sync`` wrapper, followed by two ordinary
+flops that clock the assertion as well, and all synchronously reset flops enter reset on
+the same edge. The core synchronizer runs on the free-running clk. The core reset then
+passes distribution registers, one to the middle of the spine, two to each end, one for
+each column and one inside each partition. Other flops are reset synchronously, because
+the kit's scan flop has no reset pin. The TAP consists of asynchronous-clear flops that a
+two-flop synchronizer on tck clears, which lets it reset with tck stopped.
+
+The rst_n path reaches the units on fixed clk edges. The table below gives, for each group
+of units, the clk edge after the fall of rst_n on which it enters reset and the first edge
+after the rise on which it runs again.
+
+=================================  =========  ==========
+Units                              Enter      Run again
+=================================  =========  ==========
+clock generator                    3rd        5th
+transfer unit, BIST sequencer      4th        6th
+distributor, collector             5th        7th
+partitions                         6th        8th
+=================================  =========  ==========
+
+The spine and column registers have no reset and are flushed by the resets of their
+sources. What each reset does alone, and its minimum length, is given below.
+
+==============  ========  ===================================================  ===================
+Reset           Domain    Alone it clears                                      Minimum length
+==============  ========  ===================================================  ===================
+rst_n           clk       distributor, collector, partitions, transfer unit,   16 clk cycles
+                          clk side of the BIST sequencer, clock generator
+axi_rst_n       axi_clk   AXI slave and register file (all taps 0, no pending  8 axi_clk cycles
+                          COMMIT)
+tap_trst_n      tck       TAP to Test-Logic-Reset, MBIST_CTRL                  10 ns, tck may be
+                                                                               stopped
+==============  ========  ===================================================  ===================
+
+After rst_n alone the sample stream restarts with window 0, windows in flight are lost,
+and the register file keeps its shadow and committed sets, which are sent again as
+described in section 7.2. After axi_rst_n alone, a transfer that has not yet sent its
+commit word is abandoned and the partitions keep their active sets. After tap_trst_n
+alone, MBIST_CTRL is 0, which ends a BIST run. The rst_n length is set by the sample
+credits that the partitions may still return when the reset starts. They must reach the
+distributor while it is held, which takes about 8 cycles, and 16 cycles cover that with
+margin. The axi_rst_n length covers the synchronizer and the two ordinary flops, and lets
+the transfer unit see the reset and abandon a transfer. No port accepts a transfer while
+the logic behind it is in reset (Detector Cluster Interface, section 7).
+
+10 Test
+=======
+
+10.1 TAP
+--------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary-scan
+register at this level. Its instructions are listed below.
+
+==============  ======  ===================  ==================================================
+Instruction     Code    Data register        Content
+==============  ======  ===================  ==================================================
+IDCODE          0001    32 bits              0x1F7D0001, selected after reset
+MBIST_CTRL      1000    1 bit                1 runs the BIST, 0 stops and clears it
+MBIST_STATUS    1001    10 bits              done, fail, and one fail bit per partition
+BYPASS          1111    1 bit                all other codes select BYPASS too
+==============  ======  ===================  ==================================================
+
+The IDCODE holds version 1, part number 0xF7D0 and a manufacturer field of 0. The data
+registers are specified in the Detector Cluster Interface, section 6.
+
+10.2 Memory BIST
+----------------
+
+The BIST sequencer synchronizes MBIST_CTRL into clk with two flops and drives
+``mbist_run`` of all eight partitions. It gathers ``mbist_done`` and ``mbist_fail`` in
+clk, and the TAP synchronizes done into tck with two flops and captures the fail bits only
+once done is set, when they are stable. While ``mbist_run`` is high, ``in_ready`` and
+``out_valid`` are low, windows in flight are lost, and rst_n must be pulsed after the BIST
+before traffic resumes.
+
+Each partition runs March C- on its six macros in parallel at clk, with all-zero and
+all-one words, over one address counter from 0 to 255:
+
+::
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+The 64x28 macros take part for addresses 0 to 63. Read data is compared three cycles after
+the read request, which is the wrapper's latency. The algorithm takes 10 operations per
+word, and ``mbist_done`` rises 2566 cycles after ``mbist_run`` rises at the partition's
+port (2560 operations and the read latency). ``mbist_fail`` is set by any miscompare.
+Both hold until ``mbist_run`` falls, which clears them.
+
+10.3 Scan
+---------
+
+Scan uses the kit's mux-D scan flop. Flops are replaced after the floorplan, and the
+chains are stitched by location after the first global placement. Each chain lies inside
+one partition or inside the top level. No chain crosses a shift phase, and no lockup latch
+is needed. A chain holds at most 700 flops, and all chain lengths of the cluster lie
+within 10% of each other. The flops that run on the free-running clk (the clock generator
+and the core reset synchronizer), the TAP flops, the other reset synchronizers and the
+two-flop synchronizers are not scanned.
+
+Each partition has ``PART_SCAN_CHAINS`` = 8 chains and the top level has
+``TOP_SCAN_CHAINS`` = 6, which gives the cluster N = 70 scan inputs and outputs. Partition
+``u_partP`` takes cluster scan bits 8P to 8P+7, and the top-level chains take bits 64 to
+69. The counts are chosen for chains of at most 700 flops with all lengths within 10% of
+each other. Until insertion, ``scan_out`` is tied low at both levels.
+
+11 Floorplan
+============
+
+The cluster is about 621 x 248 um (2.5:1). Two rows of four partitions stand above a
+spine 46 um tall along the south edge, which holds all top-level units. Each partition is
+145.4 x 94.2 um (1.54:1). The main dimensions follow from the outline as shown below.
+
+==========================================  ==========================================
+Dimension                                   Derivation
+==========================================  ==========================================
+width about 621 um                          4 x 145.4 + 3 x 12 = 617.6 um of
+                                            partitions and channels, plus margins
+height about 248 um                         46 + 94.2 + 12 + 94.2 = 246.4 um, plus
+                                            margins
+keep-out centre                             621 / 3 = 207 um from the west edge
+band north of the keep-out                  46 - 40 = 6 um of spine
+partition area                              145.4 x 94.2 = 13,697 um2
+macro area per partition                    2 x 16.72 x 42.0 + 4 x 14.63 x 6.0
+                                            = 1756 um2 (12.8%)
+macro edge length                           2 x 16.72 + 4 x 14.63 = 92 of 145.4 um
+standard cells at 53% utilization           0.53 x 13,697 - 1756 = 5503 um2,
+                                            0.229 um2 per cell at 24,000 cells
+==========================================  ==========================================
+
+Utilization counts the cells and the macros over the partition's area. The keep-out for
+the chip's process and thermal monitor is 40 x 40 um on the south edge, with its centre a
+third of the die width from the west edge. It holds no cells and no routing below M8, and
+it lies inside the spine under column 1. The distributor stands at the spine's west end
+beside the ingress pins and the collector at its east end beside the egress pins. The AXI
+slave, TAP, BIST sequencer and clock generator stand in the middle of the spine east of
+the keep-out. Spine signals pass north of the keep-out and over the partitions on M7,
+which runs north to south.
+
+Each partition has its signal pins on its south edge on M5, and its supply pins on M6. The
+south row thus faces the spine with its pins, and the north row the 12 um channel between
+the rows. The vertical channels are 12 um wide. The six macros stand along each
+partition's north edge, from west to east fwd_ram0, smp_ram0, llr1_ram, out_ram, smp_ram1
+and fwd_ram1. They are mirrored in pairs, so their pin edges face three channels of logic.
+The north-edge ports of the cluster sit at the tops of the channels and reach the spine on
+M7 over both rows. The edges carry the ports below.
+
+=====================  =================================================  =====================
+Edge                   Ports                                              Budget
+=====================  =================================================  =====================
+west                   in_valid, in_ready, in_data                        0.4 ns against clk
+east                   out_valid, out_ready, out_llr                      0.5 ns against clk
+north                  s_axi_*                                            1.0 ns against axi_clk
+north                  tck, tap_tms, tap_tdi, tap_tdo, tap_trst_n         8 ns against tck
+north                  scan_en, test_mode, scan_in, scan_out              1.8 ns against the
+                                                                          chain's shift clock
+south, east of the     clk, axi_clk, rst_n, axi_rst_n
+keep-out
+=====================  =================================================  =====================
+
+Partitions route on M1 to M6 and the top level on M1 to M7. M8 and M9 carry the supply
+mesh.
+
+12 Power
+========
+
+12.1 Grid
+---------
+
+M8 and M9 carry the supply mesh from alternating VDD and VSS bumps at a 50 um pitch. Each
+rail then has one bump per 5000 um2, about 31 per rail over the cluster. No bump stands
+over the keep-out. The partitions are fed at their M6 pins. Each bump is modelled as its
+pad on the M9 straps, not as a point, and the bumps next to the keep-out are checked
+first.
+
+12.2 IR budget
+--------------
+
+The static IR drop limit is 3% per rail at 1.25 times the load, which is 2.4% at the load
+itself. The drops of the two levels add, and the limit is shared out between them as
+below.
+
+===================================  ==========  =====================
+Share                                At load     At 1.25 times load
+===================================  ==========  =====================
+partition grid, M6 pins to cells     0.3%        0.375%
+cluster grid, bumps to M6 pins       2.1%        2.625%
+total                                2.4%        3.0%
+===================================  ==========  =====================
+
+The load is the larger of the full-load functional power (pass 2 in all engines, with
+the activity of the sustained run) and the shift power with half the scan cells toggling
+per shift (random fill). The SRAM powers for IR are 2.0 mW for a 256x64 and 0.6 mW for a
+64x28 at full access, and 0.05 mW idle. With all six macros at full access a partition
+draws 6.4 mW in its SRAMs, and the cluster 51.2 mW. In shift each phase clocks one column
+of partitions, with the top level on phase 0, and the shift load is spread over the four
+clk edges of each 4 ns period.
+
+13 Sizes and margins
+====================
+
+The main margins of the design follow from the figures above and are collected below.
+
+=====================================  ========================  ================  =========
+Quantity                               Limit                     Design            Margin
+=====================================  ========================  ================  =========
+cluster throughput                     2.67 symbols per cycle    2.78              4.3%
+engine cycles per window               736                       at most 711       25
+ACS path metric spread                 below 4096                at most 3840      256
+ACS candidate difference               below 4096                at most 2048      2048
+canceller reach at K = 12              16, the overlap           15                1
+fwd_ram words                          256                       160               96
+smp_ram words                          64                        54                10
+llr1_ram and out_ram words per engine  32                        32                0
+sample FIFO drain, R = 14, D = 16      0.53 beats per cycle      0.5 to 0.75
+LLR drain of column 0, R = 16          0.70 words per cycle      0.75              7%
+logic time per clk cycle, slow corner  1000 ps period            about 924 ps
+memory BIST                            50,000 clk cycles         about 3600        46,400
+partition aspect ratio                 1.6                       1.54
+cluster aspect ratio                   about 2.5                 2.5
+=====================================  ========================  ================  =========
+
+The memory BIST figure is an estimate, made of the 2566-cycle March and about 50 tck
+cycles of TAP sequence at 20 clk cycles each. The logic time is the 1000 ps period less
+30 ps of setup uncertainty, derated by 5% OCV on the data path, and it bounds the ACS
+loops and the canceller sum. Cell budgets are 24,000 for a partition and 16,000
+for the top level, and the locked ceilings are twice these.
