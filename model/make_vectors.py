@@ -72,7 +72,7 @@ def corner_stream(count, rng):
 
 SET_A = pulse_taps(40, 0.10)
 SET_B = pulse_taps(48, 0.05)
-CASE_NAMES = ("sustained", "commit", "seed3", "corner", "zero")
+CASE_NAMES = ("sustained", "commit", "seed3", "corner", "corner2", "zero")
 
 
 def build_case(name):
@@ -84,6 +84,11 @@ def build_case(name):
         windows, seed, sigma, commit = 32, 3, 12.0, None
     elif name == "corner":
         windows, seed, sigma, commit = 32, 4, 0.0, None
+    elif name == "corner2":
+        case = build_case("corner")
+        case["name"] = "corner2"
+        case["commits"] = [(0, [~tap for tap in case["commits"][0][1]])]
+        return case
     elif name == "zero":
         case = build_case("sustained")
         case["name"] = "zero"
