@@ -142,12 +142,18 @@ module axi_registers
   // Read channel
   // ==========================================================================
 
-  logic        read_ready;
-  logic        read_fire;
-  logic [31:0] read_value;
+  logic                      read_ready;
+  logic                      read_fire;
+  logic [31:0]               read_value;
+  logic [15:0][TAP_BITS-1:0] shadow_table;
+  logic [15:0][TAP_BITS-1:0] committed_table;
 
   assign s_axi_arready = read_ready;
   assign read_fire     = read_ready & s_axi_arvalid;
+
+  // Entry 0 is padded, so every value of the 4-bit index reads a defined word
+  assign shadow_table    = {shadow_taps, TAP_BITS'(0)};
+  assign committed_table = {committed_taps, TAP_BITS'(0)};
 
   always_comb begin
     read_value = 32'd0;
@@ -157,9 +163,9 @@ module axi_registers
       read_value[0] = commit_waiting | transfer_active;
       read_value[1] = core_ready;
     end else if (read_is_tap) begin
-      read_value[TAP_BITS-1:0] = shadow_taps[read_tap];
+      read_value[TAP_BITS-1:0] = shadow_table[read_tap];
     end else if (read_is_committed) begin
-      read_value[TAP_BITS-1:0] = committed_taps[read_tap];
+      read_value[TAP_BITS-1:0] = committed_table[read_tap];
     end
   end
 

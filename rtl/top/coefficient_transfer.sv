@@ -144,10 +144,15 @@ module coefficient_transfer
   // Bus words
   // ==========================================================================
 
+  logic [15:0][TAP_BITS-1:0] tap_table;
+
+  // Entry 0 is padded, so every value of the 4-bit index reads a defined word
+  assign tap_table = {committed_taps, TAP_BITS'(0)};
+
   always_ff @(posedge clk) begin
     if (state == SEND) begin
       coef_index <= tap_index;
-      coef_data  <= committed_taps[tap_index];
+      coef_data  <= tap_table[tap_index];
     end else if (state == DECIDE) begin
       coef_index <= 4'd0;
       coef_data  <= '0;

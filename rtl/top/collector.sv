@@ -32,11 +32,13 @@ module collector
   logic                  pop;
   logic                  egress_ready;
 
+  // The egress stays idle from the start of a BIST run until the next core
+  // reset, because the partitions' words are not valid after the March.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bist_hold <= 1'b0;
     end else begin
-      bist_hold <= bist_active;
+      bist_hold <= bist_hold | bist_active;
     end
   end
 

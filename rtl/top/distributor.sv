@@ -55,7 +55,7 @@ module distributor
     .clk           (clk),
     .reset_n       (reset_n),
     .flush         (1'b0),
-    .accept_enable (core_ready & ~bist_hold),
+    .accept_enable (core_ready),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .in_data       (in_data),
@@ -64,11 +64,13 @@ module distributor
     .out_data      (beat_data)
   );
 
+  // A BIST run leaves the partitions' state and memories invalid, so the
+  // ingress stays closed from its start until the next core reset.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bist_hold <= 1'b0;
     end else begin
-      bist_hold <= bist_active;
+      bist_hold <= bist_hold | bist_active;
     end
   end
 
@@ -97,7 +99,7 @@ module distributor
 
   // The four zero beats that open window 0 wait for the first ingress beat,
   // so a commit made before traffic starts covers window 0.
-  assign current_valid = core_ready & ~bist_hold & beat_valid;
+  assign current_valid = core_ready & beat_valid;
   assign current_data  = (lead_beats_left != 3'd0) ? 32'd0 : beat_data;
   assign overlap       = (position < 5'(OVERLAP_BEATS)) & ~first_window;
 
@@ -145,7 +147,7 @@ module distributor
       marks_left <= 5'd0;
       core_ready <= 1'b0;
     end else begin
-      core_ready <= core_start;
+      core_ready <= core_start & ~bist_active & ~bist_hold;
       if (commit_word) begin
         marks_left <= 5'(MARKED_WINDOWS);
       end else if (send && mark_window) begin
