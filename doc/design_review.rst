@@ -19,7 +19,7 @@ marked as planned is not yet in place. The findings are listed below.
 | R1  | The pair clock gates had their test    | blocking | The pair and top gates have their  | Scan shift simulation through all chains,  |
 |     | enable on scan_en. In shift all four   |          | test enable tied low and take a    | which measures each pair clock (planned).  |
 |     | passed each clk edge, and all          |          | ring bit as enable in shift. The   | Shift-mode timing with the four shift      |
-|     | partitions shifted at 1 GHz on the     |          | ring runs on the free-running clk, | clocks.                                    |
+|     | partitions shifted at 1 GHz on the     |          | ring runs on the free-running clk, | clocks (planned).                          |
 |     | same edge, with four times the planned |          | is reset by rst_n and is not       |                                            |
 |     | shift power and a period shorter than  |          | scanned.                           |                                            |
 |     | the 1.8 ns scan port budget. The ring  |          |                                    |                                            |
@@ -51,8 +51,8 @@ marked as planned is not yet in place. The findings are listed below.
 | R5  | Forward metrics stored as 8-bit        | serious  | The distance of each state below   | Model tests                                |
 |     | differences to state 0 clipped the     |          | the best state of its step is      | ``test_saturated_storage_keeps_decisions`` |
 |     | best state when it lay more than 127   |          | stored, saturated at 255.          | and ``test_wrapped_metrics_match``. Case   |
-|     | above state 0. For a realistic channel |          |                                    | corner in the bit-exact runs.              |
-|     | that happened at about half of the     |          |                                    |                                            |
+|     | above state 0. For a realistic channel |          |                                    | ``corner`` in the runs ``stalls`` with     |
+|     | that happened at about half of the     |          |                                    | seed 2 of both testbenches.                |
 |     | positions and nearly doubled the       |          |                                    |                                            |
 |     | pass-1 errors.                         |          |                                    |                                            |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
@@ -69,9 +69,9 @@ marked as planned is not yet in place. The findings are listed below.
 |     | the BIST sequencer passed the unknown  |          |                                    |                                            |
 |     | value to all partitions.               |          |                                    |                                            |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
-| R8  | The IR split of 0.5% in the partition  | serious  | The split is 0.3% and 2.1% at the  | Sign-off IR check at both levels. Sum of   |
-|     | and 1.9% in the cluster grid left no   |          | load. Bumps are modelled as pads   | both levels at 1.25 times the larger load  |
-|     | margin. A point-fed bump model gives   |          | on the M9 straps, and the bumps    | (planned).                                 |
+| R8  | The IR split of 0.5% in the partition  | serious  | The split is 0.3% and 2.1% at the  | Sign-off IR check at both levels           |
+|     | and 1.9% in the cluster grid left no   |          | load. Bumps are modelled as pads   | (planned). Sum of both levels at 1.25      |
+|     | margin. A point-fed bump model gives   |          | on the M9 straps, and the bumps    | times the larger load (planned).           |
 |     | about 4.6% in the cluster grid and a   |          | beside the keep-out are checked    |                                            |
 |     | pad-fed one about 1.8%.                |          | first.                             |                                            |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
@@ -118,14 +118,14 @@ marked as planned is not yet in place. The findings are listed below.
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
 | S4  | In capture the gates stayed open, and  | blocking | Capture passes two clk pulses to   | Scan shift simulation that counts the      |
 |     | the number of capture edges depended   |          | the partitions and the top level   | capture pulses (planned). Capture-mode     |
-|     | on how long scan_en was low and on its |          | and one axi_clk pulse to the AXI   | timing.                                    |
+|     | on how long scan_en was low and on its |          | and one axi_clk pulse to the AXI   | timing (planned).                          |
 |     | phase against clk. test_mode also      |          | domain. The AXI test clock         |                                            |
 |     | switched the AXI domain to the 1.0 ns  |          | multiplexer follows the internal   |                                            |
 |     | top clock.                             |          | scan enable.                       |                                            |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
-| S5  | An asynchronous reset assertion        | serious  | Two ordinary flops follow each     | Cluster run ``axi_reset``, with axi_rst_n  |
-|     | reached synchronously reset flops at   |          | reset synchronizer and clock the   | in each clk cycle of a transfer.           |
-|     | any point in the cycle. axi_rst_n      |          | assertion as well. The minimum     |                                            |
+| S5  | An asynchronous reset assertion        | serious  | Two ordinary flops follow each     | Cluster runs ``axi_reset`` and ``reset``,  |
+|     | reached synchronously reset flops at   |          | reset synchronizer and clock the   | with axi_rst_n and rst_n in each clk cycle |
+|     | any point in the cycle. axi_rst_n      |          | assertion as well. The minimum     | of a transfer.                             |
 |     | during a tap transfer could clear the  |          | reset lengths include them.        |                                            |
 |     | address but not the valid, or look     |          |                                    |                                            |
 |     | like a commit, and the core took a     |          |                                    |                                            |

@@ -39,7 +39,9 @@ within each clock and each shift phase.
 The three resets may be asserted at any time, alone or together, asynchronously to the
 clocks. Each must be held for its minimum length (Detector Cluster Interface, section 7),
 with its clock running for rst_n and axi_rst_n. tap_trst_n works with tck stopped and
-should be held low at power-up.
+should be held low at power-up. tap_tms must be held high while tap_trst_n rises and for
+the first tck edges after it, because the TAP's release passes a synchronizer on tck
+(Detector Cluster Interface, section 7.3).
 
 The order below brings the block up with a known tap set for the first window.
 
@@ -50,10 +52,15 @@ The order below brings the block up with a known tap set for the first window.
    after it. STATUS bit ``core_ready`` shows the same.
 5. Start the sample stream.
 
-If rst_n is released first, the block comes up with all taps zero, and the taps are then
-written and committed in traffic as in section 4. rst_n alone at any later time restarts
-the stream and keeps the committed taps. The equalizer must restart its stream with it.
-axi_rst_n alone clears the registers but leaves the detector running with its taps.
+If rst_n is released before any COMMIT since axi_rst_n, the block comes up with all taps
+zero and sends nothing, so ``in_ready`` rises soon after the release. A COMMIT written
+before the sample stream starts is then sent at once and covers window 0, provided that
+the first beat comes after the commit word has entered the sample broadcast (Detector
+Cluster Interface, section 5.3). Otherwise the taps are written and committed in traffic
+as in section 4. rst_n alone at any later time restarts the stream and keeps the committed
+taps, which are sent again before ``in_ready`` rises. The equalizer must restart its
+stream with it. axi_rst_n alone clears the registers but leaves the detector running with
+its taps.
 
 4 Tap programming
 =================
@@ -66,9 +73,10 @@ Taps are changed in traffic as follows.
    before it reaches the detector.
 
 Windows whose first beat leaves the distributor after the set has been sent are detected
-with the new set, and earlier windows with the old one. When the partitions are free, the
-set is sent within about 30 clk cycles of the COMMIT response, so a stream that is paused
-for a change should resume no earlier than that. A COMMIT written while another is
+with the new set, and earlier windows with the old one. The set is sent a fixed number of
+clk cycles after the COMMIT, or after the partitions have taken the previous set
+(Detector Cluster Interface, section 5.3). A stream that is paused so that a change starts
+at a known window must stay paused for that time. A COMMIT written while another is
 pending replaces it, and only the last set is sent. ``commit_pending`` clears only while
 samples flow, because the engines take a new set at the start of a window. COMMITTED_TAP_m
 reads back the set that was committed last.
@@ -77,7 +85,8 @@ reads back the set that was committed last.
 =============
 
 The BIST tests all 48 macros in parallel and is run through the TAP with the steps below.
-Sample traffic is lost during the BIST.
+The block closes its ingress and egress when the BIST starts and keeps them closed until
+rst_n, also after the BIST has been stopped, and sample traffic in flight is lost.
 
 1. Reset the TAP with tap_trst_n, or with five tck cycles at tap_tms = 1.
 2. Load instruction MBIST_CTRL (1000) and shift a 1 through its data register. The BIST
@@ -86,7 +95,8 @@ Sample traffic is lost during the BIST.
    (done) is 1.
 4. Read bit 1 (fail) and bits 9 to 2 (fail of partitions 0 to 7).
 5. Load MBIST_CTRL again and shift a 0 to stop the BIST and clear its results.
-6. Pulse rst_n before sample traffic resumes.
+6. Pulse rst_n, after which ``in_ready`` rises as after any rst_n (Detector Cluster
+   Interface, section 7.3).
 
 The March takes about 2570 clk cycles, which is 129 cycles of a 50 MHz tck. The whole
 sequence from the command to the status read must stay under 50,000 clk cycles.
@@ -115,7 +125,7 @@ its scan enable flops are not on any chain.
 7 Floorplan and pins
 ====================
 
-The block is about 621 x 248 um with its pins on all four edges, as listed below.
+The block is about 561 x 225 um with its pins on all four edges, as listed below.
 
 =====================  ===================================================================
 Edge                   Ports
@@ -128,7 +138,7 @@ keep-out
 =====================  ===================================================================
 
 A keep-out of 40 x 40 um on the south edge, with its centre a third of the block's width
-(about 207 um) from the west edge, is reserved for the chip's process and thermal monitor.
+(about 187 um) from the west edge, is reserved for the chip's process and thermal monitor.
 It holds no cells of the block and no routing below M8. The block routes signals on M1 to
 M7 and its supply mesh on M8 and M9. The chip routes nothing over the block except what
 the keep-out needs on M8 and M9.

@@ -102,9 +102,12 @@ scan_out    out   PART_SCAN_CHAINS  scan chain outputs, low until insertion
 A beat is transferred on a rising edge of clk at which ``in_valid`` and ``in_ready`` are
 both high. ``in_ready`` does not depend on ``in_valid`` in the same cycle. Beat j of the
 stream after rst_n carries stream samples 4j to 4j+3, with sample 4j+i in bits 8i+7 to 8i
-of ``in_data``. ``in_ready`` is low while rst_n or its release pipeline holds the core,
-until the tap set has been sent after rst_n (STATUS bit ``core_ready``), and while the
-memory BIST runs. The source may hold ``in_valid`` low for any number of cycles.
+of ``in_data``. ``in_ready`` is low in reset (section 7.2) and stays low until the tap set
+has been sent after rst_n (STATUS bit ``core_ready``). Beats taken after rst_n falls and
+before ``in_ready`` falls are lost with the stream that rst_n ends. ``in_ready`` also falls
+when a memory BIST run starts and stays low until the next rst_n, also after MBIST_CTRL
+has been cleared, because the run leaves the partitions' state invalid. The source may
+hold ``in_valid`` low for any number of cycles.
 
 3.2 Egress
 ----------
@@ -113,9 +116,10 @@ A word is transferred on a rising edge of clk at which ``out_valid`` and ``out_r
 both high. Once ``out_valid`` is high, it stays high and ``out_llr`` stays unchanged until
 the word is transferred. Word w after rst_n carries the LLRs Q2 of symbols 4w to 4w+3,
 with symbol 4w+i in bits 6i+5 to 6i. The words of window k are words 32k to 32k+31, and
-windows leave in stream order. ``out_valid`` is low in reset and while the memory BIST
-runs. The BIST is the one exception to the rule above, because it flushes a word that is
-offered when it starts.
+windows leave in stream order. ``out_valid`` is low in reset (section 7.2) until words of
+the new stream arrive, and from the start of a memory BIST run until the next rst_n. A
+BIST start and rst_n are the only exceptions to the rule above, because they flush a word
+that is offered at that time.
 
 The specification defines the values of Q2 bit for bit (Detector Cluster Specification,
 section 2). Words are delivered for complete windows only. The words of the last 128
@@ -184,9 +188,10 @@ Offset            Name              Access  Content
 ================  ================  ======  ============================================================
 
 ``commit_pending`` is high while a committed set waits to be sent or has not yet been
-taken by all 16 engines, and during the transfer unit's start-up of 16 clk cycles after
-rst_n. ``core_ready`` is high once ``in_ready`` has been enabled after rst_n and the tap
-resend.
+taken by all 16 engines, while rst_n holds the transfer unit, and during its start-up of
+16 clk cycles after rst_n. ``core_ready`` is high once ``in_ready`` has been enabled after
+rst_n and the tap resend. It falls when a memory BIST run starts and stays low until the
+next rst_n and tap resend.
 
 5.2 Access rules
 ----------------
@@ -227,7 +232,30 @@ and sets ``commit_pending``. The transfer unit then sends the committed set to t
 partitions as soon as no earlier commit is pending there. It sends 15 words (index 1 to
 15) and one commit word, waits 16 clk cycles, and then waits until ``coef_busy`` is low in
 all partitions. Tap sets and their windows follow the commit rule of the Detector
-Cluster Specification, section 7.
+Cluster Specification, section 7. A window takes the new set when its first beat enters
+the sample broadcast (the distributor's output register) on a later clk edge than the
+commit word.
+
+The commit word enters the broadcast at the times below. The partitions are free when
+``coef_busy`` is low at the ports of all eight partitions, which is the case once every
+engine has started the load of one of the windows marked for the previous set.
+
+==============================================  ==============================================
+Case                                            Commit word in the broadcast
+==============================================  ==============================================
+COMMIT while the partitions are free and no     on the 22nd rising clk edge after the COMMIT
+set is being sent                               handshake
+COMMIT waiting for the partitions               on the 26th rising clk edge after the edge on
+                                                which ``coef_busy`` falls at the last
+                                                partition's port
+COMMIT while a set is being sent, before its    18 clk cycles later than that set's commit
+commit word                                     word would have been, for each such COMMIT
+==============================================  ==============================================
+
+The 26 cycles are the longest time from the partitions being free to the commit word. A
+source that pauses the stream at a window boundary, so that the next window takes the new
+set, must keep it paused until the partitions are free and 26 more clk cycles have passed.
+With the partitions already free, 22 clk cycles after the COMMIT handshake are enough.
 
 6 TAP
 =====
@@ -293,11 +321,13 @@ length has no defined effect.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* ``in_ready`` is low while rst_n or its release pipeline holds the core and until the
+* ``in_ready`` and ``out_valid`` are low from the 5th rising clk edge after rst_n falls,
+  on which the distributor and the collector enter reset. ``in_ready`` stays low until the
   committed set has been sent again.
-* ``out_valid`` is low while rst_n or its release pipeline holds the core.
 * ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-  ``s_axi_rvalid`` are low while axi_rst_n or its release pipeline holds the AXI domain.
+  ``s_axi_rvalid`` are low from the 3rd rising edge of axi_clk after axi_rst_n falls, while
+  the release pipeline holds the AXI domain. A handshake can still take place on the first
+  two edges, and its response can then be lost with the reset.
 * The TAP stays in Test-Logic-Reset while tap_trst_n or its release synchronizer holds it.
 
 7.3 First cycle after a reset
@@ -309,18 +339,22 @@ The outcome of an access in the first cycle after each reset ends is given below
 Reset           Access in the first cycle after release
 ==============  ===============================================================================
 rst_n           A beat offered on ``in_valid`` waits, because ``in_ready`` stays low until the
-                partitions hold the committed set. ``in_ready`` rises within 64 clk cycles
-                after rst_n rises, unless a COMMIT is written meanwhile, and the first beat
-                taken carries stream samples 0 to 3. An AXI or TAP access is not affected by
-                rst_n and completes normally. STATUS reads ``core_ready`` = 0 until
-                ``in_ready`` is enabled.
+                partitions hold the committed set. ``in_ready`` rises on the 25th rising clk
+                edge after rst_n rises when no set is resent, and on the 44th when the
+                committed set is resent, unless a COMMIT is written meanwhile or axi_rst_n
+                holds the AXI domain. The first beat taken carries stream samples 0 to 3.
+                An AXI or TAP access is not affected by rst_n and completes normally.
+                STATUS reads ``core_ready`` = 0 until ``in_ready`` is enabled.
 axi_rst_n       An AXI read or write offered in the first axi_clk cycle waits, because the
                 ready outputs stay low while the release pipeline holds the AXI domain. No
                 handshake takes place on the first five rising edges of axi_clk after
                 axi_rst_n rises, and a waiting access is taken on the sixth or seventh.
                 The registers then read as after reset, with all taps 0.
-tap_trst_n      tap_tms is ignored on the first two rising edges of tck, during which the TAP
-                stays in Test-Logic-Reset. From the third edge on it follows tap_tms.
+tap_trst_n      The release passes a two-flop synchronizer on tck. The TAP stays in
+                Test-Logic-Reset on the first two rising edges of tck after tap_trst_n
+                rises, whatever tap_tms is, and leaves it at the earliest on the third.
+                tap_tms must be held high until that edge, so that the first state change
+                comes on a known edge.
 ==============  ===============================================================================
 
 8 Requests that meet
@@ -348,15 +382,18 @@ sending an earlier set                     and no partition takes a mix of two s
 COMMIT in the cycle of a STATUS read       The read returns the value before the write.
 COMMIT with no sample traffic              Completes at once. The set is sent, and the engines
                                            take it on the first 16 windows that follow.
-BIST start during traffic                  ``in_ready`` and ``out_valid`` fall, and a word
-                                           on ``out_llr`` that was not taken is lost with the
-                                           windows in flight. The register file keeps its
-                                           sets. rst_n must be pulsed after the BIST before
-                                           traffic resumes.
+BIST start during traffic                  ``in_ready`` and ``out_valid`` fall and stay low
+                                           until the next rst_n, and a word on ``out_llr``
+                                           that was not taken is lost with the windows in
+                                           flight. The register file keeps its sets. rst_n
+                                           must be pulsed after the BIST before traffic
+                                           resumes.
 BIST stop (MBIST_CTRL = 0) before done     The March stops, and done and fail are cleared.
+                                           ``in_ready`` stays low until rst_n.
 rst_n during a BIST run                    The BIST sequencer's clk side is cleared. MBIST_CTRL
                                            still holds 1, and the BIST starts again after
-                                           rst_n ends.
+                                           rst_n ends and closes the ingress and egress
+                                           again.
 rst_n while a commit is pending            The pending set is the committed set, and it is
                                            sent after rst_n before ``in_ready`` rises.
 axi_rst_n while a set is being sent        A transfer without its commit word is abandoned.
@@ -365,6 +402,9 @@ axi_rst_n while a set is being sent        A transfer without its commit word is
                                            were. After the commit word the transfer finishes.
 axi_rst_n during sample traffic            The stream and the partitions are not affected.
 tap_trst_n during sample traffic           The stream and the partitions are not affected.
+tap_trst_n during a BIST run               MBIST_CTRL is cleared, which ends the run.
+                                           ``in_ready`` and ``out_valid`` stay low until
+                                           rst_n.
 =========================================  ====================================================
 
 9 Test ports

@@ -278,14 +278,19 @@ P2F    160 steps  0 to 159       smp_ram (y), llr1_ram        smp_ram (c), fwd_r
 P2B    144 steps  159 to 16      smp_ram (c), fwd_ram         out_ram (Q2)
 =====  =========  =============  ===========================  =======================
 
-P2B stops after step 16, because the backward metrics below position 16 feed no output. A
-window is loaded only when its engine has issued the last step of P2B of its previous
-window. Until then the window's beats stay in the ingress FIFO, its credits stop, and the
-stream is throttled. The load starts when the first beat of the window is at the head of
-the FIFO, and P1F starts in the next cycle. The P1F reader has priority over the load on
-the smp_ram port and reads a word only after the load has written it. While P1F runs, the
-load therefore writes two words in three cycles. An engine copies the shadow set into its
-active set when it starts the load of a marked window.
+P2B runs 144 steps, from position 159 down to 16, because the backward metrics below
+position 16 feed no output. A window is loaded only when its engine has issued the last
+step of P2B of its previous window. Until then the window's beats stay in the ingress FIFO,
+its credits stop, and the stream is throttled. The load starts when the first beat of the
+window is at the head of the FIFO, and P1F starts in the next cycle. An engine copies the
+shadow set into its active set when it starts the load of a marked window.
+
+P1F has priority over the load on the smp_ram port, and its reader reads a word only after
+the load has written it. Its first step comes 8 cycles after the load start. P1F reads one
+word in three cycles, so while it runs the load writes two words in three cycles. The load
+alone would drain the ingress FIFO at 0.75 beats per cycle, but with P1F running it drains
+at most 0.5 beats per cycle (two samples per cycle). This drain rate enters the credit loop
+of section 6.1, which paces the stream of the whole cluster.
 
 A backward phase starts its first step only after the last fwd_ram word of the forward
 phase before it has been written. P2B also waits until the engine's previous output has
@@ -295,21 +300,33 @@ wait for the canceller, the one that did not use it last goes first.
 5.2 Cycle budget
 ----------------
 
-The engine period is 736 cycles, four slots of 160 steps and 24 cycles. The budget for one
-window on one engine is given below.
+Each engine must process one window in 736 cycles, so that each partition retires 256
+symbols in that time. An engine makes one ACS step per cycle at most, and its period is the
+sum of its recursion steps and the idle cycles between its phases. The budget of one window
+on one engine and the cycles of the design are given below. The design column is the
+steady state of the partition testbench's sustained run (``+test=sustained``) at K = 12.
 
-===========================================================  ===========
-Item                                                         Cycles
-===========================================================  ===========
-recursion steps, 3 x 160 + 144                               624
-last Q1 of P1B to first pass-2 branch metric                 at most 24
-P1F to P1B, P2F to P2B, and last P2B step to the next load,  at most 8
-together
-P1F lag behind the load start at 2.78 samples per cycle      at most 55
-total                                                        at most 711
-===========================================================  ===========
+=============================================  ============  ========
+Interval                                       Budget        Design
+=============================================  ============  ========
+P1F, P1B and P2F steps, 3 x 160                480           480
+P2B steps, positions 159 down to 16            144           144
+P1F to P1B, idle                                             5
+P2F to P2B, idle                                             7
+P2B to P1F of the next window, idle                          6
+three short turnarounds together               at most 24    18
+P1B to P2F, idle                               at most 29    22
+engine period                                  at most 677   664
+=============================================  ============  ========
 
-The total leaves 25 cycles of the period.
+The load of the next window starts as soon as P2B has issued its last step, one cycle
+before that step reaches the ACS array. The first P1F step follows the load start by 8
+cycles, which leaves 6 idle cycles between two windows. The gap from P1B to P2F holds the
+last five stages of the LLR pipeline and the time from the last Q1 to the first pass-2
+branch metric. The requirement limits that time to 24 cycles, which gives the budget of 29,
+and the design takes 17. The budget of 677 cycles leaves 59 cycles of the 736. The
+partition testbench's sustained run reports 664 cycles per 256 retired symbols (figure
+``cycles_per_256_llrs``).
 
 5.3 Engine pipeline
 -------------------
@@ -340,7 +357,8 @@ entries. At the start of a P2F it reads words 0 to 3 of the engine's half of llr
 loads the entries of positions 0 to K+3 as the words arrive, with the lower K+3 entries at
 zero. After that one soft symbol is shifted in per step from a prefetch buffer of two
 words. The sum is pipelined over five stages (pair sums, products with the taps of the
-engine served, two sums of four, the total, and the rounded subtraction with its clamp).
+engine served, sums of four products, the total, and the rounded subtraction with its
+clamp). At K = 12 the third stage forms three sums of four.
 c(n) goes to the engine's branch metric unit and, three to a word, back into its smp_ram.
 
 5.4 Shared ports
@@ -377,6 +395,14 @@ for each cluster, which leaves a margin of 4.3%. The reference model runs the sc
 cycle by cycle and must show at most 736 cycles per 256 retired symbols in each partition
 with the ingress at its sustained rate.
 
+An engine needs 664 cycles for a window (section 5.2), so the engines do not set the rate
+of the cluster. The stream is paced by the sample credits and the drain rate of a loading
+partition (section 6.1). In the cluster testbench's sustained run (``+test=sustained``,
+``in_valid`` and ``out_ready`` always high), a round of 16 windows takes 720 cycles, which
+is 2844 LLRs per 1000 cycles (figure ``llrs_per_kcycle``). Each partition then retires 256
+symbols every 720 cycles, and each engine waits 56 cycles per window for the first beat
+of its next window.
+
 6 Flow control
 ==============
 
@@ -407,10 +433,11 @@ The depth must therefore meet
    R + (33 - D) / r  <=  46          D >= 33 - r (46 - R)
 
 The load alone writes one word of three samples per cycle (r = 0.75). While P1F runs it
-takes one port cycle in three, which brings r down towards 0.5. With R = 14 and D = 16 the
-FIFO must drain at least 17 beats in 32 cycles, an average r of 0.53. The margin is small,
-and the sustained throughput measurement is the check that it holds. A depth of 18 beats
-would cover r = 0.5 at this round trip.
+takes one port cycle in three, which brings r down towards 0.5 (section 5.1). With R = 14
+and D = 16 the FIFO must drain at least 17 beats in 32 cycles, an average r of 0.53. The
+margin is small, and the sustained throughput measurement is the check that it holds. In
+the cluster testbench's sustained run the stream advances one window in 45 cycles (720
+cycles for 16 windows). A depth of 18 beats would cover r = 0.5 at this round trip.
 
 6.2 LLR credits
 ---------------
@@ -456,19 +483,31 @@ consecutive windows reach all 16 engines, and the rule below holds for all windo
 ``commit_pending`` in the STATUS register is high from the COMMIT write until the set has
 been sent and, after a guard of 16 clk cycles, the ``coef_busy`` outputs of all partitions
 are low. Tap writes and COMMIT always complete at once in the register file, also while a
-commit is pending and without sample traffic.
+commit is pending and without sample traffic. The partitions are free for the next set
+once every engine has taken the pending one, and the clk cycles from that point, or from
+the COMMIT, to the commit word are given in the Detector Cluster Interface, section 5.3.
 
 7.2 Taps after a reset
 ----------------------
 
-After rst_n alone, the transfer unit sends the committed set, not the uncommitted
-shadow values, followed by a commit word, before ``in_ready`` rises, and the first 16
-windows after rst_n are marked. The partitions and the COMMITTED_TAP registers therefore
-agree again before the first sample is taken. If no COMMIT has been written since
-axi_rst_n, the committed set is zero, which is what the partitions hold after rst_n, so
-``in_ready`` rises without a resend. After rst_n and axi_rst_n together, all taps are
-zero. ``commit_pending`` is also high during the transfer unit's start-up of 16 clk cycles
-after rst_n, and until the engines have taken a resent set.
+The partitions hold zero taps after rst_n. The transfer unit sends a set after rst_n only
+when a COMMIT has been written since the last axi_rst_n, because otherwise the committed
+set is zero as well.
+
+After power-up, with rst_n and axi_rst_n asserted together, all taps are zero and nothing
+is sent. ``in_ready`` rises at the end of the transfer unit's start-up, and the partitions
+are free. A COMMIT written before the sample stream starts is therefore sent at once and
+marks windows 0 to 15. It covers window 0 when the first ingress beat arrives after the
+commit word has entered the broadcast, because the four zero beats that open window 0
+wait for that beat.
+
+After rst_n alone, with a set committed since the last axi_rst_n, the transfer unit sends
+the committed set, not the uncommitted shadow values, followed by a commit word, before
+``in_ready`` rises, and windows 0 to 15 after rst_n are marked. The partitions and the
+COMMITTED_TAP registers therefore agree again before the first sample is taken. Without a
+COMMIT since axi_rst_n, rst_n alone behaves as at power-up. ``commit_pending`` is also high
+while rst_n holds the transfer unit, during its start-up of 16 clk cycles, and until the
+engines have taken a resent set.
 
 8 Clocks and modes
 ==================
@@ -552,10 +591,13 @@ synchronously in its domain. The rst_n and axi_rst_n paths begin with a synchron
 two asynchronous-clear flops behind the ``reset_sync`` wrapper, followed by two ordinary
 flops that clock the assertion as well, and all synchronously reset flops enter reset on
 the same edge. The core synchronizer runs on the free-running clk. The core reset then
-passes distribution registers, one to the middle of the spine, two to each end, one for
-each column and one inside each partition. Other flops are reset synchronously, because
-the kit's scan flop has no reset pin. The TAP consists of asynchronous-clear flops that a
-two-flop synchronizer on tck clears, which lets it reset with tck stopped.
+passes distribution registers, one to the middle of the spine and two to each end. To the
+logic of a partition it passes three, a spine stage and the column register under each
+column and the partition's own input register. Other flops are reset synchronously,
+because the kit's scan flop has no reset pin. The TAP consists of asynchronous-clear flops
+that a two-flop synchronizer on tck clears, which lets it reset with tck stopped. Its
+release passes the same synchronizer, so the TAP leaves Test-Logic-Reset only some tck
+edges after tap_trst_n rises (Detector Cluster Interface, section 7.3).
 
 The rst_n path reaches the units on fixed clk edges. The table below gives, for each group
 of units, the clk edge after the fall of rst_n on which it enters reset and the first edge
@@ -588,12 +630,18 @@ After rst_n alone the sample stream restarts with window 0, windows in flight ar
 and the register file keeps its shadow and committed sets, which are sent again as
 described in section 7.2. After axi_rst_n alone, a transfer that has not yet sent its
 commit word is abandoned and the partitions keep their active sets. After tap_trst_n
-alone, MBIST_CTRL is 0, which ends a BIST run. The rst_n length is set by the sample
-credits that the partitions may still return when the reset starts. They must reach the
-distributor while it is held, which takes about 8 cycles, and 16 cycles cover that with
-margin. The axi_rst_n length covers the synchronizer and the two ordinary flops, and lets
-the transfer unit see the reset and abandon a transfer. No port accepts a transfer while
-the logic behind it is in reset (Detector Cluster Interface, section 7).
+alone, MBIST_CTRL is 0, which ends a BIST run, and the ingress stays closed until the next
+rst_n (section 10.2).
+
+The rst_n length is set by the sample credits that the partitions may still return when
+the reset starts. A partition sends its last credit pulse before the 6th clk edge after
+rst_n falls, and from column 3 that pulse reaches the distributor's counter on the 11th
+edge. The distributor is held until the 6th edge after rst_n rises, so rst_n must be low
+for at least 5 clk cycles. Beats, LLR words and LLR credits that are in flight when rst_n
+falls are flushed sooner. The minimum of 16 cycles covers all of them with margin. The
+axi_rst_n length covers the synchronizer and the two ordinary flops, and lets the transfer
+unit see the reset and abandon a transfer. No port accepts a transfer while the logic
+behind it is in reset (Detector Cluster Interface, section 7).
 
 10 Test
 =======
@@ -622,9 +670,14 @@ registers are specified in the Detector Cluster Interface, section 6.
 The BIST sequencer synchronizes MBIST_CTRL into clk with two flops and drives
 ``mbist_run`` of all eight partitions. It gathers ``mbist_done`` and ``mbist_fail`` in
 clk, and the TAP synchronizes done into tck with two flops and captures the fail bits only
-once done is set, when they are stable. While ``mbist_run`` is high, ``in_ready`` and
-``out_valid`` are low, windows in flight are lost, and rst_n must be pulsed after the BIST
-before traffic resumes.
+once done is set, when they are stable.
+
+A BIST run overwrites the macros and leaves the partitions' state invalid. The distributor
+and the collector therefore close the ingress and the egress when ``mbist_run`` rises and
+keep them closed until the next rst_n, also after MBIST_CTRL has been cleared. From the
+start of the run, ``in_ready`` and ``out_valid`` stay low, STATUS bit ``core_ready`` reads 0,
+and windows in flight are lost. rst_n then restarts the stream as in section 9, with the
+tap resend of section 7.2.
 
 Each partition runs March C- on its six macros in parallel at clk, with all-zero and
 all-one words, over one address counter from 0 to 255:
@@ -659,39 +712,54 @@ each other. Until insertion, ``scan_out`` is tied low at both levels.
 11 Floorplan
 ============
 
-The cluster is about 621 x 248 um (2.5:1). Two rows of four partitions stand above a
+The cluster is about 561 x 225 um (2.5:1). Two rows of four partitions stand above a
 spine 46 um tall along the south edge, which holds all top-level units. Each partition is
-145.4 x 94.2 um (1.54:1). The main dimensions follow from the outline as shown below.
+130.5 x 82.6 um (1.58:1). Its size follows from the synthesized cell area and the 53%
+utilization, and the cluster's size from the partitions, as derived below.
 
-==========================================  ==========================================
+==========================================  ==================================================
 Dimension                                   Derivation
-==========================================  ==========================================
-width about 621 um                          4 x 145.4 + 3 x 12 = 617.6 um of
-                                            partitions and channels, plus margins
-height about 248 um                         46 + 94.2 + 12 + 94.2 = 246.4 um, plus
-                                            margins
-keep-out centre                             621 / 3 = 207 um from the west edge
-band north of the keep-out                  46 - 40 = 6 um of spine
-partition area                              145.4 x 94.2 = 13,697 um2
-macro area per partition                    2 x 16.72 x 42.0 + 4 x 14.63 x 6.0
-                                            = 1756 um2 (12.8%)
-macro edge length                           2 x 16.72 + 4 x 14.63 = 92 of 145.4 um
-standard cells at 53% utilization           0.53 x 13,697 - 1756 = 5503 um2,
-                                            0.229 um2 per cell at 24,000 cells
-==========================================  ==========================================
+==========================================  ==================================================
+partition cells after synthesis             5145 um2 with the macros, less 1756 um2 of
+                                            macros = 3389 um2 (23,515 cells, synthesis of the
+                                            partition at the slow corner)
+partition cells as placed                   about 3865 um2 with the scan flops, repair
+                                            buffers and tap cells, 14% above synthesis
+                                            (first placement of the partition)
+macro area per partition                    2 x 16.72 x 42.0 + 4 x 14.63 x 6.0 = 1756 um2
+partition core at 53% utilization           (3865 + 1756) / 0.53 = 10,606 um2, laid out as
+                                            2396 sites by 304 rows = 129.38 x 82.08 um
+                                            = 10,620 um2
+partition die                               the core and 10 sites and one row on each side,
+                                            130.46 x 82.62 um, 1.58:1, a whole number of
+                                            0.432 um steps (8 sites, 9 M5 tracks) wide
+macro edge length                           2 x 16.72 + 4 x 14.63 = 92 of 130.5 um
+channel between columns                     12 um, rounded down to 27 steps of 0.432 um
+                                            = 11.66 um
+cluster width about 561 um                  4 x 130.46 + 3 x 11.66 = 556.85 um, plus
+                                            2.05 um on each side = 560.95 um
+cluster height about 225 um                 46.17 (spine, to the next row) + 82.62 + 11.88
+                                            (channel, to the next row) + 82.62 = 223.29 um,
+                                            plus 1.35 um = 224.64 um
+cluster aspect ratio                        560.95 / 224.64 = 2.50
+keep-out centre                             560.95 / 3 = 187.0 um from the west edge,
+                                            keep-out from 167.0 to 207.0 um, under column 1
+                                            (144.3 to 274.8 um)
+band north of the keep-out                  46.17 - 40 = 6.2 um of spine
+==========================================  ==================================================
 
-Utilization counts the cells and the macros over the partition's area. The keep-out for
-the chip's process and thermal monitor is 40 x 40 um on the south edge, with its centre a
-third of the die width from the west edge. It holds no cells and no routing below M8, and
-it lies inside the spine under column 1. The distributor stands at the spine's west end
-beside the ingress pins and the collector at its east end beside the egress pins. The AXI
-slave, TAP, BIST sequencer and clock generator stand in the middle of the spine east of
-the keep-out. Spine signals pass north of the keep-out and over the partitions on M7,
-which runs north to south.
+Utilization counts the cells, tap cells and macros over the partition's core area. The
+keep-out for the chip's process and thermal monitor is 40 x 40 um on the south edge, with
+its centre a third of the die width from the west edge. It holds no cells and no routing
+below M8, and it lies inside the spine under column 1. The distributor stands at the
+spine's west end beside the ingress pins and the collector at its east end beside the
+egress pins. The AXI slave, TAP, BIST sequencer and clock generator stand in the middle of
+the spine east of the keep-out. Spine signals pass north of the keep-out and over the
+partitions on M7, which runs north to south.
 
 Each partition has its signal pins on its south edge on M5, and its supply pins on M6. The
-south row thus faces the spine with its pins, and the north row the 12 um channel between
-the rows. The vertical channels are 12 um wide. The six macros stand along each
+south row thus faces the spine with its pins, and the north row the 11.9 um channel
+between the rows. The vertical channels are 11.66 um wide. The six macros stand along each
 partition's north edge, from west to east fwd_ram0, smp_ram0, llr1_ram, out_ram, smp_ram1
 and fwd_ram1. They are mirrored in pairs, so their pin edges face three channels of logic.
 The north-edge ports of the cluster sit at the tops of the channels and reach the spine on
@@ -720,7 +788,7 @@ mesh.
 ---------
 
 M8 and M9 carry the supply mesh from alternating VDD and VSS bumps at a 50 um pitch. Each
-rail then has one bump per 5000 um2, about 31 per rail over the cluster. No bump stands
+rail then has one bump per 5000 um2, about 25 per rail over the cluster. No bump stands
 over the keep-out. The partitions are fed at their M6 pins. Each bump is modelled as its
 pad on the M9 straps, not as a point, and the bumps next to the keep-out are checked
 first.
@@ -756,8 +824,8 @@ The main margins of the design follow from the figures above and are collected b
 =====================================  ========================  ================  =========
 Quantity                               Limit                     Design            Margin
 =====================================  ========================  ================  =========
-cluster throughput                     2.67 symbols per cycle    2.78              4.3%
-engine cycles per window               736                       at most 711       25
+cluster throughput                     2.67 symbols per cycle    2.84              6.6%
+engine cycles per window               736                       664               72
 ACS path metric spread                 below 4096                at most 3840      256
 ACS candidate difference               below 4096                at most 2048      2048
 canceller reach at K = 12              16, the overlap           15                1
@@ -767,13 +835,16 @@ llr1_ram and out_ram words per engine  32                        32             
 sample FIFO drain, R = 14, D = 16      0.53 beats per cycle      0.5 to 0.75
 LLR drain of column 0, R = 16          0.70 words per cycle      0.75              7%
 logic time per clk cycle, slow corner  1000 ps period            about 924 ps
-memory BIST                            50,000 clk cycles         about 3600        46,400
-partition aspect ratio                 1.6                       1.54
-cluster aspect ratio                   about 2.5                 2.5
+memory BIST                            50,000 clk cycles         2670              47,330
+partition aspect ratio                 1.6                       1.58
+cluster aspect ratio                   about 2.5                 2.50
+channel width                          12 um                     11.66 and 11.88   0.12 um
 =====================================  ========================  ================  =========
 
-The memory BIST figure is an estimate, made of the 2566-cycle March and about 50 tck
-cycles of TAP sequence at 20 clk cycles each. The logic time is the 1000 ps period less
-30 ps of setup uncertainty, derated by 5% OCV on the data path, and it bounds the ACS
-loops and the canceller sum. Cell budgets are 24,000 for a partition and 16,000
-for the top level, and the locked ceilings are twice these.
+The throughput and the engine cycles are the figures of the sustained runs of the cluster
+and partition testbenches (section 5.5). The memory BIST figure is that of the cluster
+testbench's mbist run (``+test=mbist``, figure ``mbist_cycles``), counted in clk cycles
+from the Update-DR of the command to the Capture-DR that shows done. The logic time is the
+1000 ps period less 30 ps of setup uncertainty, derated by 5% OCV on the data path, and it
+bounds the ACS loops and the canceller sum. Cell budgets are 24,000 for a partition and
+16,000 for the top level, and the locked ceilings are twice these.
