@@ -500,7 +500,12 @@ module ftnd_cluster
   // Scan
   // ==========================================================================
 
-  // Chains are stitched after placement, and the outputs stay low until then.
-  assign scan_out = '0;
+  // Partition chains go straight to their ports. The top's own chains are
+  // stitched after placement, and their outputs stay low until then.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_scan_out
+    assign scan_out[p*PART_SCAN_CHAINS +: PART_SCAN_CHAINS] = part_scan_out[p];
+  end
+
+  assign scan_out[PARTITIONS*PART_SCAN_CHAINS +: TOP_SCAN_CHAINS] = '0;
 
 endmodule
