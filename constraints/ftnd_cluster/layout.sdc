@@ -1,0 +1,35 @@
+# ============================================================================
+# layout.sdc  Constraints of the cluster's synthesis and layout
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# axi_clk is clk divided by two outside the cluster, with the same time
+# origin, so the two are timed as one synchronous pair.
+create_clock -name clk     -period 1000  [get_ports clk]
+create_clock -name axi_clk -period 2000  [get_ports axi_clk]
+create_clock -name tck     -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# The clock generator's scan enable register is held low (QN high), so that
+# the AXI domain takes axi_clk alone and not both clocks through its test
+# multiplexer. The scan inputs of the flops stay timed, and the partitions'
+# scan and BIST enables stay free.
+set_case_analysis 1 [get_pins {u_clock_generator.scan_enable*/QN}]
+
+# ----------------------------------------------------------------------------
+# Interfaces
+# ----------------------------------------------------------------------------
+set core_clock      clk
+set bus_clock       axi_clk
+set ingress_budget  400
+set egress_budget   500
+set bus_budget      1000
+set scan_budget     200
+set scan_clocks     [lrepeat [llength [get_ports {scan_in[*]}]] clk]
+source constraints/ftnd_cluster/common.sdc
