@@ -1,0 +1,383 @@
+# ============================================================================
+# Makefile  Build of the detector cluster
+# ============================================================================
+
+include tools/tools.mk
+include flow/settings.mk
+
+THREADS          ?= 8
+CPUS             ?= 7-14
+PIN              := taskset -c $(CPUS)
+ODB_PYTHON       := openroad -python -no_init -no_splash -exit
+
+export FLOW_HOME PLATFORM_DIR TECH_LEF TAP_CELL SCAN_CELL PLAIN_FLOP
+export PNR_DONT_USE := $(PNR_DONT_USE)
+
+.PHONY: all FORCE synth-part floorplan-part place-part abstract-part check-part \
+        equiv-part early-part ci-part synth-top floorplan-top place-top check-top \
+        early-top ci-top ci clean-part clean-top
+.DELETE_ON_ERROR:
+
+all: place-part
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the hashes of a stage's inputs and its settings, and is
+# rewritten only when they change, so a stage runs again only when what it
+# reads has changed, whatever the files' dates.
+define stamp
+	@$(shell mkdir -p $(@D))$(file >$@.settings,$(strip $(1)))
+	@sha256sum $(filter-out FORCE,$^) $@.settings > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stage runners
+# ----------------------------------------------------------------------------
+# $(1) script, $(2) log; the environment comes before the call.
+layout_stage = $(PIN) $(PNR_RUN) -log $(2) $(1) > /dev/null \
+               || { tail -20 $(2); exit 1; }
+python_stage = $(PIN) $(ODB_PYTHON) $(1) > $(2) 2>&1 \
+               || { tail -20 $(2); exit 1; }
+
+# ============================================================================
+# Partition
+# ============================================================================
+PART             := build/ftnd_part
+PART_RTL          = rtl/common/ftnd_pkg.sv \
+                    $(filter-out rtl/common/ftnd_pkg.sv,$(wildcard rtl/common/*.sv)) \
+                    $(wildcard rtl/part/*.sv)
+PART_SDC         := constraints/ftnd_part/layout.sdc
+PART_SDC_FILES   := $(wildcard constraints/ftnd_part/*.sdc)
+
+part_views        = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
+                    MACRO_LEFS="$(SRAM_LEFS)" LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(SRAM_LIBS)" \
+                    TOP_LAYER=$(PART_TOP_LAYER)
+part_scan         = SCAN_IN_PORT=scan_in \
+                    SCAN_OUT_PORT=scan_out SCAN_ENABLE_NET=scan_en SCAN_EXCLUDE= \
+                    SCAN_BAND_UM=4.32
+
+synth-part:     $(PART)/1_synth.v
+floorplan-part: $(PART)/2_floorplan.def
+place-part:     $(PART)/6_place.odb
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(PART)/1_synth.stamp: $(PART_RTL) $(SYNTH_SCRIPT) $(PART_SDC_FILES) FORCE
+	$(call stamp,$(SLOW_LIBS) $(SRAM_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+$(PART)/1_synth.v: $(PART)/1_synth.stamp
+	@echo "synthesis   ftnd_part"
+	@rm -rf $(PART)/synth && mkdir -p $(PART)/synth
+	@DESIGN=ftnd_part OUT_DIR=$(PART)/synth THREADS=$(THREADS) \
+	  RTL_FILES="$(PART_RTL)" LIB_FILES="$(SLOW_LIBS)" MACRO_LIB_FILES="$(SRAM_LIBS)" \
+	  DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) BLACKBOXES= \
+	  SDC_FILE=$(PART_SDC) \
+	  $(PIN) $(SYNTH_RUN) > $(PART)/synth/synth.log 2>&1 \
+	  || { tail -20 $(PART)/synth/synth.log; exit 1; }
+	@cp $(PART)/synth/synth.v $@
+	@grep -E "^(cells|registers|area|worst)" $(PART)/synth/results.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros and pins
+# ----------------------------------------------------------------------------
+$(PART)/2_floorplan.stamp: $(PART)/1_synth.v flow/platform.tcl flow/part/floorplan.tcl \
+                           flow/layout_db.py flow/place_macros.py flow/place_pins.py FORCE
+	$(call stamp,$(PART_DIE) $(PART_CORE))
+
+$(PART)/2_floorplan.def: $(PART)/2_floorplan.stamp
+	@echo "floorplan   ftnd_part"
+	@$(part_views) NETLIST=$(PART)/1_synth.v DIE="$(PART_DIE)" CORE="$(PART_CORE)" \
+	  OUT_DEF=$(PART)/2_1_die.def \
+	  $(call layout_stage,flow/part/floorplan.tcl,$(PART)/2_1_die.log)
+	@$(part_views) IN_DEF=$(PART)/2_1_die.def OUT_DEF=$(PART)/2_2_macros.def \
+	  $(call python_stage,flow/place_macros.py,$(PART)/2_2_macros.log)
+	@$(part_views) IN_DEF=$(PART)/2_2_macros.def OUT_DEF=$@ \
+	  $(call python_stage,flow/place_pins.py,$(PART)/2_3_pins.log)
+	@grep -h "place_" $(PART)/2_2_macros.log $(PART)/2_3_pins.log
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+$(PART)/3_scan.stamp: $(PART)/2_floorplan.def flow/platform.tcl flow/scan_swap.tcl FORCE
+	$(call stamp,$(part_scan))
+
+$(PART)/3_scan.odb: $(PART)/3_scan.stamp
+	@echo "scan swap   ftnd_part"
+	@$(part_views) $(part_scan) IN_DEF=$(PART)/2_floorplan.def OUT_DB=$@ \
+	  $(call layout_stage,flow/scan_swap.tcl,$(PART)/3_scan.log)
+	@grep "scan_swap:" $(PART)/3_scan.log
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+$(PART)/4_pdn.stamp: $(PART)/3_scan.odb flow/platform.tcl flow/part/pdn.tcl FORCE
+	$(call stamp,$(TAP_CELL))
+
+$(PART)/4_pdn.odb: $(PART)/4_pdn.stamp
+	@echo "power grid  ftnd_part"
+	@$(part_views) IN_DB=$(PART)/3_scan.odb OUT_DB=$@ \
+	  $(call layout_stage,flow/part/pdn.tcl,$(PART)/4_pdn.log)
+
+# ----------------------------------------------------------------------------
+# Global placement and scan chains
+# ----------------------------------------------------------------------------
+$(PART)/5_1_global.stamp: $(PART)/4_pdn.odb $(PART_SDC_FILES) flow/platform.tcl \
+                          flow/part/place.tcl FORCE
+	$(call stamp,$(PART_DENSITY) $(PNR_DONT_USE) $(PART_TOP_LAYER))
+
+$(PART)/5_1_global.odb: $(PART)/5_1_global.stamp
+	@echo "global      ftnd_part"
+	@$(part_views) IN_DB=$(PART)/4_pdn.odb OUT_DB=$@ SDC_FILE=$(PART_SDC) \
+	  DENSITY=$(PART_DENSITY) \
+	  $(call layout_stage,flow/part/place.tcl,$(PART)/5_1_global.log)
+
+$(PART)/5_2_stitch.stamp: $(PART)/5_1_global.odb flow/platform.tcl flow/scan_stitch.tcl FORCE
+	$(call stamp,$(part_scan))
+
+$(PART)/5_2_stitch.odb: $(PART)/5_2_stitch.stamp
+	@echo "scan chains ftnd_part"
+	@$(part_views) $(part_scan) IN_DB=$(PART)/5_1_global.odb OUT_DB=$@ \
+	  $(call layout_stage,flow/scan_stitch.tcl,$(PART)/5_2_stitch.log)
+	@grep "scan_stitch:" $(PART)/5_2_stitch.log
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+$(PART)/6_place.stamp: $(PART)/5_2_stitch.odb $(PART_SDC_FILES) flow/platform.tcl \
+                       flow/part/detail.tcl flow/part/report.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE) $(PART_TOP_LAYER))
+
+$(PART)/6_place.odb: $(PART)/6_place.stamp
+	@echo "detail      ftnd_part"
+	@$(part_views) IN_DB=$(PART)/5_2_stitch.odb OUT_DB=$@ SDC_FILE=$(PART_SDC) \
+	  OUT_DEF=$(PART)/6_place.def OUT_NETLIST=$(PART)/6_place.v \
+	  REPORT_DIR=$(PART)/reports \
+	  $(call layout_stage,flow/part/detail.tcl,$(PART)/6_place.log)
+	@cat $(PART)/reports/classes.txt $(PART)/reports/flavours.txt
+
+# ----------------------------------------------------------------------------
+# Abstract views, one corner a session
+# ----------------------------------------------------------------------------
+PART_ABSTRACT    := $(PART)/ftnd_part.lef $(PART)/ftnd_part_slow.lib \
+                    $(PART)/ftnd_part_fast.lib $(PART)/ftnd_part_typical.lib
+
+abstract-part: $(PART_ABSTRACT)
+
+$(PART)/7_abstract.stamp: $(PART)/6_place.odb $(PART_SDC_FILES) flow/platform.tcl \
+                          flow/part/abstract.tcl FORCE
+	$(call stamp,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
+
+$(PART_ABSTRACT) &: $(PART)/7_abstract.stamp
+	@echo "abstract    ftnd_part slow"
+	@$(part_views) IN_DB=$(PART)/6_place.odb SDC_FILE=$(PART_SDC) CORNER=slow \
+	  OUT_LIB=$(PART)/ftnd_part_slow.lib OUT_LEF=$(PART)/ftnd_part.lef \
+	  $(call layout_stage,flow/part/abstract.tcl,$(PART)/7_abstract_slow.log)
+	@echo "abstract    ftnd_part fast"
+	@$(part_views) LIBS="$(FAST_LIBS)" IN_DB=$(PART)/6_place.odb SDC_FILE=$(PART_SDC) \
+	  CORNER=fast OUT_LIB=$(PART)/ftnd_part_fast.lib OUT_LEF= \
+	  $(call layout_stage,flow/part/abstract.tcl,$(PART)/7_abstract_fast.log)
+	@echo "abstract    ftnd_part typical"
+	@$(part_views) LIBS="$(TYPICAL_LIBS)" IN_DB=$(PART)/6_place.odb SDC_FILE=$(PART_SDC) \
+	  CORNER=typical OUT_LIB=$(PART)/ftnd_part_typical.lib OUT_LEF= \
+	  $(call layout_stage,flow/part/abstract.tcl,$(PART)/7_abstract_typical.log)
+
+# ----------------------------------------------------------------------------
+# Checks of the placed partition
+# ----------------------------------------------------------------------------
+# Constraints of every mode must match, the flow's and the modes without
+# scan enable must leave no endpoint unconstrained, and macros and supplies
+# must be legal; then the placed design is held to its floorplan and scan
+# targets.
+PART_MODES       := func shift capture mbist layout
+PART_COUNTED     := func capture mbist layout
+
+check-part: $(PART)/6_place.odb
+	@for mode in $(PART_MODES); do \
+	  echo "check       ftnd_part $$mode"; \
+	  $(part_views) IN_DB=$(PART)/6_place.odb SDC_FILE=constraints/ftnd_part/$$mode.sdc \
+	    COUNT_ENDPOINTS=$(if $(filter $$mode,$(PART_COUNTED)),1,0) MACRO_ORIENTS="$(MACRO_ORIENTS)" \
+	    $(call layout_stage,flow/check_flow.tcl,$(PART)/check_$$mode.log) || exit 1; \
+	  grep "check_flow:" $(PART)/check_$$mode.log; \
+	done
+	@$(part_views) IN_DEF=$(PART)/6_place.def LIMITS=signoff/ftnd_part.limits.toml \
+	  TOP_LAYER=$(PART_TOP_LAYER) TOP_SUPPLY_LAYER=$(PART_TOP_LAYER) ASPECT_RANGE="$(PART_ASPECT)" \
+	  UTILIZATION_PCT=$(PART_UTILIZATION) UTILIZATION_MARGIN_PCT=$(UTIL_MARGIN) \
+	  MACRO_CHANNEL_UM=$(MACRO_CHANNEL_UM) NORTH_EDGE_MACROS="$(SRAM_NAMES)" \
+	  CHAIN_LIMIT=$(CHAIN_LIMIT) CHAIN_SPREAD_PCT=$(CHAIN_SPREAD_PCT) CHAIN_REPORT=$(PART)/chains.txt \
+	  SCAN_CELL=$(SCAN_CELL) \
+	  $(call python_stage,flow/check_targets.py,$(PART)/check_targets.log); \
+	  status=$$?; grep "check_targets:" $(PART)/check_targets.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+$(PART)/reference.v: $(PART_RTL)
+	@$(SYNTH_REFERENCE) --top ftnd_part $(addprefix --lib ,$(SLOW_LIBS) $(SRAM_LIBS)) \
+	  --remove-port scan_out --findings $(PART)/reference.found -o $@ $(PART_RTL) \
+	  > $(PART)/reference.log 2>&1 || { tail $(PART)/reference.log; exit 1; }
+
+equiv-part: $(PART)/6_place.odb $(PART)/reference.v
+	@echo "equivalence ftnd_part"
+	$(call equiv_run,ftnd_part,$(PART)/equiv,$(PART)/6_place.v,$(PART)/reference.v,\
+	  $(PART)/synth/stages,scan_out,$(SLOW_LIBS) $(SRAM_LIBS))
+
+# ----------------------------------------------------------------------------
+# Early sign-off and CI
+# ----------------------------------------------------------------------------
+early-part: $(PART)/6_place.odb
+	$(PIN) signoff run signoff/ftnd_part.toml --early $(PART)/6_place.def
+
+ci-part: check-part equiv-part early-part
+
+clean-part:
+	rm -rf $(PART)
+
+# ============================================================================
+# Cluster
+# ============================================================================
+TOP              := build/ftnd_cluster
+TOP_RTL           = rtl/common/ftnd_pkg.sv \
+                    $(filter-out rtl/common/ftnd_pkg.sv,$(wildcard rtl/common/*.sv)) \
+                    $(wildcard rtl/top/*.sv) $(wildcard rtl/part/*.sv)
+TOP_SDC          := constraints/ftnd_cluster/layout.sdc
+TOP_SDC_FILES    := $(wildcard constraints/ftnd_cluster/*.sdc)
+PART_VIEWS       := $(PART)/ftnd_part.lef $(PART)/ftnd_part_slow.lib
+
+top_views         = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
+                    MACRO_LEFS="$(SRAM_LEFS) $(PART)/ftnd_part.lef" LIBS="$(SLOW_LIBS)" \
+                    MACRO_LIBS="$(SRAM_LIBS) $(PART)/ftnd_part_slow.lib" TOP_LAYER=$(TOP_TOP_LAYER)
+top_scan          = SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out SCAN_ENABLE_REGISTER=u_clock_generator.scan_enable \
+                    SCAN_EXCLUDE='^(u_clock_generator|u_reset_control)\.' SCAN_BAND_UM=4.32
+
+synth-top:     $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.def
+place-top:     $(TOP)/6_place.odb
+
+# ----------------------------------------------------------------------------
+# Synthesis, with the partition as its slow view
+# ----------------------------------------------------------------------------
+$(TOP)/1_synth.stamp: $(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC_FILES) $(PART_VIEWS) FORCE
+	$(call stamp,$(SLOW_LIBS) $(SRAM_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.stamp
+	@echo "synthesis   ftnd_cluster"
+	@rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
+	@DESIGN=ftnd_cluster OUT_DIR=$(TOP)/synth THREADS=$(THREADS) \
+	  RTL_FILES="$(TOP_RTL)" LIB_FILES="$(SLOW_LIBS)" \
+	  MACRO_LIB_FILES="$(SRAM_LIBS) $(PART)/ftnd_part_slow.lib" \
+	  DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) BLACKBOXES=ftnd_part \
+	  SDC_FILE=$(TOP_SDC) \
+	  $(PIN) $(SYNTH_RUN) > $(TOP)/synth/synth.log 2>&1 \
+	  || { tail -20 $(TOP)/synth/synth.log; exit 1; }
+	@cp $(TOP)/synth/synth.v $@
+	@grep -E "^(cells|registers|area|worst)" $(TOP)/synth/results.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan, partitions, keep-out and pins
+# ----------------------------------------------------------------------------
+$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(PART_VIEWS) flow/platform.tcl flow/top/floorplan.tcl \
+                          flow/layout_db.py flow/place_partitions.py flow/place_pins.py FORCE
+	$(call stamp,$(TOP_DIE) $(TOP_CORE))
+
+$(TOP)/2_floorplan.def: $(TOP)/2_floorplan.stamp
+	@echo "floorplan   ftnd_cluster"
+	@$(top_views) NETLIST=$(TOP)/1_synth.v DIE="$(TOP_DIE)" CORE="$(TOP_CORE)" \
+	  OUT_DEF=$(TOP)/2_1_die.def \
+	  $(call layout_stage,flow/top/floorplan.tcl,$(TOP)/2_1_die.log)
+	@$(top_views) IN_DEF=$(TOP)/2_1_die.def OUT_DEF=$(TOP)/2_2_partitions.def \
+	  $(call python_stage,flow/place_partitions.py,$(TOP)/2_2_partitions.log)
+	@$(top_views) IN_DEF=$(TOP)/2_2_partitions.def OUT_DEF=$@ \
+	  $(call python_stage,flow/place_pins.py,$(TOP)/2_3_pins.log)
+	@grep -h "place_" $(TOP)/2_2_partitions.log $(TOP)/2_3_pins.log
+
+# ----------------------------------------------------------------------------
+# Scan flops and power grid
+# ----------------------------------------------------------------------------
+$(TOP)/3_scan.stamp: $(TOP)/2_floorplan.def flow/platform.tcl flow/scan_swap.tcl FORCE
+	$(call stamp,$(top_scan))
+
+$(TOP)/3_scan.odb: $(TOP)/3_scan.stamp
+	@echo "scan swap   ftnd_cluster"
+	@$(top_views) $(top_scan) IN_DEF=$(TOP)/2_floorplan.def OUT_DB=$@ \
+	  $(call layout_stage,flow/scan_swap.tcl,$(TOP)/3_scan.log)
+	@grep "scan_swap:" $(TOP)/3_scan.log
+
+$(TOP)/4_pdn.stamp: $(TOP)/3_scan.odb flow/platform.tcl flow/top/pdn.tcl FORCE
+	$(call stamp,$(TAP_CELL))
+
+$(TOP)/4_pdn.odb: $(TOP)/4_pdn.stamp
+	@echo "power grid  ftnd_cluster"
+	@$(top_views) IN_DB=$(TOP)/3_scan.odb OUT_DB=$@ \
+	  $(call layout_stage,flow/top/pdn.tcl,$(TOP)/4_pdn.log)
+
+# ----------------------------------------------------------------------------
+# Placement and scan chains
+# ----------------------------------------------------------------------------
+$(TOP)/5_1_global.stamp: $(TOP)/4_pdn.odb $(TOP_SDC_FILES) flow/platform.tcl flow/top/place.tcl FORCE
+	$(call stamp,$(TOP_DENSITY) $(PNR_DONT_USE) $(TOP_TOP_LAYER))
+
+$(TOP)/5_1_global.odb: $(TOP)/5_1_global.stamp
+	@echo "global      ftnd_cluster"
+	@$(top_views) IN_DB=$(TOP)/4_pdn.odb OUT_DB=$@ SDC_FILE=$(TOP_SDC) DENSITY=$(TOP_DENSITY) \
+	  $(call layout_stage,flow/top/place.tcl,$(TOP)/5_1_global.log)
+
+$(TOP)/5_2_stitch.stamp: $(TOP)/5_1_global.odb flow/platform.tcl flow/scan_stitch.tcl FORCE
+	$(call stamp,$(top_scan))
+
+$(TOP)/5_2_stitch.odb: $(TOP)/5_2_stitch.stamp
+	@echo "scan chains ftnd_cluster"
+	@$(top_views) $(top_scan) IN_DB=$(TOP)/5_1_global.odb OUT_DB=$@ \
+	  $(call layout_stage,flow/scan_stitch.tcl,$(TOP)/5_2_stitch.log)
+	@grep "scan_stitch:" $(TOP)/5_2_stitch.log
+
+$(TOP)/6_place.stamp: $(TOP)/5_2_stitch.odb $(TOP_SDC_FILES) flow/platform.tcl \
+                      flow/top/detail.tcl flow/top/report.tcl FORCE
+	$(call stamp,$(PNR_DONT_USE) $(TOP_TOP_LAYER))
+
+$(TOP)/6_place.odb: $(TOP)/6_place.stamp
+	@echo "detail      ftnd_cluster"
+	@$(top_views) IN_DB=$(TOP)/5_2_stitch.odb OUT_DB=$@ SDC_FILE=$(TOP_SDC) \
+	  OUT_DEF=$(TOP)/6_place.def OUT_NETLIST=$(TOP)/6_place.v REPORT_DIR=$(TOP)/reports \
+	  $(call layout_stage,flow/top/detail.tcl,$(TOP)/6_place.log)
+	@cat $(TOP)/reports/classes.txt $(TOP)/reports/cells.txt
+
+# ----------------------------------------------------------------------------
+# Checks of the placed cluster
+# ----------------------------------------------------------------------------
+TOP_MODES        := func shift capture mbist layout
+
+check-top: $(TOP)/6_place.odb check-part
+	@for mode in $(TOP_MODES); do \
+	  echo "check       ftnd_cluster $$mode"; \
+	  $(top_views) IN_DB=$(TOP)/6_place.odb SDC_FILE=constraints/ftnd_cluster/$$mode.sdc \
+	    COUNT_ENDPOINTS=1 MACRO_ORIENTS=R0 \
+	    $(call layout_stage,flow/check_flow.tcl,$(TOP)/check_$$mode.log) || exit 1; \
+	  grep "check_flow:" $(TOP)/check_$$mode.log; \
+	done
+	@$(top_views) IN_DEF=$(TOP)/6_place.def LIMITS=signoff/ftnd_cluster.limits.toml \
+	  TOP_LAYER=$(TOP_TOP_LAYER) TOP_SUPPLY_LAYER=$(TOP_SUPPLY_LAYER) ASPECT_RANGE="$(TOP_ASPECT)" \
+	  MACRO_CHANNEL_UM=$(MACRO_CHANNEL_UM) KEEPOUT_UM=40 KEEPOUT_LOWEST_LAYER=M8 \
+	  CHANNEL_LIMIT_UM=12 CHAIN_LIMIT=$(CHAIN_LIMIT) CHAIN_SPREAD_PCT=$(CHAIN_SPREAD_PCT) \
+	  CHAIN_REPORT=$(TOP)/chains.txt OTHER_CHAINS=$(PART)/chains.txt SCAN_CELL=$(SCAN_CELL) \
+	  $(call python_stage,flow/check_targets.py,$(TOP)/check_targets.log); \
+	  status=$$?; grep "check_targets:" $(TOP)/check_targets.log; exit $$status
+
+early-top: $(TOP)/6_place.odb
+	$(PIN) signoff run signoff/ftnd_cluster.toml --early $(TOP)/6_place.def -D part_views=$(PART)
+
+ci-top: check-top early-top
+
+# The whole CI: the partition through placement, its checks, its proof and
+# its early sign-off, then the cluster on the partition's views.
+ci: ci-part ci-top
+
+clean-top:
+	rm -rf $(TOP)
+
+include flow/part_backend.mk
+include checks/checks.mk

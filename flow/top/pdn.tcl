@@ -1,0 +1,58 @@
+# ============================================================================
+# pdn.tcl  Taps and power grid of the cluster
+# ============================================================================
+
+source flow/platform.tcl
+read_db $::env(IN_DB)
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+tapcell -distance 25 \
+        -tapcell_master $::env(TAP_CELL) \
+        -endcap_master  $::env(TAP_CELL) \
+        -halo_width_x   1.0 \
+        -halo_width_y   1.0
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Cell grid and mesh
+# ----------------------------------------------------------------------------
+# M9 and M8 carry a VDD and a VSS strap 6 um apart under each column and
+# row of bumps, which stand 50 um apart. M7 straps cross the partitions
+# and take the spine's M6 straps up to the mesh.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
+add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
+add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 4.400 -pitch 50.0  -offset 20.0
+add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 4.400 -pitch 50.0  -offset 25.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Partition grid
+# ----------------------------------------------------------------------------
+# Each partition's supply pins are its M6 straps, reached by the M7 straps.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ftnd_part
+add_pdn_stripe  -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8}
+
+pdngen
+global_connect
+
+write_db $::env(OUT_DB)
