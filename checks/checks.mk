@@ -1,0 +1,247 @@
+# ============================================================================
+# checks.mk  Scan, reset, BIST and target checks beside sign-off
+# ============================================================================
+
+include tools/sim_checks.mk
+
+CHECKS           := build/checks
+CHECK_CPUS       ?= 4-6
+CHECK_PIN        := taskset -c $(CHECK_CPUS)
+
+.PHONY: checks check-scan-part check-scan-cluster check-clocks-rtl check-xprop-rtl \
+        check-xprop-netlist check-mbist check-mbist-rtl check-targets check-faults
+
+checks: check-scan-part check-clocks-rtl check-scan-cluster check-xprop-rtl \
+        check-xprop-netlist check-mbist-rtl check-mbist check-targets
+
+# ----------------------------------------------------------------------------
+# Designs under check
+# ----------------------------------------------------------------------------
+# The placed databases stand in until the final ones exist: set both stages
+# to the final one then.
+CHECK_PART_STAGE ?= 6_place
+CHECK_TOP_STAGE  ?= 6_place
+CHECK_PART_DB    := build/ftnd_part/$(CHECK_PART_STAGE).odb
+CHECK_TOP_DB     := build/ftnd_cluster/$(CHECK_TOP_STAGE).odb
+CHECK_PART_V     := build/ftnd_part/$(CHECK_PART_STAGE).v
+CHECK_TOP_V      := build/ftnd_cluster/$(CHECK_TOP_STAGE).v
+CHECK_PART_DEF   := build/ftnd_part/$(CHECK_PART_STAGE).def
+CHECK_TOP_DEF    := build/ftnd_cluster/$(CHECK_TOP_STAGE).def
+
+# Runs on netlists carry the stages in their names, so that a change of
+# stage runs them again.
+PART_TAG         := $(CHECK_PART_STAGE)
+FLAT_TAG         := $(CHECK_TOP_STAGE)-$(CHECK_PART_STAGE)
+
+# The netlist and DEF of a level are written by the stage that writes its
+# database.
+$(CHECK_PART_V) $(CHECK_PART_DEF): $(CHECK_PART_DB) ;
+$(CHECK_TOP_V) $(CHECK_TOP_DEF): $(CHECK_TOP_DB) ;
+
+CHECK_RTL         = rtl/common/ftnd_pkg.sv \
+                    $(filter-out rtl/common/ftnd_pkg.sv,$(wildcard rtl/common/*.sv)) \
+                    $(wildcard rtl/top/*.sv) $(wildcard rtl/part/*.sv)
+CHECK_MACROS     := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x28.sv
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+# The kit models only its RVT cells. The LVT and SLVT cells have the same
+# functions, so run-time copies are made under their names, without the
+# shared primitives that the RVT files already define.
+KIT_MODEL_DIR    := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS       := $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_MODEL_DIR)/empty.v
+CELL_MODELS      := $(KIT_MODELS) \
+                    $(patsubst $(KIT_MODEL_DIR)/%,$(CHECKS)/cells/L/%,$(KIT_MODELS)) \
+                    $(patsubst $(KIT_MODEL_DIR)/%,$(CHECKS)/cells/SL/%,$(KIT_MODELS))
+
+$(CHECKS)/cells/L/%.v: $(KIT_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	@sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS)/cells/SL/%.v: $(KIT_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	@sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# ----------------------------------------------------------------------------
+# Runner
+# ----------------------------------------------------------------------------
+# $(1) run name, $(2) bench top, $(3) files, $(4) plusargs, $(5) defines.
+# A run passes only with a clean exit and its bench's own pass line, so a
+# run that stops early, or never reaches its verdict, fails.
+CHECK_LINES      := ^(CHECK|switches|mbist|macros)
+
+define check_run
+	$(shell mkdir -p $(dir $(CHECKS)/$(1)))
+	$(file >$(CHECKS)/$(1).f,$(3))
+	@echo "check       $(1)"
+	@$(CHECK_PIN) $(call check_sim,$(2),$(CHECKS)/$(1).f,$(CHECKS)/$(1).log,$(4),$(5)); \
+	  status=$$?; \
+	  grep -hE "$(CHECK_LINES)" $(CHECKS)/$(1).log || true; \
+	  errors=$$(grep -c "^ERROR" $(CHECKS)/$(1).log); \
+	  [ $$errors -eq 0 ] || echo "$$errors errors, the last ones:"; \
+	  grep -h "^ERROR" $(CHECKS)/$(1).log | tail -4; \
+	  if [ $$status -ne 0 ] || ! grep -q "^CHECK PASS" $(CHECKS)/$(1).log; then \
+	    echo "check       $(1) FAILED, see $(CHECKS)/$(1).log"; exit 1; \
+	  fi
+endef
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+SCAN_PART_FILES   = rtl/common/ftnd_pkg.sv $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
+                    checks/scan_chain_check.sv checks/scan_part_tb.sv
+CLOCK_RTL_FILES   = $(filter-out $(KIT_MODEL_DIR)/empty.v,$(KIT_MODELS)) $(CHECK_RTL) \
+                    $(CHECK_MACROS) checks/scan_chain_check.sv checks/scan_cluster_tb.sv
+SCAN_FLAT_FILES   = rtl/common/ftnd_pkg.sv $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
+                    $(CHECK_TOP_V) checks/scan_chain_check.sv checks/scan_cluster_tb.sv
+
+check-scan-part:    $(CHECKS)/scan_part-$(PART_TAG).pass
+check-clocks-rtl:   $(CHECKS)/clocks_rtl.pass
+check-scan-cluster: $(CHECKS)/scan_cluster-$(FLAT_TAG).pass
+
+# Every chain of the partition netlist, flushed and loaded
+$(CHECKS)/scan_part-$(PART_TAG).pass: $(SCAN_PART_FILES) tools/sim_checks.mk
+	$(call check_run,scan_part-$(PART_TAG),scan_part_tb,$(SCAN_PART_FILES),,)
+	@touch $@
+
+# Shift clocks and handovers of the cluster RTL, which has no chains
+$(CHECKS)/clocks_rtl.pass: $(CLOCK_RTL_FILES) tools/sim_checks.mk
+	$(call check_run,clocks_rtl,scan_cluster_tb,$(CLOCK_RTL_FILES),,)
+	@touch $@
+
+# Shift clocks, handovers and all chains of the flat cluster netlist
+$(CHECKS)/scan_cluster-$(FLAT_TAG).pass: $(SCAN_FLAT_FILES) tools/sim_checks.mk
+	$(call check_run,scan_cluster-$(FLAT_TAG),scan_cluster_tb,$(SCAN_FLAT_FILES),,NETLIST)
+	@touch $@
+
+# ============================================================================
+# Four states after reset
+# ============================================================================
+
+XPROP_ORDERS     := 0 1 2
+XPROP_RTL_FILES   = $(filter-out $(KIT_MODEL_DIR)/empty.v,$(KIT_MODELS)) $(CHECK_RTL) \
+                    $(CHECK_MACROS) checks/tap_master.sv checks/xprop_tb.sv
+XPROP_FLAT_FILES  = rtl/common/ftnd_pkg.sv $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
+                    $(CHECK_TOP_V) checks/tap_master.sv checks/xprop_tb.sv
+
+check-xprop-rtl:     $(foreach order,$(XPROP_ORDERS),$(CHECKS)/xprop_rtl_$(order).pass)
+check-xprop-netlist: $(foreach order,$(XPROP_ORDERS),$(CHECKS)/xprop_netlist_$(order)-$(FLAT_TAG).pass)
+
+$(CHECKS)/xprop_rtl_%.pass: $(XPROP_RTL_FILES) tools/sim_checks.mk
+	$(call check_run,xprop_rtl_$*,xprop_tb,$(XPROP_RTL_FILES),+order=$*,)
+	@touch $@
+
+$(CHECKS)/xprop_netlist_%-$(FLAT_TAG).pass: $(XPROP_FLAT_FILES) tools/sim_checks.mk
+	$(call check_run,xprop_netlist_$*-$(FLAT_TAG),xprop_tb,$(XPROP_FLAT_FILES),+order=$*,NETLIST)
+	@touch $@
+
+# ============================================================================
+# Memory BIST through the TAP
+# ============================================================================
+
+MBIST_BENCH      := checks/macro_tally_pkg.sv checks/macro_activity.sv checks/tap_master.sv \
+                    checks/mbist_flat_tb.sv
+MBIST_RTL_FILES   = $(filter-out $(KIT_MODEL_DIR)/empty.v,$(KIT_MODELS)) $(CHECK_RTL) \
+                    $(CHECK_MACROS) $(MBIST_BENCH)
+MBIST_FLAT_FILES  = rtl/common/ftnd_pkg.sv $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
+                    $(CHECK_TOP_V) $(MBIST_BENCH)
+
+check-mbist-rtl: $(CHECKS)/mbist_rtl.pass
+check-mbist:     $(CHECKS)/mbist_netlist-$(FLAT_TAG).pass
+
+$(CHECKS)/mbist_rtl.pass: $(MBIST_RTL_FILES) tools/sim_checks.mk
+	$(call check_run,mbist_rtl,mbist_flat_tb,$(MBIST_RTL_FILES),,)
+	@touch $@
+
+$(CHECKS)/mbist_netlist-$(FLAT_TAG).pass: $(MBIST_FLAT_FILES) tools/sim_checks.mk
+	$(call check_run,mbist_netlist-$(FLAT_TAG),mbist_flat_tb,$(MBIST_FLAT_FILES),,NETLIST)
+	@touch $@
+
+# ============================================================================
+# Targets of the layout
+# ============================================================================
+
+# The chains traced in each DEF are compared with the lengths that the
+# flushes measured, when those runs exist. $(1) cluster DEF, $(2) report.
+CHECK_LEFS        = $(TECH_LEF) \
+                    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(SRAM_LEFS) build/ftnd_part/ftnd_part.lef
+targets_run       = python3 checks/targets.py --part-def $(CHECK_PART_DEF) --top-def $(1) \
+                      --lef $(CHECK_LEFS) \
+                      --flush $(wildcard $(CHECKS)/scan_part-$(PART_TAG).log \
+                                $(CHECKS)/scan_cluster-$(FLAT_TAG).log) \
+                      --chain-limit $(CHAIN_LIMIT) --chain-spread $(CHAIN_SPREAD_PCT) \
+                      --utilization $(PART_UTILIZATION) --utilization-margin $(UTIL_MARGIN) \
+                      --report $(2)
+
+check-targets: $(CHECK_PART_DEF) $(CHECK_TOP_DEF) build/ftnd_part/ftnd_part.lef checks/targets.py
+	@mkdir -p $(CHECKS)
+	@echo "check       targets"
+	@$(call targets_run,$(CHECK_TOP_DEF),$(CHECKS)/targets-$(FLAT_TAG).txt)
+
+# ============================================================================
+# Checks seen to fail
+# ============================================================================
+
+# Each check is run once on a design with a known fault and must reach its
+# verdict and name the fault: a scan link cut in a copy of the partition
+# netlist, the clock generator leaving shift before the ring round ends, TAP
+# flops that clear only on a tck edge, a stuck read data bit in one macro
+# during the BIST, and a cell and an M2 strap moved into the keep-out in a
+# copy of the cluster DEF.
+FAULTS           := $(CHECKS)/faults
+CUT_PART_V       := $(FAULTS)/part_cut.v
+CUT_PART_FILES    = $(subst $(CHECK_PART_V),$(CUT_PART_V),$(SCAN_PART_FILES))
+RING_RTL         := $(FAULTS)/clock_generator.sv
+RING_FILES        = $(subst rtl/top/clock_generator.sv,$(RING_RTL),$(CLOCK_RTL_FILES))
+TAP_RTL          := $(FAULTS)/tap_controller.sv
+TAP_FILES         = $(subst rtl/top/tap_controller.sv,$(TAP_RTL),$(XPROP_RTL_FILES))
+KEEPOUT_DEF      := $(FAULTS)/keepout.def
+
+# $(1) run name, $(2) bench top, $(3) files, $(4) plusargs, $(5) defines,
+# $(6) the line that names the fault
+define fault_run
+	$(shell mkdir -p $(FAULTS))
+	$(file >$(FAULTS)/$(1).f,$(3))
+	@echo "fault       $(1)"
+	@$(CHECK_PIN) $(call check_sim,$(2),$(FAULTS)/$(1).f,$(FAULTS)/$(1).log,$(4),$(5)); \
+	  status=$$?; \
+	  grep -h "$(6)" $(FAULTS)/$(1).log | head -2; \
+	  if [ $$status -eq 0 ] || ! grep -q "CHECK FAIL" $(FAULTS)/$(1).log || \
+	     ! grep -q "$(6)" $(FAULTS)/$(1).log; then \
+	    echo "fault       $(1) was not found, see $(FAULTS)/$(1).log"; exit 1; \
+	  fi
+endef
+
+$(CUT_PART_V): $(CHECK_PART_V) checks/make_faults.py
+	@mkdir -p $(@D)
+	@python3 checks/make_faults.py cut-chain $< $@
+
+$(RING_RTL): rtl/top/clock_generator.sv checks/make_faults.py
+	@mkdir -p $(@D)
+	@python3 checks/make_faults.py ring-early $< $@
+
+$(TAP_RTL): rtl/top/tap_controller.sv checks/make_faults.py
+	@mkdir -p $(@D)
+	@python3 checks/make_faults.py clear-on-tck $< $@
+
+$(KEEPOUT_DEF): $(CHECK_TOP_DEF) checks/make_faults.py
+	@mkdir -p $(@D)
+	@python3 checks/make_faults.py enter-keepout $< $@
+
+check-faults: $(CUT_PART_FILES) $(RING_FILES) $(TAP_FILES) $(MBIST_FLAT_FILES) $(KEEPOUT_DEF) \
+              $(CHECK_PART_DEF) build/ftnd_part/ftnd_part.lef checks/targets.py tools/sim_checks.mk
+	$(call fault_run,scan_cut,scan_part_tb,$(CUT_PART_FILES),,,did not come out)
+	$(call fault_run,ring_early,scan_cluster_tb,$(RING_FILES),,,shift pulses)
+	$(call fault_run,clear_on_tck,xprop_tb,$(TAP_FILES),+order=1,,is x at)
+	$(call fault_run,mbist_stuck,mbist_flat_tb,$(MBIST_FLAT_FILES),+inject_fault,NETLIST,partitions 00100000)
+	@echo "fault       keepout"
+	@$(call targets_run,$(KEEPOUT_DEF),$(FAULTS)/keepout.txt) > $(FAULTS)/keepout.log 2>&1; \
+	  status=$$?; \
+	  grep -h "in the keep-out" $(FAULTS)/keepout.log; \
+	  if [ $$status -eq 0 ] || [ $$(grep -c "in the keep-out" $(FAULTS)/keepout.log) -ne 2 ]; then \
+	    echo "fault       keepout was not found, see $(FAULTS)/keepout.log"; exit 1; \
+	  fi
+	@echo "check-faults: every check failed on its fault"

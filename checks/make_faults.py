@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_faults.py  Copies of design files with a known fault
+# ============================================================================
+
+import re
+import sys
+
+
+def cut_chain(text):
+    """Ties the middle scan link low, which splits one chain in two."""
+    links = [m for m in re.finditer(r"\.SI\(([^)]+)\)", text)
+             if not m.group(1).strip().startswith("scan_in")]
+    if not links:
+        sys.exit("make_faults: no scan link found")
+    link = links[len(links) // 2]
+    print("make_faults: SI on net %s tied low" % link.group(1).strip())
+    return text[:link.start(1)] + "1'b0" + text[link.end(1):]
+
+
+def enter_keepout(text):
+    """Moves one cell into the keep-out and runs one M2 strap across it."""
+    die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+    x0, y0, x1 = int(die.group(1)), int(die.group(2)), int(die.group(3))
+    centre_x = x0 + (x1 - x0) // 3
+    centre_y = y0 + 20000
+
+    cell = re.search(r"(\n\s*- \S+ [A-Z]\w*_ASAP7_75t_\w+ \+ PLACED \( )(\d+) (\d+)( \))", text)
+    if cell is None:
+        sys.exit("make_faults: no placed cell found")
+    print("make_faults: cell moved to %d %d" % (centre_x, centre_y))
+    text = text[:cell.start(2)] + "%d %d" % (centre_x, centre_y) + text[cell.end(3):]
+
+    strap = re.search(r"\+ ROUTED (\S+) (\d+)", text)
+    if strap is None:
+        sys.exit("make_faults: no special wiring found")
+    wire = "+ ROUTED M2 36 ( %d %d ) ( %d %d )\n      NEW %s %s" % (
+        centre_x - 30000, centre_y, centre_x + 30000, centre_y, strap.group(1), strap.group(2))
+    print("make_faults: M2 strap across the keep-out at y %d" % centre_y)
+    return text[:strap.start()] + wire + text[strap.end():]
+
+
+def replace(text, old, new, what):
+    if old not in text:
+        sys.exit("make_faults: %s not found" % what)
+    print("make_faults: %s changed" % what)
+    return text.replace(old, new)
+
+
+def clear_on_tck(text):
+    """TAP flops cleared only on a tck edge, as before the fix of R7."""
+    return replace(text, "always_ff @(posedge tck or negedge clear_n)", "always_ff @(posedge tck)",
+                   "the asynchronous clear of the TAP flops")
+
+
+def leave_ring_early(text):
+    """Shift left at any ring position, as before the fix of S3."""
+    return replace(text, "if (!scan_requested && ring[3]) begin", "if (!scan_requested) begin",
+                   "the wait for ring bit 3")
+
+
+FAULTS = {
+    "cut-chain":     cut_chain,
+    "enter-keepout": enter_keepout,
+    "clear-on-tck":  clear_on_tck,
+    "ring-early":    leave_ring_early,
+}
+
+if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:
+    sys.exit("usage: make_faults.py %s INPUT OUTPUT" % "|".join(FAULTS))
+source = open(sys.argv[2]).read()
+open(sys.argv[3], "w").write(FAULTS[sys.argv[1]](source))
