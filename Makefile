@@ -374,10 +374,35 @@ ci-top: check-top early-top
 
 # The whole CI: the partition through placement, its checks, its proof and
 # its early sign-off, then the cluster on the partition's views.
-ci: ci-part ci-top
+ci: ci-function ci-part ci-top
 
 clean-top:
 	rm -rf $(TOP)
 
 include flow/part_backend.mk
 include checks/checks.mk
+
+# ============================================================================
+# Function checks of every landing
+# ============================================================================
+# The model's tests, the vectors against a fresh model run, and the benches
+# with coverage and mutants at both levels, on the cores that the layout
+# stages leave free.
+FUNCTION_CPUS    ?= 0-6
+FUNCTION_PIN     := taskset -c $(FUNCTION_CPUS)
+
+.PHONY: ci-function ci-model ci-bench-part ci-bench-top
+
+ci-model:
+	python3 -m unittest discover -s model
+	python3 model/make_vectors.py --check
+
+ci-bench-part: ci-model
+	$(FUNCTION_PIN) signoff run signoff/ftnd_part.toml \
+	  --only lock,design,bench,coverage,mutants --out build/ci/ftnd_part
+
+ci-bench-top: ci-bench-part
+	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster.toml \
+	  --only lock,design,bench,coverage,mutants --out build/ci/ftnd_cluster
+
+ci-function: ci-model ci-bench-part ci-bench-top
