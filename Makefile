@@ -10,12 +10,15 @@ CPUS             ?= 7-14
 PIN              := taskset -c $(CPUS)
 ODB_PYTHON       := openroad -python -no_init -no_splash -exit
 
+# build/ is a link to a cache folder, which a new machine may not have yet.
+$(shell [ -L build ] && mkdir -p "$$(readlink build)")
+
 export FLOW_HOME PLATFORM_DIR TECH_LEF TAP_CELL SCAN_CELL PLAIN_FLOP
 export PNR_DONT_USE := $(PNR_DONT_USE)
 
 .PHONY: all FORCE synth-part floorplan-part place-part abstract-part check-part \
         equiv-part early-part ci-part synth-top floorplan-top place-top check-top \
-        early-top ci-top ci clean-part clean-top
+        early-top ci-top ci bumps-top clean-part clean-top
 .DELETE_ON_ERROR:
 
 all: place-part
@@ -366,6 +369,14 @@ check-top: $(TOP)/6_place.odb check-part
 	  CHAIN_REPORT=$(TOP)/chains.txt OTHER_CHAINS=$(PART)/chains.txt SCAN_CELL=$(SCAN_CELL) \
 	  $(call python_stage,flow/check_targets.py,$(TOP)/check_targets.log); \
 	  status=$$?; grep "check_targets:" $(TOP)/check_targets.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Supply bumps as sign-off feed points
+# ----------------------------------------------------------------------------
+bumps-top: $(TOP)/6_place.odb flow/bumps.py
+	@$(top_views) IN_DEF=$(TOP)/6_place.def OUT_TOML=signoff/ftnd_cluster_bumps.toml \
+	  $(call python_stage,flow/bumps.py,$(TOP)/bumps.log)
+	@grep "bumps:" $(TOP)/bumps.log
 
 early-top: $(TOP)/6_place.odb
 	$(PIN) signoff run signoff/ftnd_cluster.toml --early $(TOP)/6_place.def -D part_views=$(PART)

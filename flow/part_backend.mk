@@ -22,6 +22,11 @@ CTS_MAX_SKEW     := 40
 SETUP_MARGIN     := 10
 HOLD_MARGIN      := 10
 
+# The ECO repairs on extracted wires and keeps hold 15 ps clear at FF, since
+# flat timing at the cluster reads hold inside a block 4 to 6 ps worse.
+ECO_SETUP_MARGIN := 0
+ECO_HOLD_MARGIN  := 15
+
 GRT_ADJUSTMENT   := 0.25
 FILL_CELLS        = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
@@ -32,7 +37,7 @@ PYTHON_EXE       ?= python3
 MICRONS_PER_PIXEL := 0.25
 
 # The database that the hand-off views and sign-off take.
-PART_FINAL       := $(PART)/10_final
+PART_FINAL       := $(PART)/11_eco
 
 # ----------------------------------------------------------------------------
 # Runners
@@ -110,6 +115,21 @@ $(PART)/10_final.odb: $(PART)/10_final.stamp
 	  OUT_DEF=$(PART)/10_final.def OUT_NETLIST=$(PART)/10_final.v OUT_SPEF=$(PART)/10_final.spef \
 	  $(call backend_stage,flow/part/finish.tcl,$(PART)/10_final.log)
 	@cat $(PART)/reports/final.txt
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+$(PART)/11_eco.stamp: $(PART)/10_final.odb $(BACKEND_SCRIPTS) flow/part/eco.tcl FORCE
+	$(call stamp,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS) $(PNR_DONT_USE))
+
+$(PART)/11_eco.odb: $(PART)/11_eco.stamp
+	@echo "eco         ftnd_part"
+	@$(backend_views) IN_DB=$(PART)/10_final.odb OUT_DB=$@ FILL_CELLS="$(FILL_CELLS)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  OUT_DEF=$(PART)/11_eco.def OUT_NETLIST=$(PART)/11_eco.v OUT_SPEF=$(PART)/11_eco.spef \
+	  $(call backend_stage,flow/part/eco.tcl,$(PART)/11_eco.log)
+	@grep -h "^eco:" $(PART)/11_eco.log
+	@cat $(PART)/reports/eco.txt
 
 # ----------------------------------------------------------------------------
 # GDS and picture

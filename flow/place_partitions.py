@@ -11,7 +11,8 @@ import odb
 
 import layout_db
 
-SPINE_UM = 46.0
+# Tall enough that the neck above the keep-out is a 12 um channel.
+SPINE_UM = 52.0
 CHANNEL_UM = 12.0
 KEEPOUT_UM = 40.0
 NECK_MARGIN_UM = 10.0

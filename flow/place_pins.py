@@ -19,9 +19,10 @@ EDGE_LAYER = {
 
 # Groups along an edge, from west to east or from south to north. A span is
 # a pair of fractions of the edge, or the name of a cluster channel; groups
-# that share a span share its tracks in their order. At the cluster the
-# scan ports of each partition's chains stand at the channel beside its
-# column, so that a chain's ports lie near the chain.
+# that share a span share its tracks in their order. Patterns match from
+# the start of a port's name. At the cluster, scan@q names the scan ports of
+# the chains of partition pair q, which stand at the channel beside its
+# column, and spine@k the k-th third of the spine's own chains.
 PLANS = {
     "ftnd_part": [
         ("south", (0.06, 0.40), [r"smp_valid", r"smp_mark", r"smp_data\[", r"smp_credit"]),
@@ -35,10 +36,10 @@ PLANS = {
         ("north", "channel0", [r"scan@0", r"spine@0"]),
         ("north", "channel0", [r"s_axi_aw", r"s_axi_w", r"s_axi_b"]),
         ("north", "channel1", [r"scan@1", r"spine@1"]),
-        ("north", "channel1", [r"s_axi_ar", r"s_axi_r", r"tck", r"tap_"]),
+        ("north", "channel1", [r"s_axi_ar", r"s_axi_r", r"tck", r"tap_",
+                               r"scan_en", r"test_mode"]),
         ("north", "channel1", [r"scan@2"]),
         ("north", "channel2", [r"scan@3", r"spine@2"]),
-        ("north", "channel2", [r"scan_en", r"test_mode"]),
         ("south", "east_of_keepout", [r"axi_clk", r"axi_rst_n", r"clk", r"rst_n"]),
     ],
 }

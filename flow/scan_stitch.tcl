@@ -32,8 +32,9 @@ set chains      [llength $chain_ports]
 # Scan flops by strip and band
 # ----------------------------------------------------------------------------
 # Chains take equal shares of the flops in vertical strips from west to
-# east; inside a strip the chain runs in bands from south to north and
-# turns at each band's end, so that every link is short.
+# east. Inside a strip the chain climbs the western half in bands, turning
+# at each band's end, and comes back down the eastern half, so that every
+# link is short and both ends lie at the south edge beside the pins.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match "$::env(SCAN_CELL)*" [[$inst getMaster] getName]]} {
@@ -78,14 +79,20 @@ set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [lindex $chain_ports $chain]
   set last [expr {($chain + 1) * $count / $chains}]
-  set strip {}
-  foreach flop [lrange $flops $first [expr {$last - 1}]] {
-    lassign $flop inst x y
-    set row [expr {$y / $band}]
-    lappend strip [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+  set members [lrange $flops $first [expr {$last - 1}]]
+  set half    [expr {[llength $members] / 2}]
+  set strip   {}
+  foreach leg [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] \
+          direction {1 -1} {
+    set bands {}
+    foreach flop $leg {
+      lassign $flop inst x y
+      set row [expr {$y / $band}]
+      lappend bands [list $inst [expr {$direction * $row}] [expr {$row % 2 ? -$x : $x}]]
+    }
+    set bands [lsort -integer -index 2 $bands]
+    set strip [concat $strip [lsort -integer -index 1 $bands]]
   }
-  set strip [lsort -integer -index 2 $strip]
-  set strip [lsort -integer -index 1 $strip]
   set first $last
 
   set previous [port_net $block "$::env(SCAN_IN_PORT)\[$port\]"]

@@ -65,11 +65,15 @@ PART_TOP_LAYER   := M6
 # Cluster floorplan
 # ----------------------------------------------------------------------------
 # Four partition columns and three channels of 11.664 um (27 steps of
-# 0.432 um) take 556.8 um, with 1.5 um on each side; the 46 um spine, two
-# partition rows and the channel between them take 223.3 um, with a row to
-# spare at the north edge. The core is 10368 sites by 830 rows, 2.50:1.
-TOP_DIE          := 0 0 560.952 224.640
-TOP_CORE         := 0.540 0.270 560.412 224.370
+# 0.432 um) take 556.8 um, with 1.5 um on each side. The spine is 52 um
+# tall, so that the neck between the 40 um keep-out and the south row is
+# 12 um like the channels: with a 46 um spine that 6 um neck was the only
+# east-west path past the keep-out below M7, and global routing overflowed
+# there in 827 cells. Spine, two partition rows and the channel between
+# them take 229.2 um, with a row to spare at the north edge. The core is
+# 10368 sites by 851 rows, 2.44:1.
+TOP_DIE          := 0 0 560.952 230.310
+TOP_CORE         := 0.540 0.270 560.412 230.040
 TOP_DENSITY      ?= 0.55
 TOP_TOP_LAYER    := M7
 TOP_SUPPLY_LAYER := M9

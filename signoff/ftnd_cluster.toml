@@ -2,7 +2,7 @@
 # ftnd_cluster.toml  Sign-off configuration of the detector cluster
 # ============================================================================
 
-include = "signoff/ftnd_cluster.limits.toml"
+include = ["signoff/ftnd_cluster.limits.toml", "signoff/ftnd_cluster_bumps.toml"]
 design  = "designs/ftnd_cluster.json"
 
 # The partition's views come from its routed block; CI's early run, which
@@ -59,8 +59,8 @@ sdc  = ["constraints/ftnd_cluster/mbist.sdc"]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func", "capture", "mbist"]
-input_ns  = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # In shift the spine's stream and AXI registers run on shift_clk0, and their
 # ports keep the functional budgets against it.

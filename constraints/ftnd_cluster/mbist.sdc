@@ -32,6 +32,6 @@ set bus_clock       axi_clk
 set ingress_budget  400
 set egress_budget   500
 set bus_budget      1000
-set scan_budget     200
+set scan_budget     100
 set scan_clocks     [lrepeat [llength [get_ports {scan_in[*]}]] clk]
 source constraints/ftnd_cluster/common.sdc
