@@ -26,10 +26,10 @@ marked as planned is not yet in place. The findings are listed below.
 |     | ran on shift_clk0 and stopped after    |          |                                    |                                            |
 |     | its first pulse.                       |          |                                    |                                            |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
-| R2  | After an egress stall the ingress      | blocking | Pass-1 LLRs are stored as 5 bits,  | Cluster and partition runs ``bursts``.     |
-|     | refilled at 4 samples per cycle and    |          | five to a word, and each engine    | Model test                                 |
-|     | window k+8 started about 273 cycles    |          | owns 32 words of llr1_ram.         | ``test_bursts_after_output_gaps``.         |
-|     | after window k. Engine 1 then          |          |                                    |                                            |
+| R2  | After an egress stall the ingress      | blocking | Pass-1 LLRs are stored as 5 bits,  | Partition runs ``bursts`` and ``s1``.      |
+|     | refilled at 4 samples per cycle and    |          | five to a word, and each engine    | Model tests                                |
+|     | window k+8 started about 273 cycles    |          | owns 32 words of llr1_ram.         | ``test_bursts_after_output_gaps`` and      |
+|     | after window k. Engine 1 then          |          |                                    | ``test_llr1_ram_shared_by_p2f_and_p1b``.   |
 |     | overwrote pass-1 LLRs in llr1_ram      |          |                                    |                                            |
 |     | before engine 0's P2F had read them.   |          |                                    |                                            |
 |     | Two windows of 40 words do not fit in  |          |                                    |                                            |
