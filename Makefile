@@ -417,3 +417,4 @@ ci-bench-top: ci-bench-part
 	  --only lock,design,bench,coverage,mutants --out build/ci/ftnd_cluster
 
 ci-function: ci-model ci-bench-part ci-bench-top
+include flow/top_backend.mk

@@ -16,6 +16,7 @@ CTS_ROOT_BUFFER  := BUFx12_ASAP7_75t_L
 CTS_BUFFERS      := BUFx12_ASAP7_75t_L
 CTS_MACRO_BUFFER := BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW     := 40
+PORT_BUFFER      := BUFx4_ASAP7_75t_R
 
 # Repair margins in ps, against the difference between estimated and
 # extracted wires.
@@ -36,6 +37,13 @@ KLAYOUT_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE       ?= python3
 MICRONS_PER_PIXEL := 0.25
 
+# Sign-off feeds the partition where the cluster's M7 straps (flow/top/pdn.tcl,
+# 0.544 um wide) cross its M6 supply pins: VDD 2.0 um and VSS 3.088 um from
+# the west edge, then every pitch.
+SOURCE_PITCH_UM  := 5.4
+SOURCE_VDD_UM    := 2.272
+SOURCE_VSS_UM    := 3.360
+
 # The database that the hand-off views and sign-off take.
 PART_FINAL       := $(PART)/11_eco
 
@@ -46,9 +54,13 @@ backend_pin      := taskset -c $(BACKEND_CPUS)
 backend_views     = $(part_views) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
                     SDC_FILE=$(PART_SDC) REPORT_DIR=$(PART)/reports PNR_DONT_USE="$(PNR_DONT_USE)"
 # $(1) script, $(2) log
-backend_stage     = $(backend_pin) $(PNR) -no_init -no_splash -exit -threads $(BACKEND_THREADS) \
-                    -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
+backend_stage     = $(backend_pin) $(PNR_RUN) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
 BACKEND_SCRIPTS  := flow/part/corners.tcl flow/part/summary.tcl
+BACKEND_STAGES   := $(PART)/7_cts.odb $(PART)/8_groute.odb $(PART)/9_route.odb $(PART)/10_final.odb \
+                    $(PART)/11_eco.odb $(PART)/views/ftnd_part_slow.lib \
+                    $(PART)/views/ftnd_part_typical.lib $(PART)/views/ftnd_part_fast.lib
+
+$(BACKEND_STAGES): private THREADS = $(BACKEND_THREADS)
 
 cts-part:     $(PART)/7_cts.odb
 groute-part:  $(PART)/8_groute.odb
@@ -59,20 +71,28 @@ views-part:   $(PART)/views/ftnd_part_slow.lib $(PART)/views/ftnd_part_typical.l
               $(PART)/views/ftnd_part_fast.lib
 gds-part:     $(PART)/ftnd_part.gds
 picture-part: $(PART)/layout.png
-backend-part: views-part gds-part picture-part
+backend-part: views-part gds-part picture-part $(PART)/power_sources.toml
+
+# One whole sign-off may run on the machine at a time; slack-part is the
+# check between layouts.
+signoff-part: backend-part
+	signoff run signoff/ftnd_part.toml
+
+slack-part: backend-part
+	signoff run signoff/ftnd_part.toml --only slack,electrical --out $(PART)/slack
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 $(PART)/7_cts.stamp: $(PART)/6_place.odb $(PART_SDC_FILES) $(BACKEND_SCRIPTS) flow/part/cts.tcl FORCE
-	$(call stamp,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MACRO_BUFFER) $(CTS_MAX_SKEW) \
+	$(call stamp,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MACRO_BUFFER) $(CTS_MAX_SKEW) $(PORT_BUFFER) \
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(PNR_DONT_USE))
 
 $(PART)/7_cts.odb: $(PART)/7_cts.stamp
 	@echo "clock tree  ftnd_part"
 	@$(backend_views) IN_DB=$(PART)/6_place.odb OUT_DB=$@ \
 	  CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
-	  CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+	  CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) PORT_BUFFER=$(PORT_BUFFER) \
 	  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
 	  $(call backend_stage,flow/part/cts.tcl,$(PART)/7_cts.log)
 	@cat $(PART)/reports/cts.txt
@@ -165,3 +185,11 @@ $(PART)/views/ftnd_part_typical.lib: $(PART_FINAL).odb flow/part/views.tcl $(PAR
 
 $(PART)/views/ftnd_part_fast.lib: $(PART_FINAL).odb flow/part/views.tcl $(PART_SDC_FILES)
 	$(call view_stage,fast,$(FAST_LIBS),)
+
+# ----------------------------------------------------------------------------
+# Supply sources for sign-off
+# ----------------------------------------------------------------------------
+$(PART)/power_sources.toml: $(PART)/views/ftnd_part_slow.lib flow/power_sources.py
+	@IN_LEF=$(PART)/views/ftnd_part.lef OUT_TOML=$@ PIN_LAYER=$(PART_TOP_LAYER) \
+	  STRAP_PITCH_UM=$(SOURCE_PITCH_UM) VDD_OFFSET_UM=$(SOURCE_VDD_UM) VSS_OFFSET_UM=$(SOURCE_VSS_UM) \
+	  python3 flow/power_sources.py

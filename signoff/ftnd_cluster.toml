@@ -5,6 +5,10 @@
 include = ["signoff/ftnd_cluster.limits.toml", "signoff/ftnd_cluster_bumps.toml"]
 design  = "designs/ftnd_cluster.json"
 
+# axi_clk is clk divided by two in the chip's clock controller, with the same
+# time origin.
+related_clocks = [["axi_clk", "clk"]]
+
 # The partition's views come from its routed block; CI's early run, which
 # stops at placement, names the placed block's views with -D.
 [vars]
@@ -12,7 +16,8 @@ part_views = "build/ftnd_part/views"
 
 [files]
 synth = "build/ftnd_cluster/1_synth.v"
-def   = "build/ftnd_cluster/6_place.def"
+def   = "build/ftnd_cluster/11_eco.def"
+gds   = "build/ftnd_cluster/ftnd_cluster.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -90,3 +95,45 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the spine's scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n", "tap_trst_n"]
+reason = "each reset is asserted asynchronously and released through a synchronizer of asynchronous-clear flops in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["scan_en", "test_mode"]
+to     = ["u_clock_generator.u_scan_sync.first_stage", "u_clock_generator.u_test_sync.first_stage"]
+reason = "test pins, static within a mode, taken into clk by two flops before the clock generator acts on them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap_controller.mbist_request", "u_bist_sequencer.mbist_done"]
+reason = "the BIST request crosses from tck into clk and the done flag back into tck, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist_sequencer.mbist_fail", "u_bist_sequencer.mbist_fail_any"]
+to     = ["u_tap_controller.data_shift"]
+reason = "the fail bits are held for the whole run and captured into the TAP only once the synchronized done flag is seen"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+  "s_axi_awprot", "s_axi_arprot", "s_axi_wdata[8]", "s_axi_wdata[9]",
+  "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]",
+  "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]",
+  "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+  "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+  "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+  "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]",
+  "s_axi_wstrb[3]"
+]
+reason = "the registers hold 8-bit taps written through byte lane 0, and the slave does not use the protection bits"

@@ -15,13 +15,38 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
+# Output ports
+# ----------------------------------------------------------------------------
+# A scan output that comes straight off a flop whose QN also feeds logic has
+# no cell of its own at the port, so it gets a buffer there.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set name "port_buffer_[$port getName]"
+  regsub -all {[][]} $name "_" name
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set port_net [odb::dbNet_create $block "${name}_net"]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$port getName] gets $name"
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # The tree builder would give the six macros a tree of their own, clocked
 # well ahead of the registers that feed them, so their clock pins leave the
 # net now and join the register tree once it stands.
-set block [ord::get_db_block]
-set clock_net [$block findNet clk]
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -41,23 +66,19 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) \
 # Each macro gets a buffer of its own beside its clock pin, fed from the
 # net ahead of the nearest leaf buffer, so that it is clocked with the
 # registers around it; on a leaf net its 25 fF pin would make it late.
-proc leaf_drivers {} {
-  set drivers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match "SDF*" [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        dict set drivers [$net getName] [$driver getInst]
-      }
+set drivers {}
+foreach inst [$block getInsts] {
+  if {![string match "SDF*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal]} {
+      dict set drivers [$leaf getName] [$driver getInst]
     }
   }
-  return $drivers
 }
 
-set drivers [leaf_drivers]
 set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
 foreach pin $sram_clocks {
   set box [$pin getBBox]

@@ -29,8 +29,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
-add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
+add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.70 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -38,11 +38,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # SRAM grid
 # ----------------------------------------------------------------------------
-# The macros' rails are horizontal M4, so the M5 straps that cross them
-# take them down.
+# The macros' rails are horizontal M4. Dense M5 straps over them take them
+# down and tie them to the M6 straps, because the 64x28 macros draw most of
+# the partition's current from a small area and bound its static drop.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
                 -cells {fakeram_256x64 fakeram7_64x28} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe  -grid sram -layer M5 -width 0.408 -spacing 0.072 -pitch 1.080 -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 global_connect

@@ -47,8 +47,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partition grid
 # ----------------------------------------------------------------------------
 # Each partition's supply pins are its M6 straps, reached by the M7 straps.
+# These stand at 5.4 um, twice as dense as over the spine, because the
+# partition's SRAMs draw their current along the M6 straps from the nearest
+# crossing, and at 10.8 um that alone takes the partition's 0.3% of drop.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ftnd_part
-add_pdn_stripe  -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
+add_pdn_stripe  -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 5.40  -offset 2.000
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8}
 
