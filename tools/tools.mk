@@ -16,6 +16,10 @@ SYNTH_REFERENCE   = $(SYNTH) ref --threads $(THREADS)
 PNR              := laypnr
 PNR_RUN           = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 
+# Bounds on clock skew of the router's tree builder, in ps
+PNR_PART_CTS_ARGS := -max_skew 40
+PNR_CTS_SKEW_ARGS := -max_skew 30
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
