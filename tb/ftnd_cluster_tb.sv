@@ -22,13 +22,20 @@ module ftnd_cluster_tb;
   localparam real TCK_HALF_NS       = 10.0;
   localparam real TCK_PHASE_NS      = 3.37;
   localparam real RESET_PHASE       = 0.3;
-  localparam int  RESET_SETTLE      = 8;
-  localparam int  AXI_RESET_SETTLE  = 4;
   localparam int  ERROR_LIMIT       = 10;
   localparam int  AXI_TIMEOUT       = 200;
   localparam int  WRITE_LATENCY     = 8;
   localparam int  MBIST_LIMIT       = 50000;
+  localparam int  MBIST_CLOSE       = 16;
+  localparam int  MBIST_MARCH       = 2566;
   localparam int  ROUND_WINDOWS     = 2 * PARTITIONS;
+
+  // Reset timing at the ports, in edges of the reset's own clock
+  localparam int  CORE_RESET_ENTRY  = 5;
+  localparam int  READY_PLAIN       = 25;
+  localparam int  READY_RESEND      = 44;
+  localparam int  AXI_RESET_ENTRY   = 3;
+  localparam int  AXI_RELEASE_EDGES = 5;
 
   // Registers
   localparam logic [11:0] REG_ID        = 12'h000;
@@ -231,10 +238,17 @@ module ftnd_cluster_tb;
   // Checks gated by the test
   bit  check_in_ready_low  = 1'b0;
   bit  check_out_valid_low = 1'b0;
+  bit  ports_undefined     = 1'b0;
+
+  // First rise of in_ready after a core reset; ready_due 0 leaves it unjudged
+  bit  ready_waiting       = 1'b0;
+  int  ready_due           = 0;
+  bit  committed           = 1'b0;
 
   // AXI reset window and handshake times, in ns
   realtime axi_reset_check_from = 0.0;
   realtime axi_reset_check_to   = -1.0;
+  realtime axi_release_time     = 0.0;
   bit      axi_abort            = 1'b0;
   realtime write_time           = 0.0;
   realtime tap_fall_time        = 0.0;
@@ -381,15 +395,25 @@ module ftnd_cluster_tb;
       either_window = -1;
       session_words = 0;
       out_pending   = 1'b0;
+
+      // Test mode and a BIST run end here
+      ports_undefined     = 1'b0;
+      check_in_ready_low  = 1'b0;
+      check_out_valid_low = 1'b0;
+      ready_waiting       = 1'b1;
     end
 
+    // The bench samples before the edge's updates, so an output that falls on
+    // edge N after the fall of rst_n is seen low from edge N + 1 on.
     if (core_in_reset) begin
-      if (cycle >= core_reset_first + RESET_SETTLE) begin
+      if (cycle >= core_reset_first + CORE_RESET_ENTRY) begin
         if (in_ready !== 1'b0)
           fail("in_ready not low in core reset");
         if (out_valid !== 1'b0)
           fail("out_valid not low in core reset");
       end
+    end else if (ports_undefined) begin
+      out_pending = 1'b0;
     end else begin
       if ($isunknown({in_ready, out_valid}))
         fail("in_ready or out_valid unknown");
@@ -397,6 +421,18 @@ module ftnd_cluster_tb;
         fail("in_ready high while the ingress must be closed");
       if (check_out_valid_low && out_valid !== 1'b0)
         fail("out_valid high while the egress must be idle");
+
+      // First rise of in_ready after the release, on a fixed edge
+      if (ready_waiting && in_ready === 1'b1) begin
+        ready_waiting = 1'b0;
+        if (ready_due > 0 && cycle != ready_due)
+          fail($sformatf("in_ready rose on edge %0d after rst_n rose, expected edge %0d",
+                         cycle - core_reset_last - 1, ready_due - core_reset_last - 1));
+      end else if (ready_waiting && ready_due > 0 && cycle > ready_due) begin
+        ready_waiting = 1'b0;
+        fail($sformatf("in_ready still low on edge %0d after rst_n rose",
+                       ready_due - core_reset_last - 1));
+      end
 
       // Ingress transfer at this edge
       if (in_valid && in_ready === 1'b1)
@@ -444,7 +480,7 @@ module ftnd_cluster_tb;
     if (core_in_reset && cycle == core_reset_last)
       core_in_reset = 1'b0;
 
-    if (core_in_reset) begin
+    if (core_in_reset || ports_undefined) begin
       in_valid  <= 1'b0;
       in_data   <= '0;
       out_ready <= 1'b0;
@@ -471,13 +507,17 @@ module ftnd_cluster_tb;
   // AXI domain checks
   // ==========================================================================
 
+  // The window ends after the fifth edge that follows the release, because no
+  // handshake may take place on those edges either.
   always @(posedge axi_clk) begin
-    if ($realtime > axi_reset_check_from && $realtime < axi_reset_check_to) begin
-      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== '0)
-        fail("AXI ready or valid not low in AXI reset");
-    end else if (axi_rst_n && $realtime > axi_reset_check_to + 1.0) begin
-      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
-        fail("AXI handshake output unknown");
+    if (!ports_undefined) begin
+      if ($realtime > axi_reset_check_from && $realtime < axi_reset_check_to) begin
+        if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== '0)
+          fail("AXI ready or valid not low in AXI reset or its release");
+      end else if (axi_rst_n && $realtime > axi_reset_check_to + 1.0) begin
+        if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+          fail("AXI handshake output unknown");
+      end
     end
   end
 
@@ -536,13 +576,18 @@ module ftnd_cluster_tb;
       assert_edge++;
     core_reset_first = assert_edge + 1;
     core_reset_last  = assert_edge + length;
+    ready_waiting    = 1'b0;
+    if (with_axi)
+      ready_due = 0;
+    else
+      ready_due = core_reset_last + 1 + (committed ? READY_RESEND : READY_PLAIN);
     repeat (assert_edge - cycle) @(posedge clk);
     #(RESET_PHASE * period_ns);
     rst_n = 1'b0;
     if (with_axi) begin
       axi_rst_n            = 1'b0;
       axi_abort            = 1'b1;
-      axi_reset_check_from = $realtime + 2.0 * period_ns * AXI_RESET_SETTLE;
+      axi_reset_check_from = $realtime + 2.0 * period_ns * AXI_RESET_ENTRY;
       axi_reset_check_to   = 1.0e12;
     end
     @(posedge clk);
@@ -555,8 +600,6 @@ module ftnd_cluster_tb;
       alt_last  = MAX_WINDOWS;
     end
     repeat (length - 1) @(posedge clk);
-    if (with_axi)
-      axi_reset_check_to = $realtime;
     #(RESET_PHASE * period_ns);
     rst_n = 1'b1;
     if (with_axi)
@@ -614,6 +657,11 @@ module ftnd_cluster_tb;
         address_done  = 1'b1;
         write_time    = $realtime - 0.25 * period_ns;
         s_axi_awvalid = 1'b0;
+        if (address == REG_COMMIT && data[0] && strobe[0]) begin
+          committed = 1'b1;
+          if (core_in_reset || ready_waiting)
+            ready_due = 0;
+        end
       end
       if (s_axi_wvalid && data_ready === 1'b1) begin
         data_done    = 1'b1;
@@ -742,14 +790,30 @@ module ftnd_cluster_tb;
   endtask
 
   task automatic release_axi_reset();
-    axi_rst_n     = 1'b1;
-    axi_abort     = 1'b0;
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid  = 1'b0;
-    s_axi_bready  = 1'b0;
-    s_axi_arvalid = 1'b0;
-    s_axi_rready  = 1'b0;
+    axi_rst_n          = 1'b1;
+    axi_abort          = 1'b0;
+    s_axi_awvalid      = 1'b0;
+    s_axi_wvalid       = 1'b0;
+    s_axi_bready       = 1'b0;
+    s_axi_arvalid      = 1'b0;
+    s_axi_rready       = 1'b0;
+    axi_release_time   = $realtime;
+    axi_reset_check_to = $realtime + 2.0 * period_ns * AXI_RELEASE_EDGES;
   endtask
+
+  // An access presented in the first cycle after the release must be taken on
+  // the sixth or seventh axi_clk edge.
+  task automatic check_release_handshake(input realtime handshake, input string access);
+    int edge_count;
+    edge_count = int'($ceil((handshake - axi_release_time) / (2.0 * period_ns)));
+    if (edge_count < AXI_RELEASE_EDGES + 1 || edge_count > AXI_RELEASE_EDGES + 2)
+      fail($sformatf("%s taken on axi_clk edge %0d after axi_rst_n rose, expected %0d or %0d",
+                     access, edge_count, AXI_RELEASE_EDGES + 1, AXI_RELEASE_EDGES + 2));
+  endtask
+
+  // A COMMIT since the last axi_rst_n decides whether rst_n resends a set
+  always @(negedge axi_rst_n)
+    committed = 1'b0;
 
   // axi_rst_n falls off the clock edge after the given number of axi_clk edges
   // and is sampled low at length edges. Returns at the release.
@@ -758,10 +822,9 @@ module ftnd_cluster_tb;
     #(RESET_PHASE * period_ns);
     axi_rst_n            = 1'b0;
     axi_abort            = 1'b1;
-    axi_reset_check_from = $realtime + 2.0 * period_ns * AXI_RESET_SETTLE;
+    axi_reset_check_from = $realtime + 2.0 * period_ns * AXI_RESET_ENTRY;
     axi_reset_check_to   = 1.0e12;
     repeat (length) @(posedge axi_clk);
-    axi_reset_check_to   = $realtime;
     #(RESET_PHASE * period_ns);
     release_axi_reset();
   endtask
@@ -853,6 +916,16 @@ module ftnd_cluster_tb;
     tap_shift_dr(1, {63'h0, run}, data_out, capture_time, update_time);
   endtask
 
+  // The start of a BIST run closes the ingress and the egress until the next
+  // rst_n. MBIST_CLOSE bounds the two-flop synchronizer and the sequencer's
+  // registers between Update-DR and the distributor and collector.
+  task automatic expect_closed_after(input realtime update_time);
+    while ($realtime < update_time + MBIST_CLOSE * period_ns)
+      next_cycle();
+    check_in_ready_low  = 1'b1;
+    check_out_valid_low = 1'b1;
+  endtask
+
   // tck stopped low and tap_trst_n low for its minimum. TMS stays high over
   // the release and the synchronizer's edges, and goes low in the first cycle
   // after them, so the TAP must leave Test-Logic-Reset on that edge.
@@ -883,7 +956,11 @@ module ftnd_cluster_tb;
     int          latency;
     core_reset_first     = 1;
     core_reset_last      = 4 * CORE_RESET_CYCLES;
-    axi_reset_check_from = 2.0 * period_ns * AXI_RESET_SETTLE;
+    ready_due            = core_reset_last + 1 + READY_PLAIN;
+
+    // The AXI gate opens only once the clock generator's own reset has acted,
+    // so the AXI window starts one edge later than after axi_rst_n alone.
+    axi_reset_check_from = 2.0 * period_ns * (AXI_RESET_ENTRY + 1);
     axi_reset_check_to   = 1.0e12;
     tck_run = 1'b0;
     #(3.0 * TCK_HALF_NS);
@@ -893,7 +970,6 @@ module ftnd_cluster_tb;
     while (cycle < 2 * CORE_RESET_CYCLES)
       next_cycle();
     @(posedge axi_clk);
-    axi_reset_check_to = $realtime;
     #(RESET_PHASE * period_ns);
     release_axi_reset();
     while (cycle < core_reset_last - 1)
@@ -1083,6 +1159,10 @@ module ftnd_cluster_tb;
     claim(recv_word > 2 * WINDOW_WORDS && recv_word < session_words, "rst_n in mid-traffic");
     $display("rst_n alone at cycle %0d after %0d words", cycle, recv_word);
     pulse_core_reset(CORE_RESET_CYCLES, 40, 1'b0, 1'b0);
+    axi_read(REG_STATUS, 1'b1, data, response, latency);
+    if (data !== 32'h1 || response !== OKAY)
+      fail($sformatf("STATUS %08h response %0d in the first cycle after rst_n, expected 1",
+                     data, response));
     wait_words(8 * WINDOW_WORDS);
     read_check(REG_TAP + 12'h4, {24'h0, taps_a[1] ^ 8'h35}, OKAY);
     read_check(REG_TAP + 12'h8, {24'h0, taps_a[2] ^ 8'h5A}, OKAY);
@@ -1097,6 +1177,7 @@ module ftnd_cluster_tb;
     axi_read(REG_ID, 1'b1, data, response, latency);
     if (data !== ID_VALUE || response !== OKAY)
       fail($sformatf("ID %08h response %0d in the first access after axi_rst_n", data, response));
+    check_release_handshake(read_time, "ID read");
     check_taps(REG_TAP, 1'b0, 1'b1);
     check_taps(REG_COMMITTED, 1'b0, 1'b1);
     wait_session_done();
@@ -1157,6 +1238,7 @@ module ftnd_cluster_tb;
     if (data !== 32'h0 || response !== OKAY)
       fail($sformatf("TAP_1 %08h response %0d in the first access after axi_rst_n", data,
                      response));
+    check_release_handshake(read_time, "TAP_1 read");
     check_taps(REG_TAP, 1'b0, 1'b1);
     check_taps(REG_COMMITTED, 1'b0, 1'b1);
     read_status(data);
@@ -1179,10 +1261,9 @@ module ftnd_cluster_tb;
           #(handshake + (offset + 0.7) * period_ns - $realtime);
           axi_rst_n            = 1'b0;
           axi_abort            = 1'b1;
-          axi_reset_check_from = $realtime + 2.0 * period_ns * AXI_RESET_SETTLE;
+          axi_reset_check_from = $realtime + 2.0 * period_ns * AXI_RESET_ENTRY;
           axi_reset_check_to   = 1.0e12;
           repeat (AXI_RESET_CYCLES) @(posedge axi_clk);
-          axi_reset_check_to = $realtime;
           #(RESET_PHASE * period_ns);
           release_axi_reset();
         end
@@ -1199,6 +1280,7 @@ module ftnd_cluster_tb;
   // tap_trst_n with tck stopped in the middle of a scan; detection goes on.
   // Then a BIST run ended by tap_trst_n, and rst_n before traffic resumes.
   task automatic run_tap_reset();
+    logic [31:0] data;
     logic [63:0] data_out;
     logic [9:0]  status;
     realtime     capture_time;
@@ -1237,23 +1319,24 @@ module ftnd_cluster_tb;
     wait_session_done();
     claim(words_checked == WINDOW_WORDS * case_windows, "every word across tap_trst_n");
 
-    // BIST ended by tap_trst_n
+    // BIST ended by tap_trst_n; ingress and egress stay closed until rst_n
     tap_instruction(IR_MBIST_CTRL);
     write_mbist_ctrl(1'b1, update_time);
-    wait_cycles(200);
-    check_in_ready_low  = 1'b1;
-    check_out_valid_low = 1'b1;
+    expect_closed_after(update_time);
     wait_cycles(1000);
-    check_in_ready_low  = 1'b0;
-    check_out_valid_low = 1'b0;
     pulse_tap_reset_stopped();
     tap_instruction(IR_MBIST_STATUS);
     read_mbist_status(status, capture_time);
     if (status !== 10'h0)
       fail($sformatf("MBIST_STATUS %03h after tap_trst_n ended the run", status));
+    read_status(data);
+    if (data[1] !== 1'b0)
+      fail("STATUS core_ready high after a BIST run before rst_n");
+    wait_cycles(200);
     words_before = words_checked;
     pulse_core_reset(CORE_RESET_CYCLES, 20, 1'b0, 1'b0);
     wait_session_done();
+    wait_commit_taken(3000);
     claim(words_checked - words_before == 20 * WINDOW_WORDS, "every word after BIST and rst_n");
   endtask
 
@@ -1367,6 +1450,7 @@ module ftnd_cluster_tb;
 
   // BIST of all 48 macros through the TAP
   task automatic run_mbist();
+    logic [31:0] data;
     logic [63:0] data_out;
     logic [9:0]  status;
     realtime     command_time;
@@ -1392,12 +1476,11 @@ module ftnd_cluster_tb;
     wait_session_done();
     claim(words_checked == 12 * WINDOW_WORDS, "every word before BIST");
 
-    // Start, poll, stop
+    // Start, poll, stop; ingress and egress stay closed until rst_n
     tap_instruction(IR_MBIST_CTRL);
     write_mbist_ctrl(1'b1, command_time);
+    expect_closed_after(command_time);
     tap_instruction(IR_MBIST_STATUS);
-    check_in_ready_low  = 1'b1;
-    check_out_valid_low = 1'b1;
     polls  = 0;
     status = '0;
     while (status[0] !== 1'b1 && $realtime - command_time < 2.0 * MBIST_LIMIT * period_ns) begin
@@ -1414,8 +1497,10 @@ module ftnd_cluster_tb;
     $display("mbist: done after %0d status reads", polls);
     $display("FIGURE mbist_cycles %0d", took);
     claim(polls >= 2, "BIST observed running before done");
-    check_in_ready_low  = 1'b0;
-    check_out_valid_low = 1'b0;
+    claim(took >= MBIST_MARCH, "done no sooner than a partition's March after the command");
+    read_status(data);
+    if (data[1] !== 1'b0)
+      fail("STATUS core_ready high during a BIST run");
     tap_instruction(IR_MBIST_CTRL);
     write_mbist_ctrl(1'b0, update_time);
     tap_instruction(IR_MBIST_STATUS);
@@ -1423,17 +1508,28 @@ module ftnd_cluster_tb;
     read_mbist_status(status, capture_time);
     if (status !== 10'h0)
       fail($sformatf("MBIST_STATUS %03h after MBIST_CTRL cleared", status));
+    read_status(data);
+    if (data[1] !== 1'b0)
+      fail("STATUS core_ready high after MBIST_CTRL cleared, before rst_n");
+    wait_cycles(200);
 
     // Detection after BIST
     pulse_core_reset(CORE_RESET_CYCLES, 20, 1'b0, 1'b0);
     wait_session_done();
+    wait_commit_taken(3000);
     claim(words_checked == 32 * WINDOW_WORDS, "every word after BIST");
   endtask
 
-  // Shift and capture at the ports, then every reset and set A again. Pulses
-  // at the partitions are not visible here and are left to the scan simulation.
+  // Shift and capture at the ports, then every reset and set A again. Chain
+  // data reaches the functional ports from test_mode rising until the core
+  // reset that follows, so the egress is held and those ports go unjudged.
+  // Pulses at the partitions are not visible here and are left to the scan
+  // simulation.
   task automatic run_test_mode();
-    int words_before;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          latency;
+    int          words_before;
     if (case_name == "")
       load_case("sustained");
     watchdog = 200 * case_windows + 60000;
@@ -1442,9 +1538,14 @@ module ftnd_cluster_tb;
     words_before = words_checked;
     claim(words_before == 8 * WINDOW_WORDS, "every word before test mode");
 
+    // Egress held before test mode
+    out_hold = 1'b1;
+    wait_cycles(4);
+
     // Shift, capture, shift
     #(0.37 * period_ns);
-    test_mode = 1'b1;
+    test_mode       = 1'b1;
+    ports_undefined = 1'b1;
     wait_cycles(20);
     #(0.41 * period_ns);
     scan_en = 1'b1;
@@ -1466,9 +1567,23 @@ module ftnd_cluster_tb;
     test_mode = 1'b0;
     scan_in   = '0;
     wait_cycles(40);
+    out_hold = 1'b0;
 
-    // Every reset, set A, traffic
+    // rst_n with axi_rst_n, because the register file also holds chain data
     pulse_core_reset(CORE_RESET_CYCLES, 0, 1'b1, 1'b0);
+    axi_read(REG_ID, 1'b1, data, response, latency);
+    if (data !== ID_VALUE || response !== OKAY)
+      fail($sformatf("ID %08h response %0d in the first access after test mode", data,
+                     response));
+    check_release_handshake(read_time, "ID read");
+    check_taps(REG_TAP, 1'b0, 1'b1);
+    check_taps(REG_COMMITTED, 1'b0, 1'b1);
+    read_status(data);
+    if (data !== 32'h2)
+      fail($sformatf("STATUS %08h after test mode and both resets, expected core_ready alone",
+                     data));
+
+    // TAP reset, set A, traffic
     pulse_tap_reset_stopped();
     tap_logic_reset();
     check_idcode();
@@ -1476,6 +1591,7 @@ module ftnd_cluster_tb;
     commit(WRITE_LATENCY);
     pulse_core_reset(CORE_RESET_CYCLES, 24, 1'b0, 1'b0);
     wait_session_done();
+    wait_commit_taken(3000);
     claim(words_checked - words_before == 24 * WINDOW_WORDS, "every word after test mode");
   endtask
 

@@ -21,6 +21,7 @@ module ftnd_part_tb;
   localparam int BUSY_LATENCY  = 4;
   localparam int ERROR_LIMIT   = 10;
   localparam int MBIST_TIMEOUT = 40000;
+  localparam int MBIST_DONE    = 2566;
 
   // ==========================================================================
   // Ports of the design
@@ -717,7 +718,7 @@ module ftnd_part_tb;
     queue_windows(0, 7, 0);
     wait_released();
     wait_idle();
-    claim(took >= 10 * 256, "BIST took at least ten operations per word of the large macros");
+    claim(took == MBIST_DONE, $sformatf("BIST done %0d cycles after mbist_run rose", MBIST_DONE));
     claim(words_checked == WINDOW_WORDS * 8, "eight windows compared after BIST");
   endtask
 

@@ -7,6 +7,7 @@ module ftnd_ingress
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // Sample beats, registered at the port
   input  logic             smp_valid,
@@ -176,8 +177,10 @@ module ftnd_ingress
     end
   end
 
+  // In test mode the port carries scan data, so the sender's credit rule
+  // is checked in functional operation only.
   always @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_armed && !test_mode) begin
       assert (!(smp_valid && fifo_full));
     end
   end

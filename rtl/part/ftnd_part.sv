@@ -161,6 +161,7 @@ module ftnd_part
   ftnd_ingress u_ingress (
     .clk          (clk),
     .rst_n        (reset_n),
+    .test_mode    (test_mode),
     .smp_valid    (smp_valid_q),
     .smp_mark     (smp_mark_q),
     .smp_data     (smp_data_q),
