@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: cts-part groute-part route-part final-part eco-part views-part gds-part \
-        picture-part backend-part signoff-part slack-part
+        picture-part backend-part power-part signoff-part slack-part
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -15,7 +15,7 @@ BACKEND_THREADS  ?= 4
 CTS_ROOT_BUFFER  := BUFx12_ASAP7_75t_L
 CTS_BUFFERS      := BUFx12_ASAP7_75t_L
 CTS_MACRO_BUFFER := BUFx12_ASAP7_75t_L
-CTS_MAX_SKEW     := 40
+CTS_ARGS         ?= $(PNR_PART_CTS_ARGS)
 PORT_BUFFER      := BUFx4_ASAP7_75t_R
 
 # Repair margins in ps, against the difference between estimated and
@@ -71,7 +71,7 @@ views-part:   $(PART)/views/ftnd_part_slow.lib $(PART)/views/ftnd_part_typical.l
               $(PART)/views/ftnd_part_fast.lib
 gds-part:     $(PART)/ftnd_part.gds
 picture-part: $(PART)/layout.png
-backend-part: views-part gds-part picture-part $(PART)/power_sources.toml
+backend-part: views-part gds-part picture-part
 
 # One whole sign-off may run on the machine at a time; slack-part is the
 # check between layouts.
@@ -85,14 +85,14 @@ slack-part: backend-part
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 $(PART)/7_cts.stamp: $(PART)/6_place.odb $(PART_SDC_FILES) $(BACKEND_SCRIPTS) flow/part/cts.tcl FORCE
-	$(call stamp,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MACRO_BUFFER) $(CTS_MAX_SKEW) $(PORT_BUFFER) \
+	$(call stamp,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MACRO_BUFFER) $(CTS_ARGS) $(PORT_BUFFER) \
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(PNR_DONT_USE))
 
 $(PART)/7_cts.odb: $(PART)/7_cts.stamp
 	@echo "clock tree  ftnd_part"
 	@$(backend_views) IN_DB=$(PART)/6_place.odb OUT_DB=$@ \
 	  CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
-	  CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) PORT_BUFFER=$(PORT_BUFFER) \
+	  CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_ARGS="$(CTS_ARGS)" PORT_BUFFER=$(PORT_BUFFER) \
 	  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
 	  $(call backend_stage,flow/part/cts.tcl,$(PART)/7_cts.log)
 	@cat $(PART)/reports/cts.txt
@@ -189,7 +189,9 @@ $(PART)/views/ftnd_part_fast.lib: $(PART_FINAL).odb flow/part/views.tcl $(PART_S
 # ----------------------------------------------------------------------------
 # Supply sources for sign-off
 # ----------------------------------------------------------------------------
-$(PART)/power_sources.toml: $(PART)/views/ftnd_part_slow.lib flow/power_sources.py
-	@IN_LEF=$(PART)/views/ftnd_part.lef OUT_TOML=$@ PIN_LAYER=$(PART_TOP_LAYER) \
+# The sources are committed beside the configuration, so they are written
+# again only when the grid or the cluster's straps change.
+power-part: $(PART)/views/ftnd_part_slow.lib flow/power_sources.py
+	@IN_LEF=$(PART)/views/ftnd_part.lef OUT_TOML=signoff/ftnd_part_power.toml PIN_LAYER=$(PART_TOP_LAYER) \
 	  STRAP_PITCH_UM=$(SOURCE_PITCH_UM) VDD_OFFSET_UM=$(SOURCE_VDD_UM) VSS_OFFSET_UM=$(SOURCE_VSS_UM) \
 	  python3 flow/power_sources.py

@@ -2,12 +2,13 @@
 # ftnd_part.toml  Sign-off configuration of the detector partition
 # ============================================================================
 
-include = "signoff/ftnd_part.limits.toml"
+include = ["signoff/ftnd_part.limits.toml", "signoff/ftnd_part_power.toml"]
 design  = "designs/ftnd_part.json"
 
 [files]
 synth = "build/ftnd_part/1_synth.v"
-def   = "build/ftnd_part/6_place.def"
+def   = "build/ftnd_part/11_eco.def"
+gds   = "build/ftnd_part/ftnd_part.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

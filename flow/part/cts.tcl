@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) \
                      -buf_list $::env(CTS_BUFFERS) \
-                     -max_skew $::env(CTS_MAX_SKEW)
+                     {*}$::env(CTS_ARGS)
 
 # Each macro gets a buffer of its own beside its clock pin, fed from the
 # net ahead of the nearest leaf buffer, so that it is clocked with the
