@@ -18,11 +18,12 @@ PART_VIEW_FILES     := $(PART_VIEW_DIR)/ftnd_part.lef $(PART_VIEW_DIR)/ftnd_part
                        $(PART_VIEW_DIR)/ftnd_part_fast.lib
 PART_GDS            ?= $(PART)/ftnd_part.gds
 
-# Clock trees: BUFx12 throughout, skew bounded well inside the 100 ps limit
-# and the 30 ps window of the port registers.
+# Clock trees: BUFx12 throughout. The bound on skew, well inside the 100 ps
+# limit and the port registers' window, is the router's own option and
+# comes from tools/tools.mk.
 TOP_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 TOP_CTS_BUFFERS     := BUFx12_ASAP7_75t_L
-TOP_CTS_MAX_SKEW    := 30
+TOP_CTS_ARGS        ?= $(PNR_CTS_SKEW_ARGS)
 
 # A buffer of the ports' own drive strength stands at every switching port.
 TOP_PORT_BUFFER     := BUFx4_ASAP7_75t_R
@@ -75,14 +76,14 @@ backend-top: gds-top picture-top
 # Clock trees and timing repair
 # ----------------------------------------------------------------------------
 $(TOP)/7_cts.stamp: $(TOP)/6_place.odb $(TOP_SDC_FILES) $(TOP_BACKEND_SCRIPTS) flow/top/cts.tcl FORCE
-	$(call stamp,$(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_BUFFERS) $(TOP_CTS_MAX_SKEW) $(TOP_PORT_BUFFER) \
+	$(call stamp,$(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_BUFFERS) $(TOP_CTS_ARGS) $(TOP_PORT_BUFFER) \
 	  $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(PNR_DONT_USE))
 
 $(TOP)/7_cts.odb: $(TOP)/7_cts.stamp
 	@echo "clock tree  ftnd_cluster"
 	@$(top_backend_views) IN_DB=$(TOP)/6_place.odb OUT_DB=$@ \
 	  CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) CTS_BUFFERS="$(TOP_CTS_BUFFERS)" \
-	  CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) PORT_BUFFER=$(TOP_PORT_BUFFER) \
+	  CTS_ARGS="$(TOP_CTS_ARGS)" PORT_BUFFER=$(TOP_PORT_BUFFER) \
 	  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  $(call top_backend_stage,flow/top/cts.tcl,$(TOP)/7_cts.log,$(TOP_BACKEND_THREADS))
 	@grep -h "^cts:" $(TOP)/7_cts.log

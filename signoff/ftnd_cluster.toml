@@ -137,3 +137,10 @@ names  = [
   "s_axi_wstrb[3]"
 ]
 reason = "the registers hold 8-bit taps written through byte lane 0, and the slave does not use the protection bits"
+
+# ----------------------------------------------------------------------------
+# Registers merged by the reference
+# ----------------------------------------------------------------------------
+[[retimed]]
+registers = ["u_spine.stage_smp_mark", "u_spine.g_column[*].u_column.part_smp_mark"]
+reason    = "each column's mark register and the next broadcast stage take the same bit, so the reference built from the RTL merges them; the equivalence proof of the final netlist against synthesis covers them"

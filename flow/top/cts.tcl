@@ -171,10 +171,10 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # The partitions' clock pins are sinks with the insertion delay of their
 # views, so the spine's registers come out later than those pins by about
-# the partitions' own tree.
+# the partitions' own tree. CTS_ARGS holds the router's own bound on skew.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) \
                      -buf_list $::env(CTS_BUFFERS) \
-                     -max_skew $::env(CTS_MAX_SKEW)
+                     {*}$::env(CTS_ARGS)
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -208,7 +208,7 @@ report_cts -out_file $::env(REPORT_DIR)/cts_tree_cells.txt
 set skew [open $::env(REPORT_DIR)/cts_skew.txt w]
 foreach clock {clk axi_clk tck} {
   foreach corner {slow fast} {
-    with_output_to_variable text {report_clock_skew -clock $clock -scenes $corner -digits 1}
+    with_output_to_variable text {report_clock_skew -clocks $clock -scenes $corner -digits 1}
     puts $skew "$clock $corner\n$text"
   }
 }
