@@ -22,6 +22,7 @@ module ftnd_part_tb;
   localparam int ERROR_LIMIT   = 10;
   localparam int MBIST_TIMEOUT = 40000;
   localparam int MBIST_DONE    = 2566;
+  localparam int ENGINE_PERIOD = 664;
 
   // ==========================================================================
   // Ports of the design
@@ -532,6 +533,12 @@ module ftnd_part_tb;
     $display("throughput: windows %0d to %0d, %0d cycles, worst pair %0d cycles",
              first, last, total, worst);
     $display("FIGURE cycles_per_256_llrs %0d", (total + pairs - 1) / pairs);
+
+    // Each engine runs its windows back to back here, so a pair of windows
+    // takes one engine period. A later first P1F step shows up as a longer pair.
+    claim(worst <= ENGINE_PERIOD,
+          $sformatf("every window pair in steady state within the engine period of %0d cycles",
+                    ENGINE_PERIOD));
   endtask
 
   task automatic run_sustained();
