@@ -35,7 +35,7 @@ CELL_GDS          = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$
 GDS_ALLOW_EMPTY  := ^fakeram
 KLAYOUT_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE       ?= python3
-MICRONS_PER_PIXEL := 0.25
+MICRONS_PER_PIXEL := 0.3
 
 # Sign-off feeds the partition where the cluster's M7 straps (flow/top/pdn.tcl,
 # 0.544 um wide) cross its M6 supply pins: VDD 2.0 um and VSS 3.088 um from

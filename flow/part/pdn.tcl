@@ -48,6 +48,65 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Via pads on the SRAM rails
+# ----------------------------------------------------------------------------
+# The macros' rails are 96 nm tall, and M4 may not end in an even multiple
+# of its 24 nm width, so each via onto a rail gets a 72 nm M4 pad. Where a
+# strap crosses a rail's end, the rail stops 24 nm from a signal pin of the
+# 256x64 macro, so that pad is also kept 24 nm short of both ends.
+set block [ord::get_db_block]
+set m4    [[ord::get_db_tech] findLayer M4]
+set nm    [expr {[$block getDbUnitsPerMicron] / 1000.0}]
+set rail  [expr {round(96 * $nm)}]
+set trim  [expr {round(12 * $nm)}]
+set end   [expr {round(24 * $nm)}]
+set strap [expr {round(408 * $nm)}]
+
+set padded [dict create]
+foreach via [$block getVias] {
+  if {[$via getBottomLayer] ne $m4} {
+    continue
+  }
+  set pads [lmap box [$via getBoxes] {
+    expr {[$box getTechLayer] eq $m4 && [$box getDY] == $rail ? $box : [continue]}
+  }]
+  if {[llength $pads] != 1} {
+    continue
+  }
+  set pad  [lindex $pads 0]
+  set cut  [expr {[$pad getDX] < $strap ? $end : 0}]
+  set copy [odb::dbVia_create $block "[$via getName]_PAD"]
+  foreach box [$via getBoxes] {
+    if {$box eq $pad} {
+      odb::dbBox_create $copy $m4 [expr {[$box xMin] + $cut}] [expr {[$box yMin] + $trim}] \
+                                  [expr {[$box xMax] - $cut}] [expr {[$box yMax] - $trim}]
+    } else {
+      odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  dict set padded $via $copy
+}
+
+set moved 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] || ![dict exists $padded [$shape getBlockVia]]} {
+        continue
+      }
+      set copy   [dict get $padded [$shape getBlockVia]]
+      set origin [$shape getViaXY]
+      set type   [$shape getWireShapeType]
+      odb::dbSBox_destroy $shape
+      odb::dbSBox_create $swire $copy {*}$origin $type
+      incr moved
+    }
+  }
+}
+puts "pdn: $moved vias onto the SRAM rails padded, [dict size $padded] kinds"
+
 global_connect
 
 write_db $::env(OUT_DB)
