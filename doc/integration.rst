@@ -125,7 +125,7 @@ its scan enable flops are not on any chain.
 7 Floorplan and pins
 ====================
 
-The block is about 561 x 225 um with its pins on all four edges, as listed below.
+The block is 560.95 x 230.31 um with its pins on all four edges, as listed below.
 
 =====================  ===================================================================
 Edge                   Ports
@@ -147,8 +147,9 @@ the keep-out needs on M8 and M9.
 ========
 
 The block takes its supply from alternating VDD and VSS bumps at a 50 um pitch over its
-whole area, with no bump over the keep-out. The mesh on M8 and M9 connects to the bumps'
-pads. The block's static IR drop is held to 3% per rail at 1.25 times the larger of its
+whole area, with no bump over the keep-out. The bumps stand in 11 columns from x = 29 um
+and 5 rows from y = 9.5 um, alternating in both directions, with 54 bumps in all. The mesh
+on M8 and M9 connects to the bumps' pads, each over the 8 um M9 strap of its net. The block's static IR drop is held to 3% per rail at 1.25 times the larger of its
 full-load functional power and its shift power, counted from the bumps. The package and
 chip-level share must be budgeted on top of it. Shift is staggered over four clk edges to
 stay inside the package's droop budget.

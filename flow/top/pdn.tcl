@@ -25,19 +25,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Cell grid and mesh
 # ----------------------------------------------------------------------------
-# M9 and M8 carry a VDD and a VSS strap 6 um apart under each column and
-# row of bumps, which stand 50 um apart. Both run to the die edge, so that
-# the pads of the bumps in the outer rows lie on their straps. M7 straps cross the partitions
-# and take the spine's M6 straps up to the mesh.
+# M9 carries an 8 um VDD and VSS strap under each column of bumps, 50 um
+# apart, and M8 a 2 um pair every 10 um, both out to the die edge. The
+# kit's M8 to M9 sheet resistance is 0.4 ohm a square, and a strap carries
+# the current of a 50 um band between bumps of its net 100 um apart, so
+# narrower straps lose more than the 2.1% that the cluster grid may. M7
+# straps cross the partitions and take the spine's M6 straps up to the mesh.
+# The M8 pairs stand 1.3 um clear of the south row's top edge: a strap
+# across it doubled the M6 to M7 via arrays there, 392 cut spacing errors.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
-add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 4.400 -pitch 50.0  -offset 20.0 \
+add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 3.000 -pitch 10.0  -offset 6.0  \
                 -extend_to_boundary
-add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 4.400 -pitch 50.0  -offset 25.0 \
+add_pdn_stripe  -grid core -layer M9 -width 8.000 -spacing 2.000 -pitch 50.0  -offset 20.0 \
                 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
