@@ -541,8 +541,15 @@ def check_keepout(design, library, findings, size_um, lowest):
             continue
         if layer not in below:
             continue
+        # A special wire ends flush with its path, and a routed wire goes on
+        # by half its width.
         half = (width if width else library.widths.get(layer, 0.0) * units) / 2
-        grown = (box[0] - half, box[1] - half, box[2] + half, box[3] + half)
+        if width and box[0] == box[2]:
+            grown = (box[0] - half, box[1], box[2] + half, box[3])
+        elif width and box[1] == box[3]:
+            grown = (box[0], box[1] - half, box[2], box[3] + half)
+        else:
+            grown = (box[0] - half, box[1] - half, box[2] + half, box[3] + half)
         if overlaps(grown, keepout):
             shapes.append("%s on %s" % (net, layer))
     for name, layer, box in design.pin_shapes:
