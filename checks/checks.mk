@@ -17,10 +17,9 @@ checks: check-scan-part check-clocks-rtl check-scan-cluster check-xprop-rtl \
 # ----------------------------------------------------------------------------
 # Designs under check
 # ----------------------------------------------------------------------------
-# The placed databases stand in until the final ones exist: set both stages
-# to the final one then.
-CHECK_PART_STAGE ?= 6_place
-CHECK_TOP_STAGE  ?= 6_place
+# The final databases after each level's ECO stage
+CHECK_PART_STAGE ?= 11_eco
+CHECK_TOP_STAGE  ?= 11_eco
 CHECK_PART_DB    := build/ftnd_part/$(CHECK_PART_STAGE).odb
 CHECK_TOP_DB     := build/ftnd_cluster/$(CHECK_TOP_STAGE).odb
 CHECK_PART_V     := build/ftnd_part/$(CHECK_PART_STAGE).v
@@ -187,8 +186,9 @@ check-targets: $(CHECK_PART_DEF) $(CHECK_TOP_DEF) build/ftnd_part/ftnd_part.lef 
 
 # Each check is run once on a design with a known fault and must reach its
 # verdict and name the fault: a scan link cut in a copy of the partition
-# netlist, the clock generator leaving shift before the ring round ends, TAP
-# flops that clear only on a tck edge, a stuck read data bit in one macro
+# netlist, the clock generator leaving shift before the ring round ends or
+# reopening the gates at once when scan_en rises after a capture, TAP flops
+# that clear only on a tck edge, a stuck read data bit in one macro
 # during the BIST, and a cell and an M2 strap moved into the keep-out in a
 # copy of the cluster DEF.
 FAULTS           := $(CHECKS)/faults
@@ -196,6 +196,8 @@ CUT_PART_V       := $(FAULTS)/part_cut.v
 CUT_PART_FILES    = $(subst $(CHECK_PART_V),$(CUT_PART_V),$(SCAN_PART_FILES))
 RING_RTL         := $(FAULTS)/clock_generator.sv
 RING_FILES        = $(subst rtl/top/clock_generator.sv,$(RING_RTL),$(CLOCK_RTL_FILES))
+HOLD_RTL         := $(FAULTS)/clock_generator_hold.sv
+HOLD_FILES        = $(subst rtl/top/clock_generator.sv,$(HOLD_RTL),$(CLOCK_RTL_FILES))
 TAP_RTL          := $(FAULTS)/tap_controller.sv
 TAP_FILES         = $(subst rtl/top/tap_controller.sv,$(TAP_RTL),$(XPROP_RTL_FILES))
 KEEPOUT_DEF      := $(FAULTS)/keepout.def
@@ -223,6 +225,10 @@ $(RING_RTL): rtl/top/clock_generator.sv checks/make_faults.py
 	@mkdir -p $(@D)
 	@python3 checks/make_faults.py ring-early $< $@
 
+$(HOLD_RTL): rtl/top/clock_generator.sv checks/make_faults.py
+	@mkdir -p $(@D)
+	@python3 checks/make_faults.py hold-open $< $@
+
 $(TAP_RTL): rtl/top/tap_controller.sv checks/make_faults.py
 	@mkdir -p $(@D)
 	@python3 checks/make_faults.py clear-on-tck $< $@
@@ -231,10 +237,11 @@ $(KEEPOUT_DEF): $(CHECK_TOP_DEF) checks/make_faults.py
 	@mkdir -p $(@D)
 	@python3 checks/make_faults.py enter-keepout $< $@
 
-check-faults: $(CUT_PART_FILES) $(RING_FILES) $(TAP_FILES) $(MBIST_FLAT_FILES) $(KEEPOUT_DEF) \
+check-faults: $(CUT_PART_FILES) $(RING_FILES) $(HOLD_FILES) $(TAP_FILES) $(MBIST_FLAT_FILES) $(KEEPOUT_DEF) \
               $(CHECK_PART_DEF) build/ftnd_part/ftnd_part.lef checks/targets.py tools/sim_checks.mk
 	$(call fault_run,scan_cut,scan_part_tb,$(CUT_PART_FILES),,,did not come out)
 	$(call fault_run,ring_early,scan_cluster_tb,$(RING_FILES),,,shift pulses)
+	$(call fault_run,hold_open,scan_cluster_tb,$(HOLD_FILES),,,capture 0: 3 pulses)
 	$(call fault_run,clear_on_tck,xprop_tb,$(TAP_FILES),+order=1,,is x at)
 	$(call fault_run,mbist_stuck,mbist_flat_tb,$(MBIST_FLAT_FILES),+inject_fault,NETLIST,partitions 00100000)
 	@echo "fault       keepout"

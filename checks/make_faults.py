@@ -59,11 +59,21 @@ def leave_ring_early(text):
                    "the wait for ring bit 3")
 
 
+def reopen_after_capture(text):
+    """Gates reopened at once when scan_en rises after a capture."""
+    return replace(text, "HOLD: begin\n          cycle_count <= 3'd0;\n          if (scan_requested) begin\n"
+                         "            state <= CLOSE;",
+                   "HOLD: begin\n          cycle_count <= 3'd0;\n          if (scan_requested) begin\n"
+                   "            state <= OPEN;",
+                   "the close after capture")
+
+
 FAULTS = {
     "cut-chain":     cut_chain,
     "enter-keepout": enter_keepout,
     "clear-on-tck":  clear_on_tck,
     "ring-early":    leave_ring_early,
+    "hold-open":     reopen_after_capture,
 }
 
 if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:
