@@ -392,6 +392,7 @@ clean-top:
 
 include flow/part_backend.mk
 include checks/checks.mk
+include checks/flat.mk
 
 # ============================================================================
 # Function checks of every landing
@@ -418,3 +419,19 @@ ci-bench-top: ci-bench-part
 
 ci-function: ci-model ci-bench-part ci-bench-top
 include flow/top_backend.mk
+
+# ============================================================================
+# Release
+# ============================================================================
+# Both levels to GDS, the project's own checks on the final netlists and
+# each check seen failing once, then the whole sign-off of each level. Only
+# one sign-off may run on the machine at a time.
+.PHONY: layout release
+
+layout: backend-part backend-top
+
+release: layout
+	$(MAKE) checks check-faults
+	$(MAKE) flat-timing flat-skew ir-sum flat-faults
+	$(MAKE) signoff-part
+	$(MAKE) signoff-top

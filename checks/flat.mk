@@ -1,0 +1,362 @@
+# ============================================================================
+# flat.mk  Flat timing, flat skew and summed IR drop of both levels
+# ============================================================================
+
+FLAT             := build/flat
+FLAT_CPUS        ?= 4-6
+FLAT_THREADS     ?= 3
+FLAT_PIN         := taskset -c $(FLAT_CPUS)
+
+.PHONY: flat-timing flat-skew ir-sum flat-faults
+
+# The router's sessions here take the thread count of this file alone.
+$(FLAT)/%: private THREADS = $(FLAT_THREADS)
+
+# ----------------------------------------------------------------------------
+# Designs under check
+# ----------------------------------------------------------------------------
+# Each level is read at its ECO stage once that stage has written its
+# extraction, the last of its files, then at its final stage, and the
+# cluster at its placement before. A stage from the clock tree on has a
+# tree; a stage without its own extraction gets estimated parasitics.
+flat_stage        = $(or $(firstword $(foreach stage,11_eco 10_final,\
+                      $(if $(wildcard build/$(1)/$(stage).spef),$(stage)))),$(2))
+FLAT_PART_STAGE  ?= $(call flat_stage,ftnd_part,10_final)
+FLAT_TOP_STAGE   ?= $(call flat_stage,ftnd_cluster,6_place)
+FLAT_PART_VIEWS  := $(PART)/views
+FLAT_STAGES      := $(FLAT_TOP_STAGE)-$(FLAT_PART_STAGE)
+FLAT_TOP_TREE    := $(if $(filter 7_% 8_% 9_% 10_% 11_%,$(FLAT_TOP_STAGE)),1,0)
+FLAT_ESTIMATE    := $(if $(wildcard build/ftnd_cluster/$(FLAT_TOP_STAGE).spef),0,1)
+FLAT_LEFS         = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+flat_libs         = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS))) \
+                    $(SRAM_LIBS)
+
+# ----------------------------------------------------------------------------
+# Copies of the levels
+# ----------------------------------------------------------------------------
+# Each level's files are copied together, so that a stage that runs again
+# meanwhile cannot mix two of its runs into one check, and the checks run
+# again when the stage's files change. The levels are built by their own
+# targets. Files of one copy must come from one run of the stage.
+FLAT_PART         = $(FLAT)/levels/ftnd_part-$(FLAT_PART_STAGE)
+FLAT_TOP          = $(FLAT)/levels/ftnd_cluster-$(FLAT_TOP_STAGE)
+level_files       = $(foreach kind,v def $(if $(filter 0,$(2)),spef),build/$(1).$(kind))
+
+# $(1) source files, $(2) copy folder. The database goes along with them,
+# without being a prerequisite, so that its own stage is not started here.
+define level_copy
+	@rm -rf $(2) && mkdir -p $(2)
+	@newest=0; oldest=9999999999; for file in $(1) $(basename $(firstword $(1))).odb; do \
+	  stamp=$$(stat -c %Y $$file); cp $$file $(2)/level.$${file##*.}; \
+	  [ $$stamp -gt $$newest ] && newest=$$stamp; [ $$stamp -lt $$oldest ] && oldest=$$stamp; \
+	done; [ $$((newest - oldest)) -lt 120 ] || { echo "$(2): files from different runs"; exit 1; }
+	@touch $(2)/copied
+endef
+
+$(FLAT_PART)/copied: $(call level_files,ftnd_part/$(FLAT_PART_STAGE),0)
+	$(call level_copy,$^,$(@D))
+
+$(FLAT_TOP)/copied: $(call level_files,ftnd_cluster/$(FLAT_TOP_STAGE),$(FLAT_ESTIMATE))
+	$(call level_copy,$^,$(@D))
+
+$(FLAT)/levels/%/level.v $(FLAT)/levels/%/level.def $(FLAT)/levels/%/level.odb \
+$(FLAT)/levels/%/level.spef: $(FLAT)/levels/%/copied ;
+
+FLAT_PART_SPEF    = $(FLAT_PART)/level.spef
+FLAT_TOP_SPEF     = $(if $(filter 0,$(FLAT_ESTIMATE)),$(FLAT_TOP)/level.spef,$(FLAT_TOP)/estimate.spef)
+FLAT_PART_V       = $(FLAT_PART)/timing.v
+FLAT_TOP_V        = $(FLAT_TOP)/timing.v
+
+# ----------------------------------------------------------------------------
+# Runner
+# ----------------------------------------------------------------------------
+# $(1) script, $(2) log. Parasitics that name pins the netlist lacks come
+# from another run of the level's stage, so the session fails on them.
+flat_run          = $(FLAT_PIN) $(PNR_RUN) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }; \
+                    ! grep -m 3 -E "STA-(1647|1654)" $(2) || { echo "parasitics and netlist differ"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Netlists without physical cells
+# ----------------------------------------------------------------------------
+# Fill and tap cells have no timing view and no function, and the eight
+# copies of the partition would carry 160,000 of them each.
+PHYSICAL_CELLS   := ^ *(FILLER|FILLERxp5|TAPCELL|DECAPx[0-9]+)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$
+
+$(FLAT)/levels/%/timing.v: $(FLAT)/levels/%/copied
+	@grep -v -E '$(PHYSICAL_CELLS)' $(@D)/level.v > $@
+
+# ----------------------------------------------------------------------------
+# Estimated parasitics of the cluster before its extraction
+# ----------------------------------------------------------------------------
+$(FLAT_TOP)/estimate.spef: $(FLAT_TOP)/copied checks/top_parasitics.tcl
+	@echo "parasitics  ftnd_cluster $(FLAT_TOP_STAGE) (estimate)"
+	@FLAT_TOP_DB=$(@D)/level.odb FLAT_TOP_SPEF=$@ TOP_TOP_LAYER=$(TOP_TOP_LAYER) \
+	  FLAT_LIBS="$(call flat_libs,slow) $(FLAT_PART_VIEWS)/ftnd_part_slow.lib" \
+	  $(call flat_run,checks/top_parasitics.tcl,$(@D)/estimate.log)
+
+# ----------------------------------------------------------------------------
+# Session settings
+# ----------------------------------------------------------------------------
+# $(1) mode, $(2) corner, $(3) SDC, $(4) fault scripts, $(5) summary, $(6) reports
+flat_env          = FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(call flat_libs,$(2))" \
+                    FLAT_PART_NETLIST=$(FLAT_PART_V) FLAT_TOP_NETLIST=$(FLAT_TOP_V) \
+                    FLAT_PART_SPEF=$(FLAT_PART_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+                    FLAT_TOP_TREE=$(FLAT_TOP_TREE) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
+                    FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(strip $(3)) FLAT_FAULT="$(strip $(4))" \
+                    FLAT_SUMMARY=$(strip $(5)) FLAT_REPORTS=$(strip $(6)) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT)
+FLAT_INPUTS       = $(FLAT_PART_V) $(FLAT_TOP_V) $(FLAT_PART_SPEF) $(FLAT_TOP_SPEF) \
+                    checks/flat_design.tcl $(wildcard constraints/ftnd_cluster/*.sdc)
+flat_mode         = $(word 1,$(subst _, ,$(1)))
+flat_corner       = $(word 2,$(subst _, ,$(1)))
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+# Every mode at the slow and the fast corner, each in a session of its own,
+# with the partitions' routed parasitics under their instances.
+FLAT_MODES       := func shift capture mbist
+FLAT_CORNERS     := slow fast
+FLAT_TIMING      := $(FLAT)/timing/$(FLAT_STAGES)
+FLAT_TIMING_RUNS := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(FLAT_TIMING)/$(m)_$(c).txt))
+
+$(FLAT_TIMING)/%.txt: $(FLAT_INPUTS) checks/flat_timing.tcl
+	@mkdir -p $(@D)/$*
+	@echo "flat timing $(call flat_mode,$*) $(call flat_corner,$*)"
+	@$(call flat_env,$(call flat_mode,$*),$(call flat_corner,$*),\
+	  constraints/ftnd_cluster/$(call flat_mode,$*).sdc,,$@.new,$(@D)/$*) \
+	  $(call flat_run,checks/flat_timing.tcl,$(@D)/$*/session.log)
+	@mv $@.new $@
+
+# A run passes when every session wrote its figures and none has a
+# negative slack; figures on estimated parasitics say so in each line.
+flat-timing: $(FLAT_TIMING_RUNS)
+	@cat $^ | grep -v verdict | tee $(FLAT)/timing-$(FLAT_STAGES).txt
+	@sessions=$$(cat $^ | grep -c " verdict "); failed=$$(cat $^ | grep -c " verdict FAIL"); \
+	  echo "flat timing $(FLAT_STAGES): $$sessions sessions, $$failed failed"; \
+	  [ $$sessions -eq $(words $^) ] && [ $$failed -eq 0 ]
+
+# ============================================================================
+# Flat skew
+# ============================================================================
+# The clock trees are the same in func, capture and mbist, so func stands
+# for those three and shift gives the four shift phases.
+FLAT_SKEW_LIMIT  := 100
+FLAT_SKEW        := $(FLAT)/skew/$(FLAT_STAGES)
+FLAT_SKEW_RUNS   := $(foreach m,func shift,$(foreach c,$(FLAT_CORNERS),$(FLAT_SKEW)/$(m)_$(c).txt))
+
+$(FLAT_SKEW)/%.txt: $(FLAT_INPUTS) checks/flat_skew.tcl
+	@mkdir -p $(@D)/$*
+	@echo "flat skew   $(call flat_mode,$*) $(call flat_corner,$*)"
+	@$(call flat_env,$(call flat_mode,$*),$(call flat_corner,$*),\
+	  constraints/ftnd_cluster/$(call flat_mode,$*).sdc,,$@.new,$(@D)/$*) \
+	  $(call flat_run,checks/flat_skew.tcl,$(@D)/$*/session.log)
+	@mv $@.new $@
+
+# Before the cluster's clock tree, its registers are not measured and the
+# check stays open, which fails it.
+flat-skew: $(FLAT_SKEW_RUNS)
+	@cat $^ | grep -v verdict | tee $(FLAT)/skew-$(FLAT_STAGES).txt
+	@cat $^ | grep verdict
+	@sessions=$$(cat $^ | grep -c " verdict "); passed=$$(cat $^ | grep -c " verdict PASS"); \
+	  [ $$sessions -eq $(words $^) ] && [ $$passed -eq $$sessions ]
+
+# ============================================================================
+# Activity of the sustained workload
+# ============================================================================
+# The benches' sustained runs on the netlists, dumped over whole pair
+# periods in steady state: 1,328 cycles of the partition bench from cycle
+# 10,000, and 1,440 of the cluster bench from cycle 1,800 (rounds of 720).
+PART_WINDOW      := 10000 1328
+TOP_WINDOW       := 1800 1440
+ACTIVITY         := $(FLAT)/activity
+PART_ACTIVITY    := $(ACTIVITY)/ftnd_part-$(FLAT_PART_STAGE).vcd
+TOP_ACTIVITY     := $(ACTIVITY)/ftnd_cluster-$(FLAT_STAGES).vcd
+ACTIVITY_BENCH    = rtl/common/ftnd_pkg.sv $(CELL_MODELS) $(CHECK_MACROS)
+
+# $(1) bench, $(2) netlists, $(3) window, $(4) dump file
+# The run counts only if it reached the end of its window and the bench
+# reported no error from the window's start on.
+define activity_run
+	$(shell mkdir -p $(ACTIVITY))
+	$(file >$(4).f,$(ACTIVITY_BENCH) $(2) tb/$(1).sv checks/activity_window.sv)
+	@echo "activity    $(1) $(3)"
+	@$(FLAT_PIN) $(call check_sim,activity_window,$(4).f,$(4).log,+test=sustained +period_ns=1.0 \
+	  +dump_file=$(4).new +from_ns=$(word 1,$(3)) +length_ns=$(word 2,$(3)),BENCH=$(1) DUMP_DEPTH=1) \
+	  || true
+	@grep -q "^ACTIVITY window" $(4).log || { tail -5 $(4).log; exit 1; }
+	@awk -v from=$(word 1,$(3))000 '/ERROR/ { if (match($$0, /^\[[0-9]+\]/) && \
+	  substr($$0, 2, RLENGTH - 2) + 0 < from) next; print; bad = 1 } END { exit bad }' $(4).log
+	@mv $(4).new $(4)
+endef
+
+$(PART_ACTIVITY): $(FLAT_PART_V) tb/ftnd_part_tb.sv checks/activity_window.sv $(CELL_MODELS)
+	$(call activity_run,ftnd_part_tb,$(FLAT_PART_V),$(PART_WINDOW),$@)
+
+$(TOP_ACTIVITY): $(FLAT_PART_V) $(FLAT_TOP_V) tb/ftnd_cluster_tb.sv checks/activity_window.sv \
+                 $(CELL_MODELS)
+	$(call activity_run,ftnd_cluster_tb,$(FLAT_PART_V) $(FLAT_TOP_V),$(TOP_WINDOW),$@)
+
+# ============================================================================
+# IR drop of both levels
+# ============================================================================
+# Each level is analysed at the typical corner, as its power is, and fed at
+# its top pins (the partition, over its M6 straps) or at its bumps (the
+# cluster, each as its pad on the M9 strap of its net). The partition's
+# power goes into the cluster's analysis at each copy.
+IR               := $(FLAT)/ir/$(FLAT_STAGES)
+IR_SUPPLY        := 0.70
+IR_UPPER_RES     := 0.01
+IR_LIMIT_PCT     := 3.0
+IR_LOAD_FACTOR   := 1.25
+BUMPS             = $(FLAT_TOP)/bumps.toml
+
+# SRAM power in mW, as the specification gives it: full access in func.
+# In shift each macro is clocked once in 4 ns and its enable is a scan
+# cell, high in half the shifts, so it draws an eighth of full access.
+SRAM_FULL_MW     := fakeram_256x64=2.0 fakeram7_64x28=0.6
+SRAM_IDLE_MW     := 0.05
+SRAM_SHIFT_SHARE := 0.125
+
+$(BUMPS): $(FLAT_TOP)/copied flow/bumps.py
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(SRAM_LEFS) $(FLAT_PART_VIEWS)/ftnd_part.lef" \
+	  IN_DEF=$(FLAT_TOP)/level.def OUT_TOML=$@ \
+	  $(FLAT_PIN) $(ODB_PYTHON) flow/bumps.py > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(IR)/sram_%.txt: checks/ir_sum.py
+	@mkdir -p $(@D)
+	@python3 checks/ir_sum.py sram --mode $* --full $(SRAM_FULL_MW) --idle $(SRAM_IDLE_MW) \
+	  --shift-share $(SRAM_SHIFT_SHARE) > $@
+
+# $(1) level, $(2) mode, $(3) database, $(4) libraries, $(5) SDC, $(6) parasitics,
+# $(7) dump or nothing, $(8) shift clock, $(9) power file, $(10) bumps or nothing,
+# $(11) fault scripts
+ir_env            = IR_DB=$(strip $(3)) IR_LIBS="$(strip $(4))" IR_SDC=$(strip $(5)) \
+                    IR_SPEF=$(strip $(6)) IR_VCD=$(strip $(7)) IR_SCOPE=activity_window/bench/dut \
+                    IR_SHIFT_CLOCK=$(strip $(8)) IR_SCAN_CELL=$(SCAN_CELL) IR_INST_POWER=$(strip $(9)) \
+                    IR_BUMPS=$(strip $(10)) IR_SUPPLY=$(IR_SUPPLY) IR_POINT_SIZE=4 \
+                    IR_UPPER_RESISTANCE=$(IR_UPPER_RES) IR_FAULT="$(strip $(11))" \
+                    IR_OUT=$(IR)/$(1)_$(2)$(strip $(12))
+ir_stage          = @echo "ir          $(1) $(2)$(12)" && \
+                    $(call ir_env,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(10),$(11),$(12)) \
+                    $(call flat_run,checks/ir_grid.tcl,$(IR)/$(1)_$(2)$(12).log)
+
+IR_PART_INPUTS    = $(FLAT_PART)/copied checks/ir_grid.tcl \
+                    constraints/ftnd_part/func.sdc constraints/ftnd_part/shift.sdc
+IR_TOP_INPUTS     = $(FLAT_TOP)/copied $(FLAT_TOP_SPEF) $(BUMPS) checks/ir_grid.tcl \
+                    constraints/ftnd_cluster/func.sdc constraints/ftnd_cluster/shift.sdc
+IR_PART_LIBS      = $(call flat_libs,typical)
+IR_TOP_LIBS       = $(call flat_libs,typical) $(FLAT_PART_VIEWS)/ftnd_part_typical.lib
+
+$(IR)/ftnd_part_func.done: $(IR_PART_INPUTS) $(PART_ACTIVITY) $(IR)/sram_func.txt
+	$(call ir_stage,ftnd_part,func,$(FLAT_PART)/level.odb,$(IR_PART_LIBS),constraints/ftnd_part/func.sdc,\
+	  $(FLAT_PART_SPEF),$(PART_ACTIVITY),,$(IR)/sram_func.txt,,)
+	@touch $@
+
+$(IR)/ftnd_part_shift.done: $(IR_PART_INPUTS) $(IR)/sram_shift.txt
+	$(call ir_stage,ftnd_part,shift,$(FLAT_PART)/level.odb,$(IR_PART_LIBS),constraints/ftnd_part/shift.sdc,\
+	  $(FLAT_PART_SPEF),,shift_clk,$(IR)/sram_shift.txt,,)
+	@touch $@
+
+# The cluster takes each partition copy at the partition's own power.
+$(IR)/partition_%.txt: $(IR)/ftnd_part_%.done checks/ir_sum.py
+	@python3 checks/ir_sum.py block --result $(IR)/ftnd_part_$* --master ftnd_part > $@
+
+$(IR)/ftnd_cluster_func.done: $(IR_TOP_INPUTS) $(TOP_ACTIVITY) $(IR)/partition_func.txt
+	$(call ir_stage,ftnd_cluster,func,$(FLAT_TOP)/level.odb,$(IR_TOP_LIBS),constraints/ftnd_cluster/func.sdc,\
+	  $(FLAT_TOP_SPEF),$(TOP_ACTIVITY),,$(IR)/partition_func.txt,$(BUMPS),)
+	@touch $@
+
+$(IR)/ftnd_cluster_shift.done: $(IR_TOP_INPUTS) $(IR)/partition_shift.txt
+	$(call ir_stage,ftnd_cluster,shift,$(FLAT_TOP)/level.odb,$(IR_TOP_LIBS),constraints/ftnd_cluster/shift.sdc,\
+	  $(FLAT_TOP_SPEF),,shift_clk0,$(IR)/partition_shift.txt,$(BUMPS),)
+	@touch $@
+
+IR_RESULTS       := $(foreach l,ftnd_part ftnd_cluster,$(foreach m,func shift,$(IR)/$(l)_$(m).done))
+
+# Both levels' drops are added at 1.25 times each mode's load and held to
+# 3% of the supply per rail; the maps show the sum over the cluster.
+ir-sum: $(IR_RESULTS) checks/ir_sum.py
+	@python3 checks/ir_sum.py sum --results $(IR) --top-def $(FLAT_TOP)/level.def \
+	  --part-def $(FLAT_PART)/level.def --supply $(IR_SUPPLY) \
+	  --limit-pct $(IR_LIMIT_PCT) --load-factor $(IR_LOAD_FACTOR) --estimate $(FLAT_ESTIMATE) \
+	  --report $(FLAT)/ir-$(FLAT_STAGES).txt --maps $(FLAT)/ir-map-$(FLAT_STAGES)
+
+# ============================================================================
+# Checks seen to fail
+# ============================================================================
+# Each check runs once on an input with a known fault and must fail on it:
+# the func constraints with clk tightened from 1000 to 900 ps (flat timing
+# at the slow corner), one leaf clock buffer of u_part6 slowed to 150 ps
+# (flat skew in func at the slow corner), and the partition's M1 to M6 at
+# ten times their resistance (IR sum, both modes).
+FLAT_FAULTS      := $(FLAT)/faults/$(FLAT_STAGES)
+TIGHT_SDC        := $(FLAT_FAULTS)/func_tight.sdc
+LATE_LEAF        := $(FLAT_FAULTS)/late_leaf.tcl
+THIN_GRID        := $(FLAT_FAULTS)/thin_grid.tcl
+
+$(TIGHT_SDC): constraints/ftnd_cluster/func.sdc
+	@mkdir -p $(@D)
+	@sed -e 's/-name clk     -period 1000 /-name clk     -period 900  /' $< > $@
+	@grep -q "period 900 " $@
+
+$(LATE_LEAF):
+	@mkdir -p $(@D)
+	@printf '%s\n' 'set leaf [lindex [get_cells u_part6/clkbuf_leaf_*] 0]' \
+	  'set_assigned_delay -cell -from [get_pins -of_objects $$leaf -filter "direction==input"] \' \
+	  '  -to [get_pins -of_objects $$leaf -filter "direction==output"] 150' \
+	  'puts "fault: [get_full_name $$leaf] at 150 ps"' > $@
+
+$(THIN_GRID): $(PLATFORM_DIR)/setRC.tcl
+	@mkdir -p $(@D)
+	@awk '/^set_layer_rc -layer M[1-6] / { for (i = 1; i <= NF; i++) if ($$i == "-resistance") \
+	  $$(i + 1) = 10 * $$(i + 1); print }' $< > $@
+	@[ $$(grep -c resistance $@) -eq 6 ]
+
+$(FLAT_FAULTS)/timing.txt: $(FLAT_INPUTS) checks/flat_timing.tcl $(TIGHT_SDC)
+	@echo "fault       flat timing, clk at 900 ps"
+	@$(call flat_env,func,slow,$(TIGHT_SDC),,$@.new,$(@D)/timing) \
+	  $(call flat_run,checks/flat_timing.tcl,$(@D)/timing.log)
+	@mv $@.new $@
+
+$(FLAT_FAULTS)/skew.txt: $(FLAT_INPUTS) checks/flat_skew.tcl $(LATE_LEAF)
+	@mkdir -p $(@D)/skew
+	@echo "fault       flat skew, a late leaf buffer in u_part6"
+	@$(call flat_env,func,slow,constraints/ftnd_cluster/func.sdc,$(LATE_LEAF),$@.new,$(@D)/skew) \
+	  $(call flat_run,checks/flat_skew.tcl,$(@D)/skew.log)
+	@mv $@.new $@
+
+$(IR)/ftnd_part_%_thin.done: $(IR_PART_INPUTS) $(PART_ACTIVITY) $(IR)/sram_%.txt $(THIN_GRID)
+	$(call ir_stage,ftnd_part,$*,$(FLAT_PART)/level.odb,$(IR_PART_LIBS),constraints/ftnd_part/$*.sdc,\
+	  $(FLAT_PART_SPEF),$(if $(filter func,$*),$(PART_ACTIVITY)),$(if $(filter shift,$*),shift_clk),\
+	  $(IR)/sram_$*.txt,,$(THIN_GRID),_thin)
+	@touch $@
+
+# The clean sum is taken again beside the fault's, since the fault must
+# also raise the partition's figures.
+ir_sum_run        = python3 checks/ir_sum.py sum --results $(1) --top-def $(FLAT_TOP)/level.def \
+                      --part-def $(FLAT_PART)/level.def --supply $(IR_SUPPLY) \
+                      --limit-pct $(IR_LIMIT_PCT) --load-factor $(IR_LOAD_FACTOR) \
+                      --estimate $(FLAT_ESTIMATE) --report $(2) > /dev/null
+
+$(FLAT_FAULTS)/ir.txt: $(IR)/ftnd_part_func_thin.done $(IR)/ftnd_part_shift_thin.done $(IR_RESULTS) \
+                       checks/ir_sum.py
+	@echo "fault       ir sum, partition grid at ten times its resistance"
+	@rm -rf $(FLAT_FAULTS)/ir $(FLAT_FAULTS)/ir_*.txt && mkdir -p $(FLAT_FAULTS)/ir
+	@for mode in func shift; do \
+	  cp -r $(IR)/ftnd_part_$${mode}_thin $(FLAT_FAULTS)/ir/ftnd_part_$$mode; \
+	  cp -r $(IR)/ftnd_cluster_$$mode $(FLAT_FAULTS)/ir/ftnd_cluster_$$mode; \
+	done
+	@$(call ir_sum_run,$(IR),$(FLAT_FAULTS)/ir_clean.txt) || [ $$? -eq 1 ]
+	@$(call ir_sum_run,$(FLAT_FAULTS)/ir,$(FLAT_FAULTS)/ir_fault.txt) || [ $$? -eq 1 ]
+	@cat $(FLAT_FAULTS)/ir_fault.txt > $@.new
+	@python3 checks/ir_sum.py compare --clean $(FLAT_FAULTS)/ir_clean.txt \
+	  --fault $(FLAT_FAULTS)/ir_fault.txt >> $@.new
+	@mv $@.new $@
+
+# Each fault must be reported as a failure by its own check.
+flat-faults: $(FLAT_FAULTS)/timing.txt $(FLAT_FAULTS)/skew.txt $(FLAT_FAULTS)/ir.txt
+	@for check in timing skew ir; do \
+	  verdict=$$(grep -h "verdict" $(FLAT_FAULTS)/$$check.txt | tail -1); \
+	  echo "fault       $$check: $$verdict"; \
+	  echo "$$verdict" | grep -q FAIL || { echo "fault       $$check was not caught"; exit 1; }; \
+	done
