@@ -327,7 +327,10 @@ No port accepts a transfer while the logic behind it is in reset:
 * ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
   ``s_axi_rvalid`` are low from the 3rd rising edge of axi_clk after axi_rst_n falls, while
   the release pipeline holds the AXI domain. A handshake can still take place on the first
-  two edges, and its response can then be lost with the reset.
+  two edges, and its response can then be lost with the reset. At power-up, with rst_n and
+  axi_rst_n asserted together, the AXI clock gate and test multiplexer hold their power-up
+  states until the clock generator enters reset on the 3rd clk edge, and these outputs are
+  low from the 5th rising edge of axi_clk.
 * The TAP stays in Test-Logic-Reset while tap_trst_n or its release synchronizer holds it.
 
 7.3 First cycle after a reset

@@ -958,9 +958,10 @@ module ftnd_cluster_tb;
     core_reset_last      = 4 * CORE_RESET_CYCLES;
     ready_due            = core_reset_last + 1 + READY_PLAIN;
 
-    // The AXI gate opens only once the clock generator's own reset has acted,
-    // so the AXI window starts one edge later than after axi_rst_n alone.
-    axi_reset_check_from = 2.0 * period_ns * (AXI_RESET_ENTRY + 1);
+    // Until the clock generator's own reset has acted, its gate and test
+    // multiplexer hold their power-up states, so the AXI domain may get its
+    // first clock two axi_clk edges later than after axi_rst_n alone.
+    axi_reset_check_from = 2.0 * period_ns * (AXI_RESET_ENTRY + 2);
     axi_reset_check_to   = 1.0e12;
     tck_run = 1'b0;
     #(3.0 * TCK_HALF_NS);
