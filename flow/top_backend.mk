@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: cts-top groute-top route-top final-top eco-top gds-top picture-top \
-        backend-top slack-top signoff-top
+        views-top backend-top slack-top signoff-top
 
 # ----------------------------------------------------------------------------
 # Settings by stage
@@ -70,7 +70,9 @@ final-top:   $(TOP)/10_final.odb
 eco-top:     $(TOP)/11_eco.odb
 gds-top:     $(TOP)/ftnd_cluster.gds
 picture-top: $(TOP)/layout.png
-backend-top: gds-top picture-top
+views-top:   $(TOP)/views/ftnd_cluster_slow.lib $(TOP)/views/ftnd_cluster_typical.lib \
+             $(TOP)/views/ftnd_cluster_fast.lib
+backend-top: gds-top picture-top views-top
 
 # ----------------------------------------------------------------------------
 # Clock trees and timing repair
@@ -162,6 +164,30 @@ $(TOP)/layout.png: $(TOP_FINAL).odb flow/picture.tcl
 	  TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(PART_VIEW_DIR)/ftnd_part.lef" \
 	  $(top_backend_pin) openroad -no_init -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1 \
 	  || { tail $(TOP)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Views, one corner a session
+# ----------------------------------------------------------------------------
+# $(1) corner, $(2) its libraries, $(3) the partition's view of that corner,
+# $(4) LEF to write or nothing
+top_view_stage       = @mkdir -p $(TOP)/views && echo "view        ftnd_cluster $(1)" && \
+                       TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
+                       MACRO_LEFS="$(PART_VIEW_DIR)/ftnd_part.lef" LIBS="$(2)" MACRO_LIBS=$(3) \
+                       IN_DB=$(TOP_FINAL).odb IN_SPEF=$(TOP_FINAL).spef SDC_FILE=$(TOP_SDC) \
+                       CORNER=$(1) OUT_LIB=$@ OUT_LEF=$(4) \
+                       $(call top_backend_stage,flow/top/views.tcl,$(TOP)/views/$(1).log,$(TOP_BACKEND_THREADS))
+
+$(TOP)/views/ftnd_cluster_slow.lib: $(TOP_FINAL).odb flow/top/views.tcl $(TOP_SDC_FILES) \
+                                    $(PART_VIEW_DIR)/ftnd_part_slow.lib
+	$(call top_view_stage,slow,$(SLOW_LIBS),$(PART_VIEW_DIR)/ftnd_part_slow.lib,$(TOP)/views/ftnd_cluster.lef)
+
+$(TOP)/views/ftnd_cluster_typical.lib: $(TOP_FINAL).odb flow/top/views.tcl $(TOP_SDC_FILES) \
+                                       $(PART_VIEW_DIR)/ftnd_part_typical.lib
+	$(call top_view_stage,typical,$(TYPICAL_LIBS),$(PART_VIEW_DIR)/ftnd_part_typical.lib,)
+
+$(TOP)/views/ftnd_cluster_fast.lib: $(TOP_FINAL).odb flow/top/views.tcl $(TOP_SDC_FILES) \
+                                    $(PART_VIEW_DIR)/ftnd_part_fast.lib
+	$(call top_view_stage,fast,$(FAST_LIBS),$(PART_VIEW_DIR)/ftnd_part_fast.lib,)
 
 # ----------------------------------------------------------------------------
 # Sign-off

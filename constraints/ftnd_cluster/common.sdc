@@ -15,7 +15,11 @@ set_timing_derate -late  1.05
 # ----------------------------------------------------------------------------
 # Environment
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driver, because the chip's own cells
+# drive these pins there.
+if {![info exists abstract_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
