@@ -147,28 +147,40 @@ the keep-out needs on M8 and M9.
 ========
 
 The block takes its supply from alternating VDD and VSS bumps at a 50 um pitch over its
-whole area, with no bump over the keep-out. The bumps stand in 11 columns from x = 29 um
-and 5 rows from y = 9.5 um, alternating in both directions, with 54 bumps in all. The mesh
-on M8 and M9 connects to the bumps' pads, each over the 8 um M9 strap of its net. The block's static IR drop is held to 3% per rail at 1.25 times the larger of its
-full-load functional power and its shift power, counted from the bumps. The package and
-chip-level share must be budgeted on top of it. Shift is staggered over four clk edges to
-stay inside the package's droop budget.
+whole area, with no bump over the keep-out. The bumps stand in 11 columns from x = 32.8 um
+and 5 rows from y = 18.8 um, 50 um apart and alternating in both directions, with 54 bumps
+in all. The mesh of 1.5 um M9 pairs every 5 um and 2 um M8 pairs every 10 um connects to
+the bumps' pads, each over the M9 straps of its net. The block's static IR drop is held
+to 3% per rail at 1.25 times the larger of its full-load functional power and its shift
+power, counted from the bumps. The package and chip-level share must be budgeted on top of
+it. Shift is staggered over four clk edges to stay inside the package's droop budget.
 
 9 Hand-off views
 ================
 
-The Makefile builds the views below for the block and for the partition.
+The views below are built for the block and for the partition by the make targets named.
+Build folders are under build/.
 
-==========================  ==========================================================
-View                        Content
-==========================  ==========================================================
-GDS                         signed-off layout of the partition and of the cluster
-LEF                         abstract with pins, blockages and the keep-out
-Liberty                     timing views at the slow and fast corners
-netlist                     final netlist with scan chains stitched
-SPEF                        extracted parasitics
-SDC                         constraints of the modes func, shift, capture and mbist
-scan description            chains, their ports, lengths and shift clocks
-BIST description            instructions, data registers and the sequence of section 5
-IR maps                     static IR drop in the functional and shift modes
-==========================  ==========================================================
+====================  ================================================  ==========================
+View                  Content                                           Target
+====================  ================================================  ==========================
+GDS                   signed-off layout, ftnd_part.gds and              ``backend-part``,
+                      ftnd_cluster.gds                                  ``backend-top``
+LEF                   abstract with pins, blockages and the keep-out    ``views-part``,
+                                                                        ``views-top``
+Liberty               timing views at the slow, typical and fast        ``views-part``,
+                      corners, each written in a session of its own     ``views-top``
+netlist               final netlist with scan chains stitched,          ``backend-part``,
+                      11_eco.v                                          ``backend-top``
+SPEF                  extracted parasitics, 11_eco.spef                 ``backend-part``,
+                                                                        ``backend-top``
+SDC                   constraints of the modes func, shift, capture     constraints/ (source)
+                      and mbist
+scan chains           chains, their ports and lengths, chains.txt       ``check-part``,
+                                                                        ``check-top``
+IR maps               static IR drop of both levels in the functional   ``ir-sum``
+                      and shift modes
+====================  ================================================  ==========================
+
+The BIST sequence, its instructions and data registers are given in the Detector Cluster
+Specification, section 10.2, and in the Detector Cluster Interface.

@@ -712,8 +712,8 @@ each other. Until insertion, ``scan_out`` is tied low at both levels.
 11 Floorplan
 ============
 
-The cluster is about 561 x 225 um (2.5:1). Two rows of four partitions stand above a
-spine 46 um tall along the south edge, which holds all top-level units. Each partition is
+The cluster is 561.0 x 230.3 um (2.44:1). Two rows of four partitions stand above a
+spine 52 um tall along the south edge, which holds all top-level units. Each partition is
 130.5 x 82.6 um (1.58:1). Its size follows from the synthesized cell area and the 53%
 utilization, and the cluster's size from the partitions, as derived below.
 
@@ -736,16 +736,17 @@ partition die                               the core and 10 sites and one row on
 macro edge length                           2 x 16.72 + 4 x 14.63 = 92 of 130.5 um
 channel between columns                     12 um, rounded down to 27 steps of 0.432 um
                                             = 11.66 um
-cluster width about 561 um                  4 x 130.46 + 3 x 11.66 = 556.85 um, plus
+cluster width                               4 x 130.46 + 3 x 11.66 = 556.85 um, plus
                                             2.05 um on each side = 560.95 um
-cluster height about 225 um                 46.17 (spine, to the next row) + 82.62 + 11.88
-                                            (channel, to the next row) + 82.62 = 223.29 um,
-                                            plus 1.35 um = 224.64 um
-cluster aspect ratio                        560.95 / 224.64 = 2.50
+spine                                       52.11 um to the south row, so that the band
+                                            north of the keep-out is 12 um like the channels
+cluster height                              52.11 (spine) + 82.62 + 11.88 (channel, to the
+                                            next row) + 82.62 + 1.08 = 230.31 um
+cluster aspect ratio                        560.95 / 230.31 = 2.44
 keep-out centre                             560.95 / 3 = 187.0 um from the west edge,
                                             keep-out from 167.0 to 207.0 um, under column 1
                                             (144.3 to 274.8 um)
-band north of the keep-out                  46.17 - 40 = 6.2 um of spine
+band north of the keep-out                  52.11 - 40 = 12.1 um of spine
 ==========================================  ==================================================
 
 Utilization counts the cells, tap cells and macros over the partition's core area. The
@@ -787,11 +788,29 @@ mesh.
 12.1 Grid
 ---------
 
-M8 and M9 carry the supply mesh from alternating VDD and VSS bumps at a 50 um pitch. Each
-rail then has one bump per 5000 um2, about 25 per rail over the cluster. No bump stands
-over the keep-out. The partitions are fed at their M6 pins. Each bump is modelled as its
-pad on the M9 straps, not as a point, and the bumps next to the keep-out are checked
-first.
+M8 and M9 carry the supply mesh from alternating VDD and VSS bumps at a 50 um pitch. The
+bumps stand in 11 columns and 5 rows, 54 in all, and none stands over the keep-out. The
+lattice is placed so that it leaves equal margins at opposite edges of the die. Each bump
+is modelled as its 16 um pad where it covers the M9 straps of its net. The straps are sized
+against the 0.4 ohm per square of M8 and M9. Neither layer may be wider than 2 um, and M9
+needs 1 um between wide straps.
+
+=========  =====================================  ==============================================
+Layer      Straps                                 Reason
+=========  =====================================  ==============================================
+M9         1.5 um VDD and VSS pairs every 5 um,   each bump feeds a 50 um band between bumps of
+           1 um apart                             its net, which stand 100 um apart along it,
+                                                  and reaches only the straps under its pad
+M8         2 um VDD and VSS pairs every 10 um     spreads each bump's current across the columns
+M7         0.544 um pairs, 5.4 um over the        feeds each partition's M6 pins, and takes the
+           partitions and 10.8 um over the spine  spine's M6 straps up to the mesh
+=========  =====================================  ==============================================
+
+The M8 pairs stand clear of the south row's top edge, where a strap across the edge doubled
+the M6 to M7 via arrays. The partitions are fed at their M6 pins. Inside a partition, M5
+straps 0.408 um wide at a 1.08 um pitch take the SRAM rails down. The rails are 96 nm tall,
+so each via onto them has a 72 nm M4 pad, because M4 may not end in an even multiple of its
+24 nm width.
 
 12.2 IR budget
 --------------
@@ -837,7 +856,7 @@ LLR drain of column 0, R = 16          0.70 words per cycle      0.75           
 logic time per clk cycle, slow corner  1000 ps period            about 924 ps
 memory BIST                            50,000 clk cycles         2670              47,330
 partition aspect ratio                 1.6                       1.58
-cluster aspect ratio                   about 2.5                 2.50
+cluster aspect ratio                   about 2.5                 2.44
 channel width                          12 um                     11.66 and 11.88   0.12 um
 =====================================  ========================  ================  =========
 
@@ -848,3 +867,33 @@ from the Update-DR of the command to the Capture-DR that shows done. The logic t
 1000 ps period less 30 ps of setup uncertainty, derated by 5% OCV on the data path, and it
 bounds the ACS loops and the canceller sum. Cell budgets are 24,000 for a partition and
 16,000 for the top level, and the locked ceilings are twice these.
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit b514f6d, whose last change limited the ingress assertion on the
+sample credits to functional operation and left the netlist unchanged. A later change of
+the RTL needs a reason from a sign-off report, a review or a failing test, and is made as an
+ECO on the frozen design.
+
+The freeze outlines follow from the placed partition at 53% utilization, with the aspect
+ratios and channel widths of section 11. The placed partition takes 5724 um2 of cells, tap
+cells and macros (placement of the partition at RTL freeze), so 53% utilization needs
+10,800 um2 of core.
+
+==========================================  ==================================================
+Dimension                                   Derivation
+==========================================  ==================================================
+partition core at 53% utilization           5724 / 0.53 = 10,800 um2, laid out as 2413 sites
+                                            by 307 rows = 130.30 x 82.89 um = 10,801 um2
+partition die                               core and 10 sites and one row on each side,
+                                            rounded up to 305 steps of 0.432 um,
+                                            131.76 x 83.43 um = 10,993 um2, 1.58:1
+cluster width                               4 x 131.76 + 3 x 11.66 + 2 x 2.05 = 566.14 um
+cluster height                              52.11 + 83.43 + 11.88 + 83.43 + 1.08 = 231.93 um
+cluster die                                 566.14 x 231.93 um = 131,304 um2, 2.44:1
+==========================================  ==================================================
+
+The layout as built is up to 2% smaller than these outlines, 130.46 x 82.62 um for a partition
+(10,779 um2, 53.9% placed utilization) and 560.95 x 230.31 um for the cluster
+(129,193 um2).

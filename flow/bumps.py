@@ -9,9 +9,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import layout_db
 
-# Bumps stand at the crossings of the M9 and M8 strap pairs, 50 um apart, and
-# alternate VDD and VSS in both directions. Each bump's pad is fed where it
-# covers the M9 strap of its own net, as points about 4 um apart.
+# Bumps stand at crossings of M9 and M8 strap pairs, 50 um apart, and
+# alternate VDD and VSS in both directions. Each bump's pad is fed on the M9
+# straps of its own net that lie under it, as points about 4 um apart.
 BUMP_PITCH_UM = 50.0
 PAD_UM = 16.0
 POINT_STEP_UM = 4.0
@@ -43,6 +43,8 @@ def strap_centres(block, net, layer_name):
 
 def spread(low, high):
     """Points about POINT_STEP_UM apart from low to high, both included."""
+    if high - low < POINT_UM:
+        return [(low + high) / 2]
     count = max(1, round((high - low) / POINT_STEP_UM)) + 1
     return [low + (high - low) * k / (count - 1) for k in range(count)]
 
@@ -56,16 +58,24 @@ def main():
 
     columns = {net: strap_centres(block, net, "M9") for net in NETS}
     rows = {net: strap_centres(block, net, "M8") for net in NETS}
-    # The grid also lays straps where it meets the partitions; bumps keep to
-    # the 50 um lattice of the first pair.
-    def lattice(centres):
-        centres = sorted(centres)
-        first = centres[0]
-        return [c for c in centres
-                if abs((c - first) / BUMP_PITCH_UM - round((c - first) / BUMP_PITCH_UM)) < 0.02]
+    # Bumps stand on a 50 um lattice of strap pairs, on the phase that fits
+    # the most of them on the die and then leaves equal margins at its edges.
+    def lattice(net_straps, size):
+        pairs = [(a + b) / 2 for a, b in zip(sorted(net_straps["VSS"]), sorted(net_straps["VDD"]))]
+        fitting = [c for c in pairs if c >= PAD_UM / 2 and c + PAD_UM / 2 <= size]
+        best = None
+        for phase in fitting:
+            if phase >= fitting[0] + BUMP_PITCH_UM:
+                break
+            picked = [c for c in fitting if c >= phase and
+                      abs((c - phase) / BUMP_PITCH_UM - round((c - phase) / BUMP_PITCH_UM)) < 0.02]
+            rank = (len(picked), -abs(picked[0] - (size - picked[-1])))
+            if best is None or rank > best[0]:
+                best = (rank, picked)
+        return best[1]
 
-    bump_x = [(a + b) / 2 for a, b in zip(lattice(columns["VSS"]), lattice(columns["VDD"]))]
-    bump_y = [(a + b) / 2 for a, b in zip(lattice(rows["VSS"]), lattice(rows["VDD"]))]
+    bump_x = lattice(columns, die.xMax() / scale)
+    bump_y = lattice(rows, die.yMax() / scale)
 
     half = PAD_UM / 2
     sources = {net: [] for net in NETS}
@@ -73,18 +83,17 @@ def main():
     skipped = 0
     for i, x in enumerate(bump_x):
         for j, y in enumerate(bump_y):
-            if min(x, y) < half or y + half > die.yMax() / scale or x + half > die.xMax() / scale:
-                continue
             over = x + half > keep[0] and x - half < keep[2] and y + half > keep[1] and y - half < keep[3]
             if over:
                 skipped += 1
                 continue
             net = NETS[(i + j) % 2]
-            strap = min(columns[net], key=lambda c: abs(c - x))
-            edge = columns[net][strap] / 2 - POINT_UM / 2
-            across = spread(max(strap - edge, x - half + POINT_UM / 2), min(strap + edge, x + half - POINT_UM / 2))
             along = spread(y - half + POINT_UM / 2, y + half - POINT_UM / 2)
-            sources[net].extend((u, v) for u in across for v in along)
+            for strap, width in columns[net].items():
+                if strap - width / 2 < x - half or strap + width / 2 > x + half:
+                    continue
+                edge = max(0.0, width / 2 - POINT_UM / 2)
+                sources[net].extend((u, v) for u in spread(strap - edge, strap + edge) for v in along)
             bumps[net] += 1
 
     with open(os.environ["OUT_TOML"], "w") as out:

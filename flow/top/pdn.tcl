@@ -25,14 +25,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Cell grid and mesh
 # ----------------------------------------------------------------------------
-# M9 carries an 8 um VDD and VSS strap under each column of bumps, 50 um
-# apart, and M8 a 2 um pair every 10 um, both out to the die edge. The
-# kit's M8 to M9 sheet resistance is 0.4 ohm a square, and a strap carries
-# the current of a 50 um band between bumps of its net 100 um apart, so
-# narrower straps lose more than the 2.1% that the cluster grid may. M7
-# straps cross the partitions and take the spine's M6 straps up to the mesh.
-# The M8 pairs stand 1.3 um clear of the south row's top edge: a strap
-# across it doubled the M6 to M7 via arrays there, 392 cut spacing errors.
+# M8 carries a 2 um VDD and VSS strap every 10 um, and M9 a 1.5 um pair
+# every 5 um, both out to the die edge. The kit's M8 and M9 read 0.4 ohm a
+# square, each bump feeds a 50 um band between bumps of its net that stand
+# 100 um apart, and its pad reaches only the M9 straps under it, so sparser
+# straps lose more than the 2.1% that the cluster grid may. Neither layer
+# may be wider than 2 um, and M9 needs 1 um between wide straps. M7 straps
+# cross the partitions and take the spine's M6 straps up to the mesh. The
+# M8 pairs stand 1.3 um clear of the south row's top edge: a strap across
+# it doubled the M6 to M7 via arrays there.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -41,7 +42,7 @@ add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -o
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
 add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 3.000 -pitch 10.0  -offset 6.0  \
                 -extend_to_boundary
-add_pdn_stripe  -grid core -layer M9 -width 8.000 -spacing 2.000 -pitch 50.0  -offset 20.0 \
+add_pdn_stripe  -grid core -layer M9 -width 1.500 -spacing 1.000 -pitch 5.0   -offset 1.0  \
                 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
