@@ -10,17 +10,17 @@ alone. Each review worked concrete cases through the plan and reported only faul
 could show. Findings R1 to R11 come from the first review and S1 to S6 from the second. A
 blocking finding stops the design from meeting its function or a target, a serious one
 gives wrong results or a missed target in some cases, and a minor one costs margin or
-leaves a check open. The fixes are part of the Detector Cluster Specification. A cover
-marked as planned is not yet in place. The findings are listed below.
+leaves a check open. The fixes are part of the Detector Cluster Specification. Every cover below has been run
+on the final layout of both levels. The findings are listed below.
 
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
 | Id  | Failing case                           | Severity | Fix                                | Covered by                                 |
 +=====+========================================+==========+====================================+============================================+
-| R1  | The pair clock gates had their test    | blocking | The pair and top gates have their  | Scan shift simulation through all chains,  |
-|     | enable on scan_en. In shift all four   |          | test enable tied low and take a    | which measures each pair clock (planned).  |
-|     | passed each clk edge, and all          |          | ring bit as enable in shift. The   | Shift-mode timing with the four shift      |
-|     | partitions shifted at 1 GHz on the     |          | ring runs on the free-running clk, | clocks (planned).                          |
-|     | same edge, with four times the planned |          | is reset by rst_n and is not       |                                            |
+| R1  | The pair clock gates had their test    | blocking | The pair and top gates have their  | Scan shift simulation of all 70 chains on  |
+|     | enable on scan_en. In shift all four   |          | test enable tied low and take a    | the final netlists, which counts each pair |
+|     | passed each clk edge, and all          |          | ring bit as enable in shift. The   | clock's pulses (make check-scan-cluster).  |
+|     | partitions shifted at 1 GHz on the     |          | ring runs on the free-running clk, | Shift-mode timing with the four shift      |
+|     | same edge, with four times the planned |          | is reset by rst_n and is not       | clocks, sign-off and flat.                 |
 |     | shift power and a period shorter than  |          | scanned.                           |                                            |
 |     | the 1.8 ns scan port budget. The ring  |          |                                    |                                            |
 |     | ran on shift_clk0 and stopped after    |          |                                    |                                            |
@@ -63,28 +63,28 @@ marked as planned is not yet in place. The findings are listed below.
 |     | windows, at different stream positions |          | windows.                           |                                            |
 |     | in different columns.                  |          |                                    |                                            |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
-| R7  | At power-up with tck stopped and       | serious  | The TAP and the reset              | Four-state simulation after reset with tck |
-|     | tap_trst_n low, the synchronously      |          | synchronizers use the kit's flop   | stopped (planned). Cluster run             |
-|     | reset TAP flops stayed unknown, and    |          | with asynchronous clear.           | ``tap_reset``.                             |
-|     | the BIST sequencer passed the unknown  |          |                                    |                                            |
+| R7  | At power-up with tck stopped and       | serious  | The TAP and the reset              | Four-state simulation of the final         |
+|     | tap_trst_n low, the synchronously      |          | synchronizers use the kit's flop   | netlists after reset with tck stopped,     |
+|     | reset TAP flops stayed unknown, and    |          | with asynchronous clear.           | three release orders (make check-xprop-    |
+|     | the BIST sequencer passed the unknown  |          |                                    | netlist). Cluster run ``tap_reset``.       |
 |     | value to all partitions.               |          |                                    |                                            |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
-| R8  | The IR split of 0.5% in the partition  | serious  | The split is 0.3% and 2.1% at the  | Sign-off IR check at both levels           |
-|     | and 1.9% in the cluster grid left no   |          | load. Bumps are modelled as pads   | (planned). Sum of both levels at 1.25      |
-|     | margin. A point-fed bump model gives   |          | on the M9 straps, and the bumps    | times the larger load (planned).           |
+| R8  | The IR split of 0.5% in the partition  | serious  | The split is 0.3% and 2.1% at the  | Sign-off IR check at both levels. Own sum  |
+|     | and 1.9% in the cluster grid left no   |          | load. Bumps are modelled as pads   | of both levels at 1.25 times the larger    |
+|     | margin. A point-fed bump model gives   |          | on the M9 straps, and the bumps    | load, with maps (make ir-sum).             |
 |     | about 4.6% in the cluster grid and a   |          | beside the keep-out are checked    |                                            |
 |     | pad-fed one about 1.8%.                |          | first.                             |                                            |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
-| R9  | Tap words left the register file on    | minor    | The coefficient bus is registered  | Flat timing of the hierarchy at the fast   |
-|     | axi_clk and reached the partitions'    |          | on clk in the spine before it fans | corner (planned).                          |
-|     | gated clk over about 300 um with no    |          | out.                               |                                            |
+| R9  | Tap words left the register file on    | minor    | The coefficient bus is registered  | Flat timing of both netlists with their    |
+|     | axi_clk and reached the partitions'    |          | on clk in the spine before it fans | parasitics at the fast corner, every mode  |
+|     | gated clk over about 300 um with no    |          | out.                               | (make flat-timing).                        |
 |     | register between, and each coefficient |          |                                    |                                            |
 |     | bit needed hold buffers.               |          |                                    |                                            |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
-| R10 | scan_en is a constant in shift and in  | minor    | The clock generator closes all     | Scan shift simulation across the handover  |
-|     | capture, and its change against the    |          | gates for at least 8 clk cycles    | (planned). Cluster run ``test_mode``.      |
-|     | free-running clk was not timed.        |          | around the change. S3 extended the |                                            |
-|     |                                        |          | sequence.                          |                                            |
+| R10 | scan_en is a constant in shift and in  | minor    | The clock generator closes all     | Scan shift simulation across 13 handovers  |
+|     | capture, and its change against the    |          | gates for at least 8 clk cycles    | on the RTL and the final netlists (make    |
+|     | free-running clk was not timed.        |          | around the change. S3 extended the | check-clocks-rtl, check-scan-cluster).     |
+|     |                                        |          | sequence.                          | Cluster run ``test_mode``.                 |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
 | R11 | rst_n alone cleared the partitions'    | minor    | After rst_n the tap set is sent    | Cluster run ``reset``.                     |
 |     | tap sets but not the AXI registers,    |          | again with a commit before         |                                            |
@@ -109,16 +109,16 @@ marked as planned is not yet in place. The findings are listed below.
 |     | response.                              |          |                                    |                                            |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
 | S3  | The flops saw a scan_en change before  | blocking | The clock generator makes the scan | Scan shift simulation at each phase of     |
-|     | the clock generator did. At the end of |          | enable of all flops. It finishes   | scan_en against the ring (planned).        |
-|     | shift pair 1 could capture over its    |          | the ring round, closes the gates,  | Cluster run ``test_mode``.                 |
-|     | pattern while pairs 2 and 3 got one    |          | switches the scan enable between   |                                            |
-|     | shift fewer than pair 0. At the end of |          | two waits of 8 cycles and reopens  |                                            |
+|     | the clock generator did. At the end of |          | enable of all flops. It finishes   | scan_en against the ring, equal pulse      |
+|     | shift pair 1 could capture over its    |          | the ring round, closes the gates,  | counts per pair (make check-clocks-rtl,    |
+|     | pattern while pairs 2 and 3 got one    |          | switches the scan enable between   | check-scan-cluster). Cluster run           |
+|     | shift fewer than pair 0. At the end of |          | two waits of 8 cycles and reopens  | ``test_mode``.                             |
 |     | capture the chains shifted at 1 GHz    |          | at ring bit 0.                     |                                            |
 |     | until the gates closed.                |          |                                    |                                            |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
 | S4  | In capture the gates stayed open, and  | blocking | Capture passes two clk pulses to   | Scan shift simulation that counts the      |
-|     | the number of capture edges depended   |          | the partitions and the top level   | capture pulses (planned). Capture-mode     |
-|     | on how long scan_en was low and on its |          | and one axi_clk pulse to the AXI   | timing (planned).                          |
+|     | the number of capture edges depended   |          | the partitions and the top level   | capture pulses (make check-scan-cluster).  |
+|     | on how long scan_en was low and on its |          | and one axi_clk pulse to the AXI   | Capture-mode timing, sign-off and flat.    |
 |     | phase against clk. test_mode also      |          | domain. The AXI test clock         |                                            |
 |     | switched the AXI domain to the 1.0 ns  |          | multiplexer follows the internal   |                                            |
 |     | top clock.                             |          | scan enable.                       |                                            |

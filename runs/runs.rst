@@ -6,8 +6,11 @@ Runs
 ===============
 
 Each run below decided something. Slack is the worst setup slack at the slow corner (SS,
-5% derates, 30 ps uncertainty), hold the worst hold slack, both in ps. Before the clock tree
-the clocks are ideal. Area is the standard-cell area without macros.
+5% derates, 30 ps uncertainty), hold the worst hold slack, both in ps. For a routed layout
+they are the final stage's functional setup and the ECO stage's hold at FF. Before the
+clock tree the clocks are ideal. Area is the standard-cell area without macros. A commit
+marked with an asterisk had a grid in its working tree that was not committed, as its
+record says.
 
 =====  ===========  ==============  ============  ========  =======  ======  ========  =====  =========  ==============================
 Run    Commit       Level           Stage         WNS       TNS      Hold    Overflow  DRC    Cells      Decision
@@ -19,6 +22,19 @@ C1     07d6fea      ftnd_cluster    placement     -560.8    n/a      +12     n/a
 C2     28c8a53      ftnd_cluster    placement     +80.9     0        +19.5   n/a       n/a    13,191     placed within 50 ps
 F1     a6f5dba      ftnd_part       mutants       n/a       n/a      n/a     n/a       n/a    n/a        more bench runs (record F1)
 F2     c70e3e5      ftnd_cluster    mutants       n/a       n/a      n/a     n/a       n/a    n/a        bars met
+B1     ad01cdc      ftnd_part       ECO, routed   +39.3     0        +16.1   1         0      26,146     whole sign-off (SP1)
+SP1    ad01cdc      ftnd_part       sign-off      +46.4     0        +15.5   n/a       0      26,146     SIGNOFF PASS
+T1     4ac90e1      ftnd_cluster    ECO, routed   +97.3     0        +15.4   3         0      18,395     whole sign-off (SC1)
+SC1    4ac90e1      ftnd_cluster    sign-off      +100.2    0        +14.9   n/a       6,596  18,395     IR and DRC fail (record SC1)
+T2     1ac8ed4 *    ftnd_cluster    route         n/a       n/a      n/a     1         392    18,337     M8 at 10 um offset (SC1)
+B2     72828ee      ftnd_part       ECO, routed   +39.3     0        +16.1   1         0      26,146     whole sign-off (SP2)
+SP2    72828ee      ftnd_part       sign-off      +46.4     0        +15.5   n/a       0      26,146     SIGNOFF PASS
+SC2    1ac8ed4      ftnd_cluster    sign-off      +130.7    0        +14.4   n/a       22     18,636     M9 over 2 um (record SC2)
+T3     f3b1820 *    ftnd_cluster    ECO, routed   +127.7    0        +14.9   1         0      18,636     whole sign-off (SC3)
+SC3    f3b1820 *    ftnd_cluster    sign-off      +126.9    0        +14.4   n/a       0      18,636     gatesim and IR fail (SC3)
+IR4    3f01209      ftnd_cluster    grid, ir      n/a       n/a      n/a     n/a       n/a    18,634     1.5 um M9 pairs: 1.77% (SC3)
+T4     3f01209      ftnd_cluster    ECO, routed   +127.1    0        +14.9   1         0      18,634     whole sign-off (SC4)
+SC4    3f01209      ftnd_cluster    sign-off      +131.0    0        +14.4   n/a       0      18,634     SIGNOFF PASS (record SC4)
 =====  ===========  ==============  ============  ========  =======  ======  ========  =====  =========  ==============================
 
 2 Records
@@ -73,3 +89,163 @@ with the complemented corner taps. The next run caught 27 of 30. The survivors l
 register that nothing reads between phase starts, a comparison that only delays the first read
 at even addresses, and one inverted BIST address bit, which March C- cannot see on a fault-free
 memory.
+
+2.5 SC1, IR drop and DRC of the cluster
+---------------------------------------
+
+The first whole sign-off of the cluster passed 27 checks and failed three. The record check
+failed only because the cluster had no row in runs/signoff.csv yet. The other two failures
+are below.
+
+.. code-block:: text
+
+   FAIL  ir   drop/VDD: 7.4711 % (at most 2.1), 52.3 mV at u_part3 (209.52, 188.277)
+              drop/VSS: 7.6826 % (at most 2.1), 53.8 mV at u_part7 (493.776, 187.893)
+   FAIL  drc  rule/M4.S.2: 14 of 'Min. horizontal spacing between M4 : 40nm' at (19.40, 213.82)
+              rule/M4.W.3: 6582 of 'M4 vertical width may not be an even integer multiple
+              of its minimum width' at (145.40, 134.33)
+
+The worst drop lay in the north row of partitions. The bump lattice started at 23 um, so a
+fifth row would have put its pads past the die edge, and the north row had only the row at
+173 um below it. The sign-off reads M8 and M9 at 0.4 ohm per square, and the 1.6 um straps
+at a 50 um pitch then lose about 12 mV along M8 and more along M9, where bumps of one net
+stand 100 um apart. M9 now has 8 um straps under each bump column, M8 has a 2 um pair every
+10 um, and the lattice starts at 9.5 um, so that five rows of bumps fit (54 bumps). The
+first route of that grid (T2) left 392 V6 cut spacing errors where an M8 strap crossed the
+top edge of the south row at 134.7 um, and doubled the M6 to M7 via arrays there. With the
+M8 pairs moved to a 6 um offset they stand 1.3 um clear of that edge, and the route closed
+with no violation.
+
+Both DRC rules marked shapes inside the partitions' SRAM areas, which the partition's own
+run, drawn on 36 of its 126 windows, had not sampled. The SRAM rails are 96 nm tall, and the
+grid's vias onto them were M4 pads of exactly that height. Without the macro's own layout
+those pads end in 96 nm edges, which M4.W.3 forbids. Where an M5 strap crossed the end of a
+256x64 rail, the pad also came within 24 nm of a signal pin (M4.S.2). The partition's grid
+now replaces each such via by a copy with a 72 nm pad, kept 24 nm short of the rail's end
+where the rail is cut. The partition's whole sign-off passed again with the same figures
+(SP2).
+
+==========================  ==============  ==============
+Figure                      SC1             After
+==========================  ==============  ==============
+static drop, VDD            7.47%           0.34%
+static drop, VSS            7.68%           0.34%
+M4.W.3 markers              6,582           0 (SC2)
+M4.S.2 markers              14              0 (SC2)
+bumps                       43              54
+==========================  ==============  ==============
+
+The drops after the change come from a sign-off run of the grid and ir checks alone on the
+routed cluster of 1ac8ed4.
+
+2.6 SC2, width of M9
+--------------------
+
+The second whole sign-off of the cluster passed every check but drc, and found no M4 marker
+in the partitions any more. The deck limits M9 to 2 um, which the technology LEF does not
+state, so the 8 um straps of SC1's fix broke it.
+
+.. code-block:: text
+
+   FAIL  drc  rule/M9.W.5: 22 of 'Max. width of M9 : 2000nm' at (370.54, 115.16) in
+              ftnd_cluster, (330.54, 115.16) in ftnd_cluster, (380.54, 115.16) and 19 more
+
+M9 now repeats M8: a 2 um VDD and VSS pair every 10 um, with the bumps on every fifth pair.
+Each net then covers 20% of M9 where the 8 um straps covered 16%, and each bump's pad feeds
+the one M9 strap of its net that it covers. The record check of SC2 wrote the cluster's
+first row of figures into runs/signoff.csv, and SC3 writes them again.
+
+2.7 F3, surviving mutants at the final RTL
+------------------------------------------
+
+The whole sign-off runs SP2 and SC3 list the mutants that the benches do not catch. The
+partition bench now holds every steady-state window pair to the engine period of 664
+cycles, which catches survivor 10 (a later first P1F step after a one-word longer load
+limit) and raises the partition to 93.3% of all mutants. The cluster's survivor 29 (the
+clock generator reopening the gates at once when scan_en rises after a capture) changes
+nothing at the ports while they carry scan data, and the scan shift simulation on the RTL
+catches it, as the fault run ``hold_open`` of ``make check-faults`` shows (3 capture pulses
+on u_part0 against 2). No legal stimulus at the ports shows the others, for the reasons
+below, which rest on the design's timing and on probe runs, not on a proof.
+
+=========  ==========================================  =========================================
+Survivor   Mutation                                    Why no port shows it
+=========  ==========================================  =========================================
+part 9     reader_done inverted in the logic of the    the phase is read only on a phase start,
+           scheduler's phase                           where both values agree
+part 16    out_ram BIST address bit 4 inverted         a one-to-one address swap, invisible on
+                                                       fault-free memories
+part 90    the out_ram write address updated on        every write is granted before the early
+           every LLR of pass 2                         update, which then loads the same value
+part 101,  the canceller's window entries 0 and 4      matters only if the canceller pauses in
+107        shift on every cycle                        a P2F, which the prefetch prevents
+cluster    u_part5's llr1 arbiter ignores engine 1's   the cluster paces the windows at least
+19         write for the read grant                    360 cycles apart, so P1B and P2F of one
+                                                       partition never meet there; the
+                                                       partition bench catches it
+cluster    the scan enable synchronizer's output not   differs only until the next clk edge,
+30         reset                                       which its cleared first stage clears
+cluster    u_part3's March skips the last address of   the shortened March reads the expected
+94         its descending elements                     values on fault-free memories
+=========  ==========================================  =========================================
+
+2.8 SC3, netlist simulation at power-up and IR drop at the east edge
+-------------------------------------------------------------------
+
+The third whole sign-off of the cluster ran on f3b1820 with a grid of 2 um M8 and M9 pairs
+every 10 um in the working tree, which was not committed. It passed drc and 25 other checks
+and failed two.
+
+.. code-block:: text
+
+   FAIL  gatesim  12 of 24 items passed: final/test=sustained and 11 more, fails from seed1:
+                  [9000] cycle 9 ERROR AXI ready or valid not low in AXI reset or its release
+   FAIL  ir       drop/VDD: 2.1503 % (at most 2.1), 15.1 mV at u_part7 (493.776, 188.277)
+                  drop/VSS: 2.1133 % (at most 2.1), 14.8 mV at u_part7 (493.776, 187.893)
+
+Every run of the final netlist failed at one random initial state (seed 1), and passed with
+all flops at one and with two other seeds. Until the clock generator enters reset on the
+3rd clk edge, its AXI gate and test multiplexer hold their power-up states, so the AXI
+domain can get its first clock one axi_clk edge later than the bench allowed. SC2 passed
+with the same bench because the ECO of that layout placed the random values differently.
+The interface description now gives the bound at power-up (low from the 5th rising edge of
+axi_clk), the bench checks it, and a gatesim run on the SC3 layout passed 24 of 24.
+
+The bump lattice started at 8.5 um from the west edge and stopped at 508.5 um, so the east
+partitions were 52 um from the nearest column. With the lattice on the phase that leaves
+equal margins at both edges, and the layout unchanged, the drop stayed at 2.19% (VDD), now
+at the centre of u_part3. Each bump's pad covered a single 2 um M9 strap of its net, where
+the 8 um strap of SC2 had carried its current away at 0.34%. M9 now has 1.5 um pairs every
+5 um, 1 um apart, so that each pad covers three straps of its net and M9 holds 30% copper
+for each net. The grid and ir checks of that layout (IR4) passed.
+
+==========================  ==============  ==============  ==============
+Figure                      SC2 (8 um M9)   SC3             IR4
+==========================  ==============  ==============  ==============
+static drop, VDD            0.34%           2.15%           1.77%
+static drop, VSS            0.34%           2.11%           1.73%
+M9 straps of a net per pad  1 of 8 um       1 of 2 um       3 of 1.5 um
+M9.W.5 markers              22              0               0 (SC4)
+==========================  ==============  ==============  ==============
+
+2.9 SC4, whole sign-off of the cluster
+--------------------------------------
+
+The fourth whole sign-off of the cluster, on 3f01209 with the partition of 72828ee, passed
+all 29 checks that apply, and wrote the cluster's figures into runs/signoff.csv. Its report
+is in runs/signoff/ftnd_cluster.txt.
+
+==========================  ==============  ==============
+Figure                      SC4             Limit
+==========================  ==============  ==============
+setup slack, every mode     +131.0 ps       0
+hold slack, every mode      +14.4 ps        0
+static drop, VDD            1.77%           2.1%
+static drop, VSS            1.73%           2.1%
+power, typical corner       256.8 mW        estimate
+lines and branches          98.4%, 96.1%    90%
+mutants, all and control    90%, 95%        85%, 70%
+==========================  ==============  ==============
+
+The DRC deck ran on 274 of the 1,368 windows of the die, as for every whole run, and the
+power rests on the fakeram views, which are typical only.

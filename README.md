@@ -9,48 +9,62 @@ pairs between the passes, and a collector returns the 6-bit LLRs in order. The t
 (`ftnd_cluster`) also holds the AXI4-Lite tap registers, an IEEE 1149.1 TAP, memory BIST over
 the 48 SRAM macros and the staggered shift clocks of scan. The target is ASAP7 at 1.0 GHz.
 
-![Placed and routed partition](runs/ftnd_part_layout.png)
+![Routed cluster with its eight partitions](runs/ftnd_cluster_layout.png)
 
-The specification is doc/specification.rst, the ports and registers are in doc/interface.rst,
-and doc/integration.rst has the notes for chip integration.
+![Routed partition](runs/ftnd_part_layout.png)
+
+The specification, the interface description, the integration notes and the design review
+table are in doc/.
 
 ## Status
 
-The RTL of both levels is complete and passes both testbenches bit for bit against the
-reference model. Both levels are placed on the designed floorplan, and the partition is routed
-to GDS. The cluster is not routed yet, and neither level is signed off.
+The RTL is frozen at commit b514f6d (Detector Cluster Specification, section 14). Both
+levels are routed to GDS. Both levels pass their whole sign-off: the partition in run SP2 at 72828ee and the cluster in run SC4 at 3f01209. No item is pending.
+
+The freeze outlines at 53% utilization in the partitions are 131.76 x 83.43 um for a
+partition (10,993 um2, 1.58:1) and 566.14 x 231.93 um for the cluster (131,304 um2, 2.44:1).
+The layout as built is up to 2% smaller: 130.46 x 82.62 um and 560.95 x 230.31 um.
 
 The table gives each target of the requirements against the measured result, with the commit
-and the run that made it. Runs are described in runs/runs.rst.
+and the run that made it. Runs are described in runs/runs.rst, and excerpts of the sign-off
+reports and of the project's own checks are in runs/signoff/ and runs/flat/.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Partition throughput | at most 736 cycles per 256 symbols | 664 | c70e3e5, sign-off bench of ftnd_part, `+test=sustained` |
-| Cluster throughput | at least 2,780 LLRs per 1,000 cycles | 2,844 | c70e3e5, sign-off bench of ftnd_cluster, `+test=sustained` |
-| Memory BIST, all 48 macros | under 50,000 cycles | 2,670 (RTL bench), 2,910 (flat netlist) | c70e3e5, cluster bench `+test=mbist`; 75f060a, `make check-mbist` |
-| Partition cells | about 24,000 (ceiling 48,000) | 23,515 synthesized, 24,272 placed | 179b02a, `make place-part` (run P2) |
-| Top cells | about 16,000 (ceiling 32,000) | 13,191 placed | 179b02a, `make place-top` (run C2) |
-| Placed setup slack, slow corner, partition | within 50 ps of 1.0 ns | +8.9 ps | 179b02a, run P2 |
-| Placed setup slack, slow corner, top | within 50 ps of 1.0 ns | +80.9 ps | 179b02a, run C2 |
-| Scan chains | at most 700 flops, within 10% | 64 x 678, 2 x 681, 4 x 682 | 75f060a, `make check-scan-cluster` |
-| Mutants and coverage | sign-off bars | pass at both levels | c70e3e5, runs F1 and F2 |
-| Setup and hold in every mode, SS and FF | met | not yet signed off | |
-| SLVT share | at most 25% | 0% (placed) | 75f060a, `make check-targets` |
-| Skew | at most 100 ps | not yet measured flat | |
-| Hold buffers | under 10% of cell area | 2.38% (routed partition) | 75f060a, `make check-targets` |
-| Static IR drop | at most 3% at 1.25 times the load | not yet run | |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 72828ee, run SP2 |
+| Whole sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 3f01209, run SC4 |
+| Partition throughput | at most 736 cycles per 256 symbols | 664 | 72828ee, SP2, bench `+test=sustained` |
+| Cluster throughput | at least 2,780 LLRs per 1,000 cycles | 2,844 | 3f01209, SC4, bench `+test=sustained` |
+| Memory BIST, all 48 macros | under 50,000 cycles | 2,670 (RTL bench), 2,910 (final netlists) | 3f01209, SC4, bench `+test=mbist`; `make check-mbist` |
+| Setup slack, every mode, SS | met | partition +46.4 ps, cluster +131.0 ps | SP2; SC4 |
+| Hold slack, every mode, FF | met | partition +15.5 ps, cluster +14.4 ps | SP2; SC4 |
+| Flat setup and hold, both netlists, every mode | met | +39.3 ps (func, SS), +14.9 ps (FF) | 3f01209, `make flat-timing` |
+| Skew within each clock and shift phase, flat | at most 100 ps | clk 33.8 ps (SS), shift_clk0 31.2 ps | 3f01209, `make flat-skew` |
+| Static IR drop of both levels added, 1.25 times the load | at most 3% | 1.59% (func, VSS) on the grid of 1ac8ed4, final grid pending | 1ac8ed4, `make ir-sum` |
+| Static IR drop, sign-off | partition 0.3%, cluster 2.1% | partition 0.25% and 0.28%, cluster 1.77% and 1.73% | SP2; SC4 |
+| Partition cells | about 24,000 (ceiling 48,000) | 23,509 synthesized, 26,146 routed | 72828ee, SP2 |
+| Top cells | about 16,000 (ceiling 32,000) | 9,382 synthesized, 18,636 routed | 3f01209, SC4 |
+| Scan chains | at most 700 flops, within 10% | 64 of 678 flops in the partitions, 6 of 681 to 682 at the top | 3f01209, `make check-targets` |
+| SLVT share | at most 25% | 0% | 3f01209, `make check-targets` |
+| Hold buffers | under 10% of cell area | 3.46% partition, 6.54% top level, 3.70% cluster | 3f01209, `make check-targets` |
+| Partition utilization at RTL freeze | 53% | 53.9% placed, 55.7% routed | 72828ee, placement and `make check-targets` |
+| Coverage, lines and branches | 90% | partition 99.2% and 99.3%, cluster 98.4% and 96.1% | SP2; SC4 |
+| Mutants | sign-off bars | partition 93.3%, cluster 90.0% caught | SP2; SC4 |
+| Power, typical corner | estimate | partition 31.5 mW, cluster 256.8 mW | SP2; SC4 |
 
 ## Building
 
-Every result rebuilds from a clean checkout with the installed tools. `make place-part` and
-`make place-top` build the partition and the cluster through placement, `make backend-part`
-takes the partition to GDS and its views, and `make checks` runs the project's own checks.
-The tools that run each step, and their versions, are listed in tools/README.rst.
+Every result rebuilds from a clean checkout with the installed tools. `make release` takes
+both levels to GDS with the partition's views, runs the project's own checks on the final
+netlists, and then the whole sign-off of the partition and of the cluster, one after the
+other. `make backend-part` and `make backend-top` stop at the GDS of each level. The tools
+that run each step, and their versions, are listed in tools/README.rst.
 
 The sign-off command `signoff` is a tool that the project needs. Its configurations are
 signoff/ftnd_part.toml and signoff/ftnd_cluster.toml, which include the locked limits of the
-specification. Only SIGNOFF PASS counts as signed off, and items that do not pass yet are
-listed in signoff/pending.
+specification. Only SIGNOFF PASS counts as signed off. Items that do not pass stand in
+signoff/pending, and misses of the project's own checks stand there under keys without a
+colon.
 
 ## Testing
 
@@ -60,9 +74,28 @@ levels, the partition and the cluster through placement with their constraint, m
 floorplan and scan checks, the equivalence proof of the placed partition against its RTL, and
 the early sign-off of both levels.
 
+The project's own checks beside sign-off run on the final netlists with `make checks` (scan
+shift through every chain with the staggered phases and the shift-to-capture handover,
+four-state simulation after reset, memory BIST of all 48 macros, SLVT share, hold buffers,
+chains, utilization and keep-out) and with `make flat-timing flat-skew ir-sum` (timing and
+skew across both levels, and the static IR drop of both levels added). `make check-faults
+flat-faults` shows each of them failing on an input with a known fault.
+
 ## Open items
 
-- The cluster's clock trees, routing and GDS, and whole sign-off runs of both levels in every
-  mode.
-- Flat timing across both levels, skew measured flat, and the static IR drop of both levels
-  added at 1.25 times the larger of the functional and shift loads.
+- The sign-off's DRC draws a sample of windows at each level (36 of 126 at the partition,
+  274 of 1,368 at the cluster). The SRAM via pads of the partition were found only by the
+  cluster's sample, and no run of the deck over the whole die has finished at either level.
+- The SRAM models are the kit's fakeram views, typical corner only, so paths through the
+  macros and their power are estimates. Sign-off counts about 2.84 mW for each macro from its
+  Liberty (power report of run SP2), where the requirements give 2.0 mW for a 256x64 and
+  0.6 mW for a 64x28. The project's own IR sum uses the requirements' figures.
+- The equivalence of the partition's RTL with its netlist rests on 20,000 random cycles for
+  61 of 16,599 compare points, all in the canceller's products; the proof did not decide
+  them.
+- Eight surviving mutants at both levels cannot be shown at the ports, and a ninth is caught
+  only by the scan shift simulation. Their reasons are in runs/runs.rst, record F3.
+- The cluster's ingress is paced at 720 cycles per round of 16 windows by the partitions'
+  sample FIFO drain, which leaves 2.3% over the 2.78 samples per cycle that the
+  requirements ask for.
+- The layout as built is up to 2% smaller than the freeze outlines.
