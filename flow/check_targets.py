@@ -82,22 +82,24 @@ def check_outline(block, design):
 # ----------------------------------------------------------------------------
 # Pin sides and layers
 # ----------------------------------------------------------------------------
-def check_pins(block, design, top_layer):
+def check_pins(block, design, top_layer, supply_layer):
     die = block.getDieArea()
     tech = block.getTech()
-    highest = tech.findLayer(top_layer).getRoutingLevel()
     for bterm in block.getBTerms():
         name = bterm.getName()
         pins = list(bterm.getBPins())
         if not pins:
             fail(f"port {name} has no pin")
             continue
+        supply = bterm.getSigType() in ("POWER", "GROUND")
+        ceiling = supply_layer if supply else top_layer
+        highest = tech.findLayer(ceiling).getRoutingLevel()
         for pin in pins:
             for box in pin.getBoxes():
                 layer = box.getTechLayer()
                 if layer.getRoutingLevel() > highest:
-                    fail(f"pin {name} on {layer.getName()}, above {top_layer}")
-        if bterm.getSigType() in ("POWER", "GROUND"):
+                    fail(f"pin {name} on {layer.getName()}, above {ceiling}")
+        if supply:
             continue
         side = edge_of(pins[0].getBBox(), die)
         for pattern, wanted in PIN_EDGES[design]:
@@ -357,7 +359,7 @@ def main():
     top_layer = os.environ["TOP_LAYER"]
     check_settings(design, top_layer)
     check_outline(block, design)
-    check_pins(block, design, top_layer)
+    check_pins(block, design, top_layer, os.environ["TOP_SUPPLY_LAYER"])
     check_supply_layers(block, os.environ["TOP_SUPPLY_LAYER"])
     check_macros(block)
     if design == "ftnd_cluster":
