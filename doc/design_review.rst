@@ -10,8 +10,9 @@ alone. Each review worked concrete cases through the plan and reported only faul
 could show. Findings R1 to R11 come from the first review and S1 to S6 from the second. A
 blocking finding stops the design from meeting its function or a target, a serious one
 gives wrong results or a missed target in some cases, and a minor one costs margin or
-leaves a check open. The fixes are part of the Detector Cluster Specification. Every cover below has been run
-on the final layout of both levels. The findings are listed below.
+leaves a check open. The fixes are part of the Detector Cluster Specification. Every cover
+below has been run, the layout checks on the final layout of both levels. The findings are
+listed below.
 
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
 | Id  | Failing case                           | Severity | Fix                                | Covered by                                 |

@@ -39,8 +39,8 @@ reports and of the project's own checks are in runs/signoff/ and runs/flat/.
 | Setup slack, every mode, SS | met | partition +46.4 ps, cluster +131.0 ps | SP2; SC4 |
 | Hold slack, every mode, FF | met | partition +15.5 ps, cluster +14.4 ps | SP2; SC4 |
 | Flat setup and hold, both netlists, every mode | met | +39.3 ps (func, SS), +14.9 ps (FF) | 3f01209, `make flat-timing` |
-| Skew within each clock and shift phase, flat | at most 100 ps | clk 33.8 ps (SS), shift_clk0 31.2 ps | 3f01209, `make flat-skew` |
-| Static IR drop of both levels added, 1.25 times the load | at most 3% | 1.59% (func, VSS) on the grid of 1ac8ed4, final grid pending | 1ac8ed4, `make ir-sum` |
+| Skew within each clock and shift phase, flat | at most 100 ps | clk 33.3 ps (SS), shift_clk0 30.7 ps | 3f01209, `make flat-skew` |
+| Static IR drop of both levels added, 1.25 times the load | at most 3% | 1.05% (func, VSS), 0.96% (func, VDD) | 3f01209, `make ir-sum` |
 | Static IR drop, sign-off | partition 0.3%, cluster 2.1% | partition 0.25% and 0.28%, cluster 1.77% and 1.73% | SP2; SC4 |
 | Partition cells | about 24,000 (ceiling 48,000) | 23,509 synthesized, 26,146 routed | 72828ee, SP2 |
 | Top cells | about 16,000 (ceiling 32,000) | 9,382 synthesized, 18,636 routed | 3f01209, SC4 |
@@ -57,7 +57,9 @@ reports and of the project's own checks are in runs/signoff/ and runs/flat/.
 Every result rebuilds from a clean checkout with the installed tools. `make release` takes
 both levels to GDS with the partition's views, runs the project's own checks on the final
 netlists, and then the whole sign-off of the partition and of the cluster, one after the
-other. `make backend-part` and `make backend-top` stop at the GDS of each level. The tools
+other. `make backend-part` and `make backend-top` stop at the GDS and views of each level.
+The results in the table were built with these targets one at a time, and `make release`
+itself has not been run from an empty build. The tools
 that run each step, and their versions, are listed in tools/README.rst.
 
 The sign-off command `signoff` is a tool that the project needs. Its configurations are
