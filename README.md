@@ -19,7 +19,8 @@ table are in doc/.
 ## Status
 
 The RTL is frozen at commit b514f6d (Detector Cluster Specification, section 14). Both
-levels are routed to GDS. Both levels pass their whole sign-off: the partition in run SP2 at 72828ee and the cluster in run SC4 at 3f01209. No item is pending.
+levels are routed to GDS with their views, and both pass their whole sign-off: the
+partition in run SP2 at 72828ee and the cluster in run SC4 at 3f01209. No item is pending.
 
 The freeze outlines at 53% utilization in the partitions are 131.76 x 83.43 um for a
 partition (10,993 um2, 1.58:1) and 566.14 x 231.93 um for the cluster (131,304 um2, 2.44:1).
@@ -43,7 +44,7 @@ reports and of the project's own checks are in runs/signoff/ and runs/flat/.
 | Static IR drop of both levels added, 1.25 times the load | at most 3% | 1.05% (func, VSS), 0.96% (func, VDD) | 3f01209, `make ir-sum` |
 | Static IR drop, sign-off | partition 0.3%, cluster 2.1% | partition 0.25% and 0.28%, cluster 1.77% and 1.73% | SP2; SC4 |
 | Partition cells | about 24,000 (ceiling 48,000) | 23,509 synthesized, 26,146 routed | 72828ee, SP2 |
-| Top cells | about 16,000 (ceiling 32,000) | 9,382 synthesized, 18,636 routed | 3f01209, SC4 |
+| Top cells | about 16,000 (ceiling 32,000) | 9,382 synthesized, 18,634 routed | 3f01209, SC4 |
 | Scan chains | at most 700 flops, within 10% | 64 of 678 flops in the partitions, 6 of 681 to 682 at the top | 3f01209, `make check-targets` |
 | SLVT share | at most 25% | 0% | 3f01209, `make check-targets` |
 | Hold buffers | under 10% of cell area | 3.46% partition, 6.54% top level, 3.70% cluster | 3f01209, `make check-targets` |
@@ -55,18 +56,18 @@ reports and of the project's own checks are in runs/signoff/ and runs/flat/.
 ## Building
 
 Every result rebuilds from a clean checkout with the installed tools. `make release` takes
-both levels to GDS with the partition's views, runs the project's own checks on the final
+both levels to GDS with their views, runs the project's own checks on the final
 netlists, and then the whole sign-off of the partition and of the cluster, one after the
 other. `make backend-part` and `make backend-top` stop at the GDS and views of each level.
 The results in the table were built with these targets one at a time, and `make release`
-itself has not been run from an empty build. The tools
-that run each step, and their versions, are listed in tools/README.rst.
+itself has not been run from an empty build. The tools that run each step, and their
+versions, are listed in tools/README.rst.
 
 The sign-off command `signoff` is a tool that the project needs. Its configurations are
 signoff/ftnd_part.toml and signoff/ftnd_cluster.toml, which include the locked limits of the
-specification. Only SIGNOFF PASS counts as signed off. Items that do not pass stand in
-signoff/pending, and misses of the project's own checks stand there under keys without a
-colon.
+specification. Only SIGNOFF PASS counts as signed off. An item that did not pass would
+stand in signoff/pending, and a miss of the project's own checks there under a key without a
+colon. None stands there at present.
 
 ## Testing
 
@@ -93,8 +94,8 @@ flat-faults` shows each of them failing on an input with a known fault.
   Liberty (power report of run SP2), where the requirements give 2.0 mW for a 256x64 and
   0.6 mW for a 64x28. The project's own IR sum uses the requirements' figures.
 - The equivalence of the partition's RTL with its netlist rests on 20,000 random cycles for
-  61 of 16,599 compare points, all in the canceller's products; the proof did not decide
-  them.
+  61 of 16,599 compare points, all in the canceller's products, which the proof did not
+  decide.
 - Eight surviving mutants at both levels cannot be shown at the ports, and a ninth is caught
   only by the scan shift simulation. Their reasons are in runs/runs.rst, record F3.
 - The cluster's ingress is paced at 720 cycles per round of 16 windows by the partitions'
