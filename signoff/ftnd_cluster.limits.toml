@@ -85,3 +85,8 @@ min = 2780
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 50000
+
+# Outline at RTL freeze: 566.14 x 231.93 um around eight partitions
+[[goal]]
+figure = "die_area_um2"
+max = 131305

@@ -31,3 +31,8 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_cycles_per_256_llrs"
 max = 736
+
+# Outline at RTL freeze: 53% utilization, 131.76 x 83.43 um
+[[goal]]
+figure = "die_area_um2"
+max = 10993
