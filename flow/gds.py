@@ -63,8 +63,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
+    # No time stamps, so that a rebuild from the same DEF gives the same file.
     writer = db.SaveLayoutOptions()
     writer.format = "GDS2"
+    writer.gds2_write_timestamps = False
     layout.write(gds_file, writer)
     print(f"gds: {gds_file} top {top.name}, {len(used)} cells used, "
           f"empty by choice: {', '.join(sorted(empty)) or 'none'}")
