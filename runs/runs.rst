@@ -8,34 +8,38 @@ Runs
 Each run below decided something. Slack is the worst setup slack at the slow corner (SS,
 5% derates, 30 ps uncertainty), hold the worst hold slack, both in ps. For a routed layout
 they are the final stage's functional setup and the ECO stage's hold at FF. Before the
-clock tree the clocks are ideal. Area is the standard-cell area without macros. A commit
-marked with an asterisk had a grid in its working tree that was not committed, as its
-record says.
+clock tree the clocks are ideal. A commit marked with an asterisk had a grid in its
+working tree that was not committed, as its record says.
 
-=====  ===========  ==============  ============  ========  =======  ======  ========  =====  =========  ==============================
-Run    Commit       Level           Stage         WNS       TNS      Hold    Overflow  DRC    Cells      Decision
-=====  ===========  ==============  ============  ========  =======  ======  ========  =====  =========  ==============================
-S1     e70a2e7      ftnd_part       synthesis     n/a       n/a      n/a     n/a       n/a    22,637     12 tap pairs (record S1)
-P1     e70a2e7      ftnd_part       placement     +19.2     0        -8.9    n/a       n/a    23,512     eight chains (record P1)
-P2     d91b6fd      ftnd_part       placement     +8.9      0        n/a     n/a       n/a    24,272     placed within 50 ps
-C1     07d6fea      ftnd_cluster    placement     -560.8    n/a      +12     n/a       n/a    12,985     clock mux of kit cells (C1)
-C2     28c8a53      ftnd_cluster    placement     +80.9     0        +19.5   n/a       n/a    13,191     placed within 50 ps
-F1     a6f5dba      ftnd_part       mutants       n/a       n/a      n/a     n/a       n/a    n/a        more bench runs (record F1)
-F2     c70e3e5      ftnd_cluster    mutants       n/a       n/a      n/a     n/a       n/a    n/a        bars met
-B1     ad01cdc      ftnd_part       ECO, routed   +39.3     0        +16.1   1         0      26,146     whole sign-off (SP1)
-SP1    ad01cdc      ftnd_part       sign-off      +46.4     0        +15.5   n/a       0      26,146     SIGNOFF PASS
-T1     4ac90e1      ftnd_cluster    ECO, routed   +97.3     0        +15.4   3         0      18,395     whole sign-off (SC1)
-SC1    4ac90e1      ftnd_cluster    sign-off      +100.2    0        +14.9   n/a       6,596  18,395     IR and DRC fail (record SC1)
-T2     1ac8ed4 *    ftnd_cluster    route         n/a       n/a      n/a     1         392    18,337     M8 at 10 um offset (SC1)
-B2     72828ee      ftnd_part       ECO, routed   +39.3     0        +16.1   1         0      26,146     whole sign-off (SP2)
-SP2    72828ee      ftnd_part       sign-off      +46.4     0        +15.5   n/a       0      26,146     SIGNOFF PASS
-SC2    1ac8ed4      ftnd_cluster    sign-off      +130.7    0        +14.4   n/a       22     18,636     M9 over 2 um (record SC2)
-T3     f3b1820 *    ftnd_cluster    ECO, routed   +127.7    0        +14.9   1         0      18,636     whole sign-off (SC3)
-SC3    f3b1820 *    ftnd_cluster    sign-off      +126.9    0        +14.4   n/a       0      18,636     gatesim and IR fail (SC3)
-IR4    3f01209      ftnd_cluster    grid, ir      n/a       n/a      n/a     n/a       n/a    18,634     1.5 um M9 pairs: 1.77% (SC3)
-T4     3f01209      ftnd_cluster    ECO, routed   +127.1    0        +14.9   1         0      18,634     whole sign-off (SC4)
-SC4    3f01209      ftnd_cluster    sign-off      +131.0    0        +14.4   n/a       0      18,634     SIGNOFF PASS (record SC4)
-=====  ===========  ==============  ============  ========  =======  ======  ========  =====  =========  ==============================
+Area is the standard-cell area without macros in um2. It counts the level's own cells, so
+a cluster row leaves out the partitions. It is the sign-off figure ``cell_area_um2`` of
+the run, or of the sign-off run on the same database for a layout row. For the earlier
+layouts (n/r) the area was not recorded, and their databases were not kept.
+
+=====  ===========  ==============  ============  ========  =======  ======  ========  =====  =========  ========  ==============================
+Run    Commit       Level           Stage         WNS       TNS      Hold    Overflow  DRC    Cells      Area      Decision
+=====  ===========  ==============  ============  ========  =======  ======  ========  =====  =========  ========  ==============================
+S1     e70a2e7      ftnd_part       synthesis     n/a       n/a      n/a     n/a       n/a    22,637     n/a       12 tap pairs (record S1)
+P1     e70a2e7      ftnd_part       placement     +19.2     0        -8.9    n/a       n/a    23,512     n/r       eight chains (record P1)
+P2     d91b6fd      ftnd_part       placement     +8.9      0        n/a     n/a       n/a    24,272     n/r       placed within 50 ps
+C1     07d6fea      ftnd_cluster    placement     -560.8    n/a      +12     n/a       n/a    12,985     n/r       clock mux of kit cells (C1)
+C2     28c8a53      ftnd_cluster    placement     +80.9     0        +19.5   n/a       n/a    13,191     n/r       placed within 50 ps
+F1     a6f5dba      ftnd_part       mutants       n/a       n/a      n/a     n/a       n/a    n/a        n/a       more bench runs (record F1)
+F2     c70e3e5      ftnd_cluster    mutants       n/a       n/a      n/a     n/a       n/a    n/a        n/a       bars met
+B1     ad01cdc      ftnd_part       ECO, routed   +39.3     0        +16.1   1         0      26,146     4,125     whole sign-off (SP1)
+SP1    ad01cdc      ftnd_part       sign-off      +46.4     0        +15.5   n/a       0      26,146     4,125     SIGNOFF PASS
+T1     4ac90e1      ftnd_cluster    ECO, routed   +97.3     0        +15.4   3         0      18,395     n/r       whole sign-off (SC1)
+SC1    4ac90e1      ftnd_cluster    sign-off      +100.2    0        +14.9   n/a       6,596  18,395     n/r       IR and DRC fail (record SC1)
+T2     1ac8ed4 *    ftnd_cluster    route         n/a       n/a      n/a     1         392    18,337     n/r       M8 at 10 um offset (SC1)
+B2     72828ee      ftnd_part       ECO, routed   +39.3     0        +16.1   1         0      26,146     4,125     whole sign-off (SP2)
+SP2    72828ee      ftnd_part       sign-off      +46.4     0        +15.5   n/a       0      26,146     4,125     SIGNOFF PASS
+SC2    1ac8ed4      ftnd_cluster    sign-off      +130.7    0        +14.4   n/a       22     18,636     n/r       M9 over 2 um (record SC2)
+T3     f3b1820 *    ftnd_cluster    ECO, routed   +127.7    0        +14.9   1         0      18,636     n/r       whole sign-off (SC3)
+SC3    f3b1820 *    ftnd_cluster    sign-off      +126.9    0        +14.4   n/a       0      18,636     n/r       gatesim and IR fail (SC3)
+IR4    3f01209      ftnd_cluster    grid, ir      n/a       n/a      n/a     n/a       n/a    18,634     2,897     1.5 um M9 pairs: 1.77% (SC3)
+T4     3f01209      ftnd_cluster    ECO, routed   +127.1    0        +14.9   1         0      18,634     2,897     whole sign-off (SC4)
+SC4    3f01209      ftnd_cluster    sign-off      +131.0    0        +14.4   n/a       0      18,634     2,897     SIGNOFF PASS (record SC4)
+=====  ===========  ==============  ============  ========  =======  ======  ========  =====  =========  ========  ==============================
 
 2 Records
 =========

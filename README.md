@@ -11,8 +11,6 @@ the 48 SRAM macros and the staggered shift clocks of scan. The target is ASAP7 a
 
 ![Routed cluster with its eight partitions](runs/ftnd_cluster_layout.png)
 
-![Routed partition](runs/ftnd_part_layout.png)
-
 The specification, the interface description, the integration notes and the design review
 table are in doc/.
 
@@ -43,8 +41,9 @@ reports and of the project's own checks are in runs/signoff/ and runs/flat/.
 | Skew within each clock and shift phase, flat | at most 100 ps | clk 33.3 ps (SS), shift_clk0 30.7 ps | 3f01209, `make flat-skew` |
 | Static IR drop of both levels added, 1.25 times the load | at most 3% | 1.05% (func, VSS), 0.96% (func, VDD) | 3f01209, `make ir-sum` |
 | Static IR drop, sign-off | partition 0.3%, cluster 2.1% | partition 0.25% and 0.28%, cluster 1.77% and 1.73% | SP2; SC4 |
-| Partition cells | about 24,000 (ceiling 48,000) | 23,509 synthesized, 26,146 routed | 72828ee, SP2 |
-| Top cells | about 16,000 (ceiling 32,000) | 9,382 synthesized, 18,634 routed | 3f01209, SC4 |
+| Partition cells | about 24,000 (ceiling 48,000) | 23,503 synthesized, 24,292 placed, 26,146 routed | 72828ee, SP2 |
+| Top cells | about 14,000 placed (ceiling 32,000) | 9,382 synthesized, 14,404 placed, 18,634 routed | 3f01209, SC4 |
+| Cluster cells as placed | about 208,000 and 48 SRAM macros | 208,740 and 48 macros | 3f01209, SC4 |
 | Scan chains | at most 700 flops, within 10% | 64 of 678 flops in the partitions, 6 of 681 to 682 at the top | 3f01209, `make check-targets` |
 | SLVT share | at most 25% | 0% | 3f01209, `make check-targets` |
 | Hold buffers | under 10% of cell area | 3.46% partition, 6.54% top level, 3.70% cluster | 3f01209, `make check-targets` |
