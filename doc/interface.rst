@@ -390,7 +390,11 @@ BIST start during traffic                  ``in_ready`` and ``out_valid`` fall a
                                            that was not taken is lost with the windows in
                                            flight. The register file keeps its sets. rst_n
                                            must be pulsed after the BIST before traffic
-                                           resumes.
+                                           resumes. A functional macro read that is in
+                                           flight at the start is compared as a BIST read,
+                                           so the fail bits of such a run are not valid.
+                                           A BIST run whose result counts starts after
+                                           rst_n with ``in_valid`` held low.
 BIST stop (MBIST_CTRL = 0) before done     The March stops, and done and fail are cleared.
                                            ``in_ready`` stays low until rst_n.
 rst_n during a BIST run                    The BIST sequencer's clk side is cleared. MBIST_CTRL
