@@ -170,6 +170,7 @@ PART_WINDOW      := 10000 1328
 TOP_WINDOW       := 1800 1440
 ACTIVITY         := $(FLAT)/activity
 PART_ACTIVITY    := $(ACTIVITY)/ftnd_part-$(FLAT_PART_STAGE).vcd
+PASS2_ACTIVITY   := $(ACTIVITY)/ftnd_part-$(FLAT_PART_STAGE)-pass2.vcd
 TOP_ACTIVITY     := $(ACTIVITY)/ftnd_cluster-$(FLAT_STAGES).vcd
 ACTIVITY_BENCH    = rtl/common/ftnd_pkg.sv $(CELL_MODELS) $(CHECK_MACROS)
 
@@ -196,13 +197,27 @@ $(TOP_ACTIVITY): $(FLAT_PART_V) $(FLAT_TOP_V) tb/ftnd_cluster_tb.sv checks/activ
                  $(CELL_MODELS)
 	$(call activity_run,ftnd_cluster_tb,$(FLAT_PART_V) $(FLAT_TOP_V),$(TOP_WINDOW),$@)
 
+# Pass 2 everywhere. Each engine spends about half of the partition's dump
+# in pass 1, so the average weighs pass-2 work, the canceller's above all,
+# at about half. The scheduler's state registers give the first whole pass 2
+# of each engine in the dump, and each net takes its waveform from the one
+# of these two windows in which it toggles more.
+$(PASS2_ACTIVITY): $(PART_ACTIVITY) $(FLAT_PART_V) checks/pass2_activity.py
+	@echo "activity    ftnd_part pass 2 of both engines"
+	@$(FLAT_PIN) python3 checks/pass2_activity.py --netlist $(FLAT_PART_V) --dump $(PART_ACTIVITY) \
+	  --out $@.new --summary $@.txt
+	@mv $@.new $@
+
 # ============================================================================
 # IR drop of both levels
 # ============================================================================
 # Each level is analysed at the typical corner, as its power is, and fed at
 # its top pins (the partition, over its M6 straps) or at its bumps (the
 # cluster, each as its pad on the M9 strap of its net). The partition's
-# power goes into the cluster's analysis at each copy.
+# power goes into the cluster's analysis at each copy. In func the partition
+# runs pass 2 in both engines and the spine its sustained activity, and a
+# power run of the partition at its average activity shows that this load
+# is not the smaller one.
 IR               := $(FLAT)/ir/$(FLAT_STAGES)
 IR_SUPPLY        := 0.70
 IR_UPPER_RES     := 0.01
@@ -229,15 +244,15 @@ $(IR)/sram_%.txt: checks/ir_sum.py
 
 # $(1) level, $(2) mode, $(3) database, $(4) libraries, $(5) SDC, $(6) parasitics,
 # $(7) dump or nothing, $(8) shift clock, $(9) power file, $(10) bumps or nothing,
-# $(11) fault scripts
+# $(11) fault scripts, $(12) result suffix, $(13) 1 for the power alone
 ir_env            = IR_DB=$(strip $(3)) IR_LIBS="$(strip $(4))" IR_SDC=$(strip $(5)) \
                     IR_SPEF=$(strip $(6)) IR_VCD=$(strip $(7)) IR_SCOPE=activity_window/bench/dut \
                     IR_SHIFT_CLOCK=$(strip $(8)) IR_SCAN_CELL=$(SCAN_CELL) IR_INST_POWER=$(strip $(9)) \
                     IR_BUMPS=$(strip $(10)) IR_SUPPLY=$(IR_SUPPLY) IR_POINT_SIZE=4 \
                     IR_UPPER_RESISTANCE=$(IR_UPPER_RES) IR_FAULT="$(strip $(11))" \
-                    IR_OUT=$(IR)/$(1)_$(2)$(strip $(12))
+                    IR_OUT=$(IR)/$(1)_$(2)$(strip $(12)) IR_POWER_ONLY=$(or $(strip $(13)),0)
 ir_stage          = @echo "ir          $(1) $(2)$(12)" && \
-                    $(call ir_env,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(10),$(11),$(12)) \
+                    $(call ir_env,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(10),$(11),$(12),$(13)) \
                     $(call flat_run,checks/ir_grid.tcl,$(IR)/$(1)_$(2)$(12).log)
 
 IR_PART_INPUTS    = $(FLAT_PART)/copied checks/ir_grid.tcl \
@@ -247,9 +262,14 @@ IR_TOP_INPUTS     = $(FLAT_TOP)/copied $(FLAT_TOP_SPEF) $(BUMPS) checks/ir_grid.
 IR_PART_LIBS      = $(call flat_libs,typical)
 IR_TOP_LIBS       = $(call flat_libs,typical) $(FLAT_PART_VIEWS)/ftnd_part_typical.lib
 
-$(IR)/ftnd_part_func.done: $(IR_PART_INPUTS) $(PART_ACTIVITY) $(IR)/sram_func.txt
+$(IR)/ftnd_part_func.done: $(IR_PART_INPUTS) $(PASS2_ACTIVITY) $(IR)/sram_func.txt
 	$(call ir_stage,ftnd_part,func,$(FLAT_PART)/level.odb,$(IR_PART_LIBS),constraints/ftnd_part/func.sdc,\
-	  $(FLAT_PART_SPEF),$(PART_ACTIVITY),,$(IR)/sram_func.txt,,)
+	  $(FLAT_PART_SPEF),$(PASS2_ACTIVITY),,$(IR)/sram_func.txt,,)
+	@touch $@
+
+$(IR)/ftnd_part_func_average.done: $(IR_PART_INPUTS) $(PART_ACTIVITY) $(IR)/sram_func.txt
+	$(call ir_stage,ftnd_part,func,$(FLAT_PART)/level.odb,$(IR_PART_LIBS),constraints/ftnd_part/func.sdc,\
+	  $(FLAT_PART_SPEF),$(PART_ACTIVITY),,$(IR)/sram_func.txt,,,_average,1)
 	@touch $@
 
 $(IR)/ftnd_part_shift.done: $(IR_PART_INPUTS) $(IR)/sram_shift.txt
@@ -271,15 +291,20 @@ $(IR)/ftnd_cluster_shift.done: $(IR_TOP_INPUTS) $(IR)/partition_shift.txt
 	  $(FLAT_TOP_SPEF),,shift_clk0,$(IR)/partition_shift.txt,$(BUMPS),)
 	@touch $@
 
-IR_RESULTS       := $(foreach l,ftnd_part ftnd_cluster,$(foreach m,func shift,$(IR)/$(l)_$(m).done))
+IR_RESULTS       := $(foreach l,ftnd_part ftnd_cluster,$(foreach m,func shift,$(IR)/$(l)_$(m).done)) \
+                    $(IR)/ftnd_part_func_average.done
 
 # Both levels' drops are added at 1.25 times each mode's load and held to
-# 3% of the supply per rail; the maps show the sum over the cluster.
+# 3% of the supply per rail; the maps show the sum over the cluster. The
+# sum also fails when the pass-2 load of func is below the average one.
+ir_sum_run        = python3 checks/ir_sum.py sum --results $(1) --top-def $(FLAT_TOP)/level.def \
+                      --part-def $(FLAT_PART)/level.def --supply $(IR_SUPPLY) \
+                      --limit-pct $(IR_LIMIT_PCT) --load-factor $(IR_LOAD_FACTOR) \
+                      --estimate $(FLAT_ESTIMATE) --windows $(PASS2_ACTIVITY).txt \
+                      --part-window $(PART_WINDOW) --top-window $(TOP_WINDOW) --report $(2)
+
 ir-sum: $(IR_RESULTS) checks/ir_sum.py
-	@python3 checks/ir_sum.py sum --results $(IR) --top-def $(FLAT_TOP)/level.def \
-	  --part-def $(FLAT_PART)/level.def --supply $(IR_SUPPLY) \
-	  --limit-pct $(IR_LIMIT_PCT) --load-factor $(IR_LOAD_FACTOR) --estimate $(FLAT_ESTIMATE) \
-	  --report $(FLAT)/ir-$(FLAT_STAGES).txt --maps $(FLAT)/ir-map-$(FLAT_STAGES)
+	@$(call ir_sum_run,$(IR),$(FLAT)/ir-$(FLAT_STAGES).txt) --maps $(FLAT)/ir-map-$(FLAT_STAGES)
 
 # ============================================================================
 # Checks seen to fail
@@ -287,8 +312,9 @@ ir-sum: $(IR_RESULTS) checks/ir_sum.py
 # Each check runs once on an input with a known fault and must fail on it:
 # the func constraints with clk tightened from 1000 to 900 ps (flat timing
 # at the slow corner), one leaf clock buffer of u_part6 slowed to 150 ps
-# (flat skew in func at the slow corner), and the partition's M1 to M6 at
-# ten times their resistance (IR sum, both modes).
+# (flat skew in func at the slow corner), the partition's M1 to M6 at ten
+# times their resistance (IR sum, both modes), and the partition's pass-2
+# and average power of func swapped (IR sum, load of func).
 FLAT_FAULTS      := $(FLAT)/faults/$(FLAT_STAGES)
 TIGHT_SDC        := $(FLAT_FAULTS)/func_tight.sdc
 LATE_LEAF        := $(FLAT_FAULTS)/late_leaf.tcl
@@ -325,19 +351,14 @@ $(FLAT_FAULTS)/skew.txt: $(FLAT_INPUTS) checks/flat_skew.tcl $(LATE_LEAF)
 	  $(call flat_run,checks/flat_skew.tcl,$(@D)/skew.log)
 	@mv $@.new $@
 
-$(IR)/ftnd_part_%_thin.done: $(IR_PART_INPUTS) $(PART_ACTIVITY) $(IR)/sram_%.txt $(THIN_GRID)
+$(IR)/ftnd_part_%_thin.done: $(IR_PART_INPUTS) $(PASS2_ACTIVITY) $(IR)/sram_%.txt $(THIN_GRID)
 	$(call ir_stage,ftnd_part,$*,$(FLAT_PART)/level.odb,$(IR_PART_LIBS),constraints/ftnd_part/$*.sdc,\
-	  $(FLAT_PART_SPEF),$(if $(filter func,$*),$(PART_ACTIVITY)),$(if $(filter shift,$*),shift_clk),\
+	  $(FLAT_PART_SPEF),$(if $(filter func,$*),$(PASS2_ACTIVITY)),$(if $(filter shift,$*),shift_clk),\
 	  $(IR)/sram_$*.txt,,$(THIN_GRID),_thin)
 	@touch $@
 
 # The clean sum is taken again beside the fault's, since the fault must
 # also raise the partition's figures.
-ir_sum_run        = python3 checks/ir_sum.py sum --results $(1) --top-def $(FLAT_TOP)/level.def \
-                      --part-def $(FLAT_PART)/level.def --supply $(IR_SUPPLY) \
-                      --limit-pct $(IR_LIMIT_PCT) --load-factor $(IR_LOAD_FACTOR) \
-                      --estimate $(FLAT_ESTIMATE) --report $(2) > /dev/null
-
 $(FLAT_FAULTS)/ir.txt: $(IR)/ftnd_part_func_thin.done $(IR)/ftnd_part_shift_thin.done $(IR_RESULTS) \
                        checks/ir_sum.py
 	@echo "fault       ir sum, partition grid at ten times its resistance"
@@ -346,16 +367,33 @@ $(FLAT_FAULTS)/ir.txt: $(IR)/ftnd_part_func_thin.done $(IR)/ftnd_part_shift_thin
 	  cp -r $(IR)/ftnd_part_$${mode}_thin $(FLAT_FAULTS)/ir/ftnd_part_$$mode; \
 	  cp -r $(IR)/ftnd_cluster_$$mode $(FLAT_FAULTS)/ir/ftnd_cluster_$$mode; \
 	done
-	@$(call ir_sum_run,$(IR),$(FLAT_FAULTS)/ir_clean.txt) || [ $$? -eq 1 ]
-	@$(call ir_sum_run,$(FLAT_FAULTS)/ir,$(FLAT_FAULTS)/ir_fault.txt) || [ $$? -eq 1 ]
+	@cp -r $(IR)/ftnd_part_func_average $(FLAT_FAULTS)/ir/
+	@$(call ir_sum_run,$(IR),$(FLAT_FAULTS)/ir_clean.txt) > /dev/null || [ $$? -eq 1 ]
+	@$(call ir_sum_run,$(FLAT_FAULTS)/ir,$(FLAT_FAULTS)/ir_fault.txt) > /dev/null || [ $$? -eq 1 ]
 	@cat $(FLAT_FAULTS)/ir_fault.txt > $@.new
 	@python3 checks/ir_sum.py compare --clean $(FLAT_FAULTS)/ir_clean.txt \
 	  --fault $(FLAT_FAULTS)/ir_fault.txt >> $@.new
 	@mv $@.new $@
 
+POWER_FILES      := power.json fixed_power.json fixed.txt
+
+$(FLAT_FAULTS)/load.txt: $(IR_RESULTS) checks/ir_sum.py
+	@echo "fault       ir sum, pass-2 and average power of func swapped"
+	@rm -rf $(FLAT_FAULTS)/load && mkdir -p $(FLAT_FAULTS)/load/ftnd_part_func_average
+	@cp -r $(IR)/ftnd_part_func $(IR)/ftnd_part_shift $(IR)/ftnd_cluster_func $(IR)/ftnd_cluster_shift \
+	  $(FLAT_FAULTS)/load/
+	@for file in $(POWER_FILES); do \
+	  cp $(IR)/ftnd_part_func/$$file $(FLAT_FAULTS)/load/ftnd_part_func_average/; \
+	  cp $(IR)/ftnd_part_func_average/$$file $(FLAT_FAULTS)/load/ftnd_part_func/; \
+	done
+	@$(call ir_sum_run,$(FLAT_FAULTS)/load,$(FLAT_FAULTS)/load_sum.txt) > /dev/null || [ $$? -eq 1 ]
+	@grep "func load verdict" $(FLAT_FAULTS)/load_sum.txt > $@.new
+	@mv $@.new $@
+
 # Each fault must be reported as a failure by its own check.
-flat-faults: $(FLAT_FAULTS)/timing.txt $(FLAT_FAULTS)/skew.txt $(FLAT_FAULTS)/ir.txt
-	@for check in timing skew ir; do \
+flat-faults: $(FLAT_FAULTS)/timing.txt $(FLAT_FAULTS)/skew.txt $(FLAT_FAULTS)/ir.txt \
+             $(FLAT_FAULTS)/load.txt
+	@for check in timing skew ir load; do \
 	  verdict=$$(grep -h "verdict" $(FLAT_FAULTS)/$$check.txt | tail -1); \
 	  echo "fault       $$check: $$verdict"; \
 	  echo "$$verdict" | grep -q FAIL || { echo "fault       $$check was not caught"; exit 1; }; \

@@ -61,6 +61,12 @@ if {[llength $fixed_instances] == 0} {
 report_power -digits 6 -format json > $out/power.json
 report_power -digits 6 -format json -instances $fixed_instances > $out/fixed_power.json
 
+# Power alone
+if {$::env(IR_POWER_ONLY)} {
+  puts "ir_grid: power only, no grid analysis"
+  exit 0
+}
+
 # ----------------------------------------------------------------------------
 # Feed points
 # ----------------------------------------------------------------------------

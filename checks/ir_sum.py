@@ -10,11 +10,13 @@ import os
 import re
 import struct
 import sys
+import textwrap
 import zlib
 
 MODES = ("func", "shift")
 NETS = ("VDD", "VSS")
 MAP_UM_PER_PIXEL = 1.0
+WIDTH = 98
 
 
 # ----------------------------------------------------------------------------
@@ -47,6 +49,74 @@ def level_power(result):
 def block_power(arguments):
     cells, fixed = level_power(arguments.result)
     print(f"{arguments.master} {cells + fixed:.7f}")
+
+
+def fixed_entries(result):
+    """Instance, master and watts of each instance at a set power."""
+    with open(os.path.join(result, "fixed.txt")) as file:
+        return [(name, master, float(watts)) for name, master, watts in
+                (line.split() for line in file if line.strip())]
+
+
+def cycles(window):
+    start, length = window
+    return f"cycles {start:,} to {start + length:,}"
+
+
+# ----------------------------------------------------------------------------
+# Functional load against the average
+# ----------------------------------------------------------------------------
+def describe_loads(arguments, lines):
+    """Method and loads for the report; true when pass 2 is at least the average."""
+    results = arguments.results
+    part_cells, part_fixed = level_power(os.path.join(results, "ftnd_part_func"))
+    average_cells, average_fixed = level_power(os.path.join(results, "ftnd_part_func_average"))
+    top_cells, top_fixed = level_power(os.path.join(results, "ftnd_cluster_func"))
+    part = part_cells + part_fixed
+    average = average_cells + average_fixed
+    top_average = top_cells
+    copies = 0
+    for _, master, watts in fixed_entries(os.path.join(results, "ftnd_cluster_func")):
+        if master == "ftnd_part":
+            copies += 1
+            top_average += average
+        else:
+            top_average += watts
+    if copies != 8:
+        raise SystemExit(f"ir_sum: {copies} partition copies at a set power, 8 expected")
+    srams = {(master, watts) for _, master, watts in
+             fixed_entries(os.path.join(results, "ftnd_part_func"))}
+    srams = sorted(srams, key=lambda entry: -entry[1])
+    with open(arguments.windows) as file:
+        windows = [line.rstrip() for line in file if line.strip()]
+    if len(windows) != 3:
+        raise SystemExit(f"ir_sum: {arguments.windows} has {len(windows)} lines, 3 expected")
+
+    sram_list = ", ".join(f"{master} {watts * 1e3:.2f} mW" for master, watts in srams)
+    lines.extend(textwrap.wrap(
+        "Load of func: the partition with both engines in pass 2, from the partition bench's "
+        f"sustained run on the netlist ({cycles(arguments.part_window)}). Each net takes its "
+        "waveform from the one of two windows in which it toggles more, the first whole pass 2 "
+        "of engine 0 and that of engine 1, so that every engine and the canceller run at their "
+        "pass-2 activity.", WIDTH))
+    lines.extend(f"  {line}" for line in windows)
+    lines.extend(textwrap.wrap(
+        "The spine runs at the cluster bench's sustained activity "
+        f"({cycles(arguments.top_window)}), and every SRAM at full access ({sram_list}). "
+        "The average load of func takes the partition over its whole dump instead.", WIDTH))
+    lines.extend(textwrap.wrap(
+        "Load of shift: every scan cell toggling in half the shifts of its phase clock, and the "
+        "SRAMs at an eighth of full access.", WIDTH))
+    lines.append("")
+    lines.append("Load of func at the typical corner, mW")
+    lines.append(f"{'level':10} {'average':>8} {'pass 2':>8}")
+    lines.append(f"{'partition':10} {average * 1e3:8.2f} {part * 1e3:8.2f}")
+    lines.append(f"{'cluster':10} {top_average * 1e3:8.2f} {(top_cells + top_fixed) * 1e3:8.2f}")
+    enough = part >= average and top_cells + top_fixed >= top_average
+    lines.append(f"func load verdict {'PASS' if enough else 'FAIL'} "
+                 f"(pass 2 {'at least' if enough else 'below'} the average)")
+    lines.append("")
+    return enough
 
 
 # ----------------------------------------------------------------------------
@@ -173,7 +243,7 @@ def sum_levels(arguments):
     part_size = read_die(arguments.part_def)
     kind = "estimate" if arguments.estimate else "extracted"
     lines = []
-    verdict = "PASS"
+    verdict = "PASS" if describe_loads(arguments, lines) else "FAIL"
 
     powers = {}
     for mode in MODES:
@@ -305,6 +375,9 @@ def main():
     total.add_argument("--limit-pct", type=float, required=True)
     total.add_argument("--load-factor", type=float, required=True)
     total.add_argument("--estimate", type=int, required=True)
+    total.add_argument("--windows", required=True)
+    total.add_argument("--part-window", type=int, nargs=2, required=True)
+    total.add_argument("--top-window", type=int, nargs=2, required=True)
     total.add_argument("--report", required=True)
     total.add_argument("--maps")
 

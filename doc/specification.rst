@@ -831,9 +831,22 @@ The load is the larger of the full-load functional power (pass 2 in all engines,
 the activity of the sustained run) and the shift power with half the scan cells toggling
 per shift (random fill). The SRAM powers for IR are 2.0 mW for a 256x64 and 0.6 mW for a
 64x28 at full access, and 0.05 mW idle. With all six macros at full access a partition
-draws 6.4 mW in its SRAMs, and the cluster 51.2 mW. In shift each phase clocks one column
-of partitions, with the top level on phase 0, and the shift load is spread over the four
-clk edges of each 4 ns period.
+draws 6.4 mW in its SRAMs, and the cluster 51.2 mW.
+
+In the functional load every engine and the canceller run at their pass-2 activity. In
+the partition testbench's sustained run each engine spends about half of its period in
+pass 1, so the average activity of the run weighs pass-2 work at about half. The run on
+the partition netlist is therefore dumped over two engine periods in steady state, and
+the first whole pass 2 of engine 0 and that of engine 1 are found in the dump from the
+scheduler's state registers. Each net takes its switching from the one of these two
+windows in which it toggles more, so that every instance of the partition runs at the
+higher of its two activities. All eight partitions draw this power, the top level runs
+at the activity of the cluster testbench's sustained run, and every SRAM is at full
+access. The functional load formed in this way must not be below the load at the average
+activity of the whole dump, at either level, and the IR check fails otherwise.
+
+In shift each phase clocks one column of partitions, with the top level on phase 0, and
+the shift load is spread over the four clk edges of each 4 ns period.
 
 13 Sizes and margins
 ====================
@@ -865,8 +878,25 @@ and partition testbenches (section 5.5). The memory BIST figure is that of the c
 testbench's mbist run (``+test=mbist``, figure ``mbist_cycles``), counted in clk cycles
 from the Update-DR of the command to the Capture-DR that shows done. The logic time is the
 1000 ps period less 30 ps of setup uncertainty, derated by 5% OCV on the data path, and it
-bounds the ACS loops and the canceller sum. Cell budgets are 24,000 for a partition and
-16,000 for the top level, and the locked ceilings are twice these.
+bounds the ACS loops and the canceller sum.
+
+The cell counts of the final layout are given below. They count standard cells without
+macros, tap, filler and decap cells, from the netlists of synthesis, placement and the
+routed ECO stage (layout of commit 3f01209, the database of runs SP2 and SC4).
+
+=====================  ===========  =========  ========  ===============
+Level                  Synthesized  Placed     Routed    Locked ceiling
+=====================  ===========  =========  ========  ===============
+partition              23,503       24,292     26,146    48,000
+top level              9,382        14,404     18,634    32,000
+cluster, 8 partitions  197,406      208,740    227,802
+=====================  ===========  =========  ========  ===============
+
+The partition keeps its planned size of 24,000 cells. The top level was planned at about
+16,000 cells, but with 12 canceller tap pairs, the top of their range, it synthesizes to
+9,382 and places at 14,404, so its planned size is taken as about 14,000 placed cells.
+The locked ceiling of 32,000 stays as it was. As placed, the cluster holds 208,740 cells
+and 48 SRAM macros, against the planned 208,000 cells and 48 macros.
 
 14 RTL freeze
 =============
