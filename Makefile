@@ -421,17 +421,24 @@ ci-function: ci-model ci-bench-part ci-bench-top
 include flow/top_backend.mk
 
 # ============================================================================
-# Release
+# Sign-off
 # ============================================================================
-# Both levels to GDS, the project's own checks on the final netlists and
-# each check seen failing once, then the whole sign-off of each level. Only
-# one sign-off may run on the machine at a time.
-.PHONY: layout release
+# Both levels to GDS with their views and sign-off feed points, the
+# project's own checks on the final netlists with each check seen failing
+# once, then the whole sign-off of each level, whose record check compares
+# its figures with runs/signoff.csv. Each step is a make of its own, so that
+# the cluster finds the partition's routed LEF, which no rule names, and the
+# checks find the stages that the layout has written. Only one sign-off may
+# run on the machine at a time. The target is phony because the folder
+# signoff/ would otherwise stand for it.
+.PHONY: signoff
 
-layout: backend-part backend-top
-
-release: layout
-	$(MAKE) checks check-faults
+signoff:
+	$(MAKE) backend-part power-part
+	$(MAKE) backend-top bumps-top
+	$(MAKE) checks check-faults check-targets scan-description
 	$(MAKE) flat-timing flat-skew ir-sum flat-faults
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
+
+include flow/handoff.mk

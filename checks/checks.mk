@@ -68,7 +68,7 @@ $(CHECKS)/cells/SL/%.v: $(KIT_MODEL_DIR)/%.v
 # $(1) run name, $(2) bench top, $(3) files, $(4) plusargs, $(5) defines.
 # A run passes only with a clean exit and its bench's own pass line, so a
 # run that stops early, or never reaches its verdict, fails.
-CHECK_LINES      := ^(CHECK|switches|mbist|macros)
+CHECK_LINES      := ^(CHECK|switches|mbist|macros|protocol)
 
 define check_run
 	$(shell mkdir -p $(dir $(CHECKS)/$(1)))
@@ -86,23 +86,73 @@ define check_run
 endef
 
 # ============================================================================
+# Scan description
+# ============================================================================
+
+# The chains of each level's final DEF, with the partitions' chains inside
+# the cluster's, for test and for the flushes below.
+SCAN_DIR         := build/scan
+SCAN_PART_FILE   := $(SCAN_DIR)/ftnd_part.scan
+SCAN_TOP_FILE    := $(SCAN_DIR)/ftnd_cluster.scan
+SCAN_PART_LEFS    = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(SRAM_LEFS)
+SCAN_SCRIPT      := PYTHONDONTWRITEBYTECODE=1 python3 checks/scan_description.py
+
+.PHONY: scan-description
+
+scan-description: $(SCAN_PART_FILE) $(SCAN_TOP_FILE)
+
+$(SCAN_PART_FILE): $(CHECK_PART_DEF) constraints/ftnd_part/shift.sdc checks/scan_description.py \
+                   checks/targets.py
+	@mkdir -p $(@D)
+	@echo "description $@"
+	@$(SCAN_SCRIPT) describe --def $(CHECK_PART_DEF) --lef $(SCAN_PART_LEFS) \
+	  --sdc constraints/ftnd_part/shift.sdc --clocks 'shift_clk*' -o $@
+
+$(SCAN_TOP_FILE): $(CHECK_TOP_DEF) $(SCAN_PART_FILE) build/ftnd_part/ftnd_part.lef \
+                  constraints/ftnd_cluster/shift.sdc checks/scan_description.py checks/targets.py
+	@mkdir -p $(@D)
+	@echo "description $@"
+	@$(SCAN_SCRIPT) describe --def $(CHECK_TOP_DEF) \
+	  --lef $(SCAN_PART_LEFS) build/ftnd_part/ftnd_part.lef \
+	  --sdc constraints/ftnd_cluster/shift.sdc --clocks 'shift_clk*' \
+	  --block ftnd_part $(SCAN_PART_FILE) -o $@
+
+# The flushes read each description and probe its flops by name, so the
+# flop outputs of every chain are written out as a module.
+PART_PROBES      := $(CHECKS)/scan_probes/ftnd_part.sv
+TOP_PROBES       := $(CHECKS)/scan_probes/ftnd_cluster.sv
+
+$(PART_PROBES): $(SCAN_PART_FILE) checks/scan_description.py
+	@mkdir -p $(@D)
+	@$(SCAN_SCRIPT) probes $< --root scan_part_tb.dut -o $@
+
+$(TOP_PROBES): $(SCAN_TOP_FILE) checks/scan_description.py
+	@mkdir -p $(@D)
+	@$(SCAN_SCRIPT) probes $< --root scan_cluster_tb.dut -o $@
+
+# ============================================================================
 # Scan shift
 # ============================================================================
 
 SCAN_PART_FILES   = rtl/common/ftnd_pkg.sv $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
-                    checks/scan_chain_check.sv checks/scan_part_tb.sv
+                    checks/scan_description_pkg.sv $(PART_PROBES) checks/scan_chain_check.sv \
+                    checks/scan_part_tb.sv
 CLOCK_RTL_FILES   = $(filter-out $(KIT_MODEL_DIR)/empty.v,$(KIT_MODELS)) $(CHECK_RTL) \
-                    $(CHECK_MACROS) checks/scan_chain_check.sv checks/scan_cluster_tb.sv
+                    $(CHECK_MACROS) checks/scan_description_pkg.sv checks/scan_chain_check.sv \
+                    checks/scan_cluster_tb.sv
 SCAN_FLAT_FILES   = rtl/common/ftnd_pkg.sv $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
-                    $(CHECK_TOP_V) checks/scan_chain_check.sv checks/scan_cluster_tb.sv
+                    $(CHECK_TOP_V) checks/scan_description_pkg.sv $(TOP_PROBES) \
+                    checks/scan_chain_check.sv checks/scan_cluster_tb.sv
 
 check-scan-part:    $(CHECKS)/scan_part-$(PART_TAG).pass
 check-clocks-rtl:   $(CHECKS)/clocks_rtl.pass
 check-scan-cluster: $(CHECKS)/scan_cluster-$(FLAT_TAG).pass
 
-# Every chain of the partition netlist, flushed and loaded
-$(CHECKS)/scan_part-$(PART_TAG).pass: $(SCAN_PART_FILES) tools/sim_checks.mk
-	$(call check_run,scan_part-$(PART_TAG),scan_part_tb,$(SCAN_PART_FILES),,)
+# Every chain of the partition netlist, flushed and loaded, and held to the
+# partition's scan description
+$(CHECKS)/scan_part-$(PART_TAG).pass: $(SCAN_PART_FILES) $(SCAN_PART_FILE) tools/sim_checks.mk
+	$(call check_run,scan_part-$(PART_TAG),scan_part_tb,$(SCAN_PART_FILES),+scan_description=$(SCAN_PART_FILE),)
 	@touch $@
 
 # Shift clocks and handovers of the cluster RTL, which has no chains
@@ -110,9 +160,10 @@ $(CHECKS)/clocks_rtl.pass: $(CLOCK_RTL_FILES) tools/sim_checks.mk
 	$(call check_run,clocks_rtl,scan_cluster_tb,$(CLOCK_RTL_FILES),,)
 	@touch $@
 
-# Shift clocks, handovers and all chains of the flat cluster netlist
-$(CHECKS)/scan_cluster-$(FLAT_TAG).pass: $(SCAN_FLAT_FILES) tools/sim_checks.mk
-	$(call check_run,scan_cluster-$(FLAT_TAG),scan_cluster_tb,$(SCAN_FLAT_FILES),,NETLIST)
+# Shift clocks, handovers, the protocol at the ports and all chains of the
+# flat cluster netlist, held to the cluster's scan description
+$(CHECKS)/scan_cluster-$(FLAT_TAG).pass: $(SCAN_FLAT_FILES) $(SCAN_TOP_FILE) tools/sim_checks.mk
+	$(call check_run,scan_cluster-$(FLAT_TAG),scan_cluster_tb,$(SCAN_FLAT_FILES),+scan_description=$(SCAN_TOP_FILE),NETLIST)
 	@touch $@
 
 # ============================================================================
@@ -189,8 +240,9 @@ check-targets: $(CHECK_PART_DEF) $(CHECK_TOP_DEF) build/ftnd_part/ftnd_part.lef 
 # netlist, the clock generator leaving shift before the ring round ends or
 # reopening the gates at once when scan_en rises after a capture, TAP flops
 # that clear only on a tck edge, a stuck read data bit in one macro
-# during the BIST, and a cell and an M2 strap moved into the keep-out in a
-# copy of the cluster DEF.
+# during the BIST, a cell and an M2 strap moved into the keep-out in a
+# copy of the cluster DEF, and two flops of one chain swapped in a copy of
+# the cluster's scan description.
 FAULTS           := $(CHECKS)/faults
 CUT_PART_V       := $(FAULTS)/part_cut.v
 CUT_PART_FILES    = $(subst $(CHECK_PART_V),$(CUT_PART_V),$(SCAN_PART_FILES))
@@ -201,6 +253,9 @@ HOLD_FILES        = $(subst rtl/top/clock_generator.sv,$(HOLD_RTL),$(CLOCK_RTL_F
 TAP_RTL          := $(FAULTS)/tap_controller.sv
 TAP_FILES         = $(subst rtl/top/tap_controller.sv,$(TAP_RTL),$(XPROP_RTL_FILES))
 KEEPOUT_DEF      := $(FAULTS)/keepout.def
+SWAP_SCAN        := $(FAULTS)/ftnd_cluster_swapped.scan
+SWAP_PROBES      := $(FAULTS)/ftnd_cluster_swapped.sv
+SWAP_FILES        = $(subst $(TOP_PROBES),$(SWAP_PROBES),$(SCAN_FLAT_FILES))
 
 # $(1) run name, $(2) bench top, $(3) files, $(4) plusargs, $(5) defines,
 # $(6) the line that names the fault
@@ -237,13 +292,23 @@ $(KEEPOUT_DEF): $(CHECK_TOP_DEF) checks/make_faults.py
 	@mkdir -p $(@D)
 	@python3 checks/make_faults.py enter-keepout $< $@
 
+$(SWAP_SCAN): $(SCAN_TOP_FILE) checks/make_faults.py
+	@mkdir -p $(@D)
+	@python3 checks/make_faults.py swap-flops $< $@
+
+$(SWAP_PROBES): $(SWAP_SCAN) checks/scan_description.py
+	@mkdir -p $(@D)
+	@$(SCAN_SCRIPT) probes $< --root scan_cluster_tb.dut -o $@
+
 check-faults: $(CUT_PART_FILES) $(RING_FILES) $(HOLD_FILES) $(TAP_FILES) $(MBIST_FLAT_FILES) $(KEEPOUT_DEF) \
+              $(SWAP_FILES) $(SWAP_SCAN) $(SCAN_PART_FILE) \
               $(CHECK_PART_DEF) build/ftnd_part/ftnd_part.lef checks/targets.py tools/sim_checks.mk
-	$(call fault_run,scan_cut,scan_part_tb,$(CUT_PART_FILES),,,did not come out)
+	$(call fault_run,scan_cut,scan_part_tb,$(CUT_PART_FILES),+scan_description=$(SCAN_PART_FILE),,did not come out)
 	$(call fault_run,ring_early,scan_cluster_tb,$(RING_FILES),,,shift pulses)
 	$(call fault_run,hold_open,scan_cluster_tb,$(HOLD_FILES),,,capture 0: 3 pulses)
 	$(call fault_run,clear_on_tck,xprop_tb,$(TAP_FILES),+order=1,,is x at)
 	$(call fault_run,mbist_stuck,mbist_flat_tb,$(MBIST_FLAT_FILES),+inject_fault,NETLIST,partitions 00100000)
+	$(call fault_run,scan_swap,scan_cluster_tb,$(SWAP_FILES),+scan_description=$(SWAP_SCAN),NETLIST,listed flop)
 	@echo "fault       keepout"
 	@$(call targets_run,$(KEEPOUT_DEF),$(FAULTS)/keepout.txt) > $(FAULTS)/keepout.log 2>&1; \
 	  status=$$?; \

@@ -40,6 +40,25 @@ def enter_keepout(text):
     return text[:strap.start()] + wire + text[strap.end():]
 
 
+def swap_flops(text):
+    """Swaps two flops a third and two thirds along the middle chain."""
+    blocks = list(re.finditer(r"^chain (\d+)\n(?:(?!end\n).*\n)*?end\n", text, re.M))
+    if not blocks:
+        sys.exit("make_faults: no chain found")
+    block = blocks[len(blocks) // 2]
+    lines = block.group(0).split("\n")
+    flops = [i for i, line in enumerate(lines) if line.startswith("flop ")]
+    if len(flops) < 3:
+        sys.exit("make_faults: chain %s has too few flops" % block.group(1))
+    first  = flops[len(flops) // 3]
+    second = flops[2 * len(flops) // 3]
+    print("make_faults: chain %s, flops %d and %d swapped (%s, %s)" % (
+        block.group(1), first - flops[0], second - flops[0], lines[first].split()[1],
+        lines[second].split()[1]))
+    lines[first], lines[second] = lines[second], lines[first]
+    return text[:block.start()] + "\n".join(lines) + text[block.end():]
+
+
 def replace(text, old, new, what):
     if old not in text:
         sys.exit("make_faults: %s not found" % what)
@@ -74,6 +93,7 @@ FAULTS = {
     "clear-on-tck":  clear_on_tck,
     "ring-early":    leave_ring_early,
     "hold-open":     reopen_after_capture,
+    "swap-flops":    swap_flops,
 }
 
 if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:

@@ -7,6 +7,7 @@
 module scan_cluster_tb;
 
   import ftnd_pkg::*;
+  import scan_description_pkg::*;
 
   localparam int  COLUMNS           = PARTITIONS / 2;
   localparam real CLK_PERIOD_NS     = 1.0;
@@ -15,6 +16,11 @@ module scan_cluster_tb;
   localparam int  SWITCH_MARGIN     = 8;
   localparam int  CAPTURE_PULSES    = 2;
   localparam int  CAPTURE_AXI       = 1;
+  localparam int  FIRST_SHIFT_EDGE  = 20;
+  localparam int  LOAD_OVERHEAD     = 16;
+  localparam int  CAPTURE_EDGE      = 17;
+  localparam int  SCAN_EN_LOW_MIN   = 24;
+  localparam int  FUNCTIONAL_EDGE   = 4;
   localparam int  CORE_RESET_CYCLES = 16;
   localparam int  AXI_RESET_CYCLES  = 8;
   localparam real TAP_RESET_NS      = 10.0;
@@ -101,6 +107,10 @@ module scan_cluster_tb;
                                        dut.u_part3.scan_en, dut.u_part2.scan_en,
                                        dut.u_part1.scan_en, dut.u_part0.scan_en};
 `ifdef NETLIST
+  wire [COLUMNS-1:0] shift_clk = {dut.\u_clock_generator.g_pair[3].u_pair_gate.u_cell .GCLK,
+                                  dut.\u_clock_generator.g_pair[2].u_pair_gate.u_cell .GCLK,
+                                  dut.\u_clock_generator.g_pair[1].u_pair_gate.u_cell .GCLK,
+                                  dut.\u_clock_generator.g_pair[0].u_pair_gate.u_cell .GCLK};
   wire top_clk        = dut.\u_clock_generator.u_top_gate.u_cell .GCLK;
   wire axi_domain_clk = dut.\u_reset_control.u_axi_reset.first_stage$_DFF_PN0_ .CLK;
   wire top_enable     = ~dut.\u_clock_generator.scan_enable$_DFFE_PP_ .QN;
@@ -122,6 +132,9 @@ module scan_cluster_tb;
   realtime enable_rises        [$];
   realtime enable_falls        [$];
   realtime part_enable_changes [$];
+  realtime port_rises          [$];
+  realtime port_falls          [$];
+  realtime axi_port_edges      [$];
   bit      recording = 1'b0;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_record
@@ -150,6 +163,12 @@ module scan_cluster_tb;
     end
   end
 
+  always @(posedge axi_clk) begin
+    if (recording) begin
+      axi_port_edges.push_back($realtime);
+    end
+  end
+
   always @(top_enable) begin
     if (recording) begin
       if (top_enable === 1'b1) begin
@@ -169,17 +188,29 @@ module scan_cluster_tb;
   int                             chain_length [CLUSTER_SCAN_CHAINS];
 
 `ifdef NETLIST
+  // The flops of each chain in the order of the scan description, and the
+  // shift clock that it names for the chain
+  scan_probes u_probes ();
+
+  int                             clock_index [CLUSTER_SCAN_CHAINS] = '{default: -1};
+  logic [CLUSTER_SCAN_CHAINS-1:0] listed_clock;
+
   // Chain 8P+c belongs to u_partP, the last ones to the top and its clock.
   for (genvar c = 0; c < CLUSTER_SCAN_CHAINS; c++) begin : g_chain
     localparam int OWNER = c / PART_SCAN_CHAINS;
 
+    assign listed_clock[c] = clock_index[c] >= 0 ? shift_clk[clock_index[c]] : 1'b0;
+
     if (OWNER < PARTITIONS) begin : g_part
       scan_chain_check #(
-        .NAME ($sformatf("part%0d.%0d", OWNER, c % PART_SCAN_CHAINS))
+        .NAME  ($sformatf("part%0d.%0d", OWNER, c % PART_SCAN_CHAINS)),
+        .INDEX (c)
       ) u_check (
         .shift_clk    (part_clk[OWNER]),
         .shift_enable (part_enable[OWNER]),
         .scan_out     (scan_out[c]),
+        .listed_clock (listed_clock[c]),
+        .flops        (u_probes.state[c]),
         .scan_in      (scan_in[c]),
         .finished     (chain_finished[c]),
         .passed       (chain_passed[c]),
@@ -187,16 +218,53 @@ module scan_cluster_tb;
       );
     end else begin : g_top
       scan_chain_check #(
-        .NAME ($sformatf("top.%0d", c - PARTITIONS * PART_SCAN_CHAINS))
+        .NAME  ($sformatf("top.%0d", c - PARTITIONS * PART_SCAN_CHAINS)),
+        .INDEX (c)
       ) u_check (
         .shift_clk    (top_clk),
         .shift_enable (top_enable),
         .scan_out     (scan_out[c]),
+        .listed_clock (listed_clock[c]),
+        .flops        (u_probes.state[c]),
         .scan_in      (scan_in[c]),
         .finished     (chain_finished[c]),
         .passed       (chain_passed[c]),
         .length       (chain_length[c])
       );
+    end
+  end
+
+  string description;
+  int    description_faults = 0;
+
+  // The description is read before the first shift, and each chain's clock
+  // name is turned into the index of its pair gate.
+  initial begin
+    int column;
+
+    if (!$value$plusargs("scan_description=%s", description)) begin
+      $error("no scan description given (+scan_description=FILE)");
+      description_faults++;
+    end else begin
+      description_faults += read_scan_description(description);
+      if (listed_design != "ftnd_cluster" || listed_count != CLUSTER_SCAN_CHAINS) begin
+        $error("scan description %s: %0d chains of %s, expected %0d of ftnd_cluster",
+               description, listed_count, listed_design, CLUSTER_SCAN_CHAINS);
+        description_faults++;
+      end
+      foreach (listed_chains[c]) begin
+        if (c < 0 || c >= CLUSTER_SCAN_CHAINS) begin
+          continue;
+        end
+        if ($sscanf(listed_chains[c].clock, "shift_clk%d", column) == 1 && column >= 0 &&
+            column < COLUMNS && listed_chains[c].clock == $sformatf("shift_clk%0d", column)) begin
+          clock_index[c] = column;
+        end else begin
+          $error("scan description %s: chain %0d shifts on %s, which is no shift clock",
+                 description, c, listed_chains[c].clock);
+          description_faults++;
+        end
+      end
     end
   end
 `else
@@ -213,6 +281,8 @@ module scan_cluster_tb;
   int      errors = 0;
   realtime open_from;
   realtime open_to;
+  realtime test_mode_fall;
+  realtime recording_end;
 
   task automatic fail(input string message);
     errors++;
@@ -223,6 +293,15 @@ module scan_cluster_tb;
     repeat (count) @(posedge part_clk[0]);
   endtask
 
+  task automatic drive_scan_en(input logic value);
+    scan_en = value;
+    if (value) begin
+      port_rises.push_back($realtime);
+    end else begin
+      port_falls.push_back($realtime);
+    end
+  endtask
+
   // scan_en falls at a chosen ring position and offset within the cycle, so
   // that every phase of the ring meets the handover.
   task automatic handover(input int round);
@@ -231,11 +310,11 @@ module scan_cluster_tb;
     offset = 0.13 + 0.37 * (round / COLUMNS);
     @(posedge part_clk[0]);
     #((round % COLUMNS) * PAIR_STAGGER_NS + offset);
-    scan_en = 1'b0;
+    drive_scan_en(1'b0);
 
     repeat (CAPTURE_WAIT) @(posedge clk);
     #(0.29 * (round % 3));
-    scan_en = 1'b1;
+    drive_scan_en(1'b1);
     wait (top_enable === 1'b1);
     wait_shifts(SHORT_SHIFTS + round);
   endtask
@@ -267,7 +346,7 @@ module scan_cluster_tb;
     test_mode = 1'b1;
     repeat (5) @(posedge clk);
     #0.41;
-    scan_en = 1'b1;
+    drive_scan_en(1'b1);
     wait (top_enable === 1'b1);
 `ifdef NETLIST
     wait (&chain_finished);
@@ -283,11 +362,15 @@ module scan_cluster_tb;
     // Back to functional clocks
     @(posedge part_clk[0]);
     #0.5;
-    scan_en = 1'b0;
+    drive_scan_en(1'b0);
     repeat (CAPTURE_WAIT) @(posedge clk);
-    test_mode = 1'b0;
+    #0.3;
+    test_mode      = 1'b0;
+    test_mode_fall = $realtime;
     repeat (OPEN_CYCLES) @(posedge clk);
-    recording = 1'b0;
+    #0.3;
+    recording_end = $realtime;
+    recording     = 1'b0;
 
     judge();
     $finish;
@@ -438,6 +521,90 @@ module scan_cluster_tb;
              pair_zero.size(), axi.size());
   endtask
 
+  // clk rises at half a period and then once a period.
+  function automatic int clk_edges_until(input realtime moment);
+    return $rtoi(moment / CLK_PERIOD_NS + 0.5 + TOLERANCE_NS);
+  endfunction
+
+  // The protocol at the ports for one load and its capture: the first shift
+  // pulse on a fixed clk edge after scan_en rises, L pulses on every clock
+  // for scan_en high 4L + 13 to 4L + 16 clk cycles, the capture pulses on
+  // fixed edges after the last shift pulse, within SCAN_EN_LOW_MIN cycles of
+  // the fall of scan_en, and the AXI domain's pulse with the first of them
+  // exactly when shift_clk0 pulsed on rising edges of axi_clk.
+  int first_edges   [$];
+  int capture_edges [$];
+  int low_edges     [$];
+
+  task automatic judge_protocol(input int index, input realtime last);
+    realtime leftover  [$];
+    realtime pair_zero [$];
+    realtime pair_last [$];
+    realtime capture   [$];
+    realtime axi       [$];
+    int      rise_edge;
+    int      fall_edge;
+    int      rounds;
+    int      shift_end;
+    int      axi_pulse = 0;
+    int      axi_expected = CAPTURE_PULSES;
+
+    rise_edge = clk_edges_until(port_rises[index]);
+    fall_edge = clk_edges_until(port_falls[index]);
+    take(part_edges[0], port_rises[index], enable_rises[index], leftover);
+    take(part_edges[0], enable_rises[index], enable_falls[index], pair_zero);
+    take(part_edges[PARTITIONS-1], enable_rises[index], enable_falls[index], pair_last);
+    take(part_edges[0], enable_falls[index], last, capture);
+    take(axi_edges, enable_falls[index], last, axi);
+    if (pair_zero.size() == 0 || pair_last.size() == 0 || capture.size() != CAPTURE_PULSES) begin
+      fail($sformatf("load %0d: %0d shift and %0d capture pulses", index, pair_zero.size(),
+                     capture.size()));
+      return;
+    end
+
+    first_edges.push_back(clk_edges_until(pair_zero[0]) - rise_edge);
+    if (first_edges[$] != FIRST_SHIFT_EDGE) begin
+      fail($sformatf("load %0d: first shift pulse on clk edge %0d after scan_en rose, expected %0d",
+                     index, first_edges[$], FIRST_SHIFT_EDGE));
+    end
+    rounds = (fall_edge - rise_edge - LOAD_OVERHEAD + 3) / COLUMNS;
+    if (pair_zero.size() != rounds) begin
+      fail($sformatf("load %0d: %0d shift pulses with scan_en high %0d clk cycles, expected %0d",
+                     index, pair_zero.size(), fall_edge - rise_edge, rounds));
+    end
+
+    shift_end = clk_edges_until(pair_last[$]);
+    capture_edges.push_back(clk_edges_until(capture[0]) - shift_end);
+    low_edges.push_back(clk_edges_until(capture[CAPTURE_PULSES-1]) - fall_edge);
+    if (capture_edges[$] != CAPTURE_EDGE) begin
+      fail($sformatf("load %0d: capture on clk edge %0d after the last shift pulse, expected %0d",
+                     index, capture_edges[$], CAPTURE_EDGE));
+    end
+    if (low_edges[$] > SCAN_EN_LOW_MIN) begin
+      fail($sformatf("load %0d: capture ends on clk edge %0d after scan_en fell, over %0d", index,
+                     low_edges[$], SCAN_EN_LOW_MIN));
+    end
+    foreach (capture[i]) begin
+      if (axi.size() == CAPTURE_AXI && near(axi[0], capture[i])) begin
+        axi_pulse = i + 1;
+      end
+    end
+    foreach (axi_port_edges[i]) begin
+      if (near(axi_port_edges[i], pair_zero[0])) begin
+        axi_expected = 1;
+      end
+    end
+    if (axi_pulse != axi_expected) begin
+      fail($sformatf("load %0d: the AXI domain takes capture pulse %0d, expected %0d", index,
+                     axi_pulse, axi_expected));
+    end
+    $write("protocol %2d: scan_en high %4d cycles, %0d open pulses, %4d shift pulses from ",
+           index, fall_edge - rise_edge, leftover.size(), pair_zero.size());
+    $write("edge %0d, ", first_edges[$]);
+    $display("capture on edges %0d and %0d after the last, %0d and %0d after the fall, AXI on %0d",
+             capture_edges[$], capture_edges[$] + 1, low_edges[$] - 1, low_edges[$], axi_pulse);
+  endtask
+
   task automatic judge();
     realtime edges [$];
     realtime margin;
@@ -455,6 +622,22 @@ module scan_cluster_tb;
       end
     end
 
+    // Functional clocks again, on every edge from a fixed one after test_mode
+    // falls
+    for (int p = 0; p < PARTITIONS; p++) begin
+      take(part_edges[p], test_mode_fall, recording_end, edges);
+      if (edges.size() == 0 || clk_edges_until(edges[0]) - clk_edges_until(test_mode_fall) !=
+          FUNCTIONAL_EDGE || clk_edges_until(edges[$]) - clk_edges_until(edges[0]) + 1 !=
+          edges.size()) begin
+        fail($sformatf("functional: u_part%0d is not clocked on every edge from edge %0d %s", p,
+                       FUNCTIONAL_EDGE, "after test_mode fell"));
+      end
+    end
+    if (edges.size() != 0) begin
+      $display("protocol: clk reaches the partitions again on edge %0d after test_mode fell",
+               clk_edges_until(edges[0]) - clk_edges_until(test_mode_fall));
+    end
+
     // Intervals between the switches of the internal scan enable
     if (enable_rises.size() != ROUNDS + 1 || enable_falls.size() != ROUNDS + 1) begin
       fail($sformatf("the internal scan enable rose %0d and fell %0d times, expected %0d",
@@ -465,6 +648,25 @@ module scan_cluster_tb;
         judge_capture(i, enable_falls[i],
                       i < ROUNDS ? enable_rises[i+1] : enable_falls[i] + LAST_CAPTURE_NS);
       end
+    end
+
+    // Protocol at the ports
+    if (port_rises.size() != ROUNDS + 1 || port_falls.size() != ROUNDS + 1 ||
+        enable_rises.size() != ROUNDS + 1 || enable_falls.size() != ROUNDS + 1) begin
+      fail($sformatf("scan_en rose %0d and fell %0d times, expected %0d", port_rises.size(),
+                     port_falls.size(), ROUNDS + 1));
+    end else begin
+      for (int i = 0; i <= ROUNDS; i++) begin
+        judge_protocol(i, i < ROUNDS ? port_rises[i+1] : enable_falls[i] + LAST_CAPTURE_NS);
+      end
+      first_edges.sort();
+      capture_edges.sort();
+      low_edges.sort();
+      $write("protocol: first shift pulse on clk edge %0d to %0d after the rise of scan_en, ",
+             first_edges[0], first_edges[$]);
+      $display("first capture pulse on edge %0d to %0d after the last shift pulse, %s %0d to %0d",
+               capture_edges[0], capture_edges[$], "last one after the fall on edge", low_edges[0],
+               low_edges[$]);
     end
 
     // No gated clock near any switch of the scan enable, at the top or at a
@@ -505,13 +707,21 @@ module scan_cluster_tb;
       end
     end
     if (passed != CLUSTER_SCAN_CHAINS) begin
-      fail($sformatf("%0d of %0d scan chains shift through the cluster ports", passed,
-                     CLUSTER_SCAN_CHAINS));
+      fail($sformatf("%0d of %0d scan chains pass the flush and agree with the description",
+                     passed, CLUSTER_SCAN_CHAINS));
     end
+
+`ifdef NETLIST
+    if (description_faults != 0) begin
+      fail($sformatf("%0d faults in reading the scan description %s", description_faults,
+                     description));
+    end
+`endif
 
     if (errors == 0) begin
 `ifdef NETLIST
-      $display("CHECK PASS shift clocks, %0d handovers and %0d scan chains", ROUNDS + 1, passed);
+      $write("CHECK PASS shift clocks, %0d handovers and %0d scan chains ", ROUNDS + 1, passed);
+      $display("as listed in %s (%s, commit %s)", description, listed_source, listed_commit);
 `else
       $display("CHECK PASS shift clocks and %0d handovers (RTL, no chains)", ROUNDS + 1);
 `endif

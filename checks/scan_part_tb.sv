@@ -7,6 +7,7 @@
 module scan_part_tb;
 
   import ftnd_pkg::*;
+  import scan_description_pkg::*;
 
   localparam real SHIFT_PERIOD_NS = 4.0;
   localparam int  TIMEOUT_SHIFTS  = 4000;
@@ -53,13 +54,25 @@ module scan_part_tb;
   // Chains
   // ==========================================================================
 
+  // Flop outputs in the order of the scan description. The partition's
+  // chains can shift only on clk.
+  scan_probes u_probes ();
+
+  logic [PART_SCAN_CHAINS-1:0] on_clk = '0;
+  logic [PART_SCAN_CHAINS-1:0] listed_clock;
+
   for (genvar c = 0; c < PART_SCAN_CHAINS; c++) begin : g_chain
+    assign listed_clock[c] = on_clk[c] & clk;
+
     scan_chain_check #(
-      .NAME ($sformatf("part.%0d", c))
+      .NAME  ($sformatf("part.%0d", c)),
+      .INDEX (c)
     ) u_check (
       .shift_clk    (clk),
       .shift_enable (1'b1),
       .scan_out     (scan_out[c]),
+      .listed_clock (listed_clock[c]),
+      .flops        (u_probes.state[c]),
       .scan_in      (scan_in[c]),
       .finished     (finished[c]),
       .passed       (passed[c]),
@@ -71,7 +84,27 @@ module scan_part_tb;
   // Result
   // ==========================================================================
 
+  string description;
+  int    description_faults = 0;
+
   initial begin
+    if (!$value$plusargs("scan_description=%s", description)) begin
+      $error("no scan description given (+scan_description=FILE)");
+      description_faults++;
+    end else begin
+      description_faults += read_scan_description(description);
+      if (listed_design != "ftnd_part" || listed_count != PART_SCAN_CHAINS) begin
+        $error("scan description %s: %0d chains of %s, expected %0d of ftnd_part", description,
+               listed_count, listed_design, PART_SCAN_CHAINS);
+        description_faults++;
+      end
+      foreach (listed_chains[c]) begin
+        if (c >= 0 && c < PART_SCAN_CHAINS) begin
+          on_clk[c] = (listed_chains[c].clock == "clk");
+        end
+      end
+    end
+
     fork
       wait (&finished);
       begin
@@ -81,10 +114,12 @@ module scan_part_tb;
     join_any
     disable fork;
 
-    if (&finished && &passed) begin
-      $display("CHECK PASS scan shift of %0d partition chains", PART_SCAN_CHAINS);
+    if (&finished && &passed && description_faults == 0) begin
+      $display("CHECK PASS scan shift of %0d partition chains, as listed in %s (%s, commit %s)",
+               PART_SCAN_CHAINS, description, listed_source, listed_commit);
     end else begin
-      $error("CHECK FAIL scan shift: chains passed %b", passed);
+      $error("CHECK FAIL scan shift: chains passed %b, %0d faults in reading %s", passed,
+             description_faults, description);
     end
     $finish;
   end

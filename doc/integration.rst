@@ -84,43 +84,395 @@ reads back the set that was committed last.
 5 Memory BIST
 =============
 
-The BIST tests all 48 macros in parallel and is run through the TAP with the steps below.
-The block closes its ingress and egress when the BIST starts and keeps them closed until
-rst_n, also after the BIST has been stopped, and sample traffic in flight is lost.
+Each partition contains a BIST controller that runs March C- on its six macros at clk,
+through the BIST multiplexers of the macro wrappers. The BIST sequencer in the top level
+starts all eight partitions together when the TAP sets MBIST_CTRL, and gathers their done
+and fail flags into MBIST_STATUS. All 48 macros are thus tested in parallel, and the
+result is read through the TAP alone, with no AXI access. The internals are described in
+the Detector Cluster Specification, section 10.2.
 
-1. Reset the TAP with tap_trst_n, or with five tck cycles at tap_tms = 1.
-2. Load instruction MBIST_CTRL (1000) and shift a 1 through its data register. The BIST
-   starts at Update-DR.
-3. Load instruction MBIST_STATUS (1001) and read its 10-bit data register until bit 0
-   (done) is 1.
-4. Read bit 1 (fail) and bits 9 to 2 (fail of partitions 0 to 7).
-5. Load MBIST_CTRL again and shift a 0 to stop the BIST and clear its results.
-6. Pulse rst_n, after which ``in_ready`` rises as after any rst_n (Detector Cluster
-   Interface, section 7.3).
+5.1 March algorithm
+-------------------
 
-The March takes about 2570 clk cycles, which is 129 cycles of a 50 MHz tck. The whole
-sequence from the command to the status read must stay under 50,000 clk cycles.
+One address counter drives the six macros of a partition. It runs from 0 to 255, and the
+64x28 macros take part only at addresses 0 to 63. The data backgrounds are solid words of
+the full width, all zeros (0) and all ones (1). The elements are applied in the order
+below, one operation per clk cycle, and both operations of an element are made at one
+address before the counter moves on.
+
+=======  ==============  ==========  ==========
+Element  Addresses       Operations  clk cycles
+=======  ==============  ==========  ==========
+M0       up, 0 to 255    w0          256
+M1       up              r0, w1      512
+M2       up              r1, w0      512
+M3       down, 255 to 0  r0, w1      512
+M4       down            r1, w0      512
+M5       up              r0          256
+=======  ==============  ==========  ==========
+
+Every read is compared in all bits with the expected word three cycles after its request,
+which is the latency of the wrapper, so the wrapper's input and output registers are
+tested with the macro. A partition's ``mbist_done`` rises 2,566 clk cycles after
+``mbist_run`` rises at its port, which adds the port register, one start cycle and the
+return of the last read to the 2,560 operations. Any miscompare sets the partition's
+``mbist_fail``. Both flags hold until the run is stopped.
+
+5.2 TAP registers
+-----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0001, and has
+no boundary-scan register. Registers are shifted LSB first. tap_tdi is sampled on the
+rising edge of tck, and tap_tdo changes on the falling edge and is 0 outside Shift-IR and
+Shift-DR. The instructions are listed below.
+
+============  ====  ====  ============================================================
+Instruction   Code  Bits  Data register
+============  ====  ====  ============================================================
+IDCODE        0001  32    0x1F7D0001, selected after reset
+MBIST_CTRL    1000  1     BIST run request, captures its own value and is loaded on
+                          the rising tck edge that leaves Update-DR
+MBIST_STATUS  1001  10    BIST result, loaded on the rising tck edge that leaves
+                          Capture-DR, with no update
+BYPASS        1111  1     captures 0, and is also selected by every other code
+============  ====  ====  ============================================================
+
+The bits of the two BIST registers are listed below. Bit 0 is the first bit out on
+tap_tdo.
+
+============  ===  =========  ===============================================================
+Register      Bit  Name       Meaning
+============  ===  =========  ===============================================================
+MBIST_CTRL    0    run        1 starts the BIST in all partitions, 0 stops it and clears done
+                              and fail
+MBIST_STATUS  0    done       all eight partitions have finished the March
+MBIST_STATUS  1    fail       a miscompare in at least one partition, reads 0 while done is 0
+MBIST_STATUS  9:2  fail_part  bit p+2 is set by a miscompare in partition p, reads 0 while
+                              done is 0
+============  ===  =========  ===============================================================
+
+MBIST_CTRL is cleared by tap_trst_n and also by every entry into Test-Logic-Reset through
+tap_tms, and either ends a run. MBIST_STATUS can be read any number of times, because its
+bits hold until MBIST_CTRL is cleared.
+
+5.3 Sequence
+------------
+
+The BIST runs in mode mbist, with clk at its functional frequency, scan_en and test_mode
+low and rst_n released. The macros must be idle when the BIST starts, because a functional
+read that is still in a wrapper when the BIST takes over reaches the comparator and sets
+fail. To ensure this, rst_n is pulsed with in_valid held low before step 3, so that no
+window is in flight.
+
+Counting each tck cycle by the TAP state before its rising edge, an instruction scan takes
+one cycle each in Run-Test/Idle, Select-DR-Scan, Select-IR-Scan and Capture-IR, four in
+Shift-IR, and one each in Exit1-IR and Update-IR. That is 10 cycles, with tap_tms at
+1100 0001 10. A data scan of n bits takes one cycle each in Run-Test/Idle, Select-DR-Scan
+and Capture-DR, n in Shift-DR, and one each in Exit1-DR and Update-DR. That is n + 5
+cycles, with tap_tms at 100, then n - 1 zeros, then 110. The steps below start and end in
+Run-Test/Idle.
+
+====  =========================================================  ==========
+Step  Action                                                     tck cycles
+====  =========================================================  ==========
+1     Reset the TAP with tap_tms at 1 for five cycles, then 0    6
+      for one cycle into Run-Test/Idle.
+2     Instruction scan of MBIST_CTRL, tap_tdi 0, 0, 0, 1.        10
+3     Data scan of 1 bit, tap_tdi 1. The BIST starts on the      6
+      last rising edge, which leaves Update-DR.
+4     Instruction scan of MBIST_STATUS, tap_tdi 1, 0, 0, 1.      10
+5     Wait in Run-Test/Idle with tap_tms at 0 (section 5.5).     120
+6     Data scan of 10 bits. tap_tdo gives done, fail and         15
+      fail_part of partitions 0 to 7, in this order.
+7     Instruction scan of MBIST_CTRL, tap_tdi 0, 0, 0, 1.        10
+8     Data scan of 1 bit, tap_tdi 0. The BIST stops, and done    6
+      and fail are cleared.
+====  =========================================================  ==========
+
+If done reads 0 in step 6, the data scan is repeated until it reads 1. Step 5 can also be
+replaced by data scans of MBIST_STATUS back to back until done reads 1. The TAP can also
+be reset with tap_trst_n as in section 3. After step 8 the block is returned to functional
+mode as in section 5.6.
+
+5.4 Result
+----------
+
+done = 1 with fail = 0 means that all 48 macros passed. fail = 1 means that one or more
+partitions saw a miscompare, and fail_part names them. Each fail_part bit covers all six
+macros of its partition, so a fault is located to its partition but not to one macro. The
+partition of each bit is listed below, with columns counted from the west edge.
+
+============  =========  ===================
+MBIST_STATUS  Partition  Position
+bit
+============  =========  ===================
+2             u_part0    column 0, south row
+3             u_part1    column 0, north row
+4             u_part2    column 1, south row
+5             u_part3    column 1, north row
+6             u_part4    column 2, south row
+7             u_part5    column 2, north row
+8             u_part6    column 3, south row
+9             u_part7    column 3, north row
+============  =========  ===================
+
+The six macros that each bit covers are listed below, with their instance names in the
+partition netlist.
+
+========  =============================  ==============  ==============
+Macro     Instance in ftnd_part          Kit macro       Words tested
+========  =============================  ==============  ==============
+fwd_ram0  g_memory[0].u_fwd_ram.u_macro  fakeram_256x64  256 of 64 bits
+fwd_ram1  g_memory[1].u_fwd_ram.u_macro  fakeram_256x64  256 of 64 bits
+smp_ram0  g_memory[0].u_smp_ram.u_macro  fakeram7_64x28  64 of 28 bits
+smp_ram1  g_memory[1].u_smp_ram.u_macro  fakeram7_64x28  64 of 28 bits
+llr1_ram  u_llr1_ram.u_macro             fakeram7_64x28  64 of 28 bits
+out_ram   u_out_ram.u_macro              fakeram7_64x28  64 of 28 bits
+========  =============================  ==============  ==============
+
+For example, bit 17 of the read data of fwd_ram0 in u_part5 stuck at 0 reads back as
+MBIST_STATUS = 0x083 (done, fail and bit 7), as the fault run mbist_stuck of
+``make check-faults`` shows on the final netlists.
+
+5.5 Run length
+--------------
+
+The delays from the command to a readable result follow from the RTL and are listed below.
+
+==============================================  ==============================================
+From, to                                        Delay
+==============================================  ==============================================
+Update-DR of MBIST_CTRL to ``mbist_run`` at     4 or 5 clk cycles (request synchronizer,
+the partitions                                  sequencer, two spine stages)
+``mbist_run`` to ``mbist_done`` at the          2,566 clk cycles
+partitions
+``mbist_done`` of the partitions to the         3 clk cycles (column register, spine,
+sequencer                                       sequencer)
+done of the sequencer to done in MBIST_STATUS   2 or 3 rising tck edges (done synchronizer),
+                                                then the next Capture-DR
+==============================================  ==============================================
+
+Allowing one more cycle of each clock for a synchronizer that resolves late, a Capture-DR
+of MBIST_STATUS reads done = 1 when it comes at least 2,575 clk cycles and 4 tck cycles
+after the Update-DR of MBIST_CTRL. With clk at 1.0 GHz and tck at 50 MHz this is
+2,575 + 4 x 20 = 2,655 ns, or 133 tck cycles after rounding up. In steps 4 to 6 the
+Capture-DR comes on the 10 + 120 + 3 = 133rd rising edge after Update-DR, which sets the
+120 cycles of step 5. A slower tck needs no more cycles.
+
+The time of the sequence at 50 MHz tck is derived below.
+
+=======================  ==========  =======
+Steps                    tck cycles  Time
+=======================  ==========  =======
+1 to 3, to the command   22          0.44 us
+4 to 6, to the result    145         2.90 us
+1 to 6                   167         3.34 us
+7 and 8, stop            16          0.32 us
+=======================  ==========  =======
+
+From the command to the status read the sequence takes 145 tck cycles, or 2,900 clk
+cycles, against the limit of 50,000 clk cycles.
+
+The BIST check (``make check-mbist`` at commit f25a4b5) simulates the final netlists of both
+levels, from the layout of commit 3f01209, with tck at 50 MHz. After step 4 it polls
+MBIST_STATUS with data scans back to back. It measured 2,910 clk cycles from the Update-DR
+edge of MBIST_CTRL to the end of the data scan that read done, with fail and fail_part at
+0 and every word of all 48 macros written and read. The 2,910 cycles are
+10 + 9 x 15 = 145 tck cycles, step 4 and nine data scans, plus the half cycle up to the
+falling edge at which the check ends the scan. The first eight scans read done = 0, and the
+ninth captured done on the 133rd rising edge after Update-DR, as derived above.
+
+5.6 Sample traffic and return to functional mode
+------------------------------------------------
+
+A BIST run overwrites the macros and leaves the partitions' state invalid. On the clk edge
+on which ``mbist_run`` reaches the partitions, ``in_ready`` and ``out_valid`` fall and STATUS
+bit ``core_ready`` reads 0. They stay so until the next rst_n, also after the BIST has been
+stopped. Beats that the block has taken, the windows in flight and a word offered on
+``out_llr`` but not yet taken are lost. Inside the block the distributor sends no beats and
+the partitions send no LLR words, and rst_n sets the sample and LLR credit counters back to
+their reset values. The AXI registers stay accessible and keep the shadow and committed tap
+sets.
+
+The block is returned to functional mode as follows.
+
+1. Stop the BIST with steps 7 and 8, or reset the TAP. If MBIST_CTRL still holds 1 when
+   rst_n ends, the BIST starts again and closes the ports again.
+2. Pulse rst_n for at least 16 clk cycles, at any time after the Update-DR of step 8.
+3. The committed tap set is sent again, and ``in_ready`` rises on the 44th rising clk edge
+   after rst_n rises, or on the 25th without a committed set (Detector Cluster Interface,
+   section 7.3). STATUS bit ``core_ready`` then reads 1.
+4. The equalizer starts a new stream, whose first beat carries stream samples 0 to 3.
 
 6 Scan
 ======
 
-Scan uses mux-D scan flops in 70 chains (Detector Cluster Interface, section 1). The
-tester sets test_mode to 1 and raises scan_en for shift. The block then closes its gates,
-waits, and shifts with four staggered clocks made from clk, one for each column of
-partitions and the first also for the top level. Each shift clock runs at 250 MHz. The
-four are 1 ns apart, and only a quarter of the block toggles on any clk edge. Each chain
-port is timed at 1.8 ns against the shift clock of its chain. shift_clk0 serves the
-top-level chains and the partitions of column 0, and shift_clk q the partitions of column
-q.
+The block is tested with mux-D scan flops on 70 chains (Detector Cluster Interface,
+section 1). The tester drives test_mode, scan_en and the scan inputs and reads the scan
+outputs, while clk and axi_clk run throughout. The clock generator makes the four
+staggered shift clocks from clk and gives the capture pulses itself, so ATPG must use the
+procedure of section 6.2. The figures in this section were measured in the scan shift
+simulation of the final netlists, run scan_cluster-11_eco-11_eco of
+``make check-scan-cluster``, and the clock figures also in the RTL run clocks_rtl of
+``make check-clocks-rtl``. Both benches fail where a figure differs.
 
-clk must run throughout. scan_en should be driven synchronously to clk, which keeps the
-number of clk cycles from its change to the first shift pulse the same in all patterns. A
-change of scan_en takes at least 16 clk cycles plus the rest of the current ring round,
-during which no flop is clocked. When scan_en falls, the block gives exactly two clk
-pulses to all partitions and the top level (launch and capture) and one axi_clk pulse to
-the AXI domain, and then keeps the clocks stopped until scan_en rises again. ATPG must use
-this capture procedure. The TAP, the reset synchronizers, the clock generator's ring and
-its scan enable flops are not on any chain.
+6.1 Chains
+----------
+
+Each chain runs from scan_in[n] to scan_out[n] and lies inside one partition or inside the
+top level. The chains are listed below with their shift clocks and the rising clk edges,
+counted from the rise of scan_en, on which each shift clock pulses during a load.
+
+=========  ===========================  ===========  ==========  =================
+Scan bits  Chains in                    Shift clock  Flops       clk edges
+=========  ===========================  ===========  ==========  =================
+0 to 15    u_part0, u_part1 (column 0)  shift_clk0   678 each    20, 24, 28, ...
+16 to 31   u_part2, u_part3 (column 1)  shift_clk1   678 each    21, 25, 29, ...
+32 to 47   u_part4, u_part5 (column 2)  shift_clk2   678 each    22, 26, 30, ...
+48 to 63   u_part6, u_part7 (column 3)  shift_clk3   678 each    23, 27, 31, ...
+64 to 69   top level                    shift_clk0   681 or 682  20, 24, 28, ...
+=========  ===========================  ===========  ==========  =================
+
+Each shift clock pulses once in 4 ns, so on any clk edge only the chains of one column
+shift, with those of the top level on shift_clk0. A chain takes scan_in on the rising
+edge of its own shift clock, and its scan_out changes on that edge. The scan ports are
+timed at 1.8 ns against the chain's shift clock. The simulation drives scan_in and reads
+scan_out 0.5 ns after each pulse, on the falling edge of the chain's clock. The AXI
+domain's flops are on the top-level chains and shift on shift_clk0 through the test clock
+multiplexer.
+
+Every flop of the partitions is on a chain. The top level keeps the 88 flops below off
+its chains (Detector Cluster Specification, section 10.3), and the 48 SRAM macros are
+covered by the memory BIST of section 5 instead.
+
+==============================================  =====  ===================================
+Flops                                           Count  Clock
+==============================================  =====  ===================================
+clock generator: state, counter, ring,          23     clk, free-running
+internal scan enable and its eight copies,
+synchronizers of scan_en and test_mode
+reset synchronizers of the three resets and     15     clk, AXI domain clock, tck and the
+the distribution registers of the core reset           top-level clock
+TAP                                             48     tck
+BIST request synchronizer                       2      clk
+==============================================  =====  ===================================
+
+rst_n must stay released during scan test, because it resets the clock generator. The
+simulation released all three resets before the test and kept tck stopped, so that the
+TAP and the BIST request held their reset values. All these flops then hold constant
+values through the test, except those of the clock generator.
+
+6.2 Test protocol
+-----------------
+
+scan_en and test_mode pass two-flop synchronizers on clk. They should change
+synchronously to clk, so that the clk edge counts below hold exactly. A pattern is
+applied in the steps below.
+
+1. Set-up. Release rst_n and axi_rst_n after their minimum lengths (Detector Cluster
+   Interface, section 7) and set test_mode to 1 with scan_en at 0. test_mode stays 1
+   until the last unload has ended. The simulation raised it 5 clk cycles before scan_en.
+2. Load. Raise scan_en. From functional operation, clk still reaches the partitions and
+   the top level on the first 3 clk edges after the change, and after a capture no clock
+   pulses. The gates then stay closed, and the first shift pulse comes on shift_clk0 on
+   the 20th rising clk edge after scan_en rose. The shift clocks then pulse in turn on the
+   edges given in section 6.1.
+3. Shift. Hold scan_en at 1 for 4L + 16 clk cycles to give every shift clock exactly L
+   pulses, so that scan_en falls in the clk cycle after the L-th pulse of shift_clk0. The
+   block ends a load only after a whole round of the ring, up to shift_clk3, so any time
+   from 4L + 13 to 4L + 16 cycles gives the same L pulses on all four clocks. The longest
+   chain has 682 flops, so a full load takes 682 pulses and 2,744 clk cycles of scan_en
+   high. The previous pattern's response leaves the scan outputs during the same pulses.
+4. Capture. Lower scan_en. After the last shift_clk3 pulse the gates stay closed for 16
+   clk cycles. Every partition and the top level then get two clk pulses, 1 ns apart, on
+   the 17th and 18th clk edges after that pulse (launch and capture). The AXI domain gets
+   one axi_clk pulse, with the first of the two if shift_clk0 pulsed on rising edges of
+   axi_clk during the load, and with the second otherwise. No clock pulses after that
+   until scan_en rises again. The second capture pulse comes 21 to 24 clk edges after the
+   fall of scan_en, depending on where the ring stood, so scan_en must stay low for at
+   least 24 clk cycles. The simulation held it low for 60.
+5. End. After the unload of the last pattern, lower scan_en and then test_mode, at least
+   24 clk cycles later. clk reaches the partitions again from the 4th clk edge after
+   test_mode fell.
+
+The netlist simulation applied 13 loads, whose falls of scan_en met each of the four ring
+positions, and measured the figures below. The RTL run, whose first load has 65 pulses,
+gave the same figures.
+
+==================================================  ==============  ======================
+Figure                                              Measured        Loads
+==================================================  ==============  ======================
+clk edge of the first shift pulse after the rise    20              all 13
+of scan_en
+clk pulses after the rise, from functional          3               the first
+operation
+shift pulses on each clock for scan_en high 4L +    L               all 13, L from 19 to
+13 to 4L + 16 clk cycles                                            29 and 2305
+clk edges of the capture pulses after the last      17 and 18       all 13
+shift pulse
+clk edge of the second capture pulse after the      21 to 24        all 13
+fall of scan_en
+capture pulse that the AXI domain takes             first, second   7, 6
+nearest gated clock edge to a switch of a scan      8.0 ns          26 at the top, 208 at
+enable                                                              partition ports
+clk edge of the first functional pulse after the    4               the last
+fall of test_mode
+==================================================  ==============  ======================
+
+6.3 Scan description files
+--------------------------
+
+``make scan-description`` writes the chains of each level's final DEF (11_eco.def) to
+build/scan/ftnd_part.scan and build/scan/ftnd_cluster.scan, with the script
+checks/scan_description.py. It traces each chain from its scan input through buffers,
+inverters, scan flops and, at the cluster, the partitions' own chains, and traces the
+clock pins of the flops back to the shift clocks of the shift-mode constraints. The
+cluster's file describes the chains as seen at its ports, and names each partition flop
+by its instance path (u_part3/ followed by the name in the partition netlist).
+
+A file is plain text with one statement per line, as listed below. Lines that begin with
+``#`` are comments.
+
+============================================  ============================================
+Line                                          Content
+============================================  ============================================
+``scan_description design D``                 the first line, with the design, the DEF
+``source F commit C``                         that was read and the short git commit,
+                                              marked ``-dirty`` where the work tree had
+                                              changes
+``chains N``                                  number of chain blocks that follow
+``chain n``                                   start of the chain from scan_in[n]
+``scan_in P``, ``scan_out P``                 the chain's ports
+``clock C``                                   shift_clk0 to shift_clk3 at the cluster, the
+                                              clock port clk at the partition
+``length L``                                  number of flops
+``inversion I``                               1 where scan_out gives the complement of the
+                                              bit shifted in L pulses before
+``flop NAME I``                               one line for each flop, in shift order from
+                                              scan_in, with I = 1 where the flop holds
+                                              the complement of the bit applied at scan_in
+``end``                                       end of the chain block
+============================================  ============================================
+
+A chain block of the cluster's file begins as below.
+
+::
+
+   chain 0
+   scan_in scan_in[0]
+   scan_out scan_out[0]
+   clock shift_clk0
+   length 678
+   inversion 0
+   flop u_part0/u_ingress.entry[8][1]$_DFFE_PP_ 0
+   flop u_part0/u_ingress.entry[8][3]$_DFFE_PP_ 1
+
+The scan shift simulations of both levels read these files. For every chain, the ports,
+the length and the inversion must equal what the flush measures, the scan output must
+change only on edges of the listed clock, and over 64 shifts of a random pattern each
+listed flop must hold the bit that its position and inversion give. The fault run
+scan_swap of ``make check-faults`` swaps two flops of one chain in a copy of the cluster's
+file, and the flush fails on it.
 
 7 Floorplan and pins
 ====================
@@ -158,29 +510,76 @@ it. Shift is staggered over four clk edges to stay inside the package's droop bu
 9 Hand-off views
 ================
 
-The views below are built for the block and for the partition by the make targets named.
-Build folders are under build/.
+``make handoff`` collects the views of each level's signed-off database into
+build/handoff/ftnd_part/ and build/handoff/ftnd_cluster/. It runs after ``make signoff``,
+which builds both levels to GDS, runs the project's own checks and then the whole sign-off
+of each level. The target takes each level's files as that run judged them and fails if
+they have changed since. Only the constraint files are written by the target itself.
 
-====================  ================================================  ==========================
-View                  Content                                           Target
-====================  ================================================  ==========================
-GDS                   signed-off layout, ftnd_part.gds and              ``backend-part``,
-                      ftnd_cluster.gds                                  ``backend-top``
-LEF                   abstract with pins, blockages and the keep-out    ``views-part``,
-                                                                        ``views-top``
-Liberty               timing views at the slow, typical and fast        ``views-part``,
-                      corners, each written in a session of its own     ``views-top``
-netlist               final netlist with scan chains stitched,          ``backend-part``,
-                      11_eco.v                                          ``backend-top``
-SPEF                  extracted parasitics, 11_eco.spef                 ``backend-part``,
-                                                                        ``backend-top``
-SDC                   constraints of the modes func, shift, capture     constraints/ (source)
-                      and mbist
-scan chains           chains, their ports and lengths, chains.txt       ``check-part``,
-                                                                        ``check-top``
-IR maps               static IR drop of both levels in the functional   ``ir-sum``
-                      and shift modes
-====================  ================================================  ==========================
+9.1 Files
+---------
 
-The BIST sequence, its instructions and data registers are given in the Detector Cluster
-Specification, section 10.2, and in the Detector Cluster Interface.
+Each folder holds the files below, where NAME is ftnd_part or ftnd_cluster.
+
+=====================  ===================================================================
+File                   Content
+=====================  ===================================================================
+NAME.gds               layout of the final database, with the partitions merged in at the
+                       cluster
+NAME.def               final database after the ECO stage (11_eco)
+NAME.lef               abstract with the pins and the obstructions
+NAME_CORNER.lib        timing views at the slow, typical and fast corners
+NAME.v                 final netlist with the scan chains stitched
+NAME.spef              extracted parasitics of the final database
+NAME_MODE.sdc          constraints of the modes func, shift, capture and mbist
+NAME.scan              scan description, written by ``make scan-description``
+integration.rst        these notes, whose section 5 describes the memory BIST
+NAME_ir.txt            static IR drop of both levels in func and shift, from ``make ir-sum``
+ftnd_cluster_ir_*.png  IR maps of the cluster in func and shift (cluster folder only)
+NAME_signoff.json      report of the sign-off run that the hand-off is held to
+MANIFEST.txt           origin and SHA-256 of every file (section 9.3)
+=====================  ===================================================================
+
+The abstract obstructs every layer over the whole outline, up to M6 at the partition and
+up to M9 at the cluster. At the cluster the keep-out of section 7 (166.984 to 206.984 um in
+x, 0 to 40 um in y) is cut out of the obstructions of M1 to M7 and of the
+threshold-voltage layers, so that the chip can place its monitor there. M8 and M9 stay
+obstructed over it because they carry the grid. The kit has one set of extraction rules,
+so one SPEF serves all three corners.
+
+The constraints of each mode source common files and a helper of the sign-off command, so
+the timer reads each mode on the final database and writes it again as plain commands.
+Every SDC therefore stands alone. Port delays count from the clock pin of the register
+nearest the mean clock arrival (``-reference_pin``), and every clock is propagated, so the
+SDC is read with the netlist and its SPEF. The SDC is written as the Liberty views are, with
+no driving cell on the inputs, because the cells of the next level drive them. The written
+reasons for the timing exceptions stand in the constraint files of the repository.
+
+9.2 Corners and modes
+---------------------
+
+No constraint depends on the corner, so the SDC of each mode is used with every Liberty view
+as listed below.
+
+=======  ================  ==================  ===========================================
+Corner   Liberty           Conditions          Use
+=======  ================  ==================  ===========================================
+slow     NAME_slow.lib     SS, 0.63 V, 100 C   setup and hold in every mode
+fast     NAME_fast.lib     FF, 0.77 V, 0 C     setup and hold in every mode
+typical  NAME_typical.lib  TT, 0.70 V, 25 C    setup and hold in every mode, power, and IR
+                                               drop in func and shift
+=======  ================  ==================  ===========================================
+
+9.3 Manifest
+------------
+
+MANIFEST.txt names the commit, whether the working tree was clean, and the sign-off report
+with its verdict and hash. Its lines without a leading ``#`` are in the format of sha256sum,
+so ``grep -v '^#' MANIFEST.txt | sha256sum -c`` checks a folder as received. The target
+fails, and leaves no folder, when the level's report is missing, its verdict is not SIGNOFF
+PASS, it left checks out, or the GDS or DEF differs from the file whose hash that run
+recorded. The partition's GDS, LEF and Liberty views are also held to the cluster's run,
+which read them. The netlist is no input of the run, so it must hold exactly the instances
+of the DEF, and the IR figures count only if they were taken on the same DEF files. ``make
+handoff-fault`` shows the target failing on a report with a changed GDS hash, on one with
+the verdict OPEN, and on a missing report.
