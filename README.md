@@ -54,11 +54,11 @@ reports and of the project's own checks are in runs/signoff/ and runs/flat/.
 
 ## Building
 
-Every result rebuilds from a clean checkout with the installed tools. `make release` takes
+Every result rebuilds from a clean checkout with the installed tools. `make signoff` takes
 both levels to GDS with their views, runs the project's own checks on the final
 netlists, and then the whole sign-off of the partition and of the cluster, one after the
 other. `make backend-part` and `make backend-top` stop at the GDS and views of each level.
-The results in the table were built with these targets one at a time, and `make release`
+The results in the table were built with these targets one at a time, and `make signoff`
 itself has not been run from an empty build. The tools that run each step, and their
 versions, are listed in tools/README.rst.
 
