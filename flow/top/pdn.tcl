@@ -44,6 +44,17 @@ add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 3.000 -pitch 10.0  -o
                 -extend_to_boundary
 add_pdn_stripe  -grid core -layer M9 -width 1.500 -spacing 1.000 -pitch 5.0   -offset 1.0  \
                 -extend_to_boundary
+
+# The partitions end 1.4 um short of the core's east edge, past the last M5
+# pair of the pitch, so the rails of the east margin get a pair of their own
+# there. Left alone, the grid generator feeds them with a 24 nm strap whose
+# via to M6 breaks the deck's enclosure rule.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set east_offset [expr {([$core xMax] - [$core xMin]) / double($dbu) - 0.312}]
+add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset $east_offset \
+                -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
