@@ -1,19 +1,19 @@
 name,figure,value
 ftnd_cluster,bench_llrs_per_kcycle,2844
 ftnd_cluster,bench_mbist_cycles,2670
-ftnd_cluster,cell_area_um2,2897.25
+ftnd_cluster,cell_area_um2,2890.62
 ftnd_cluster,core_area_um2,128642
 ftnd_cluster,die_area_um2,129193
 ftnd_cluster,excepted_endpoints,280
 ftnd_cluster,exceptions,18
-ftnd_cluster,hold_slack_ns,0.014397
+ftnd_cluster,hold_slack_ns,0.014325
 ftnd_cluster,max_delays_ns,21
 ftnd_cluster,period_ns,1
 ftnd_cluster,power_mw,256.837
-ftnd_cluster,setup_slack_ns,0.131
+ftnd_cluster,setup_slack_ns,0.045973
 ftnd_cluster,synth_cells,9382
 ftnd_cluster,timed_endpoints,36084
-ftnd_cluster,wire_length_um,231320
+ftnd_cluster,wire_length_um,231678
 ftnd_part,bench_cycles_per_256_llrs,664
 ftnd_part,bench_mbist_cycles,2566
 ftnd_part,cell_area_um2,4125.28
