@@ -39,6 +39,15 @@ SC3    f3b1820 *    ftnd_cluster    sign-off      +126.9    0        +14.4   n/a
 IR4    3f01209      ftnd_cluster    grid, ir      n/a       n/a      n/a     n/a       n/a    18,634     2,897     1.5 um M9 pairs: 1.77% (SC3)
 T4     3f01209      ftnd_cluster    ECO, routed   +127.1    0        +14.9   1         0      18,634     2,897     whole sign-off (SC4)
 SC4    3f01209      ftnd_cluster    sign-off      +131.0    0        +14.4   n/a       0      18,634     2,897     SIGNOFF PASS (record SC4)
+RB1    f25a4b5      both levels     rebuild       n/a       n/a      n/a     n/a       n/a    n/a        n/a       same files as B2 and T4 (RB1)
+D1     3f01209      ftnd_cluster    drc, seed     n/a       n/a      n/a     n/a       1      18,634     2,897     east margin pair (D1)
+T5     17ef3ea      ftnd_cluster    ECO, routed   +33.6     0        +14.9   3         0      18,590     2,891     figures recorded (REC1)
+REC1   17ef3ea      ftnd_cluster    sign-off, 6   +46.0     0        +14.3   n/a       n/a    18,590     2,891     new setup figure (REC1)
+D2     c05df42      ftnd_part       drc, 15 runs  n/a       n/a      n/a     n/a       0      26,146     4,125     105 of 126 windows (D1)
+D3     17ef3ea      ftnd_cluster    drc, 14 runs  n/a       n/a      n/a     n/a       0      18,590     2,891     no marker (D1)
+SP3    c05df42      ftnd_part       sign-off      +46.4     0        +15.5   n/a       0      26,146     4,125     SIGNOFF PASS in SF1
+SC5    c05df42      ftnd_cluster    sign-off      +46.0     0        +14.3   n/a       0      18,590     2,891     SIGNOFF PASS in SF1
+RL1    c05df42      ftnd_part       release       +46.4     0        +15.5   n/a       0      26,146     4,125     SIGNOFF PASS (RL1)
 =====  ===========  ==============  ============  ========  =======  ======  ========  =====  =========  ========  ==============================
 
 2 Records
@@ -253,3 +262,120 @@ mutants, all and control    90%, 95%        85%, 70%
 
 The DRC deck ran on 274 of the 1,368 windows of the die, as for every whole run, and the
 power rests on the fakeram views, which are typical only.
+
+2.10 RB1, the flow repeats
+--------------------------
+
+Both levels were built again from an empty build folder on f25a4b5, which holds the same
+RTL and flow as 72828ee and 3f01209, with the pinned thread counts. Every stage's output,
+from the synthesized netlist to the final DEF, netlist, SPEF, LEF and Liberty views, had
+the SHA-256 of the layout that runs SP2 and SC4 had signed off. Only the GDS files
+differed, in the time stamps of their headers, and a layout comparison found the partition's
+geometry the same. The GDS is now written without time stamps (f22e594), and a second
+stream from the same DEF gave the same file.
+
+2.11 D1, DRC over more of the die
+---------------------------------
+
+Every sign-off run draws 36 of the partition's 126 windows of about 9.3 x 9.2 um and 274
+of the cluster's 1,368 windows of about 9.8 x 9.6 um. Further runs of the drc check alone
+drew others with seeds 101 to 115, one run of each level at a time on 4 to 10 cores beside
+other work. The windows that a run drew were taken from the clipped copies of the layout
+that it checks (runs/drc_windows.py).
+
+The first cluster run, seed 101 on the layout of SC4, found one marker.
+
+.. code-block:: text
+
+   FAIL  drc   3 of 4 items passed, 1654 s
+         fail rule/V5.M5.EN.1: 1 of 'Min. enclosure of V5 by M5 on at least two opposite
+         sides : 11nm' at (560.27, 135.78) in ftnd_cluster; stock blocks have none
+
+The partitions end 1.4 um short of the core's east edge. The rows of that margin lie past
+the last M5 pair of the 5.4 um pitch, and the grid generator fed their rails with narrow
+straps of its own, one for each net. Where the 24 nm VSS strap met an M6 strap,
+its V5 via had the strap's width and its end, with no enclosure. The grid now places one
+M5 pair of the usual 120 nm over the margin rows (17ef3ea), and the generator adds no
+strap. The change moved the cluster's placement, and its setup slack at the slow corner
+fell from +131.0 to +46.0 ps (run REC1 below). Seed 101 on the new layout passed.
+
+2.12 REC1, figures of the cluster with the east margin pair
+-----------------------------------------------------------
+
+The east margin pair moved the cluster's placement, so the record check of a whole run
+would have failed on the setup slack. The checks that give the recorded figures
+(placement, routing, power, slack, constrained, exceptions) were run with ``--record`` on
+the layout of 17ef3ea, and all passed.
+
+.. code-block:: text
+
+   PASS  slack        96 of 96 items passed, 574 s
+   figures: die_area_um2=1.2919e+05 core_area_um2=1.2864e+05 cell_area_um2=2890.6
+            wire_length_um=2.3168e+05 power_mw=5.3043 period_ns=1 setup_slack_ns=0.045973
+            hold_slack_ns=0.014325 timed_endpoints=36084 exceptions=18 excepted_endpoints=280
+
+Without the partition's own run on the same files, that run counted no power for the
+partitions, so the power figure of SC4 stays in runs/signoff.csv. The top level's own
+share moved from 5.23 to 5.30 mW. The other figures below were written.
+
+==========================  ==============  ==============
+Figure                      SC4             REC1
+==========================  ==============  ==============
+setup slack, slow corner    +131.0 ps       +46.0 ps
+hold slack, fast corner     +14.4 ps        +14.3 ps
+cell area                   2,897.3 um2     2,890.6 um2
+wire length                 231,320 um      231,678 um
+==========================  ==============  ==============
+
+The worst setup path of the flat timing is now u_axi_registers.commit_waiting to
+u_coefficient_transfer.core_start in the top level (+33.6 ps in the flat timing of run SF1,
+func at the slow corner). The sign-off's slack of +46.0 ps is that of the cluster with the
+partitions' timing views.
+
+The partition's 15 runs (seeds 101 to 115, layout of 72828ee, which the final commit
+keeps) and the draw of its whole runs reached 105 of the 126 windows at least once, with no
+marker. Of the 21 windows never drawn, 19 lie over the SRAM macros, which have no layout
+of their own, and two, at columns 5 and 6 of rows 0 and 5, hold cells.
+
+The cluster's runs on the final layout, seeds 101 to 108 and 110 to 115 (14 runs of 274
+windows each, 17ef3ea), and the draw of run SC5 found no marker. The run of seed 109 was
+stopped unfinished to make room for the release run. The windows of these runs were not
+counted: for every run but seed 111 the tally mapped two of the 274 clipped copies to
+windows already counted, which it treats as an error, and the copies were deleted before
+the fault was seen. The number of distinct cluster windows drawn is therefore not known.
+Seed 111 alone drew 274 distinct windows. If the draws were independent and uniform, 15
+draws of a fifth would leave about 3.5% of the windows undrawn, but that estimate is not a
+measurement.
+
+2.13 SF1, make signoff from a clean checkout
+--------------------------------------------
+
+``make signoff`` ran once on a fresh clone of c05df42 with an empty build folder, at the
+pinned thread counts. It built both levels to GDS with their views, passed
+every own check and its fault run, and gave SIGNOFF PASS at both levels without
+``--record``, so that the record check compared every main figure with runs/signoff.csv.
+The whole run took 104 minutes. The partition's figures equal those of SP2 and the
+cluster's those of REC1, with the power of the cluster at 256.9 mW against the 256.8 mW of
+SC4. Excerpts of both reports are in runs/signoff/, and those of the own checks in
+runs/flat/.
+
+==============================  ================  ================  ==============
+Figure                          ftnd_part (SP3)   ftnd_cluster      Limit
+                                                  (SC5)
+==============================  ================  ================  ==============
+checks passed                   29                30                every check
+setup slack, slow corner        +46.4 ps          +46.0 ps          0
+hold slack, fast corner         +15.5 ps          +14.3 ps          0
+static drop VDD, VSS            0.254%, 0.284%    1.77%, 1.73%      0.3%, 2.1%
+die area                        10,779 um2        129,193 um2       10,993, 131,305
+power, typical corner           31.45 mW          256.9 mW          estimate
+flat setup, hold (func)         +33.6 ps, +14.9 ps                  0
+flat skew, clk and worst phase  30.2 ps, 25.6 ps (shift_clk2)       100 ps
+IR sum, worst rail              1.074% (func, VSS)                  3%
+==============================  ================  ================  ==============
+
+2.14 RL1, release run of the partition
+--------------------------------------
+
+``signoff run signoff/ftnd_part.toml --release`` on the build of SF1 passed with nothing
+open (SIGNOFF PASS, 29 checks). Its excerpt is in runs/signoff/ftnd_part_release.txt.
