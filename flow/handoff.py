@@ -149,9 +149,13 @@ def lef_contents(path):
     return size, pins, obstructions
 
 
-def covered(box, rects):
-    return any(rect[0] <= box[0] + TOLERANCE_UM and rect[1] <= box[1] + TOLERANCE_UM and
-               rect[2] >= box[2] - TOLERANCE_UM and rect[3] >= box[3] - TOLERANCE_UM for rect in rects)
+def overlaps(box, rect):
+    return (min(box[2], rect[2]) - max(box[0], rect[0]) > TOLERANCE_UM and
+            min(box[3], rect[3]) - max(box[1], rect[1]) > TOLERANCE_UM)
+
+
+def area(rect):
+    return (rect[2] - rect[0]) * (rect[3] - rect[1])
 
 
 def check_layout(name, files, problems, notes):
@@ -182,17 +186,26 @@ def check_layout(name, files, problems, notes):
         if lef_pins != pins:
             problems.append(f"{name}.lef pins differ from the DEF's: "
                             f"{sorted(lef_pins ^ pins)[:4]}")
-        missing = [layer for layer, box in blockages if not covered(box, obstructions.get(layer, []))]
-        if missing:
-            problems.append(f"{name}.lef does not obstruct the DEF's blockage on {', '.join(missing)}")
+        # The keep-out must be left open below M8 for the chip's monitor,
+        # and the rest of the outline obstructed.
+        blocked = [layer for layer, box in blockages
+                   if any(overlaps(box, rect) for rect in obstructions.get(layer, []))]
+        if blocked:
+            problems.append(f"{name}.lef obstructs the DEF's keep-out on {', '.join(blocked)}")
+        short = [layer for layer, box in blockages if size is not None and
+                 abs(sum(area(rect) for rect in obstructions.get(layer, []))
+                     - (size[0] * size[1] - area(box))) > 0.01]
+        if short:
+            problems.append(f"{name}.lef does not obstruct the outline around the keep-out on "
+                            f"{', '.join(short)}")
         if size is None:
             return
         line = f"abstract   {name}.lef has the DEF's {len(pins)} pins and a {size[0]:g} x {size[1]:g} um outline"
         if blockages:
             layers = sorted({layer for layer, _ in blockages})
             box = blockages[0][1]
-            line += (f"; its obstructions cover the keep-out ({box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g} um)"
-                     f" on {', '.join(layers)}")
+            line += (f"; the keep-out ({box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g} um) is open"
+                     f" and the rest obstructed on {', '.join(layers)}")
         notes.append(line)
 
     for corner in ("slow", "typical", "fast"):
