@@ -48,6 +48,7 @@ D3     17ef3ea      ftnd_cluster    drc, 14 runs  n/a       n/a      n/a     n/a
 SP3    c05df42      ftnd_part       sign-off      +46.4     0        +15.5   n/a       0      26,146     4,125     SIGNOFF PASS in SF1
 SC5    c05df42      ftnd_cluster    sign-off      +46.0     0        +14.3   n/a       0      18,590     2,891     SIGNOFF PASS in SF1
 RL1    c05df42      ftnd_part       release       +46.4     0        +15.5   n/a       0      26,146     4,125     SIGNOFF PASS (RL1)
+RL2    c05df42      ftnd_cluster    release       +46.0     0        +14.3   n/a       0      18,590     2,891     SIGNOFF PASS (RL1)
 =====  ===========  ==============  ============  ========  =======  ======  ========  =====  =========  ========  ==============================
 
 2 Records
@@ -374,8 +375,19 @@ flat skew, clk and worst phase  30.2 ps, 25.6 ps (shift_clk2)       100 ps
 IR sum, worst rail              1.074% (func, VSS)                  3%
 ==============================  ================  ================  ==============
 
-2.14 RL1, release run of the partition
---------------------------------------
+2.14 RL1 and RL2, release runs and hand-off
+-------------------------------------------
 
-``signoff run signoff/ftnd_part.toml --release`` on the build of SF1 passed with nothing
-open (SIGNOFF PASS, 29 checks). Its excerpt is in runs/signoff/ftnd_part_release.txt.
+``signoff run signoff/NAME.toml --release`` ran on the build of SF1, first for the partition
+and then for the cluster. Both passed with nothing open, the partition with 29 checks and
+the cluster with 30. Their excerpts are in runs/signoff/ftnd_part_release.txt and
+runs/signoff/ftnd_cluster_release.txt.
+
+``make handoff`` then collected both levels from the same build, held to the reports of
+the release runs. Its first attempt stopped on the cluster's abstract, whose keep-out the
+hand-off check still required to be obstructed. The check now requires the keep-out open
+below M8 and the rest of the outline obstructed (945503e), and the hand-off passed with 16
+files for the partition and 18 for the cluster. Every manifest line checked with
+sha256sum, and ``make handoff-fault`` failed on each of its three faults. The hand-off was
+built by the code of 945503e, which changes nothing that the layout or the sign-off reads.
+The new keep-out check of the abstract has not yet been seen to fail on a bad input.

@@ -19,8 +19,9 @@ table are in doc/.
 Release 1.0 is built from commit c05df42. Its figures come from one `make signoff` run
 from a clean checkout of that commit with an empty build folder (run SF1), which built both
 levels to GDS, passed the project's own checks and gave SIGNOFF PASS at `ftnd_part` and at
-`ftnd_cluster`. The release run of the sign-off command passed at the partition on that
-build (run RL1). The cluster's release run is listed under open items. The RTL is frozen at commit b514f6d (Detector
+`ftnd_cluster`. The release runs of the sign-off command (`--release`) then passed at both
+levels on that build with nothing open (runs RL1 and RL2), and `make handoff` collected
+both levels' views from it, held to those release reports. The RTL is frozen at commit b514f6d (Detector
 Cluster Specification, section 14). The runs are described in runs/runs.rst, and excerpts
 of the reports are in runs/signoff/ and runs/flat/.
 
@@ -37,7 +38,7 @@ that made it. Every figure is from commit c05df42 unless the row names another.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | SP3 in SF1; RL1 |
-| Whole sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SC5 in SF1 |
+| Whole sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | SC5 in SF1; RL2 |
 | Partition throughput | at most 736 cycles per 256 symbols | 664 | SP3, bench `+test=sustained` |
 | Cluster throughput | at least 2.78 samples per cycle | 2.844 (2,844 LLRs per 1,000 cycles) | SC5, bench `+test=sustained` |
 | Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 from the command to the status read | SF1, `make check-mbist` |
@@ -109,9 +110,6 @@ known fault.
 
 ## Open items
 
-- The release run of the cluster (`signoff run signoff/ftnd_cluster.toml --release`) and
-  `make handoff` on the build of SF1 had not finished when this commit was made, so
-  release 1.0 is not yet signed off at the cluster by its release bars.
 - The sign-off's DRC draws a sample of windows at each level. Further runs drew 105 of the
   partition's 126 windows with no marker, and 14 runs of 274 windows on the cluster found no
   marker after the east margin fix. The number of distinct cluster windows drawn was not
