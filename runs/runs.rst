@@ -390,4 +390,6 @@ below M8 and the rest of the outline obstructed (945503e), and the hand-off pass
 files for the partition and 18 for the cluster. Every manifest line checked with
 sha256sum, and ``make handoff-fault`` failed on each of its three faults. The hand-off was
 built by the code of 945503e, which changes nothing that the layout or the sign-off reads.
-The new keep-out check of the abstract has not yet been seen to fail on a bad input.
+The new keep-out check of the abstract failed, run by hand, on a copy of the abstract with M3
+obstructed over the whole outline ("obstructs the DEF's keep-out on M3"). It is not yet one
+of the fault runs of ``make handoff-fault``.
