@@ -11,3 +11,6 @@ CHECK_SEED       ?= 1
 # an $error.
 check_sim         = $(SIM) sim -nospecify --threads $(CHECK_THREADS) --seed $(CHECK_SEED) \
                       $(addprefix -D,$(5)) --top $(1) -f $(2) $(4) > $(3) 2>&1
+
+# An include folder in a file list: $(1) folder, or nothing
+sim_include       = $(if $(1),+incdir+$(1))
