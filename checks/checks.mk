@@ -27,6 +27,9 @@ CHECK_TOP_V      := build/ftnd_cluster/$(CHECK_TOP_STAGE).v
 CHECK_PART_DEF   := build/ftnd_part/$(CHECK_PART_STAGE).def
 CHECK_TOP_DEF    := build/ftnd_cluster/$(CHECK_TOP_STAGE).def
 
+# The partition's abstract, for its pins and outline in the cluster DEF
+CHECK_PART_LEF   ?= build/ftnd_part/ftnd_part.lef
+
 # Runs on netlists carry the stages in their names, so that a change of
 # stage runs them again.
 PART_TAG         := $(CHECK_PART_STAGE)
@@ -37,10 +40,39 @@ FLAT_TAG         := $(CHECK_TOP_STAGE)-$(CHECK_PART_STAGE)
 $(CHECK_PART_V) $(CHECK_PART_DEF): $(CHECK_PART_DB) ;
 $(CHECK_TOP_V) $(CHECK_TOP_DEF): $(CHECK_TOP_DB) ;
 
-CHECK_RTL         = rtl/common/ftnd_pkg.sv \
-                    $(filter-out rtl/common/ftnd_pkg.sv,$(wildcard rtl/common/*.sv)) \
-                    $(wildcard rtl/top/*.sv) $(wildcard rtl/part/*.sv)
-CHECK_MACROS     := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x28.sv
+# ----------------------------------------------------------------------------
+# Sources under check
+# ----------------------------------------------------------------------------
+# SOURCE_ROOT holds the rtl/ and tb/ folders of the design under check, the
+# repository's own (empty or ".") or the patched copy of an ECO.
+SOURCE_ROOT      ?=
+SOURCE_PREFIX    := $(if $(filter-out .,$(SOURCE_ROOT:%/=%)),$(SOURCE_ROOT:%/=%)/)
+CHECK_PKG        := $(SOURCE_PREFIX)rtl/common/ftnd_pkg.sv
+CHECK_RTL         = $(CHECK_PKG) \
+                    $(filter-out $(CHECK_PKG),$(wildcard $(SOURCE_PREFIX)rtl/common/*.sv)) \
+                    $(wildcard $(SOURCE_PREFIX)rtl/top/*.sv) $(wildcard $(SOURCE_PREFIX)rtl/part/*.sv)
+CHECK_MACROS     := $(SOURCE_PREFIX)tb/macros/fakeram_256x64.sv $(SOURCE_PREFIX)tb/macros/fakeram7_64x28.sv
+CHECK_BENCHES    := $(SOURCE_PREFIX)tb
+CLOCK_GENERATOR  := $(SOURCE_PREFIX)rtl/top/clock_generator.sv
+TAP_CONTROLLER   := $(SOURCE_PREFIX)rtl/top/tap_controller.sv
+
+# A patched copy's sources include each other by paths from its root, so
+# its file lists name that root as an include folder. $(1) files.
+CHECK_INCLUDE    := $(call sim_include,$(SOURCE_PREFIX:%/=%))
+check_files       = $(if $(CHECK_INCLUDE),$(CHECK_INCLUDE) )$(1)
+
+# ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+# The checks of release 1.1 read the ECO's partition and the patched sources,
+# and write to folders of their own. The partition's views are named here by
+# the checks' own variables, not by PART_VIEW_DIR, because the cluster's
+# layout stamps hash the files that PART_VIEW_DIR names, and a change there
+# would lay out the cluster again.
+ECO1_CHECK_SETTINGS := SOURCE_ROOT=build/eco1/src CHECK_PART_STAGE=12_eco1 FLAT_PART_STAGE=12_eco1 \
+                       CHECK_PART_LEF=build/ftnd_part/views_eco1/ftnd_part.lef \
+                       FLAT_PART_VIEWS=build/ftnd_part/views_eco1 CHECKS=build/checks_eco1 \
+                       SCAN_DIR=build/scan_eco1
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -72,7 +104,7 @@ CHECK_LINES      := ^(CHECK|switches|mbist|macros|protocol)
 
 define check_run
 	$(shell mkdir -p $(dir $(CHECKS)/$(1)))
-	$(file >$(CHECKS)/$(1).f,$(3))
+	$(file >$(CHECKS)/$(1).f,$(call check_files,$(3)))
 	@echo "check       $(1)"
 	@$(CHECK_PIN) $(call check_sim,$(2),$(CHECKS)/$(1).f,$(CHECKS)/$(1).log,$(4),$(5)); \
 	  status=$$?; \
@@ -109,12 +141,12 @@ $(SCAN_PART_FILE): $(CHECK_PART_DEF) constraints/ftnd_part/shift.sdc checks/scan
 	@$(SCAN_SCRIPT) describe --def $(CHECK_PART_DEF) --lef $(SCAN_PART_LEFS) \
 	  --sdc constraints/ftnd_part/shift.sdc --clocks 'shift_clk*' -o $@
 
-$(SCAN_TOP_FILE): $(CHECK_TOP_DEF) $(SCAN_PART_FILE) build/ftnd_part/ftnd_part.lef \
+$(SCAN_TOP_FILE): $(CHECK_TOP_DEF) $(SCAN_PART_FILE) $(CHECK_PART_LEF) \
                   constraints/ftnd_cluster/shift.sdc checks/scan_description.py checks/targets.py
 	@mkdir -p $(@D)
 	@echo "description $@"
 	@$(SCAN_SCRIPT) describe --def $(CHECK_TOP_DEF) \
-	  --lef $(SCAN_PART_LEFS) build/ftnd_part/ftnd_part.lef \
+	  --lef $(SCAN_PART_LEFS) $(CHECK_PART_LEF) \
 	  --sdc constraints/ftnd_cluster/shift.sdc --clocks 'shift_clk*' \
 	  --block ftnd_part $(SCAN_PART_FILE) -o $@
 
@@ -135,13 +167,13 @@ $(TOP_PROBES): $(SCAN_TOP_FILE) checks/scan_description.py
 # Scan shift
 # ============================================================================
 
-SCAN_PART_FILES   = rtl/common/ftnd_pkg.sv $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
+SCAN_PART_FILES   = $(CHECK_PKG) $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
                     checks/scan_description_pkg.sv $(PART_PROBES) checks/scan_chain_check.sv \
                     checks/scan_part_tb.sv
 CLOCK_RTL_FILES   = $(filter-out $(KIT_MODEL_DIR)/empty.v,$(KIT_MODELS)) $(CHECK_RTL) \
                     $(CHECK_MACROS) checks/scan_description_pkg.sv checks/scan_chain_check.sv \
                     checks/scan_cluster_tb.sv
-SCAN_FLAT_FILES   = rtl/common/ftnd_pkg.sv $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
+SCAN_FLAT_FILES   = $(CHECK_PKG) $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
                     $(CHECK_TOP_V) checks/scan_description_pkg.sv $(TOP_PROBES) \
                     checks/scan_chain_check.sv checks/scan_cluster_tb.sv
 
@@ -173,7 +205,7 @@ $(CHECKS)/scan_cluster-$(FLAT_TAG).pass: $(SCAN_FLAT_FILES) $(SCAN_TOP_FILE) too
 XPROP_ORDERS     := 0 1 2
 XPROP_RTL_FILES   = $(filter-out $(KIT_MODEL_DIR)/empty.v,$(KIT_MODELS)) $(CHECK_RTL) \
                     $(CHECK_MACROS) checks/tap_master.sv checks/xprop_tb.sv
-XPROP_FLAT_FILES  = rtl/common/ftnd_pkg.sv $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
+XPROP_FLAT_FILES  = $(CHECK_PKG) $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
                     $(CHECK_TOP_V) checks/tap_master.sv checks/xprop_tb.sv
 
 check-xprop-rtl:     $(foreach order,$(XPROP_ORDERS),$(CHECKS)/xprop_rtl_$(order).pass)
@@ -195,7 +227,7 @@ MBIST_BENCH      := checks/macro_tally_pkg.sv checks/macro_activity.sv checks/ta
                     checks/mbist_flat_tb.sv
 MBIST_RTL_FILES   = $(filter-out $(KIT_MODEL_DIR)/empty.v,$(KIT_MODELS)) $(CHECK_RTL) \
                     $(CHECK_MACROS) $(MBIST_BENCH)
-MBIST_FLAT_FILES  = rtl/common/ftnd_pkg.sv $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
+MBIST_FLAT_FILES  = $(CHECK_PKG) $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) \
                     $(CHECK_TOP_V) $(MBIST_BENCH)
 
 check-mbist-rtl: $(CHECKS)/mbist_rtl.pass
@@ -217,7 +249,7 @@ $(CHECKS)/mbist_netlist-$(FLAT_TAG).pass: $(MBIST_FLAT_FILES) tools/sim_checks.m
 # flushes measured, when those runs exist. $(1) cluster DEF, $(2) report.
 CHECK_LEFS        = $(TECH_LEF) \
                     $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                    $(SRAM_LEFS) build/ftnd_part/ftnd_part.lef
+                    $(SRAM_LEFS) $(CHECK_PART_LEF)
 targets_run       = python3 checks/targets.py --part-def $(CHECK_PART_DEF) --top-def $(1) \
                       --lef $(CHECK_LEFS) \
                       --flush $(wildcard $(CHECKS)/scan_part-$(PART_TAG).log \
@@ -226,7 +258,7 @@ targets_run       = python3 checks/targets.py --part-def $(CHECK_PART_DEF) --top
                       --utilization $(PART_UTILIZATION) --utilization-margin $(UTIL_MARGIN) \
                       --report $(2)
 
-check-targets: $(CHECK_PART_DEF) $(CHECK_TOP_DEF) build/ftnd_part/ftnd_part.lef checks/targets.py
+check-targets: $(CHECK_PART_DEF) $(CHECK_TOP_DEF) $(CHECK_PART_LEF) checks/targets.py
 	@mkdir -p $(CHECKS)
 	@echo "check       targets"
 	@$(call targets_run,$(CHECK_TOP_DEF),$(CHECKS)/targets-$(FLAT_TAG).txt)
@@ -247,11 +279,11 @@ FAULTS           := $(CHECKS)/faults
 CUT_PART_V       := $(FAULTS)/part_cut.v
 CUT_PART_FILES    = $(subst $(CHECK_PART_V),$(CUT_PART_V),$(SCAN_PART_FILES))
 RING_RTL         := $(FAULTS)/clock_generator.sv
-RING_FILES        = $(subst rtl/top/clock_generator.sv,$(RING_RTL),$(CLOCK_RTL_FILES))
+RING_FILES        = $(subst $(CLOCK_GENERATOR),$(RING_RTL),$(CLOCK_RTL_FILES))
 HOLD_RTL         := $(FAULTS)/clock_generator_hold.sv
-HOLD_FILES        = $(subst rtl/top/clock_generator.sv,$(HOLD_RTL),$(CLOCK_RTL_FILES))
+HOLD_FILES        = $(subst $(CLOCK_GENERATOR),$(HOLD_RTL),$(CLOCK_RTL_FILES))
 TAP_RTL          := $(FAULTS)/tap_controller.sv
-TAP_FILES         = $(subst rtl/top/tap_controller.sv,$(TAP_RTL),$(XPROP_RTL_FILES))
+TAP_FILES         = $(subst $(TAP_CONTROLLER),$(TAP_RTL),$(XPROP_RTL_FILES))
 KEEPOUT_DEF      := $(FAULTS)/keepout.def
 SWAP_SCAN        := $(FAULTS)/ftnd_cluster_swapped.scan
 SWAP_PROBES      := $(FAULTS)/ftnd_cluster_swapped.sv
@@ -261,7 +293,7 @@ SWAP_FILES        = $(subst $(TOP_PROBES),$(SWAP_PROBES),$(SCAN_FLAT_FILES))
 # $(6) the line that names the fault
 define fault_run
 	$(shell mkdir -p $(FAULTS))
-	$(file >$(FAULTS)/$(1).f,$(3))
+	$(file >$(FAULTS)/$(1).f,$(call check_files,$(3)))
 	@echo "fault       $(1)"
 	@$(CHECK_PIN) $(call check_sim,$(2),$(FAULTS)/$(1).f,$(FAULTS)/$(1).log,$(4),$(5)); \
 	  status=$$?; \
@@ -276,15 +308,15 @@ $(CUT_PART_V): $(CHECK_PART_V) checks/make_faults.py
 	@mkdir -p $(@D)
 	@python3 checks/make_faults.py cut-chain $< $@
 
-$(RING_RTL): rtl/top/clock_generator.sv checks/make_faults.py
+$(RING_RTL): $(CLOCK_GENERATOR) checks/make_faults.py
 	@mkdir -p $(@D)
 	@python3 checks/make_faults.py ring-early $< $@
 
-$(HOLD_RTL): rtl/top/clock_generator.sv checks/make_faults.py
+$(HOLD_RTL): $(CLOCK_GENERATOR) checks/make_faults.py
 	@mkdir -p $(@D)
 	@python3 checks/make_faults.py hold-open $< $@
 
-$(TAP_RTL): rtl/top/tap_controller.sv checks/make_faults.py
+$(TAP_RTL): $(TAP_CONTROLLER) checks/make_faults.py
 	@mkdir -p $(@D)
 	@python3 checks/make_faults.py clear-on-tck $< $@
 
@@ -302,7 +334,7 @@ $(SWAP_PROBES): $(SWAP_SCAN) checks/scan_description.py
 
 check-faults: $(CUT_PART_FILES) $(RING_FILES) $(HOLD_FILES) $(TAP_FILES) $(MBIST_FLAT_FILES) $(KEEPOUT_DEF) \
               $(SWAP_FILES) $(SWAP_SCAN) $(SCAN_PART_FILE) \
-              $(CHECK_PART_DEF) build/ftnd_part/ftnd_part.lef checks/targets.py tools/sim_checks.mk
+              $(CHECK_PART_DEF) $(CHECK_PART_LEF) checks/targets.py tools/sim_checks.mk
 	$(call fault_run,scan_cut,scan_part_tb,$(CUT_PART_FILES),+scan_description=$(SCAN_PART_FILE),,did not come out)
 	$(call fault_run,ring_early,scan_cluster_tb,$(RING_FILES),,,shift pulses)
 	$(call fault_run,hold_open,scan_cluster_tb,$(HOLD_FILES),,,capture 0: 3 pulses)

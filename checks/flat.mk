@@ -23,7 +23,7 @@ flat_stage        = $(or $(firstword $(foreach stage,11_eco 10_final,\
                       $(if $(wildcard build/$(1)/$(stage).spef),$(stage)))),$(2))
 FLAT_PART_STAGE  ?= $(call flat_stage,ftnd_part,10_final)
 FLAT_TOP_STAGE   ?= $(call flat_stage,ftnd_cluster,6_place)
-FLAT_PART_VIEWS  := $(PART)/views
+FLAT_PART_VIEWS  ?= $(PART)/views
 FLAT_STAGES      := $(FLAT_TOP_STAGE)-$(FLAT_PART_STAGE)
 FLAT_TOP_TREE    := $(if $(filter 7_% 8_% 9_% 10_% 11_%,$(FLAT_TOP_STAGE)),1,0)
 FLAT_ESTIMATE    := $(if $(wildcard build/ftnd_cluster/$(FLAT_TOP_STAGE).spef),0,1)
@@ -172,14 +172,14 @@ ACTIVITY         := $(FLAT)/activity
 PART_ACTIVITY    := $(ACTIVITY)/ftnd_part-$(FLAT_PART_STAGE).vcd
 PASS2_ACTIVITY   := $(ACTIVITY)/ftnd_part-$(FLAT_PART_STAGE)-pass2.vcd
 TOP_ACTIVITY     := $(ACTIVITY)/ftnd_cluster-$(FLAT_STAGES).vcd
-ACTIVITY_BENCH    = rtl/common/ftnd_pkg.sv $(CELL_MODELS) $(CHECK_MACROS)
+ACTIVITY_BENCH    = $(CHECK_PKG) $(CELL_MODELS) $(CHECK_MACROS)
 
 # $(1) bench, $(2) netlists, $(3) window, $(4) dump file
 # The run counts only if it reached the end of its window and the bench
 # reported no error from the window's start on.
 define activity_run
 	$(shell mkdir -p $(ACTIVITY))
-	$(file >$(4).f,$(ACTIVITY_BENCH) $(2) tb/$(1).sv checks/activity_window.sv)
+	$(file >$(4).f,$(call check_files,$(ACTIVITY_BENCH) $(2) $(CHECK_BENCHES)/$(1).sv checks/activity_window.sv))
 	@echo "activity    $(1) $(3)"
 	@$(FLAT_PIN) $(call check_sim,activity_window,$(4).f,$(4).log,+test=sustained +period_ns=1.0 \
 	  +dump_file=$(4).new +from_ns=$(word 1,$(3)) +length_ns=$(word 2,$(3)),BENCH=$(1) DUMP_DEPTH=1) \
@@ -190,10 +190,10 @@ define activity_run
 	@mv $(4).new $(4)
 endef
 
-$(PART_ACTIVITY): $(FLAT_PART_V) tb/ftnd_part_tb.sv checks/activity_window.sv $(CELL_MODELS)
+$(PART_ACTIVITY): $(FLAT_PART_V) $(CHECK_BENCHES)/ftnd_part_tb.sv checks/activity_window.sv $(CELL_MODELS)
 	$(call activity_run,ftnd_part_tb,$(FLAT_PART_V),$(PART_WINDOW),$@)
 
-$(TOP_ACTIVITY): $(FLAT_PART_V) $(FLAT_TOP_V) tb/ftnd_cluster_tb.sv checks/activity_window.sv \
+$(TOP_ACTIVITY): $(FLAT_PART_V) $(FLAT_TOP_V) $(CHECK_BENCHES)/ftnd_cluster_tb.sv checks/activity_window.sv \
                  $(CELL_MODELS)
 	$(call activity_run,ftnd_cluster_tb,$(FLAT_PART_V) $(FLAT_TOP_V),$(TOP_WINDOW),$@)
 

@@ -237,13 +237,39 @@ def git_state(problems):
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
+def plain_target(target):
+    """A relative path inside the hand-off folder."""
+    parts = target.split("/")
+    return bool(target) and not target.startswith("/") and \
+        all(part not in ("", ".", "..") for part in parts)
+
+
+def roles(arguments, files, problems):
+    """Manifest lines that say which files are read for what."""
+    lines = []
+    for role, targets, use in (
+            ("timing", arguments.timing,
+             "are read for timing. The timer wrote them back from the final database, and "
+             "each stands alone."),
+            ("reasons", arguments.reasons,
+             "hold the written reason of each timing exception. They are the constraint files "
+             "as written, which source each other and a helper of the sign-off command, so "
+             "they are not read for timing.")):
+        missing = [target for target in targets if target not in files]
+        if missing:
+            problems.append(f"{', '.join(missing)} named for {role} but not handed off")
+        elif targets:
+            lines.append(f"{role:<10} {', '.join(targets)} {use}")
+    return lines
+
+
 def collect(arguments):
     problems = []
     notes = []
     files = {}
     for entry in arguments.files:
         target, _, source = entry.partition("=")
-        if not source or "/" in target:
+        if not source or not plain_target(target):
             problems.append(f"'{entry}' is not NAME=SOURCE")
         elif not os.path.isfile(source) or os.path.getsize(source) == 0:
             problems.append(f"{source} for {target} is missing or empty")
@@ -256,8 +282,10 @@ def collect(arguments):
 
     reports = [(path, read_report(path, problems)) for path in arguments.report]
     own_path, own = reports[0]
+    run_name = arguments.report_name or arguments.name
     if own is not None:
-        judge_report(arguments.name, own_path, own, problems)
+        judge_report(run_name, own_path, own, problems)
+    uses = roles(arguments, files, problems)
 
     # Files against each run's input hashes
     hashes = {target: sha256(source) for target, source in files.items()}
@@ -306,6 +334,7 @@ def collect(arguments):
     os.makedirs(partial)
     copied = {}
     for target, source in sorted(files.items()):
+        os.makedirs(os.path.dirname(os.path.join(partial, target)), exist_ok=True)
         copied[target] = copy_hashed(source, os.path.join(partial, target))
         if copied[target] != hashes[target]:
             print(f"handoff: {arguments.name}: {source} changed while it was copied")
@@ -314,10 +343,12 @@ def collect(arguments):
 
     report_hash = sha256(own_path)
     tree = "clean" if not changed else f"not clean, {len(changed)} paths differ from the commit"
-    lines = [
-        f"# {arguments.name} hand-off",
+    lines = [f"# {arguments.name} hand-off"]
+    if arguments.release:
+        lines.append(f"# release    {arguments.release}")
+    lines += [
         f"# commit     {commit} (working tree {tree})",
-        f"# sign-off   SIGNOFF PASS in {own_path}, signoff {own.get('version', '?')}, "
+        f"# sign-off   SIGNOFF PASS of {run_name} in {own_path}, signoff {own.get('version', '?')}, "
         f"{len(own.get('checks', {}))} checks, none left out",
         f"# report     sha256 {report_hash}",
     ]
@@ -328,6 +359,7 @@ def collect(arguments):
         with open(files[arguments.ir_report]) as file:
             verdicts = [line.strip() for line in file if "verdict" in line and "sum" in line]
         lines.append(f"# ir         {verdicts[-1] if verdicts else 'no verdict line'}")
+    lines += [f"# {use}" for use in uses]
     lines.append("#")
     lines += [f"# source     {target} = {source}" for target, source in sorted(files.items())]
     lines.append("#")
@@ -343,9 +375,43 @@ def collect(arguments):
 
 
 # ----------------------------------------------------------------------------
-# Faulty reports
+# Faulty reports and abstracts
 # ----------------------------------------------------------------------------
+def obstruct_keepout(arguments):
+    """A copy of the abstract with each keep-out blockage of the DEF obstructed."""
+    _, _, _, blockages = def_contents(arguments.def_file)
+    boxes = {}
+    for layer, box in blockages:
+        boxes.setdefault(layer, []).append(box)
+    lines = []
+    added = []
+    in_obs = False
+    with open(arguments.lef) as file:
+        for line in file:
+            lines.append(line)
+            words = line.replace(";", " ").split()
+            if words[:1] == ["OBS"]:
+                in_obs = True
+            elif in_obs and words[:1] == ["END"]:
+                in_obs = False
+            elif in_obs and words[:1] == ["LAYER"] and words[1] in boxes:
+                indent = line[:len(line) - len(line.lstrip())]
+                for box in boxes[words[1]]:
+                    lines.append(f"{indent} RECT  {box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g} ;\n")
+                added.append(words[1])
+    if not added:
+        print(f"handoff: {arguments.lef} has no obstruction on the keep-out's layers")
+        return 1
+    with open(arguments.out, "w") as file:
+        file.writelines(lines)
+    print(f"handoff: {arguments.out} obstructs the keep-out on {', '.join(added)}")
+    return 0
+
+
 def fault(arguments):
+    os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
+    if arguments.lef:
+        return obstruct_keepout(arguments)
     with open(arguments.report) as file:
         report = json.load(file)
     if arguments.input:
@@ -353,7 +419,6 @@ def fault(arguments):
         report["inputs"][arguments.input] = recorded[:-1] + ("0" if recorded[-1] != "0" else "1")
     if arguments.verdict:
         report["verdict"] = arguments.verdict
-    os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
     with open(arguments.out, "w") as file:
         json.dump(report, file, indent=1)
     return 0
@@ -365,19 +430,28 @@ def main():
 
     gather = commands.add_parser("collect")
     gather.add_argument("--name", required=True)
+    gather.add_argument("--report-name")
+    gather.add_argument("--release")
     gather.add_argument("--out", required=True)
     gather.add_argument("--report", action="append", required=True)
     gather.add_argument("--same", action="append", default=[])
     gather.add_argument("--ir-report")
+    gather.add_argument("--timing", action="append", default=[])
+    gather.add_argument("--reasons", action="append", default=[])
     gather.add_argument("files", nargs="+")
 
     spoil = commands.add_parser("fault")
-    spoil.add_argument("--report", required=True)
     spoil.add_argument("--out", required=True)
+    source = spoil.add_mutually_exclusive_group(required=True)
+    source.add_argument("--report")
+    source.add_argument("--lef")
+    spoil.add_argument("--def", dest="def_file")
     spoil.add_argument("--input")
     spoil.add_argument("--verdict")
 
     arguments = parser.parse_args()
+    if arguments.command == "fault" and arguments.lef and not arguments.def_file:
+        parser.error("--lef needs --def")
     if arguments.command == "collect":
         return collect(arguments)
     return fault(arguments)
