@@ -403,7 +403,7 @@ include checks/flat.mk
 FUNCTION_CPUS    ?= 0-6
 FUNCTION_PIN     := taskset -c $(FUNCTION_CPUS)
 
-.PHONY: ci-function ci-model ci-bench-part ci-bench-top
+.PHONY: ci-function ci-model ci-bench-part ci-bench-top ci-bench-eco
 
 ci-model:
 	python3 -m unittest discover -s model
@@ -417,23 +417,41 @@ ci-bench-top: ci-bench-part
 	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster.toml \
 	  --only lock,design,bench,coverage,mutants --out build/ci/ftnd_cluster
 
-ci-function: ci-model ci-bench-part ci-bench-top
+# Release 1.1's benches, on the patched copy
+ci-bench-eco: ci-bench-top eco-source
+	$(FUNCTION_PIN) signoff run signoff/ftnd_part_eco1.toml \
+	  --only lock,design,bench --out build/ci/ftnd_part_eco1
+	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster_eco1.toml \
+	  --only lock,design,bench --out build/ci/ftnd_cluster_eco1
+
+ci-function: ci-model ci-bench-part ci-bench-top ci-bench-eco
 include flow/top_backend.mk
 
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Both levels to GDS with their views and sign-off feed points, the
-# project's own checks on the final netlists with each check seen failing
-# once, then the whole sign-off of each level, whose record check compares
-# its figures with runs/signoff.csv. Each step is a make of its own, so that
-# the cluster finds the partition's routed LEF, which no rule names, and the
-# checks find the stages that the layout has written. Only one sign-off may
-# run on the machine at a time. The target is phony because the folder
-# signoff/ would otherwise stand for it.
-.PHONY: signoff
+# Release 1.0 at both levels to GDS with its views and sign-off feed points,
+# then the ECO of release 1.1 on the routed partition and the cluster's GDS
+# and views with it, the project's own checks on the 1.1 netlists with each
+# check seen failing once, and the whole sign-off of each ECO configuration,
+# whose record check compares its figures with runs/signoff.csv. Each step
+# is a make of its own, so that the cluster finds the partition's routed
+# LEF, which no rule names, and the checks find the stages that the layout
+# has written. Only one sign-off may run on the machine at a time. The
+# targets are phony because the folder signoff/ would otherwise stand for
+# them. signoff-1.0 signs off release 1.0 from its own sources.
+.PHONY: signoff signoff-1.0
 
 signoff:
+	$(MAKE) backend-part power-part
+	$(MAKE) backend-top bumps-top
+	$(MAKE) eco1 eco-frozen
+	$(MAKE) checks check-faults check-targets scan-description $(ECO1_CHECK_SETTINGS)
+	$(MAKE) flat-timing flat-skew ir-sum flat-faults $(ECO1_CHECK_SETTINGS)
+	$(MAKE) signoff-eco-part
+	$(MAKE) signoff-eco-top
+
+signoff-1.0:
 	$(MAKE) backend-part power-part
 	$(MAKE) backend-top bumps-top
 	$(MAKE) checks check-faults check-targets scan-description
@@ -442,3 +460,4 @@ signoff:
 	$(MAKE) signoff-top
 
 include flow/handoff.mk
+include flow/eco1.mk
