@@ -104,6 +104,7 @@ $(PART)/12_2_patch.odb: private THREADS = $(BACKEND_THREADS)
 $(PART)/12_2_patch.odb: $(PART)/12_2_patch.stamp
 	@echo "eco patch   ftnd_part 1.1"
 	@$(backend_views) IN_DB=$(PART_FINAL).odb OUT_DB=$@ CONE_FILE=$(PART)/12_1_cone.tcl \
+	  ADDED_FILE=$(PART)/12_2_added.txt \
 	  ANCHOR=$(ECO1_ANCHOR) ISOLATION_BUFFER=$(ECO1_INPUT_BUFFER) ISOLATION_UM=$(ECO1_INPUT_UM) SPREAD_PINS=$(ECO1_SPREAD_PINS) \
 	  $(call backend_stage,flow/part/eco1_patch.tcl,$(PART)/12_2_patch.log)
 	@grep -h "^eco1:" $(PART)/12_2_patch.log
@@ -118,6 +119,7 @@ $(PART)/12_eco1.odb: private THREADS = $(BACKEND_THREADS)
 $(PART)/12_eco1.odb: $(PART)/12_eco1.stamp
 	@echo "eco repair  ftnd_part 1.1"
 	@$(backend_views) IN_DB=$(PART)/12_2_patch.odb OUT_DB=$@ FILL_CELLS="$(FILL_CELLS)" \
+	  ADDED_FILE=$(PART)/12_2_added.txt \
 	  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  OUT_DEF=$(PART)/12_eco1.def OUT_NETLIST=$(PART)/12_eco1.v OUT_SPEF=$(PART)/12_eco1.spef \
 	  $(call backend_stage,flow/part/eco1_repair.tcl,$(PART)/12_eco1.log)

@@ -228,7 +228,7 @@ def main():
             master, pins = cells[instance]
             connections = " ".join(f"{pin} {{{net_of(bit)}}}" for pin, bit in sorted(pins.items())
                                    if directions[master].get(pin) == "INPUT")
-            file.write(f"  {{{{{base_name(instance)}}} {master} {{{connections}}}}}\n")
+            file.write(f"  {{{{{instance}}} {master} {{{connections}}}}}\n")
         file.write("}\n")
     print(f"eco_cone: {len(wanted)} registers, {len(cone)} cells in their cones, "
           f"{len(nets)} nets inside")

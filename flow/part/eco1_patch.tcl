@@ -38,7 +38,8 @@ set chain_net  [[$anchor findITerm SI] getNet]
 set added {}
 set new_registers {}
 foreach entry $eco_registers {
-  lassign $entry name master connections
+  lassign $entry full_name master connections
+  set name [plain $full_name]
   if {[dict exists $registers $name]} {
     continue
   }
@@ -46,7 +47,7 @@ foreach entry $eco_registers {
   if {$scan_master eq "NULL"} {
     error "eco1: no scan twin of $master"
   }
-  set inst [odb::dbInst_create $block $scan_master "$name\$_eco1_"]
+  set inst [odb::dbInst_create $block $scan_master [string map {[ \\[ ] \\]} $full_name]]
   dict set registers $name $inst
   lappend new_registers $inst
   lappend added $inst
@@ -59,12 +60,13 @@ foreach entry $eco_registers {
 # ----------------------------------------------------------------------------
 set nets [dict create]
 set net_count 0
+set output_count 0
 
 proc output_net {inst pin} {
   set term [$inst findITerm $pin]
   set net [$term getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[plain [$inst getName]]_eco1_$pin"]
+    set net [odb::dbNet_create [ord::get_db_block] "eco1_output_[incr ::output_count]"]
     $term connect $net
   }
   return $net
@@ -136,8 +138,8 @@ foreach entry $eco_cells {
 
 # Register inputs, the clock aside
 foreach entry $eco_registers {
-  lassign $entry name master connections
-  set inst [dict get $registers $name]
+  lassign $entry full_name master connections
+  set inst [dict get $registers [plain $full_name]]
   foreach {pin signal} $connections {
     if {$pin eq "CLK"} {
       continue
@@ -355,6 +357,11 @@ detailed_route -output_drc $::env(REPORT_DIR)/eco1_patch_drc.rpt \
                -top_routing_layer M6 \
                -verbose 1
 
+set listing [open $::env(ADDED_FILE) w]
+foreach inst $added {
+  puts $listing [$inst getName]
+}
+close $listing
 puts $report "added [llength $added] cells, [llength $new_registers] of them flops"
 puts $report "removed $removed cells"
 close $report

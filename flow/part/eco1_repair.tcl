@@ -27,9 +27,15 @@ report_checks -path_delay min -scenes fast -through [get_nets eco1_net_*] -digit
 # 1.0 database keeps its master and place, and every net that the patch did
 # not reach keeps its pins.
 set block [ord::get_db_block]
+set new_cells [dict create]
+set listing [open $::env(ADDED_FILE)]
+foreach name [split [string trim [read $listing]] "\n"] {
+  dict set new_cells $name 1
+}
+close $listing
 set open_nets [dict create]
 foreach inst [$block getInsts] {
-  if {[string match "*eco1*" [$inst getName]]} {
+  if {[dict exists $new_cells [$inst getName]]} {
     foreach pin [$inst getITerms] {
       if {[$pin getNet] ne "NULL"} {
         dict set open_nets [[$pin getNet] getName] 1
