@@ -11,8 +11,8 @@ could show. Findings R1 to R11 come from the first review and S1 to S6 from the 
 blocking finding stops the design from meeting its function or a target, a serious one
 gives wrong results or a missed target in some cases, and a minor one costs margin or
 leaves a check open. The fixes are part of the Detector Cluster Specification. Every cover
-below has been run, the layout checks on the final layout of both levels. The findings are
-listed below.
+of R1 to R11 and S1 to S6 has been run, the layout checks on the final layout of both
+levels. The findings are listed below.
 
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
 | Id  | Failing case                           | Severity | Fix                                | Covered by                                 |
@@ -137,4 +137,66 @@ listed below.
 |     | uncommitted shadow values with a       |          |                                    |                                            |
 |     | commit. The engines then used a mix of |          |                                    |                                            |
 |     | two sets that was never committed.     |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+
+2 Release 1.1 memory BIST ECO
+=============================
+
+Release 1.1 changes the memory BIST comparator of the routed partition by a functional ECO
+(Detector Cluster Specification, section 10.2). The ECO was reviewed in the same way, from
+the requirements, the plan with the ECO, the released controller and wrappers, and the
+BIST part of the Detector Cluster Interface. The review confirmed the false-fail window of
+three cycles before the start, the three-stage delay, the run length of 2,566 cycles, the
+coupling fault that only the descending element (r0, w1) detects, and the controller's
+chain of 681 flops after stitching. Its findings E1 to E7 are listed below in the same
+form. Their covers have not been run yet.
+
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| Id  | Failing case                           | Severity | Fix                                | Covered by                                 |
++=====+========================================+==========+====================================+============================================+
+| E1  | The cluster was taken as unchanged by  | serious  | The cluster keeps its placement    | Frozen and levels checks of the cluster's  |
+|     | the ECO, but its scan description      |          | and routing, and its GDS is merged | ECO sign-off configuration. Scan           |
+|     | (partition chains of 678 flops), the   |          | again with the 1.1 partition. Its  | description and scan shift simulation on   |
+|     | levels check (its design file named    |          | ECO design file names the patched  | the 1.1 partition. Flat BIST on the final  |
+|     | the 1.0 partition RTL) and the flat    |          | RTL copy. Its scan description,    | netlists of release 1.1. Flat timing, skew |
+|     | timing read the partition.             |          | scan shift simulation, flat BIST,  | and IR sum on the 1.1 partition.           |
+|     |                                        |          | flat timing, skew and IR sum run   |                                            |
+|     |                                        |          | on the 1.1 partition.              |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| E2  | Fault hooks in the SRAM models and new | serious  | Every RTL, test and model change   | Sign-off of release 1.0 from its own       |
+|     | tests in the testbenches would have    |          | of release 1.1 is a patch that     | configurations, in the same run as the ECO |
+|     | changed the models and runs of the     |          | make applies to a copy. Release    | sign-off configurations (make signoff).    |
+|     | release 1.0 sign-off.                  |          | 1.0 is rebuilt and signed off from |                                            |
+|     |                                        |          | its own sources and                |                                            |
+|     |                                        |          | configurations.                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| E3  | The ECO stage had no timing repair, so | serious  | Setup and hold are repaired after  | Setup and hold at both corners in every    |
+|     | the new flop-to-flop and scan paths    |          | the new flops are stitched, with   | mode, and the frozen check, of the         |
+|     | would have reached sign-off without    |          | the unchanged cells locked and the | partition's ECO sign-off configuration.    |
+|     | hold repair at the fast corner.        |          | hold margin of release 1.0.        | Flat timing on the 1.1 partition.          |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| E4  | A one-cycle low of ``mbist_run`` left  | minor    | ``read_issued`` is cleared while   | Equivalence of the ECO netlist with the    |
+|     | the issued bits set, so the data of a  |          | ``mbist_run`` is low.              | patched RTL. No bench run drives a         |
+|     | functional read made in that cycle was |          |                                    | one-cycle low of ``mbist_run``.            |
+|     | compared after ``mbist_run`` rose      |          |                                    |                                            |
+|     | again.                                 |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| E5  | A 64x28 address qualifier taken from   | minor    | None. Once ``read_issued`` masks   | Partition run ``mbist_traffic``, with      |
+|     | the address counter would have missed  |          | the reads issued before the start, | functional reads of every macro kind in    |
+|     | the reads of words 61 to 63, because   |          | the wrappers return data only for  | flight at the start.                       |
+|     | the counter has moved on when their    |          | the controller's own reads.        |                                            |
+|     | data returns.                          |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| E6  | The run-length goal of the ECO used    | minor    | The goals are 2,566 cycles at the  | Goals of both ECO sign-off configurations. |
+|     | the 2,910 cycles polled through the    |          | partition and 2,670 at the         | Run-length assertions of the partition     |
+|     | TAP instead of the testbench figures   |          | cluster.                           | runs ``mbist_traffic`` and                 |
+|     | ``mbist_cycles``.                      |          |                                    | ``mbist_faults`` and the cluster run       |
+|     |                                        |          |                                    | ``mbist``.                                 |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| E7  | Release 1.0 allows a BIST start during | minor    | The plan was corrected. The        | Partition run ``mbist_traffic`` and the    |
+|     | traffic and declares the fail bits of  |          | Detector Cluster Interface,        | start during traffic in the cluster run    |
+|     | that run invalid, but the plan of the  |          | sections 4.4 and 8, gives the      | ``mbist``. The fault entry of each ECO     |
+|     | ECO stated that release 1.0 forbade    |          | outcome of such a start in each    | sign-off configuration that restores the   |
+|     | such a start.                          |          | release.                           | 1.0 comparator, under which these runs     |
+|     |                                        |          |                                    | must fail.                                 |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+

@@ -115,8 +115,10 @@ Every read is compared in all bits with the expected word three cycles after its
 which is the latency of the wrapper, so the wrapper's input and output registers are
 tested with the macro. A partition's ``mbist_done`` rises 2,566 clk cycles after
 ``mbist_run`` rises at its port, which adds the port register, one start cycle and the
-return of the last read to the 2,560 operations. Any miscompare sets the partition's
-``mbist_fail``. Both flags hold until the run is stopped.
+return of the last read to the 2,560 operations. Both flags hold until the run is stopped.
+In release 1.0 a miscompare of any read data that a wrapper returns during the run sets the
+partition's ``mbist_fail``, also that of a functional read still in a wrapper at the start.
+In release 1.1 only a miscompare of the BIST controller's own reads sets it.
 
 5.2 TAP registers
 -----------------
@@ -159,10 +161,13 @@ bits hold until MBIST_CTRL is cleared.
 ------------
 
 The BIST runs in mode mbist, with clk at its functional frequency, scan_en and test_mode
-low and rst_n released. The macros must be idle when the BIST starts, because a functional
-read that is still in a wrapper when the BIST takes over reaches the comparator and sets
-fail. To ensure this, rst_n is pulsed with in_valid held low before step 3, so that no
-window is in flight.
+low and rst_n released. In release 1.0 the fail bits are valid only if the macros are idle
+when the BIST starts, because a functional read that is still in a wrapper when the BIST
+takes over reaches the comparator and can set fail. A start during traffic is allowed, but
+its fail bits are not valid. For a valid result, rst_n is pulsed with in_valid held low
+before step 3, so that no window is in flight. In release 1.1 such a read is not
+compared, and a start during traffic gives valid fail bits without the rst_n pulse. In
+both releases the start closes the ingress and the egress as described in section 5.6.
 
 Counting each tck cycle by the TAP state before its rising edge, an instruction scan takes
 one cycle each in Run-Test/Idle, Select-DR-Scan, Select-IR-Scan and Capture-IR, four in
@@ -232,7 +237,7 @@ out_ram   u_out_ram.u_macro              fakeram7_64x28  64 of 28 bits
 
 For example, bit 17 of the read data of fwd_ram0 in u_part5 stuck at 0 reads back as
 MBIST_STATUS = 0x083 (done, fail and bit 7), as the fault run mbist_stuck of
-``make check-faults`` shows on the final netlists.
+``make check-faults`` shows on the final netlists of release 1.0.
 
 5.5 Run length
 --------------
@@ -271,13 +276,14 @@ Steps                    tck cycles  Time
 =======================  ==========  =======
 
 From the command to the status read the sequence takes 145 tck cycles, or 2,900 clk
-cycles, against the limit of 50,000 clk cycles.
+cycles, against the limit of 50,000 clk cycles. The delays, the sequence and its length are
+the same in releases 1.0 and 1.1.
 
 The BIST check (``make check-mbist`` at commit f25a4b5) simulates the final netlists of both
-levels, from the layout of commit 3f01209, with tck at 50 MHz. After step 4 it polls
-MBIST_STATUS with data scans back to back. It measured 2,910 clk cycles from the Update-DR
-edge of MBIST_CTRL to the end of the data scan that read done, with fail and fail_part at
-0 and every word of all 48 macros written and read. The 2,910 cycles are
+levels of release 1.0, from the layout of commit 3f01209, with tck at 50 MHz. After step 4
+it polls MBIST_STATUS with data scans back to back. It measured 2,910 clk cycles from the
+Update-DR edge of MBIST_CTRL to the end of the data scan that read done, with fail and
+fail_part at 0 and every word of all 48 macros written and read. The 2,910 cycles are
 10 + 9 x 15 = 145 tck cycles, step 4 and nine data scans, plus the half cycle up to the
 falling edge at which the check ends the scan. The first eight scans read done = 0, and the
 ninth captured done on the 133rd rising edge after Update-DR, as derived above.
@@ -312,7 +318,7 @@ section 1). The tester drives test_mode, scan_en and the scan inputs and reads t
 outputs, while clk and axi_clk run throughout. The clock generator makes the four
 staggered shift clocks from clk and gives the capture pulses itself, so ATPG must use the
 procedure of section 6.2. The figures in this section were measured in the scan shift
-simulation of the final netlists, run scan_cluster-11_eco-11_eco of
+simulation of the final netlists of release 1.0, run scan_cluster-11_eco-11_eco of
 ``make check-scan-cluster``, and the clock figures also in the RTL run clocks_rtl of
 ``make check-clocks-rtl``. Both benches fail where a figure differs.
 
@@ -326,12 +332,19 @@ counted from the rise of scan_en, on which each shift clock pulses during a load
 =========  ===========================  ===========  ==========  =================
 Scan bits  Chains in                    Shift clock  Flops       clk edges
 =========  ===========================  ===========  ==========  =================
-0 to 15    u_part0, u_part1 (column 0)  shift_clk0   678 each    20, 24, 28, ...
-16 to 31   u_part2, u_part3 (column 1)  shift_clk1   678 each    21, 25, 29, ...
-32 to 47   u_part4, u_part5 (column 2)  shift_clk2   678 each    22, 26, 30, ...
-48 to 63   u_part6, u_part7 (column 3)  shift_clk3   678 each    23, 27, 31, ...
+0 to 15    u_part0, u_part1 (column 0)  shift_clk0   678 or 681  20, 24, 28, ...
+16 to 31   u_part2, u_part3 (column 1)  shift_clk1   678 or 681  21, 25, 29, ...
+32 to 47   u_part4, u_part5 (column 2)  shift_clk2   678 or 681  22, 26, 30, ...
+48 to 63   u_part6, u_part7 (column 3)  shift_clk3   678 or 681  23, 27, 31, ...
 64 to 69   top level                    shift_clk0   681 or 682  20, 24, 28, ...
 =========  ===========================  ===========  ==========  =================
+
+In release 1.0 all eight chains of a partition hold 678 flops. In release 1.1 the chain
+that holds the BIST controller's fail flop also takes the three new flops of the comparator
+ECO and holds 681, and the other seven hold 678 (Detector Cluster Specification, section
+14.2). In the scan description of the development build of release 1.1 this is chain 4 of
+each partition, on cluster scan bit 8P+4 of u_partP. The top level's chains are the same in
+both releases.
 
 Each shift clock pulses once in 4 ns, so on any clk edge only the chains of one column
 shift, with those of the top level on shift_clk0. A chain takes scan_in on the rising
@@ -422,13 +435,19 @@ fall of test_mode
 6.3 Scan description files
 --------------------------
 
-``make scan-description`` writes the chains of each level's final DEF (11_eco.def) to
-build/scan/ftnd_part.scan and build/scan/ftnd_cluster.scan, with the script
-checks/scan_description.py. It traces each chain from its scan input through buffers,
-inverters, scan flops and, at the cluster, the partitions' own chains, and traces the
-clock pins of the flops back to the shift clocks of the shift-mode constraints. The
-cluster's file describes the chains as seen at its ports, and names each partition flop
-by its instance path (u_part3/ followed by the name in the partition netlist).
+``make scan-description`` writes the chains of each level's final DEF to a scan
+description file, with the script checks/scan_description.py. For release 1.0 it reads
+11_eco.def of both levels and writes build/scan/ftnd_part.scan and
+build/scan/ftnd_cluster.scan. For release 1.1, ``make signoff`` and ``make handoff`` run
+it with the settings of the ECO checks (ECO1_CHECK_SETTINGS in checks/checks.mk). It then
+reads the partition's 12_eco1.def with the abstract of the 1.1 partition, and the
+cluster's 11_eco.def, which equals the cluster's 12_eco1.def byte for byte, and writes
+build/scan_eco1/ftnd_part.scan and build/scan_eco1/ftnd_cluster.scan. The script traces
+each chain from its scan input through buffers, inverters, scan flops and, at the cluster,
+the partitions' own chains, and traces the clock pins of the flops back to the shift
+clocks of the shift-mode constraints. The cluster's file describes the chains as seen at
+its ports, and names each partition flop by its instance path (u_part3/ followed by the
+name in the partition netlist).
 
 A file is plain text with one statement per line, as listed below. Lines that begin with
 ``#`` are comments.
@@ -510,35 +529,71 @@ it. Shift is staggered over four clk edges to stay inside the package's droop bu
 9 Hand-off views
 ================
 
-``make handoff`` collects the views of each level's signed-off database into
-build/handoff/ftnd_part/ and build/handoff/ftnd_cluster/. It runs after ``make signoff``,
-which builds both levels to GDS, runs the project's own checks and then the whole sign-off
-of each level. The target takes each level's files as that run judged them and fails if
-they have changed since. Only the constraint files are written by the target itself.
+``make handoff`` collects the views of each level's signed-off database into one folder
+for each level, ftnd_part/ and ftnd_cluster/. The variable RELEASE selects the release, as
+listed below.
+
+============  ===================  =================================  =======================
+RELEASE       Folder               Sign-off runs held to              Built and signed off by
+============  ===================  =================================  =======================
+1.1, default  build/handoff_eco1/  ftnd_part_eco1, ftnd_cluster_eco1  ``make signoff``
+1.0           build/handoff/       ftnd_part, ftnd_cluster            ``make signoff-1.0``
+============  ===================  =================================  =======================
+
+``make signoff`` builds release 1.0 at both levels to GDS, then the ECO of release 1.1
+(Detector Cluster Specification, section 14.2), runs the project's own checks on the 1.1
+netlists and then the whole sign-off of each ECO configuration. ``make signoff-1.0`` builds
+and signs off release 1.0 from its own sources. The hand-off target takes each level's
+files as that run judged them and fails if they have changed since. Only the mode
+constraints (NAME_MODE.sdc) are written by the target itself.
 
 9.1 Files
 ---------
 
 Each folder holds the files below, where NAME is ftnd_part or ftnd_cluster.
 
-=====================  ===================================================================
-File                   Content
-=====================  ===================================================================
-NAME.gds               layout of the final database, with the partitions merged in at the
-                       cluster
-NAME.def               final database after the ECO stage (11_eco)
-NAME.lef               abstract with the pins and the obstructions
-NAME_CORNER.lib        timing views at the slow, typical and fast corners
-NAME.v                 final netlist with the scan chains stitched
-NAME.spef              extracted parasitics of the final database
-NAME_MODE.sdc          constraints of the modes func, shift, capture and mbist
-NAME.scan              scan description, written by ``make scan-description``
-integration.rst        these notes, whose section 5 describes the memory BIST
-NAME_ir.txt            static IR drop of both levels in func and shift, from ``make ir-sum``
-ftnd_cluster_ir_*.png  IR maps of the cluster in func and shift (cluster folder only)
-NAME_signoff.json      report of the sign-off run that the hand-off is held to
-MANIFEST.txt           origin and SHA-256 of every file (section 9.3)
-=====================  ===================================================================
+==========================  ==============================================================
+File                        Content
+==========================  ==============================================================
+NAME.gds                    layout of the final database, with the partitions merged in at
+                            the cluster
+NAME.def                    final database of the release (table below)
+NAME.lef                    abstract with the pins and the obstructions
+NAME_CORNER.lib             timing views at the slow, typical and fast corners
+NAME.v                      final netlist with the scan chains stitched
+NAME.spef                   extracted parasitics of the final database
+NAME_MODE.sdc               constraints of the modes func, shift, capture and mbist, read
+                            for timing
+constraints/NAME/           copies of the repository's constraint files common.sdc,
+                            func.sdc, shift.sdc, capture.sdc and mbist.sdc, which hold the
+                            written reasons of the timing exceptions and are not read for
+                            timing
+NAME.scan                   scan description, written by ``make scan-description``
+                            (section 6.3)
+integration.rst             these notes, whose section 5 describes the memory BIST
+NAME_ir.txt                 static IR drop of both levels in func and shift, from
+                            ``make ir-sum``
+ftnd_cluster_ir_*.png       IR maps of the cluster in func and shift (cluster folder only)
+NAME_signoff.json           report of the sign-off run that the hand-off is held to
+MANIFEST.txt                origin and SHA-256 of every file (section 9.3)
+==========================  ==============================================================
+
+The final database of each level, from which its DEF, netlist, SPEF and views are taken,
+is listed below with its GDS and view folder, all in build/ftnd_part/ and
+build/ftnd_cluster/.
+
+============  ===================================  =========================================
+Level         Release 1.0                          Release 1.1
+============  ===================================  =========================================
+ftnd_part     11_eco, ftnd_part.gds, views/        12_eco1, ftnd_part_eco1.gds, views_eco1/
+ftnd_cluster  11_eco, ftnd_cluster.gds, views/     12_eco1, ftnd_cluster_eco1.gds,
+                                                   views_eco1/
+============  ===================================  =========================================
+
+The cluster's 12_eco1 is its 11_eco database read again with the views of the 1.1
+partition. Its DEF equals that of 11_eco byte for byte, and its SPEF is that of 11_eco.
+The cluster's GDS of release 1.1 merges the 1.1 partition's GDS, and the cluster's views
+of release 1.1 are written with the 1.1 partition's views.
 
 The abstract obstructs every layer over the whole outline, up to M6 at the partition and
 up to M9 at the cluster. At the cluster the keep-out of section 7 (166.984 to 206.984 um in
@@ -549,11 +604,13 @@ so one SPEF serves all three corners.
 
 The constraints of each mode source common files and a helper of the sign-off command, so
 the timer reads each mode on the final database and writes it again as plain commands.
-Every SDC therefore stands alone. Port delays count from the clock pin of the register
-nearest the mean clock arrival (``-reference_pin``), and every clock is propagated, so the
-SDC is read with the netlist and its SPEF. The SDC is written as the Liberty views are, with
-no driving cell on the inputs, because the cells of the next level drive them. The written
-reasons for the timing exceptions stand in the constraint files of the repository.
+Every NAME_MODE.sdc therefore stands alone. Port delays count from the clock pin of the
+register nearest the mean clock arrival (``-reference_pin``), and every clock is
+propagated, so the SDC is read with the netlist and its SPEF. The SDC is written as the
+Liberty views are, with no driving cell on the inputs, because the cells of the next level
+drive them. Writing the SDC drops the comments, so the written reasons for the timing
+exceptions are read in the copies under constraints/NAME/. The copies source each other
+and a file of the sign-off command, so they are not read for timing.
 
 9.2 Corners and modes
 ---------------------
@@ -573,13 +630,45 @@ typical  NAME_typical.lib  TT, 0.70 V, 25 C    setup and hold in every mode, pow
 9.3 Manifest
 ------------
 
-MANIFEST.txt names the commit, whether the working tree was clean, and the sign-off report
-with its verdict and hash. Its lines without a leading ``#`` are in the format of sha256sum,
-so ``grep -v '^#' MANIFEST.txt | sha256sum -c`` checks a folder as received. The target
+MANIFEST.txt names the release, the commit, whether the working tree was clean, and the
+sign-off run and report with its verdict and hash. Its lines that begin with ``#`` also
+record the files held to each report, the check of the netlist and the abstract against
+the DEF, the IR verdict, and the role of the constraint files, as listed below.
+
+===========  ==================================================================
+Line         Content
+===========  ==================================================================
+release      1.0 or 1.1
+sign-off     the run (ftnd_part_eco1 or ftnd_cluster_eco1 in release 1.1), its
+             report and its count of checks, none left out
+ir           the verdict line of the IR sum in NAME_ir.txt
+timing       the four NAME_MODE.sdc files, which are read for timing
+reasons      the five copies under constraints/NAME/, which hold the written
+             reasons of the timing exceptions and are not read for timing
+===========  ==================================================================
+
+The lines without a leading ``#`` are in the format of sha256sum, so
+``grep -v '^#' MANIFEST.txt | sha256sum -c`` checks a folder as received. The target
 fails, and leaves no folder, when the level's report is missing, its verdict is not SIGNOFF
 PASS, it left checks out, or the GDS or DEF differs from the file whose hash that run
 recorded. The partition's GDS, LEF and Liberty views are also held to the cluster's run,
 which read them. The netlist is no input of the run, so it must hold exactly the instances
-of the DEF, and the IR figures count only if they were taken on the same DEF files. ``make
-handoff-fault`` shows the target failing on a report with a changed GDS hash, on one with
-the verdict OPEN, and on a missing report.
+of the DEF. The cluster's abstract must leave the keep-out open below M8 and obstruct the
+rest of the outline. The IR figures count only if they were taken on the same DEF files.
+In release 1.1 the flat checks read the cluster's 11_eco.def, which the target compares
+with the handed-off 12_eco1.def.
+
+``make handoff-fault`` shows the target failing on four faults of the selected release, as
+listed below. Each must stop the hand-off of its level with its reason and leave no
+folder.
+
+===================================  =============  ==========================================
+Fault                                Level          Reason given
+===================================  =============  ==========================================
+partition report with a changed GDS  ftnd_part      the GDS is not the file that the report
+hash                                                judged
+partition report with verdict OPEN   ftnd_part      the report says OPEN, not SIGNOFF PASS
+missing partition report             ftnd_part      no sign-off report
+cluster abstract with the keep-out   ftnd_cluster   the abstract obstructs the DEF's keep-out
+obstructed below M8
+===================================  =============  ==========================================

@@ -164,9 +164,17 @@ write therefore does not meet a pending commit inside the partition.
 
 ``mbist_run`` selects the BIST multiplexers. The March starts when ``mbist_run`` rises and
 stops and clears when it falls. ``mbist_done`` rises 2566 cycles after ``mbist_run`` rises
-at the port, and ``mbist_fail`` rises on any miscompare. Both are levels that hold until
-``mbist_run`` falls. While ``mbist_run`` is high, functional macro requests are ignored
-and no ``llr_valid`` is sent. rst_n must be pulsed before traffic resumes.
+at the port. ``mbist_done`` and ``mbist_fail`` are levels that hold until ``mbist_run``
+falls. While ``mbist_run`` is high, functional macro requests are ignored and no
+``llr_valid`` is sent. rst_n must be pulsed before traffic resumes. All of this holds in
+releases 1.0 and 1.1.
+
+In release 1.0 ``mbist_fail`` rises on a miscompare of any read data that a wrapper
+returns while ``mbist_run`` is high. A functional read issued in the three cycles before
+the start is compared with the March pattern and can raise it, so the result is valid only
+for a run that starts with the macros idle. In release 1.1 ``mbist_fail`` rises only on a
+miscompare of the data of the BIST controller's own reads, and the result is valid also
+for a run that starts during traffic (Detector Cluster Specification, section 10.2).
 
 5 Registers
 ===========
@@ -390,11 +398,13 @@ BIST start during traffic                  ``in_ready`` and ``out_valid`` fall a
                                            that was not taken is lost with the windows in
                                            flight. The register file keeps its sets. rst_n
                                            must be pulsed after the BIST before traffic
-                                           resumes. A functional macro read that is in
-                                           flight at the start is compared as a BIST read,
-                                           so the fail bits of such a run are not valid.
-                                           A BIST run whose result counts starts after
-                                           rst_n with ``in_valid`` held low.
+                                           resumes. In release 1.0 a functional macro read
+                                           that is in flight at the start is compared as a
+                                           BIST read, so the fail bits of such a run are not
+                                           valid, and a BIST run whose result counts starts
+                                           after rst_n with ``in_valid`` held low. In
+                                           release 1.1 such a read is not compared, and the
+                                           fail bits are valid.
 BIST stop (MBIST_CTRL = 0) before done     The March stops, and done and fail are cleared.
                                            ``in_ready`` stays low until rst_n.
 rst_n during a BIST run                    The BIST sequencer's clk side is cleared. MBIST_CTRL

@@ -689,8 +689,35 @@ all-one words, over one address counter from 0 to 255:
 The 64x28 macros take part for addresses 0 to 63. Read data is compared three cycles after
 the read request, which is the wrapper's latency. The algorithm takes 10 operations per
 word, and ``mbist_done`` rises 2566 cycles after ``mbist_run`` rises at the partition's
-port (2560 operations and the read latency). ``mbist_fail`` is set by any miscompare.
-Both hold until ``mbist_run`` falls, which clears them.
+port (2560 operations and the read latency). ``mbist_done`` and ``mbist_fail`` hold until
+``mbist_run`` falls, which clears them. All of this holds in releases 1.0 and 1.1.
+
+The two releases differ only in the read data that sets ``mbist_fail``. In release 1.0 the
+controller compares all read data that a wrapper marks valid while ``mbist_run`` is high,
+and any miscompare sets ``mbist_fail``. A functional read issued in the three cycles before
+the start returns after it and is compared with the March pattern, so it can set a false
+fail. Release 1.0 allows a start during traffic, but the fail bits of such a run are not
+valid.
+
+Release 1.1 changes the comparator by a functional ECO on the routed partition of release
+1.0. The controller compares only the read data of its own requests. A three-stage shift
+register ``read_issued`` takes a 1 in each cycle in which the controller issues a read
+(enable high, write low) and carries it to the cycle in which the data returns, in step
+with the three-stage delay of the expected pattern. A miscompare sets ``mbist_fail`` only
+when ``read_issued[2]`` is high, so the data of a functional read issued before the start
+is not compared, and the fail bits of a run started during traffic are valid. The register
+is cleared while ``mbist_run`` is low, so that after a short low pulse of ``mbist_run`` no
+bit left from the earlier run qualifies the data of a functional read made during the
+pulse.
+
+No address qualifier is added in release 1.1. Once the data of reads issued before the
+start is masked, the wrappers return data only for the controller's own reads, and the
+64x28 wrappers only at addresses 0 to 63, where they are enabled. A qualifier taken from
+the address counter would come three cycles late, and in the ascending elements it would
+miss reads of words 61 to 63 of the 64x28 macros.
+
+Release 1.1 keeps the partition's ports, pins and outline, the clocks, the March algorithm
+and the run lengths of release 1.0, at the partition and at the cluster (section 13).
 
 10.3 Scan
 ---------
@@ -906,6 +933,9 @@ sample credits to functional operation and left the netlist unchanged. A later c
 the RTL needs a reason from a sign-off report, a review or a failing test, and is made as an
 ECO on the frozen design.
 
+14.1 Outlines
+-------------
+
 The freeze outlines follow from the placed partition at 53% utilization, with the aspect
 ratios and channel widths of section 11. The placed partition takes 5724 um2 of cells, tap
 cells and macros (placement of the partition at RTL freeze), so 53% utilization needs
@@ -927,3 +957,109 @@ cluster die                                 566.14 x 231.93 um = 131,304 um2, 2.
 The layout as built is up to 2% smaller than these outlines, 130.46 x 82.62 um for a partition
 (10,779 um2, 53.9% placed utilization) and 560.95 x 230.31 um for the cluster
 (129,193 um2).
+
+14.2 Release 1.1 ECO
+--------------------
+
+Release 1.1 changes the memory BIST comparator (section 10.2) by a functional ECO on the
+partition's routed database of release 1.0 (11_eco). The RTL, testbenches, design files and
+flow of release 1.0 are not changed, so make still rebuilds release 1.0 and signs it off
+(``make signoff-1.0``). The comparator change is held in eco/mbist_comparator.patch, and the
+new tests and the fault hook of the SRAM models in eco/bench.patch. make applies both to a
+copy of rtl/ and tb/. The partition keeps its ports, pins and outline, so the cluster's
+placement and routing of release 1.0 are reused. ``make signoff`` builds release 1.0 at
+both levels, then the ECO, runs the project's own checks on the 1.1 netlists (settings
+ECO1_CHECK_SETTINGS in checks/checks.mk) and signs off both ECO configurations.
+
+The stages of the ECO are listed below. Their rules are in flow/eco1.mk, and ``make eco1``
+runs them from the copy to the cluster. Results stand in build/ftnd_part/ and
+build/ftnd_cluster/ unless another folder is given.
+
+================  =================  ==============================  ==============================
+Stage             Target             Script                          Result
+================  =================  ==============================  ==============================
+patched copy      eco-source         flow/eco_design.py              build/eco1/src with both
+                                                                     patches applied, and
+                                                                     build/eco1/designs/\*.json,
+                                                                     which name the copy
+synthesis         eco-synth          synthesis script of the flow    12_1_synth.v, the patched
+                                                                     partition RTL synthesized
+cones             eco-part           flow/eco_cone.py                12_1_cone.tcl
+patch             eco-part           flow/part/eco1_patch.tcl        12_2_patch.odb
+repair, routing   eco-part           flow/part/eco1_repair.tcl       12_eco1 (database, DEF,
+                                                                     netlist, SPEF)
+views             eco-views          flow/part/views.tcl             views_eco1/ with the LEF and
+                                                                     the Liberty of each corner
+GDS               eco-gds            flow/gds.py                     ftnd_part_eco1.gds
+cluster           eco-top            flow/top/eco1_database.tcl,     12_eco1, ftnd_cluster_eco1.gds
+                                     flow/gds.py,                    and views_eco1/ of the cluster
+                                     flow/top/views.tcl
+frozen table      eco-frozen         flow/eco_frozen.py              eco1_frozen.toml, compared
+                                                                     with signoff/
+                                                                     ftnd_part_eco1_frozen.toml
+sign-off          signoff-eco-part,  signoff/ftnd_part_eco1.toml,    build/signoff/ftnd_part_eco1
+                  signoff-eco-top    signoff/ftnd_cluster_eco1.toml  and ftnd_cluster_eco1
+================  =================  ==============================  ==============================
+
+The cone stage reads the netlist of the patched RTL and lists the fan-in cones of the
+registers whose next state the patch changes or adds, u_mbist.fail and the new
+u_mbist.read_issued[0] to [2]. Each cone is cut at registers, macros and ports.
+
+The patch stage copies the cones into the routed database under new names. Registers are
+matched by name, so those of release 1.0 stay where they are. The three new flops are the
+scan twins (SDFH) of their synthesized flops. They are clocked from the clock leaf of
+u_mbist.fail and stitched into its chain ahead of it, which grows that chain from 678 to
+681 flops. A 1.0 register whose new loads lie more than 10 um away drives them through one
+buffer at the register, so that the new wires do not load the paths of release 1.0. Gates of
+the 1.0 cone that have lost their last load are removed. Each new cell is placed at the
+mean of the pins that it connects to, and the new cells are legalized with all other
+cells locked. The nets of the new cells and the nets that lost a pin of a removed cell are
+routed again, and all other wires stay as they are.
+
+The repair stage works on extracted wires. It repairs setup with a margin of 0 and hold
+with the 1.0 margin of 15 ps at the fast corner. Every 1.0 cell and every net that the
+patch did not reach is marked don't-touch, so only the new logic is sized or buffered.
+Incremental global routing and detailed routing follow, then fill, and the stage writes
+the DEF, the netlist and the SPEF. The views are written one corner per session, at the
+slow, typical and fast corners.
+
+At the cluster, the 1.0 database is read with the views of the 1.1 partition and written
+again as 12_eco1. The stage stops unless the 1.1 partition's LEF equals that of release
+1.0, and unless the DEF that it writes equals the 1.0 DEF byte for byte. The cluster's
+SPEF is that of release 1.0. Its GDS is merged again with the 1.1 partition's GDS, and
+its Liberty views are written again with the 1.1 partition's views.
+
+Each level has an ECO sign-off configuration beside that of release 1.0, with the same
+locked limits. The partition's configuration names the ECO's design file, its DEF and
+GDS, and the netlist of the patched RTL, to which the routed database is proved equal.
+Its frozen table holds the ports, pins, pin order, outline and placement to the 1.0 DEF,
+except the removed cells, which it lists. The table is generated from the patch stage's
+report, and ``make eco-frozen`` stops while it differs from the committed file. The
+cluster's configuration holds its ports, netlist, clock tree and logic against the 1.0
+netlist. The sign-off command takes no start that equals the final layout, so the DEF
+comparison of the database stage stands for the layout. At both levels a fault entry
+restores the 1.0 comparator in the copy, and the bench must then fail.
+
+The figures below come from a development build of release 1.1. No clean ``make signoff``
+run of release 1.1 has been made yet, and its figures will replace these. The slacks of
+the stage are the layout tool's own estimate at the end of the repair stage, and those of
+release 1.0 are the same estimate for its routed database.
+
+===========================================  ===========  =================
+Figure                                       Release 1.0  Development build
+===========================================  ===========  =================
+cells in the cones, without the flops                     427
+new flops                                                 3
+buffers at the cones' inputs                              258
+cells added by the patch                                  688
+cells removed by the patch                                175
+nets routed again by the patch                            1,186
+cells added by repair                                     7
+setup slack at the slow corner               +39.3 ps     +37.4 ps
+hold slack at the fast corner                +16.1 ps     +16.1 ps
+flops of the BIST controller's chain         678          681
+===========================================  ===========  =================
+
+A partial sign-off run of the partition's ECO on the same build gave a setup slack of
++45.2 ps and a hold slack of +15.5 ps, and its equivalence check passed, which proved the
+routed database equal to the netlist of the patched RTL.
