@@ -51,7 +51,8 @@ CHECK_PKG        := $(SOURCE_PREFIX)rtl/common/ftnd_pkg.sv
 CHECK_RTL         = $(CHECK_PKG) \
                     $(filter-out $(CHECK_PKG),$(wildcard $(SOURCE_PREFIX)rtl/common/*.sv)) \
                     $(wildcard $(SOURCE_PREFIX)rtl/top/*.sv) $(wildcard $(SOURCE_PREFIX)rtl/part/*.sv)
-CHECK_MACROS     := $(SOURCE_PREFIX)tb/macros/fakeram_256x64.sv $(SOURCE_PREFIX)tb/macros/fakeram7_64x28.sv
+CHECK_MACROS     := $(wildcard $(SOURCE_PREFIX)tb/macros/ftnd_memory_test_pkg.sv) \
+                    $(SOURCE_PREFIX)tb/macros/fakeram_256x64.sv $(SOURCE_PREFIX)tb/macros/fakeram7_64x28.sv
 CHECK_BENCHES    := $(SOURCE_PREFIX)tb
 CLOCK_GENERATOR  := $(SOURCE_PREFIX)rtl/top/clock_generator.sv
 TAP_CONTROLLER   := $(SOURCE_PREFIX)rtl/top/tap_controller.sv

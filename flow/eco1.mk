@@ -31,7 +31,8 @@ ECO1_SETUP_MARGIN := 0
 # Runs that the bench patch adds to each level's bench
 ECO1_PART_RUNS   := "+test=mbist_traffic" "+test=mbist_faults"
 ECO1_TOP_RUNS    :=
-ECO1_BENCH_FIRST :=
+ECO1_BENCH_FIRST := tb/macros/ftnd_memory_test_pkg.sv
+ECO1_INCLUDE     := tb/macros
 
 # ----------------------------------------------------------------------------
 # Patched copy and its design files
@@ -42,7 +43,7 @@ ECO1_SOURCES      = $(shell find rtl tb -type f | sort)
 
 $(ECO1)/source.stamp: $(ECO1_SOURCES) $(ECO1_PATCHES) designs/ftnd_part.json \
                       designs/ftnd_cluster.json flow/eco_design.py flow/eco1.mk FORCE
-	$(call stamp,$(ECO1_PART_RUNS) $(ECO1_TOP_RUNS) $(ECO1_BENCH_FIRST))
+	$(call stamp,$(ECO1_PART_RUNS) $(ECO1_TOP_RUNS) $(ECO1_BENCH_FIRST) $(ECO1_INCLUDE))
 
 $(ECO1)/source.done: $(ECO1)/source.stamp
 	@echo "eco source  release 1.1"
@@ -53,10 +54,10 @@ $(ECO1)/source.done: $(ECO1)/source.stamp
 	done
 	@python3 flow/eco_design.py --design designs/ftnd_part.json --root $(ECO1_SRC) \
 	  $(if $(ECO1_BENCH_FIRST),--bench-first $(ECO1_BENCH_FIRST)) \
-	  $(foreach run,$(ECO1_PART_RUNS),--run=$(run)) --out $(ECO1_DESIGNS)/ftnd_part.json
+	  $(foreach run,$(ECO1_PART_RUNS),--run=$(run)) --inc $(ECO1_INCLUDE) --out $(ECO1_DESIGNS)/ftnd_part.json
 	@python3 flow/eco_design.py --design designs/ftnd_cluster.json --root $(ECO1_SRC) \
 	  $(if $(ECO1_BENCH_FIRST),--bench-first $(ECO1_BENCH_FIRST)) \
-	  $(foreach run,$(ECO1_TOP_RUNS),--run=$(run)) --out $(ECO1_DESIGNS)/ftnd_cluster.json
+	  $(foreach run,$(ECO1_TOP_RUNS),--run=$(run)) --inc $(ECO1_INCLUDE) --out $(ECO1_DESIGNS)/ftnd_cluster.json
 	@touch $@
 
 eco-source: $(ECO1)/source.done
@@ -241,8 +242,13 @@ eco-frozen: $(ECO1_PART_FINAL).odb flow/eco_frozen.py
 # ============================================================================
 # Sign-off of release 1.1
 # ============================================================================
+# Release 1.1 is signed off with the release bars, so that nothing may stand
+# open; the report is the one that the hand-off is held to.
+ECO1_SIGNOFF_FLAGS ?= --release
+
 signoff-eco-part: eco1 eco-frozen
-	signoff run signoff/ftnd_part_eco1.toml
+	signoff run signoff/ftnd_part_eco1.toml $(ECO1_SIGNOFF_FLAGS)
 
 signoff-eco-top: eco1
-	$(top_backend_pin) signoff run signoff/ftnd_cluster_eco1.toml --out build/signoff/ftnd_cluster_eco1
+	$(top_backend_pin) signoff run signoff/ftnd_cluster_eco1.toml $(ECO1_SIGNOFF_FLAGS) \
+	  --out build/signoff/ftnd_cluster_eco1

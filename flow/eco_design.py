@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--copied", nargs="+", default=["rtl", "tb"])
     parser.add_argument("--bench-first", nargs="*", default=[])
     parser.add_argument("--run", action="append", default=[])
+    parser.add_argument("--inc", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -35,9 +36,10 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"eco_design: {path} is missing")
 
-    # The patched models include the bench's package by its path in the copy
-    design["inc"] = design.get("inc", []) + [args.root]
-    bench["inc"] = bench.get("inc", []) + [args.root]
+    # The patched models include the bench's package from their own folder
+    for folder in args.inc:
+        design["inc"] = design.get("inc", []) + [os.path.join(args.root, folder)]
+        bench["inc"] = bench.get("inc", []) + [os.path.join(args.root, folder)]
 
     # Runs of the ECO's tests
     for run in args.run:

@@ -16,13 +16,15 @@ gds   = "build/ftnd_part/ftnd_part_eco1.gds"
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The models of release 1.1 read their fault settings from the bench's
+# memory test package, which comes first.
 [[macro]]
 name  = "fakeram_256x64"
-model = ["build/eco1/src/tb/macros/fakeram_256x64.sv"]
+model = ["build/eco1/src/tb/macros/ftnd_memory_test_pkg.sv", "build/eco1/src/tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_64x28"
-model = ["build/eco1/src/tb/macros/fakeram7_64x28.sv"]
+model = ["build/eco1/src/tb/macros/ftnd_memory_test_pkg.sv", "build/eco1/src/tb/macros/fakeram7_64x28.sv"]
 
 # ----------------------------------------------------------------------------
 # Modes
