@@ -1009,11 +1009,13 @@ The patch stage copies the cones into the routed database under new names. Regis
 matched by name, so those of release 1.0 stay where they are. The three new flops are the
 scan twins (SDFH) of their synthesized flops. They are clocked from the clock leaf of
 u_mbist.fail and stitched into its chain ahead of it, which grows that chain from 678 to
-681 flops. A 1.0 register whose new loads lie more than 10 um away drives them through one
-buffer at the register, so that the new wires do not load the paths of release 1.0. Gates of
-the 1.0 cone that have lost their last load are removed. Each new cell is placed at the
-mean of the pins that it connects to, and the new cells are legalized with all other
-cells locked. The nets of the new cells and the nets that lost a pin of a removed cell are
+681 flops. Where the 1.0 database already inverts a register's output, the cone takes that
+inverter's output instead of a copy. A 1.0 register whose new loads lie more than 10 um
+away drives them through one buffer at the register, so that the new wires do not load the
+paths of release 1.0. Gates of the 1.0 cone that have lost their last load are removed.
+Each new cell is placed at the mean of the pins that it connects to, leaving out nets of
+more than 12 pins such as the expected pattern's, so that each compare gate stays by its
+data register, and the new cells are legalized with all other cells locked. The nets of the new cells and the nets that lost a pin of a removed cell are
 routed again, and all other wires stay as they are.
 
 The repair stage works on extracted wires. It repairs setup with a margin of 0 and hold
@@ -1040,26 +1042,25 @@ netlist. The sign-off command takes no start that equals the final layout, so th
 comparison of the database stage stands for the layout. At both levels a fault entry
 restores the 1.0 comparator in the copy, and the bench must then fail.
 
-The figures below come from a development build of release 1.1. No clean ``make signoff``
-run of release 1.1 has been made yet, and its figures will replace these. The slacks of
-the stage are the layout tool's own estimate at the end of the repair stage, and those of
-release 1.0 are the same estimate for its routed database.
+The ECO's figures are listed below. The stage figures are the layout tool's own estimate
+at the end of the repair stage, and those of release 1.0 the same estimate for its routed
+database. The sign-off figures are those of the partition's ECO configuration (run SP4).
 
-===========================================  ===========  =================
-Figure                                       Release 1.0  Development build
-===========================================  ===========  =================
-cells in the cones, without the flops                     427
+===========================================  ===========  ===========
+Figure                                       Release 1.0  Release 1.1
+===========================================  ===========  ===========
+cells in the cones, flops aside                           427
+inverters shared with the 1.0 database                    244
+buffers at the cones' inputs                              31
 new flops                                                 3
-buffers at the cones' inputs                              258
-cells added by the patch                                  688
-cells removed by the patch                                175
-nets routed again by the patch                            1,186
-cells added by repair                                     7
-setup slack at the slow corner               +39.3 ps     +37.4 ps
-hold slack at the fast corner                +16.1 ps     +16.1 ps
+cells added by the patch                                  217
+cells removed by the patch                                174
+nets routed again by the patch                            726
+cells added by repair                                     11
+setup slack at the stage, slow corner        +39.3 ps     +39.3 ps
+hold slack at the stage, fast corner         +16.1 ps     +16.1 ps
+cells added and removed, sign-off                         228, 174
+setup and hold slack, sign-off               +46.4 ps,    +46.4 ps,
+                                             +15.5 ps     +15.5 ps
 flops of the BIST controller's chain         678          681
-===========================================  ===========  =================
-
-A partial sign-off run of the partition's ECO on the same build gave a setup slack of
-+45.2 ps and a hold slack of +15.5 ps, and its equivalence check passed, which proved the
-routed database equal to the netlist of the patched RTL.
+===========================================  ===========  ===========

@@ -393,3 +393,60 @@ built by the code of 945503e, which changes nothing that the layout or the sign-
 The new keep-out check of the abstract failed, run by hand, on a copy of the abstract with M3
 obstructed over the whole outline ("obstructs the DEF's keep-out on M3"). It is not yet one
 of the fault runs of ``make handoff-fault``.
+
+2.15 E1, the BIST comparator ECO on the development build
+---------------------------------------------------------
+
+The ECO of release 1.1 was built on the build of SF1, whose 1.0 databases equal those of
+c05df42. Three versions of the patch stage were judged at the end of the repair stage.
+
+The first copied the 427 cells of the new cones as synthesized. The new compare gates were
+placed at the mean of all their pins, which the expected pattern's net of 240 loads pulled
+towards the controller, so the data registers of the wrappers drove long new wires. The 1.0
+path from ``g_memory[1].u_fwd_ram.read_data[48]`` to ``u_llr_unit.zero_best[3][1]`` then
+took 165 ps from clock to output at 11.2 fF, and setup fell to +15.0 ps. A setup margin of
+40 ps in the repair did not help, because the repair stopped on 1.0 endpoints that it may
+not touch. A buffer at every register that feeds the new cones restored +37.4 ps, but with
+688 cells added the partition's utilization reached 56.0%, over the 53 +- 3% target.
+
+The cause was the placement of the new cells and the 240 inverters that the new synthesis
+puts behind each data register's QN, where the 1.0 database already has one. The patch now
+takes the output of an inverter that the database already has on the same net, leaves nets
+of more than 12 pins out of the placement, so that each compare gate stays by its data
+register, and buffers only a register whose new loads lie more than 10 um away (31 of
+them).
+
+The table gives the three patches against release 1.0 at the end of the repair stage.
+
+==========================  ============  ============  ============  ============
+Figure                      release 1.0   cones alone   all buffered  final patch
+==========================  ============  ============  ============  ============
+cells added, removed        n/a           459, 175      695, 175      228, 174
+setup at the stage, SS      +39.3 ps      +15.0 ps      +37.4 ps      +39.3 ps
+hold at the stage, FF       +16.1 ps      +16.1 ps      +16.1 ps      +16.1 ps
+cell area                   4,125.3 um2   4,139.1 um2   4,156.0 um2   4,129.3 um2
+==========================  ============  ============  ============  ============
+
+Before repair the final patch left one path at -148 ps, from ``u_mbist.expect_delay[2]``
+through the expected pattern's net of 240 loads to ``u_mbist.fail``. The repair, which may
+size and buffer only the new cells and the nets that the patch reached, added 5 buffers
+and 6 hold buffers. A first sign-off run found power and IR unable to run and nine nets
+without parasitics: the new flops had names with unescaped brackets, which the written
+parasitics did not match. They now keep the synthesized register names, escaped as the
+database writes them.
+
+2.16 EP1 and REC2, sign-off of the ECO on the development build
+---------------------------------------------------------------
+
+The whole sign-off of signoff/ftnd_part_eco1.toml passed on the development build with
+``--record`` (run EP1, 30 checks): setup +46.4 ps and hold +15.5 ps, as in release 1.0,
+the routed database proved equal to the netlist of the patched RTL, the frozen table held
+with 228 cells added, 174 removed, none moved or resized and 921 nets routed again, and the
+fault entry that restores the 1.0 comparator failed the bench. Its figures were written to
+runs/signoff.csv under ftnd_part_eco1.
+
+The cluster's figures were recorded by the checks that give them (design, bench, size,
+placement, routing, power, slack, constrained, exceptions and levels), run with
+``--record`` on the same build (run REC2). All passed. The power of 256.99 mW counts each
+partition with the 31.46 mW of run EP1, against 256.9 mW in release 1.0. The other figures
+equal those of release 1.0, whose cluster layout the ECO keeps.

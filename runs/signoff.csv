@@ -14,6 +14,21 @@ ftnd_cluster,setup_slack_ns,0.045973
 ftnd_cluster,synth_cells,9382
 ftnd_cluster,timed_endpoints,36084
 ftnd_cluster,wire_length_um,231678
+ftnd_cluster_eco1,bench_llrs_per_kcycle,2844
+ftnd_cluster_eco1,bench_mbist_cycles,2670
+ftnd_cluster_eco1,cell_area_um2,2890.62
+ftnd_cluster_eco1,core_area_um2,128642
+ftnd_cluster_eco1,die_area_um2,129193
+ftnd_cluster_eco1,excepted_endpoints,280
+ftnd_cluster_eco1,exceptions,18
+ftnd_cluster_eco1,hold_slack_ns,0.014325
+ftnd_cluster_eco1,max_delays_ns,21
+ftnd_cluster_eco1,period_ns,1
+ftnd_cluster_eco1,power_mw,256.99
+ftnd_cluster_eco1,setup_slack_ns,0.045973
+ftnd_cluster_eco1,synth_cells,9382
+ftnd_cluster_eco1,timed_endpoints,36084
+ftnd_cluster_eco1,wire_length_um,231678
 ftnd_part,bench_cycles_per_256_llrs,664
 ftnd_part,bench_mbist_cycles,2566
 ftnd_part,cell_area_um2,4125.28
@@ -28,3 +43,17 @@ ftnd_part,setup_slack_ns,0.046395
 ftnd_part,synth_cells,23509
 ftnd_part,timed_endpoints,44698
 ftnd_part,wire_length_um,131501
+ftnd_part_eco1,bench_cycles_per_256_llrs,664
+ftnd_part_eco1,bench_mbist_cycles,2566
+ftnd_part_eco1,cell_area_um2,4129.3
+ftnd_part_eco1,core_area_um2,10619.8
+ftnd_part_eco1,die_area_um2,10778.9
+ftnd_part_eco1,excepted_endpoints,0
+ftnd_part_eco1,exceptions,10
+ftnd_part_eco1,hold_slack_ns,0.015523
+ftnd_part_eco1,period_ns,1
+ftnd_part_eco1,power_mw,31.4607
+ftnd_part_eco1,setup_slack_ns,0.046396
+ftnd_part_eco1,synth_cells,23790
+ftnd_part_eco1,timed_endpoints,44722
+ftnd_part_eco1,wire_length_um,132436

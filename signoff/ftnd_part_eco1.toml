@@ -111,13 +111,19 @@ reason = "the partition has no clock gate or test multiplexer; the port keeps th
 # ----------------------------------------------------------------------------
 # Goals of the ECO
 # ----------------------------------------------------------------------------
+# The patch, repair included, adds 228 cells and removes 174 on the
+# development build (record E1); the goals hold it to that size.
 [[goal]]
 figure = "cells_added"
-max    = 750
+max    = 250
 
 [[goal]]
 figure = "cells_removed"
-max    = 200
+max    = 180
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 [[goal]]
 figure = "bench_mbist_cycles"

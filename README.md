@@ -14,16 +14,39 @@ the 48 SRAM macros and the staggered shift clocks of scan. The target is ASAP7 a
 The specification, the interface description, the integration notes and the design review
 table are in doc/.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is built from commit c05df42. Its figures come from one `make signoff` run
-from a clean checkout of that commit with an empty build folder (run SF1), which built both
-levels to GDS, passed the project's own checks and gave SIGNOFF PASS at `ftnd_part` and at
-`ftnd_cluster`. The release runs of the sign-off command (`--release`) then passed at both
-levels on that build with nothing open (runs RL1 and RL2), and `make handoff` collected
-both levels' views from it, held to those release reports. The RTL is frozen at commit b514f6d (Detector
-Cluster Specification, section 14). The runs are described in runs/runs.rst, and excerpts
-of the reports are in runs/signoff/ and runs/flat/.
+Release 1.1 is built from commit @COMMIT@. It changes one thing against release 1.0: the
+memory BIST comparator. In release 1.0 the March controller compared any read data that a
+macro wrapper marked valid while `mbist_run` was high, so a functional read issued in the
+three cycles before a BIST start was judged against the March pattern, and the fail bits of
+a run started during traffic were not valid. In release 1.1 a three-stage register carries
+each of the controller's own reads to the cycle in which its data returns, and only that
+data is compared (Detector Cluster Specification, section 10.2). The fail bits of a run
+started during traffic are now valid. Ports, pins, outline, clocks and run lengths are
+unchanged.
+
+The change is made as an ECO, so release 1.0's RTL, benches, design files and flow stay as
+they were. The RTL change and the new tests are patches in eco/, which make applies to a
+copy under build/eco1. A scripted stage copies the changed registers' fan-in cones from the
+synthesized patched RTL into the partition's routed 1.0 database, removes the gates that
+lost their last load, stitches the three new flops into the controller's scan chain, and
+repairs, routes and fills with every 1.0 cell held (Detector Cluster Specification,
+section 14.2). The cluster keeps its 1.0 placement and routing, with the new partition's
+GDS and views. The new benches start the BIST with functional reads of every macro kind in
+flight, which fails on the 1.0 comparator, and give one macro a stuck-at, transition or
+coupling fault, each detected at both levels in exactly the 1.0 run lengths.
+
+Release 1.1's figures come from one `make signoff` run from a clean checkout of @COMMIT@
+with an empty build folder (run SF2). It built release 1.0 at both levels, applied the
+ECO, passed the project's own checks on the 1.1 design, and gave SIGNOFF PASS with the
+release bars (`--release`) for the ECO configurations of the partition and the cluster.
+`make handoff` then collected both levels from that build. The runs are described in
+runs/runs.rst, and excerpts of the reports are in runs/signoff/ and runs/flat/.
+
+Release 1.0 still builds and signs off from its own sources with `make signoff-1.0`; it was
+released from commit c05df42 (runs SF1, RL1 and RL2), and its RTL is frozen at commit
+b514f6d (Detector Cluster Specification, section 14).
 
 The freeze outlines at 53% utilization in the partitions are 131.76 x 83.43 um for a
 partition (10,993 um2, 1.58:1) and 566.14 x 231.93 um for the cluster (131,304 um2, 2.44:1).
@@ -32,64 +55,79 @@ They are the die-area goals of sign-off. The layout as built is 130.46 x 82.62 u
 
 ## Results
 
-The table gives each target of the requirements against the measured result, with the run
-that made it. Every figure is from commit c05df42 unless the row names another.
+The table gives each target of the requirements and of the ECO against the measured
+result of release 1.1, with the run that made it. Every figure is from run SF2 on commit
+@COMMIT@ unless the row names another run. SP4 and SC6 are the sign-off runs of the
+partition and the cluster within SF2.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars passed | SP3 in SF1; RL1 |
-| Whole sign-off, cluster | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars passed | SC5 in SF1; RL2 |
-| Partition throughput | at most 736 cycles per 256 symbols | 664 | SP3, bench `+test=sustained` |
-| Cluster throughput | at least 2.78 samples per cycle | 2.844 (2,844 LLRs per 1,000 cycles) | SC5, bench `+test=sustained` |
-| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 from the command to the status read | SF1, `make check-mbist` |
-| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.0 ps | SP3; SC5 |
-| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | SP3; SC5 |
-| Flat setup and hold, both netlists, every mode | met | +33.6 ps (func, SS), +14.9 ps (FF) | SF1, `make flat-timing` |
-| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps (SS), worst shift phase 25.6 ps (shift_clk2) | SF1, `make flat-skew` |
-| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.074% (func, VSS), 0.984% (func, VDD), 0.453% (shift, VSS) | SF1, `make ir-sum` |
-| Static IR drop, sign-off share | partition 0.3%, cluster 2.1% | partition 0.254% and 0.284%, cluster 1.77% and 1.73% | SP3; SC5 |
-| SLVT share | at most 25% | 0% | SF1, `make check-targets` |
-| Hold buffers | under 10% of cell area | partition 3.46%, top level 6.68%, cluster 3.72% | SF1, `make check-targets` |
-| Scan chains | at most 700 flops, within 10% | 64 of 678 flops in the partitions, 6 of 681 to 682 at the top | SF1, `make check-targets` |
-| Scan shift through every chain, staggered phases | passes | 70 chains held to the scan description, 13 handovers | SF1, `make check-scan-cluster` |
-| Four-state after reset | no unknown control output | passes in three release orders | SF1, `make checks` |
-| Cluster aspect ratio | about 2.5:1 | 2.44:1 | layout of c05df42 |
-| Partition aspect ratio | at most 1.6:1 | 1.58:1 | layout of c05df42 |
-| Channels between partitions | at most 12 um | 11.66 um and 11.88 um | layout of c05df42 |
-| Partition utilization at RTL freeze | 53% | 53.9% placed, 55.7% routed | b514f6d placement; SF1 |
-| Die area | freeze outline, 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | SP3; SC5 |
-| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean | SF1, `make check-targets` |
-| Cells as placed | about 208,000 and 48 SRAM macros | 208,728 and 48 macros (partition 24,292, top level 14,392) | placement in SF1 |
-| Coverage, lines and branches | 90% | partition 99.2% and 99.3%, cluster 98.4% and 96.1% | SP3; SC5 |
-| Mutants, all and control | 85% and 70% | partition 93.3% and 85%, cluster 90% and 95% | SP3; SC5 |
-| Power, typical corner | estimate | partition 31.45 mW, cluster 256.9 mW | SP3; SC5 |
+| Whole sign-off with release bars, partition | SIGNOFF PASS | @SP4@ | SP4 in SF2 |
+| Whole sign-off with release bars, cluster | SIGNOFF PASS | @SC6@ | SC6 in SF2 |
+| ECO size, partition | goals of at most 250 cells added, 180 removed, none moved | 228 added, 174 removed, none moved or resized, 921 nets routed again | SP4 |
+| Cluster database | the 1.0 database | netlist, clock tree and logic held to 1.0; DEF equal to 1.0's byte for byte | SC6; the ECO's database stage |
+| BIST start during traffic, 1.1 | no fail bit | passes at both levels; fails on the 1.0 comparator (all eight partitions fail at the cluster) | SP4, SC6, fault entry `comparator_1_0` |
+| Memory faults: stuck-at, transition, coupling | detected in one macro, exactly that partition's bit | each detected at both levels | SP4 `+test=mbist_faults`, SC6 `+test=mbist` |
+| BIST run length | 2,566 at the partition, 2,670 at the cluster | 2,566 and 2,670 in every run, goals met | SP4; SC6 |
+| Partition throughput | at most 736 cycles per 256 symbols | 664 | SP4, bench `+test=sustained` |
+| Cluster throughput | at least 2.78 samples per cycle | 2.844 (2,844 LLRs per 1,000 cycles) | SC6, bench `+test=sustained` |
+| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | @BIST@ from the command to the status read | SF2, `make check-mbist` |
+| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.0 ps | SP4; SC6 |
+| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | SP4; SC6 |
+| Flat setup and hold, both netlists, every mode | met | @FLAT@ | SF2, `make flat-timing` |
+| Skew within each clock and shift phase, flat | at most 100 ps | @SKEW@ | SF2, `make flat-skew` |
+| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | @IRSUM@ | SF2, `make ir-sum` |
+| Static IR drop, sign-off share | partition 0.3%, cluster 2.1% | @IR@ | SP4; SC6 |
+| SLVT share | at most 25% | 0% | SF2, `make check-targets` |
+| Hold buffers | under 10% of cell area | @HOLD@ | SF2, `make check-targets` |
+| Scan chains | at most 700 flops, within 10% | @CHAINS@ | SF2, `make check-targets` |
+| Scan shift through every chain, staggered phases | passes | @SCAN@ | SF2, `make check-scan-cluster` |
+| Four-state after reset | no unknown control output | passes in three release orders | SF2, `make checks` |
+| Cluster aspect ratio | about 2.5:1 | 2.44:1 | layout of c05df42, kept |
+| Partition aspect ratio | at most 1.6:1 | 1.58:1 | layout of c05df42, kept |
+| Channels between partitions | at most 12 um | 11.66 um and 11.88 um | layout of c05df42, kept |
+| Partition utilization | 53% at RTL freeze, 53 +- 3% | @UTIL@ | SF2, `make check-targets` |
+| Die area | freeze outline, 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | SP4; SC6 |
+| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean | SF2, `make check-targets` |
+| Cells as placed | about 208,000 and 48 SRAM macros | @CELLS@ | SF2 |
+| Coverage, lines and branches | 90% | @COV@ | SP4; SC6 |
+| Mutants, all and control | 85% and 70% | @MUT@ | SP4; SC6 |
+| Power, typical corner | estimate | @POWER@ | SP4; SC6 |
 
 ## Hand-off
 
-`make handoff`, after `make signoff`, collects each level's views into build/handoff/ftnd_part/
-and build/handoff/ftnd_cluster/: the GDS, the final DEF, netlist and SPEF, the LEF abstract
-(with the monitor keep-out cut out of the cluster's obstructions below M8), Liberty views at
-the slow, typical and fast corners, the SDC of each mode (func, shift, capture, mbist), the
-scan description, the IR figures of both modes with the cluster's maps, the integration
-notes with the memory BIST description, and the sign-off report that the folder is held
-to. A manifest lists every file with its SHA-256, the commit and the sign-off run. The
-integration notes, section 9, describe the files and which SDC goes with which view.
+`make handoff`, after `make signoff`, collects each level's views of release 1.1 into
+build/handoff_eco1/ftnd_part/ and build/handoff_eco1/ftnd_cluster/: the GDS, the final DEF,
+netlist and SPEF, the LEF abstract (with the monitor keep-out cut out of the cluster's
+obstructions below M8), Liberty views at the slow, typical and fast corners, the SDC of each
+mode (func, shift, capture, mbist) as the timer writes it, the constraint files as written
+in constraints/, which hold the reason of every timing exception, the scan description,
+the IR figures of both modes with the cluster's maps, the integration notes with the
+memory BIST description, and the sign-off report that the folder is held to. A manifest
+lists every file with its SHA-256, the release, the commit and the sign-off run, and says
+which files are read for timing and which hold the reasons. The integration notes,
+section 9, describe the files. `make handoff RELEASE=1.0` hands off release 1.0 into
+build/handoff/.
 
 ## Building
 
 Every result rebuilds from a clean checkout with the installed tools. `make signoff` takes
-the partition and then the cluster to GDS with their views, runs the project's own checks on
-the final netlists with each check's fault run, and then the whole sign-off of the partition
-and of the cluster, one after the other. It took 104 minutes on this machine (run SF1). `make
-backend-part` and `make backend-top` stop at the GDS and views of each level. The flow
-repeats exactly: a rebuild from an empty folder gave the same files at every stage (run
-RB1). The tools that run each step, and their versions, are listed in tools/README.rst.
+release 1.0's partition and cluster to GDS with their views, applies the ECO of release
+1.1 (`make eco1`), runs the project's own checks on the 1.1 netlists with each check's
+fault run, and then the whole sign-off of the partition's and the cluster's ECO
+configurations with the release bars, one after the other. It took @MINUTES@ minutes on
+this machine (run SF2). `make signoff-1.0` does the same for release 1.0 from its own
+sources. `make backend-part`, `make backend-top` and `make eco1` stop at the GDS and views.
+The flow repeats exactly: a rebuild from an empty folder gave the same files at every stage
+(run RB1). The tools that run each step, and their versions, are listed in
+tools/README.rst.
 
 The sign-off command `signoff` is a tool that the project needs. Its configurations are
-signoff/ftnd_part.toml and signoff/ftnd_cluster.toml, which include the locked limits of the
-specification. Only SIGNOFF PASS counts as signed off. An item that did not pass would
-stand in signoff/pending, and a miss of the project's own checks there under a key without a
-colon. None stands there at present.
+signoff/ftnd_part.toml and signoff/ftnd_cluster.toml for release 1.0, and
+signoff/ftnd_part_eco1.toml and signoff/ftnd_cluster_eco1.toml for release 1.1, all of
+which include the locked limits of the specification. Only SIGNOFF PASS counts as signed
+off. An item that did not pass would stand in signoff/pending, and a miss of the project's
+own checks there under a key without a colon. None stands there at present.
 
 ## Testing
 
@@ -97,7 +135,8 @@ The checks of every landing run with `make ci` (the CI entry `.ci/run` calls it)
 tests, the vectors against a fresh model run, the benches with coverage and mutants at both
 levels, the partition and the cluster through placement with their constraint, macro, supply,
 floorplan and scan checks, the equivalence proof of the placed partition against its RTL, and
-the early sign-off of both levels.
+the early sign-off of both levels, and the benches of release 1.1 on the patched copy
+(`signoff run --only lock,design,bench` on both ECO configurations).
 
 The project's own checks beside sign-off run on the final netlists with `make checks
 check-targets scan-description` (scan shift through every chain with the staggered phases,
@@ -119,16 +158,28 @@ known fault.
   macros and their power are estimates. Sign-off counts about 2.84 mW for each macro from its
   Liberty, where the specification gives 2.0 mW for a 256x64 and 0.6 mW for a 64x28. The
   project's own IR sum uses the specification's figures.
-- A memory BIST started while a functional macro read is in flight reports a false fail,
-  because the comparator takes that read. The RTL is frozen, so the interface and the
-  integration notes require a BIST start after rst_n with `in_valid` low. The fail bits
-  locate a fault to a partition, not to one macro.
+- The fail bits of memory BIST locate a fault to a partition, not to one macro.
+- Interface section 4.4 does not describe two behaviours of both releases that the new
+  benches met: output words whose read was issued before a BIST start still leave in the
+  first four cycles after `mbist_run` rises, and after `mbist_run` falls the partition
+  sends words read from the overwritten output RAM until the next rst_n. The benches allow
+  both, and the RTL is frozen.
+- The cluster's ECO configuration holds its netlist, clock tree and logic to release 1.0
+  through the sign-off command's frozen check. The command takes no start equal to the final
+  layout, so the placement and wiring are held by the ECO's database stage, which stops
+  unless the 1.1 DEF equals the 1.0 DEF byte for byte.
+- At the cluster the BIST is polled through the TAP, so the bench's 2,670 cycles place the
+  done flag within one polling interval of 300 cycles; the exact count is asserted at the
+  partition. No bench drives a low pulse of `mbist_run` shorter than three cycles
+  (design review, E4).
 - The equivalence of the partition's RTL with its netlist rests on 20,000 random cycles for
-  61 of 16,599 compare points, all in the canceller's products, which the proof did not
-  decide.
-- Eight surviving mutants at both levels cannot be shown at the ports, and a ninth is caught
-  only by the scan shift simulation. Their reasons are in runs/runs.rst, record F3.
+  60 of 16,608 compare points of release 1.1 (61 of 16,599 in release 1.0), all in the
+  canceller's products, which the proof did not decide. The ECO's routed netlist is proved
+  equal to the netlist of the patched RTL in full.
+- Surviving mutants of release 1.0 that cannot be shown at the ports are described in
+  runs/runs.rst, record F3. On the 1.1 copy the partition's mutant 104 (a macro write taken
+  as a read) survives as well, because that valid flag now feeds only the comparator, which
+  ignores it, so it stands for the same logic as the design; the cluster's mutant 94 is now
+  caught (record EP1).
 - The cluster's ingress is paced at 720 cycles per round of 16 windows by the partitions'
   sample FIFO drain, which leaves 2.3% over the 2.78 samples per cycle asked for.
-- The hand-off SDC files are written back by the timer and lose the written reasons of the
-  timing exceptions, which stay in constraints/.
