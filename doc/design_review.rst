@@ -149,7 +149,8 @@ BIST part of the Detector Cluster Interface. The review confirmed the false-fail
 three cycles before the start, the three-stage delay, the run length of 2,566 cycles, the
 coupling fault that only the descending element (r0, w1) detects, and the controller's
 chain of 681 flops after stitching. Its findings E1 to E7 are listed below in the same
-form. Their covers have not been run yet.
+form. Their covers ran in the clean build of release 1.1 (runs SF2, SP4, SC6 and V10 in the
+record of runs).
 
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
 | Id  | Failing case                           | Severity | Fix                                | Covered by                                 |
@@ -163,9 +164,9 @@ form. Their covers have not been run yet.
 |     |                                        |          | flat timing, skew and IR sum run   |                                            |
 |     |                                        |          | on the 1.1 partition.              |                                            |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
-| E2  | Fault hooks in the SRAM models and new | serious  | Every RTL, test and model change   | Sign-off of release 1.0 from its own       |
-|     | tests in the testbenches would have    |          | of release 1.1 is a patch that     | configurations, in the same run as the ECO |
-|     | changed the models and runs of the     |          | make applies to a copy. Release    | sign-off configurations (make signoff).    |
+| E2  | Fault hooks in the SRAM models and new | serious  | Every RTL, test and model change   | Whole sign-off of release 1.0's own        |
+|     | tests in the testbenches would have    |          | of release 1.1 is a patch that     | configurations on its rebuilt databases    |
+|     | changed the models and runs of the     |          | make applies to a copy. Release    | (run V10), and its benches in CI.          |
 |     | release 1.0 sign-off.                  |          | 1.0 is rebuilt and signed off from |                                            |
 |     |                                        |          | its own sources and                |                                            |
 |     |                                        |          | configurations.                    |                                            |

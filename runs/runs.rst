@@ -49,6 +49,12 @@ SP3    c05df42      ftnd_part       sign-off      +46.4     0        +15.5   n/a
 SC5    c05df42      ftnd_cluster    sign-off      +46.0     0        +14.3   n/a       0      18,590     2,891     SIGNOFF PASS in SF1
 RL1    c05df42      ftnd_part       release       +46.4     0        +15.5   n/a       0      26,146     4,125     SIGNOFF PASS (RL1)
 RL2    c05df42      ftnd_cluster    release       +46.0     0        +14.3   n/a       0      18,590     2,891     SIGNOFF PASS (RL1)
+E1     43e14ca      ftnd_part       ECO 1.1       +39.3     0        +16.1   n/a       0      26,200     4,129     cones copied, 228 added (E1)
+EP1    5cf9e1c      ftnd_part       sign-off 1.1  +46.4     0        +15.5   n/a       0      26,200     4,129     SIGNOFF PASS, recorded (EP1)
+REC2   5cf9e1c      ftnd_cluster    sign-off 1.1  +46.0     0        +14.3   n/a       n/a    18,590     2,891     figures recorded (EP1)
+V10    c5f9638      both levels     sign-off 1.0  +46.4     0        +14.3   n/a       0      n/a        n/a       1.0 still passes (V10)
+SP4    c5f9638      ftnd_part       release 1.1   +46.4     0        +15.5   n/a       0      26,200     4,129     SIGNOFF PASS in SF2
+SC6    c5f9638      ftnd_cluster    release 1.1   +46.0     0        +14.3   n/a       0      18,590     2,891     SIGNOFF PASS in SF2
 =====  ===========  ==============  ============  ========  =======  ======  ========  =====  =========  ========  ==============================
 
 2 Records
@@ -204,7 +210,7 @@ cluster    u_part3's March skips the last address of   the shortened March reads
 =========  ==========================================  =========================================
 
 2.8 SC3, netlist simulation at power-up and IR drop at the east edge
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 The third whole sign-off of the cluster ran on f3b1820 with a grid of 2 um M8 and M9 pairs
 every 10 um in the working tree, which was not committed. It passed drc and 25 other checks
@@ -450,3 +456,64 @@ placement, routing, power, slack, constrained, exceptions and levels), run with
 ``--record`` on the same build (run REC2). All passed. The power of 256.99 mW counts each
 partition with the 31.46 mW of run EP1, against 256.9 mW in release 1.0. The other figures
 equal those of release 1.0, whose cluster layout the ECO keeps.
+
+2.17 V10, release 1.0 still signs off
+-------------------------------------
+
+Release 1.0's own configurations, signoff/ftnd_cluster.toml and signoff/ftnd_part.toml,
+ran whole on the 1.0 databases of the build of SF1, from the sources of c5f9638, in
+which release 1.0's RTL, benches, models, design files and configurations are those of
+c05df42. Both gave SIGNOFF PASS, the cluster with 30 checks (setup +46.0 ps, hold
++14.3 ps, 256.92 mW) and the partition with 29 (setup +46.4 ps, hold +15.5 ps), and each
+record check compared its figures with runs/signoff.csv. The clean run SF2 rebuilt the 1.0
+stages with the same SHA-256 as SF1 at every file compared: both final DEFs and GDS files,
+the partition's synthesized netlist and its slow Liberty view.
+
+2.18 SF2, make signoff of release 1.1 from a clean checkout
+-----------------------------------------------------------
+
+``make signoff`` ran once on a fresh clone of c5f9638 with an empty build folder, at the
+pinned thread counts, in 99 minutes. It rebuilt release 1.0 at both levels (the same
+files as SF1, record V10), applied the ECO, passed every own check on the 1.1 netlists
+with each check's fault run, and ran the whole sign-off of both ECO configurations with the
+release bars and without ``--record``, so that the record checks compared every main
+figure with runs/signoff.csv. The ECO's files equal those of the development build
+(EP1): the partition's 12_eco1 DEF, its GDS, the cluster's GDS and the netlist of the
+patched RTL have the same SHA-256. Excerpts are in runs/signoff/ftnd_part_eco1_release.txt,
+runs/signoff/ftnd_cluster_eco1_release.txt and runs/flat_eco1/.
+
+The table gives the figures of release 1.1 against those of release 1.0 (SF1).
+
+==============================  ================  ================  ==============
+Figure                          release 1.0       release 1.1       Limit
+==============================  ================  ================  ==============
+partition sign-off              SIGNOFF PASS, 29  SIGNOFF PASS, 31  every check
+cluster sign-off                SIGNOFF PASS, 30  SIGNOFF PASS, 32  every check
+partition setup, hold           +46.4, +15.5 ps   +46.4, +15.5 ps   0
+cluster setup, hold             +46.0, +14.3 ps   +46.0, +14.3 ps   0
+partition cells, cell area      26,146, 4,125     26,200, 4,129     n/a
+partition power, typical        31.45 mW          31.46 mW          estimate
+cluster power, typical          256.9 mW          256.99 mW         estimate
+partition chains                eight of 678      seven of 678,     700
+                                                  one of 681
+BIST run length, bench          2,566 and 2,670   2,566 and 2,670   the same
+flat setup, hold (func)         +33.6, +14.9 ps   +33.6, +14.9 ps   0
+flat skew, clk and worst phase  30.2, 25.6 ps     30.2, 25.5 ps     100 ps
+IR sum, worst rail              1.074%            1.075%            3%
+==============================  ================  ================  ==============
+
+The partition's sign-off has two more checks than in release 1.0, frozen and faults, and
+the cluster's two more, frozen and faults. The partition's goals include the ECO's cells
+added (228, at most 250), removed (174, at most 180) and moved (0) and the run length. The
+fault entry that restores the 1.0 comparator in the copy failed the bench at both levels.
+The partition's mutants reached 96.7% and 80% (29 of 30 and 16 of 20). The survivors are
+mutants 9, 90, 101 and 107, as in release 1.0 (record F3), and mutant 104, which sets a
+large wrapper's read-valid flag on writes, a flag that in release 1.1 feeds only the
+comparator, which ignores it. The cluster's mutant 94, the descending elements'
+last-address test inverted, is caught by the coupling fault.
+
+``make handoff`` then collected release 1.1 from the same build into build/handoff_eco1,
+held to the release reports of SP4 and SC6: 21 files for the partition and 23 for the
+cluster, each manifest line checked with sha256sum. ``make handoff-fault`` failed on each
+of its four faults, among them the abstract with the keep-out obstructed below M8
+("ftnd_cluster.lef obstructs the DEF's keep-out on M1, M2, M3, M4, M5, M6, M7").

@@ -16,7 +16,7 @@ table are in doc/.
 
 ## Release 1.1
 
-Release 1.1 is built from commit @COMMIT@. It changes one thing against release 1.0: the
+Release 1.1 is built from commit c5f9638. It changes one thing against release 1.0: the
 memory BIST comparator. In release 1.0 the March controller compared any read data that a
 macro wrapper marked valid while `mbist_run` was high, so a functional read issued in the
 three cycles before a BIST start was judged against the March pattern, and the fail bits of
@@ -37,11 +37,13 @@ GDS and views. The new benches start the BIST with functional reads of every mac
 flight, which fails on the 1.0 comparator, and give one macro a stuck-at, transition or
 coupling fault, each detected at both levels in exactly the 1.0 run lengths.
 
-Release 1.1's figures come from one `make signoff` run from a clean checkout of @COMMIT@
+Release 1.1's figures come from one `make signoff` run from a clean checkout of c5f9638
 with an empty build folder (run SF2). It built release 1.0 at both levels, applied the
 ECO, passed the project's own checks on the 1.1 design, and gave SIGNOFF PASS with the
 release bars (`--release`) for the ECO configurations of the partition and the cluster.
-`make handoff` then collected both levels from that build. The runs are described in
+`make handoff` then collected both levels from that build, held to those reports (21 and
+23 files), and `make handoff-fault` failed on each of its four faults. Later commits change
+only documents and run records. The runs are described in
 runs/runs.rst, and excerpts of the reports are in runs/signoff/ and runs/flat/.
 
 Release 1.0 still builds and signs off from its own sources with `make signoff-1.0`; it was
@@ -57,13 +59,13 @@ They are the die-area goals of sign-off. The layout as built is 130.46 x 82.62 u
 
 The table gives each target of the requirements and of the ECO against the measured
 result of release 1.1, with the run that made it. Every figure is from run SF2 on commit
-@COMMIT@ unless the row names another run. SP4 and SC6 are the sign-off runs of the
+c5f9638 unless the row names another run. SP4 and SC6 are the sign-off runs of the
 partition and the cluster within SF2.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Whole sign-off with release bars, partition | SIGNOFF PASS | @SP4@ | SP4 in SF2 |
-| Whole sign-off with release bars, cluster | SIGNOFF PASS | @SC6@ | SC6 in SF2 |
+| Whole sign-off with release bars, partition | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | SP4 in SF2 |
+| Whole sign-off with release bars, cluster | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 checks | SC6 in SF2 |
 | ECO size, partition | goals of at most 250 cells added, 180 removed, none moved | 228 added, 174 removed, none moved or resized, 921 nets routed again | SP4 |
 | Cluster database | the 1.0 database | netlist, clock tree and logic held to 1.0; DEF equal to 1.0's byte for byte | SC6; the ECO's database stage |
 | BIST start during traffic, 1.1 | no fail bit | passes at both levels; fails on the 1.0 comparator (all eight partitions fail at the cluster) | SP4, SC6, fault entry `comparator_1_0` |
@@ -71,28 +73,28 @@ partition and the cluster within SF2.
 | BIST run length | 2,566 at the partition, 2,670 at the cluster | 2,566 and 2,670 in every run, goals met | SP4; SC6 |
 | Partition throughput | at most 736 cycles per 256 symbols | 664 | SP4, bench `+test=sustained` |
 | Cluster throughput | at least 2.78 samples per cycle | 2.844 (2,844 LLRs per 1,000 cycles) | SC6, bench `+test=sustained` |
-| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | @BIST@ from the command to the status read | SF2, `make check-mbist` |
+| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 from the command to the status read | SF2, `make check-mbist` |
 | Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.0 ps | SP4; SC6 |
 | Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | SP4; SC6 |
-| Flat setup and hold, both netlists, every mode | met | @FLAT@ | SF2, `make flat-timing` |
-| Skew within each clock and shift phase, flat | at most 100 ps | @SKEW@ | SF2, `make flat-skew` |
-| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | @IRSUM@ | SF2, `make ir-sum` |
-| Static IR drop, sign-off share | partition 0.3%, cluster 2.1% | @IR@ | SP4; SC6 |
+| Flat setup and hold, both netlists, every mode | met | +33.6 ps (func, SS), +14.9 ps (FF) | SF2, `make flat-timing` |
+| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps (SS), worst shift phase 25.5 ps (shift_clk2) | SF2, `make flat-skew` |
+| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.075% (func, VSS), 0.984% (func, VDD), 0.454% (shift, VSS) | SF2, `make ir-sum` |
+| Static IR drop, sign-off share | partition 0.3%, cluster 2.1% | partition 0.284% (worst rail), cluster 1.77% (worst rail) | SP4; SC6 |
 | SLVT share | at most 25% | 0% | SF2, `make check-targets` |
-| Hold buffers | under 10% of cell area | @HOLD@ | SF2, `make check-targets` |
-| Scan chains | at most 700 flops, within 10% | @CHAINS@ | SF2, `make check-targets` |
-| Scan shift through every chain, staggered phases | passes | @SCAN@ | SF2, `make check-scan-cluster` |
+| Hold buffers | under 10% of cell area | partition 3.46%, top level 6.68%, cluster 3.72% | SF2, `make check-targets` |
+| Scan chains | at most 700 flops, within 10% | in each partition seven of 678 flops and the BIST controller's of 681, 6 of 681 to 682 at the top | SF2, `make check-targets` |
+| Scan shift through every chain, staggered phases | passes | 70 chains held to the scan description, 13 handovers | SF2, `make check-scan-cluster` |
 | Four-state after reset | no unknown control output | passes in three release orders | SF2, `make checks` |
 | Cluster aspect ratio | about 2.5:1 | 2.44:1 | layout of c05df42, kept |
 | Partition aspect ratio | at most 1.6:1 | 1.58:1 | layout of c05df42, kept |
 | Channels between partitions | at most 12 um | 11.66 um and 11.88 um | layout of c05df42, kept |
-| Partition utilization | 53% at RTL freeze, 53 +- 3% | @UTIL@ | SF2, `make check-targets` |
+| Partition utilization | 53% at RTL freeze, 53 +- 3% | 55.8% routed (53.9% placed at RTL freeze) | SF2, `make check-targets` |
 | Die area | freeze outline, 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | SP4; SC6 |
 | Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean | SF2, `make check-targets` |
-| Cells as placed | about 208,000 and 48 SRAM macros | @CELLS@ | SF2 |
-| Coverage, lines and branches | 90% | @COV@ | SP4; SC6 |
-| Mutants, all and control | 85% and 70% | @MUT@ | SP4; SC6 |
-| Power, typical corner | estimate | @POWER@ | SP4; SC6 |
+| Cells as placed | about 208,000 and 48 SRAM macros | 208,728 and 48 macros at release 1.0's placement (partition 24,292, top level 14,392); the ECO adds 228 and removes 174 cells in each partition | SF2 |
+| Coverage, lines and branches | 90% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | SP4; SC6 |
+| Mutants, all and control | 85% and 70% | partition 96.7% and 80%, cluster 90% and 100% | SP4; SC6 |
+| Power, typical corner | estimate | partition 31.46 mW, cluster 256.99 mW | SP4; SC6 |
 
 ## Hand-off
 
@@ -115,7 +117,7 @@ Every result rebuilds from a clean checkout with the installed tools. `make sign
 release 1.0's partition and cluster to GDS with their views, applies the ECO of release
 1.1 (`make eco1`), runs the project's own checks on the 1.1 netlists with each check's
 fault run, and then the whole sign-off of the partition's and the cluster's ECO
-configurations with the release bars, one after the other. It took @MINUTES@ minutes on
+configurations with the release bars, one after the other. It took 99 minutes on
 this machine (run SF2). `make signoff-1.0` does the same for release 1.0 from its own
 sources. `make backend-part`, `make backend-top` and `make eco1` stop at the GDS and views.
 The flow repeats exactly: a rebuild from an empty folder gave the same files at every stage
