@@ -43,12 +43,13 @@ ECO, passed the project's own checks on the 1.1 design, and gave SIGNOFF PASS wi
 release bars (`--release`) for the ECO configurations of the partition and the cluster.
 `make handoff` then collected both levels from that build, held to those reports (21 and
 23 files), and `make handoff-fault` failed on each of its four faults. Later commits change
-only documents and run records. The runs are described in
-runs/runs.rst, and excerpts of the reports are in runs/signoff/ and runs/flat/.
+only documents and run records. The runs are described in runs/runs.rst, and excerpts of
+the reports are in runs/signoff/ and runs/flat_eco1/ (release 1.0's in runs/flat/).
 
-Release 1.0 still builds and signs off from its own sources with `make signoff-1.0`; it was
-released from commit c05df42 (runs SF1, RL1 and RL2), and its RTL is frozen at commit
-b514f6d (Detector Cluster Specification, section 14).
+Release 1.0 still builds and signs off from its own sources with `make signoff-1.0`. SF2
+rebuilt its databases with the same files as SF1, and its own configurations gave SIGNOFF
+PASS on them (run V10). It was released from commit c05df42 (runs SF1, RL1 and RL2), and
+its RTL is frozen at commit b514f6d (Detector Cluster Specification, section 14).
 
 The freeze outlines at 53% utilization in the partitions are 131.76 x 83.43 um for a
 partition (10,993 um2, 1.58:1) and 566.14 x 231.93 um for the cluster (131,304 um2, 2.44:1).
