@@ -517,3 +517,7 @@ held to the release reports of SP4 and SC6: 21 files for the partition and 23 fo
 cluster, each manifest line checked with sha256sum. ``make handoff-fault`` failed on each
 of its four faults, among them the abstract with the keep-out obstructed below M8
 ("ftnd_cluster.lef obstructs the DEF's keep-out on M1, M2, M3, M4, M5, M6, M7").
+
+The cluster's database stage, which holds the 1.1 DEF to the 1.0 DEF, was seen to fail by
+hand on a copy of the 1.0 DEF with one instance moved ("the 1.1 cluster layout differs
+from 1.0's"). That fault is not yet one of the committed fault runs.
