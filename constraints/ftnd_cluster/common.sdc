@@ -3,8 +3,9 @@
 # ============================================================================
 
 # The mode file names its clocks before this file is read: core_clock (the
-# clock of the spine's registers), bus_clock (the AXI domain's), and
-# scan_clocks (the shift clock of each scan chain, in chain order).
+# clock of the spine's registers), core_period (clk's period in ps),
+# bus_clock (the AXI domain's), and scan_clocks (the shift clock of each
+# scan chain, in chain order).
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -32,7 +33,7 @@ source /opt/signoff/sdc.tcl
 # from the pin and has no hold check.
 set async_inputs [get_ports {rst_n axi_rst_n scan_en test_mode}]
 set_input_delay 0 -clock clk $async_inputs
-set_max_delay 1000 -ignore_clock_latency -from $async_inputs
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # The TAP reset clears the TAP at once and is released through its own
@@ -47,8 +48,8 @@ set_false_path -hold -from [get_ports tap_trst_n]
 # MBIST_CTRL reaches the core through a two-flop synchronizer, and done
 # returns the same way with the fail bits read only once done is seen, so
 # both directions are bounded to one core period instead of being timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks $core_clock]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks $core_clock]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks $core_clock]
 set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks tck]
 

@@ -7,9 +7,10 @@
 # ----------------------------------------------------------------------------
 # axi_clk is clk divided by two outside the cluster, with the same time
 # origin, so the two are timed as one synchronous pair.
-create_clock -name clk     -period 1000  [get_ports clk]
-create_clock -name axi_clk -period 2000  [get_ports axi_clk]
-create_clock -name tck     -period 20000 [get_ports tck]
+source constraints/ftnd_cluster/grade.sdc
+create_clock -name clk     -period $core_period [get_ports clk]
+create_clock -name axi_clk -period $bus_period  [get_ports axi_clk]
+create_clock -name tck     -period 20000        [get_ports tck]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 

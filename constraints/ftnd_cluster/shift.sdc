@@ -51,6 +51,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set pair [expr {$chain / (2 * $part_chains)}]
   lappend scan_clocks [expr {$pair < 4 ? "shift_clk$pair" : "shift_clk0"}]
 }
+# The chip runs clk at 1000 ps in shift in every grade.
+set core_period     1000
 set core_clock      shift_clk0
 set bus_clock       shift_clk0
 set ingress_budget  400

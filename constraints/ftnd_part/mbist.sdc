@@ -5,7 +5,8 @@
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 1000 [get_ports clk]
+source constraints/ftnd_part/grade.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 
@@ -23,6 +24,4 @@ set_case_analysis 1 [get_ports mbist_run]
 # Interfaces
 # ----------------------------------------------------------------------------
 set port_clock   clk
-set data_budget  450
-set scan_budget  450
 source constraints/ftnd_part/common.sdc
