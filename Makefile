@@ -403,7 +403,7 @@ include checks/flat.mk
 FUNCTION_CPUS    ?= 0-6
 FUNCTION_PIN     := taskset -c $(FUNCTION_CPUS)
 
-.PHONY: ci-function ci-model ci-bench-part ci-bench-top ci-bench-eco
+.PHONY: ci-function ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade
 
 ci-model:
 	python3 -m unittest discover -s model
@@ -424,25 +424,39 @@ ci-bench-eco: ci-bench-top eco-source
 	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster_eco1.toml \
 	  --only lock,design,bench --out build/ci/ftnd_cluster_eco1
 
-ci-function: ci-model ci-bench-part ci-bench-top ci-bench-eco
+# The 1.1 GHz grade's benches, on its own copy
+ci-bench-grade: ci-bench-eco grade-source
+	$(FUNCTION_PIN) signoff run signoff/ftnd_part_1100.toml \
+	  --only lock,design,bench --out build/ci/ftnd_part_1100
+	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster_1100.toml \
+	  --only lock,design,bench --out build/ci/ftnd_cluster_1100
+
+ci-function: ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade
 include flow/top_backend.mk
 
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Release 1.0 at both levels to GDS with its views and sign-off feed points,
-# then the ECO of release 1.1 on the routed partition and the cluster's GDS
-# and views with it, the project's own checks on the 1.1 netlists with each
-# check seen failing once, and the whole sign-off of each ECO configuration,
-# whose record check compares its figures with runs/signoff.csv. Each step
-# is a make of its own, so that the cluster finds the partition's routed
-# LEF, which no rule names, and the checks find the stages that the layout
-# has written. Only one sign-off may run on the machine at a time. The
-# targets are phony because the folder signoff/ would otherwise stand for
-# them. signoff-1.0 signs off release 1.0 from its own sources.
-.PHONY: signoff signoff-1.0
+# Both grades. The 1.0 GHz grade: release 1.0 at both levels to GDS with its
+# views and sign-off feed points, then the ECO of release 1.1 on the routed
+# partition and the cluster's GDS and views with it, the project's own
+# checks on the 1.1 netlists with each check seen failing once, and the
+# whole sign-off of each ECO configuration, whose record check compares its
+# figures with runs/signoff.csv. The 1.1 GHz grade: its repair of release
+# 1.1's routed databases, the own checks on its netlists and the whole
+# sign-off of both 1100 configurations. Each step is a make of its own, so
+# that the cluster finds the partition's routed LEF, which no rule names,
+# and the checks find the stages that the layout has written. Only one
+# sign-off may run on the machine at a time. The targets are phony because
+# the folder signoff/ would otherwise stand for them. signoff-1.0 signs off
+# release 1.0 from its own sources.
+.PHONY: signoff signoff-1000 signoff-1100 signoff-1.0
 
 signoff:
+	$(MAKE) signoff-1000
+	$(MAKE) signoff-1100
+
+signoff-1000:
 	$(MAKE) backend-part power-part
 	$(MAKE) backend-top bumps-top
 	$(MAKE) eco1 eco-frozen
@@ -450,6 +464,16 @@ signoff:
 	$(MAKE) flat-timing flat-skew ir-sum flat-faults $(ECO1_CHECK_SETTINGS)
 	$(MAKE) signoff-eco-part
 	$(MAKE) signoff-eco-top
+
+signoff-1100:
+	$(MAKE) backend-part power-part
+	$(MAKE) backend-top bumps-top
+	$(MAKE) eco1
+	$(MAKE) grade1100
+	$(MAKE) checks check-faults check-targets scan-description $(GRADE1100_CHECK_SETTINGS)
+	$(MAKE) flat-timing flat-skew ir-sum flat-faults $(GRADE1100_CHECK_SETTINGS)
+	$(MAKE) signoff-grade-part
+	$(MAKE) signoff-grade-top
 
 signoff-1.0:
 	$(MAKE) backend-part power-part
@@ -461,3 +485,5 @@ signoff-1.0:
 
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/grade_source.mk
+include flow/grade.mk

@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--bench-first", nargs="*", default=[])
     parser.add_argument("--run", action="append", default=[])
     parser.add_argument("--inc", nargs="*", default=[])
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS")
+    parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -46,6 +48,20 @@ def main():
         if run in bench["plusargs"]:
             sys.exit(f"eco_design: run '{run}' is there already")
         bench["plusargs"].append(run)
+
+    # Clock periods of a speed grade
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clock = next((clock for clock in design["clocks"] if clock["port"] == port), None)
+        if clock is None:
+            sys.exit(f"eco_design: {port} is no clock of {design['top']}")
+        clock["period_ns"] = float(period)
+        clock["target_ns"] = float(period)
+
+    # Options of every run
+    for plusarg in args.plusarg:
+        bench["plusargs"] = [f"{run} {plusarg}" for run in bench["plusargs"]]
+
     if len(bench["plusargs"]) > 12:
         sys.exit(f"eco_design: {len(bench['plusargs'])} runs, twelve at most")
 

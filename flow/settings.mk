@@ -14,7 +14,8 @@ LIB_DIR          := $(PLATFORM_DIR)/lib/NLDM
 VT_TAGS          ?= L R
 VT_NAMES          = $(patsubst SL,SLVT,$(patsubst R,RVT,$(patsubst L,LVT,$(VT_TAGS))))
 
-corner_libs       = $(foreach vt,$(VT_NAMES), \
+# $(1) corner, $(2) flavours where not those above
+corner_libs       = $(foreach vt,$(or $(2),$(VT_NAMES)), \
                       $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                       $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                       $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
