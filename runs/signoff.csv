@@ -43,6 +43,20 @@ ftnd_part,setup_slack_ns,0.046395
 ftnd_part,synth_cells,23509
 ftnd_part,timed_endpoints,44698
 ftnd_part,wire_length_um,131501
+ftnd_part_1100,bench_cycles_per_256_llrs,664
+ftnd_part_1100,bench_mbist_cycles,2566
+ftnd_part_1100,cell_area_um2,4129.74
+ftnd_part_1100,core_area_um2,10619.8
+ftnd_part_1100,die_area_um2,10778.9
+ftnd_part_1100,excepted_endpoints,0
+ftnd_part_1100,exceptions,10
+ftnd_part_1100,hold_slack_ns,0.01524
+ftnd_part_1100,period_ns,0.908
+ftnd_part_1100,power_mw,34.5804
+ftnd_part_1100,setup_slack_ns,0.010725
+ftnd_part_1100,synth_cells,23790
+ftnd_part_1100,timed_endpoints,44722
+ftnd_part_1100,wire_length_um,132436
 ftnd_part_eco1,bench_cycles_per_256_llrs,664
 ftnd_part_eco1,bench_mbist_cycles,2566
 ftnd_part_eco1,cell_area_um2,4129.3
