@@ -23,9 +23,12 @@ GRADE_CELL_LEFS      = $(CELL_LEFS) $(GRADE_SLVT_LEF)
 GRADE_CELL_GDS       = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GRADE_FILL_CELLS     = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-# Repair aims 5 ps past the period, against the flow's extraction reading
-# a little worse than sign-off's, and keeps the ECO's hold margin of 15 ps.
+# Repair keeps the ECO's hold margin of 15 ps, and aims 5 ps past the
+# period in the partition, where sign-off read 5 ps better than the flow.
+# At the cluster sign-off read an AXI input into the tap registers 7 ps
+# worse than the flow (run GSC1), so its repair aims 20 ps past.
 GRADE_SETUP_MARGIN  := 5
+GRADE_TOP_SETUP_MARGIN := 20
 GRADE_HOLD_MARGIN   := $(ECO_HOLD_MARGIN)
 GRADE_ROUNDS        := 2
 
@@ -135,14 +138,14 @@ grade_top_env        = $(GRADE_PERIOD) TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_
 
 $(GRADE_TOP_REPAIR).stamp: $(ECO1_TOP_FINAL).odb $(GRADE_PART_TIMING) $(TOP_SDC_FILES) $(GRADE_SCRIPTS) \
                            flow/top/corners.tcl FORCE
-	$(call stamp,$(GRADE_PERIOD) $(GRADE_SETUP_MARGIN) $(GRADE_HOLD_MARGIN) $(GRADE_ROUNDS) \
+	$(call stamp,$(GRADE_PERIOD) $(GRADE_TOP_SETUP_MARGIN) $(GRADE_HOLD_MARGIN) $(GRADE_ROUNDS) \
 	  $(GRADE_SLOW_LIBS) $(GRADE_FAST_LIBS) $(GRADE_FILL_CELLS) $(PNR_DONT_USE) $(GRADE_THREADS))
 
 $(GRADE_TOP_REPAIR).odb: $(GRADE_TOP_REPAIR).stamp
 	@echo "grade       ftnd_cluster 1100"
 	@mkdir -p $(GRADE_TOP)/reports
 	@$(grade_top_env) LEVEL=ftnd_cluster CORNERS_SCRIPT=flow/top/corners.tcl SDC_FILE=$(TOP_SDC) \
-	  SETUP_MARGIN=$(GRADE_SETUP_MARGIN) HOLD_MARGIN=$(GRADE_HOLD_MARGIN) ROUNDS=$(GRADE_ROUNDS) \
+	  SETUP_MARGIN=$(GRADE_TOP_SETUP_MARGIN) HOLD_MARGIN=$(GRADE_HOLD_MARGIN) ROUNDS=$(GRADE_ROUNDS) \
 	  IN_DB=$(ECO1_TOP_FINAL).odb OUT_DB=$@ OUT_DEF=$(GRADE_TOP_REPAIR).def \
 	  OUT_NETLIST=$(GRADE_TOP_REPAIR).v OUT_SPEF=$(GRADE_TOP_REPAIR).spef \
 	  $(call grade_stage,flow/grade_repair.tcl,$(GRADE_TOP_REPAIR).log)
