@@ -201,3 +201,76 @@ record of runs).
 |     | such a start.                          |          | release.                           | 1.0 comparator, under which these runs     |
 |     |                                        |          |                                    | must fail.                                 |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+
+3 Release 2.0 speed grade
+=========================
+
+Release 2.0 adds the 1.1 GHz speed grade of the same design (Detector Cluster Specification,
+section 15). The grade was reviewed in the same way, from the requirements, the plan with the
+grade, the released constraints, the TAP, BIST sequencer and spine RTL, both testbenches with
+the bench patch of release 1.1, the record of runs, and the draft limits of ftnd_part_1100
+and ftnd_cluster_1100. The review confirmed the logic time of 836 ps per clk cycle against
+924 ps, the IR drops scaled to 0.313% and 1.95% against the new shares of 0.33% and 2.07%,
+the throughput of 3.13 GS/s per cluster, and the polled BIST count of 2,941 clk cycles at
+0.908 ns. A short run of the release 1.1 testbenches at 0.909, 0.908 and 0.900 ns had found
+the reset failures at 0.909 ns, caused by the rounding of the half period to whole
+picoseconds, and the failure of the polled count. Findings G1 to G8 are listed below in the
+same form. Each cover names the check or sign-off run of the grade that must show the fix.
+
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| Id  | Failing case                           | Severity | Fix                                | Covered by                                 |
++=====+========================================+==========+====================================+============================================+
+| G1  | Shift clocks made as clk / 4 from a    | serious  | The chip runs clk at 1.0 GHz while | Scan shift simulation through all 70       |
+|     | 0.908 ns clk run at 275 MHz, 0.908 ns  |          | the block shifts. The shift limits | chains on the grade's final netlists, with |
+|     | apart, against the four 250 MHz clocks |          | (4.0 ns, clk at 1.0 ns in shift),  | clk at 1.0 ns in shift (make               |
+|     | 1 ns apart that keep shift inside the  |          | the shift constraints and the scan | check-scan-cluster). Shift mode of the     |
+|     | package's droop budget.                |          | shift simulation stay as in        | grade's cluster sign-off, with clk at      |
+|     |                                        |          | release 1.0, and capture is timed  | 1.0 ns in shift in the locked limits of    |
+|     |                                        |          | at 0.908 ns. Stated as an          | ftnd_cluster_1100.                         |
+|     |                                        |          | integration condition of the       |                                            |
+|     |                                        |          | grade.                             |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| G2  | The locked cluster testbench asserts a | serious  | A bench patch of the grade's own   | Cluster run ``mbist`` with the grade's     |
+|     | polled BIST count of 2,670 clk cycles, |          | replaces that one assertion with   | bench patch. Fault entry ``short_march``   |
+|     | but at 0.908 ns done is first seen at  |          | one derived from the specified     | of signoff/ftnd_cluster_1100.toml, a March |
+|     | 2,941. An assertion on the first       |          | latencies, which gives             | of the wrong length that stops after its   |
+|     | capture after the March fails as well, |          | 2,941 cycles at 0.908 ns and 2,670 | fifth element, under which the run must    |
+|     | because done passes a two-flop         |          | at 1.0 ns. Nothing else in the     | fail.                                      |
+|     | synchronizer on tck.                   |          | testbenches changes.               |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| G3  | The routed partition is at 55.8%       | serious  | Closure starts from the routed     | Synthesis trial of the partition at        |
+|     | against the 56.0% bound, about 25 um2  |          | databases of release 1.1. SLVT     | 0.908 ns, 24,248 cells and 5,210.8 um2     |
+|     | of room, which a new synthesis at      |          | swaps, which take no area, come    | against 23,515 and 5,144.6 um2 at 1.0 ns,  |
+|     | 0.908 ns with sizing and a larger hold |          | first, then sizing within the area | 66 um2 more, which does not fit. ECO       |
+|     | margin would exceed.                   |          | left. A new synthesis is taken     | stages of the grade from the routed        |
+|     |                                        |          | only if a trial fits. Hold margins | databases of release 1.1. Utilization and  |
+|     |                                        |          | stay those of release 1.0, 10 ps   | hold buffers in the targets check on the   |
+|     |                                        |          | in the flow and 15 ps at the ECO   | grade.                                     |
+|     |                                        |          | stage.                             |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| G4  | Not every path loses 92 ps. Paths      | minor    | The loss is stated by clock: 92 ps | Setup and hold of every mode with clk at   |
+|     | within the axi_clk domain lose 184 ps. |          | on clk and between clk and         | 0.908 ns and axi_clk at 1.816 ns, in both  |
+|     |                                        |          | axi_clk, 184 ps on axi_clk, none   | grade sign-off configurations.             |
+|     |                                        |          | in shift.                          |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| G5  | Constraint figures derived for 1.0 ns, | minor    | Every such figure is derived from  | The grade files of the constraints,        |
+|     | such as the bounds of one core period  |          | the grade's period, so that its    | constraints/ftnd_part/grade.sdc and        |
+|     | on the crossings and the port windows, |          | written reason stays true.         | constraints/ftnd_cluster/grade.sdc, from   |
+|     | change their meaning at 0.908 ns.      |          |                                    | which every figure of the period is        |
+|     |                                        |          |                                    | derived, read by the sdc check of both     |
+|     |                                        |          |                                    | grade sign-off configurations.             |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| G6  | The AXI ports run at 550.7 MHz in the  | minor    | Stated as an integration condition | Detector Cluster Integration Notes,        |
+|     | grade, so it is not a drop-in          |          | of the grade.                      | section 2. The grade and conditions lines  |
+|     | replacement on the AXI side.           |          |                                    | of the release 2.0 hand-off manifest.      |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| G7  | A new synthesis restitches the chains  | minor    | The chains and their descriptions  | The project's own check that compares the  |
+|     | by location, so the scan descriptions  |          | are new if a new synthesis is      | grade's scan chains with those of release  |
+|     | would change.                          |          | taken, and unchanged on the ECO    | 1.1. Scan shift simulation held to the     |
+|     |                                        |          | path.                              | grade's scan descriptions.                 |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| G8  | "Within the SLVT share" could be read  | minor    | A one-cycle loop counts as a miss  | SLVT share of each level, measured by the  |
+|     | as the planned 10% or as the           |          | only at the limit of 25%.          | targets check on the grade's final         |
+|     | specification's 25%.                   |          |                                    | netlists against the limit of 25%, with    |
+|     |                                        |          |                                    | 10% planned.                               |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+

@@ -10,28 +10,56 @@ matched-filter samples per cycle from the equalizer and delivers four 6-bit LLRs
 cycle to the SD-FEC decoder, at a sustained 2.78 symbols per cycle against the 2.67 that
 one rail needs from each of its twelve clusters. Taps are written through AXI4-Lite, and
 memory BIST runs through an IEEE 1149.1 TAP. The block is hardened as one macro that
-contains eight copies of a hardened partition. The ports and registers are specified in
-the Detector Cluster Interface, and the function in the Detector Cluster Specification.
-The tools that run each step of the flow, and their versions, are listed in the tools/
-folder.
+contains eight copies of a hardened partition. It comes in two speed grades of one design,
+1.0 GHz (release 1.1) and 1.1 GHz (release 2.0), which differ only in their clocks and cell
+mix (section 2). The ports and registers are specified in the Detector Cluster Interface,
+and the function in the Detector Cluster Specification. The tools that run each step of
+the flow, and their versions, are listed in the tools/ folder.
 
 2 Clocks
 ========
 
-The chip provides the clocks below. The shift clocks are made inside the block from clk.
+The two speed grades have the same RTL, outline, pins and bumps, so either takes the same
+place in the chip. The chip provides the clocks below in each grade. The shift clocks are
+made inside the block from clk.
 
-=========  ==============  =====================================================================
-Clock      Frequency       Requirement
-=========  ==============  =====================================================================
-clk        1.0 GHz         free-running in all modes, including shift and mbist
-axi_clk    500 MHz         clk divided by 2 in the chip's clock controller, with each rising
-                           edge of axi_clk on a rising edge of clk, balanced with clk
-tck        at most 50 MHz  asynchronous to both, may be stopped
-=========  ==============  =====================================================================
+=========  ==============  ==========================  ======================================
+Clock      1.0 GHz grade   1.1 GHz grade               Requirement
+=========  ==============  ==========================  ======================================
+clk        1.0 GHz         1.101 GHz (0.908 ns), and   free-running in all modes, including
+                           1.0 GHz in scan shift       shift and mbist
+axi_clk    500 MHz         550.7 MHz (1.816 ns)        clk divided by 2 in the chip's clock
+                                                       controller, with each rising edge of
+                                                       axi_clk on a rising edge of clk,
+                                                       balanced with clk
+tck        at most 50 MHz  at most 50 MHz              asynchronous to both, may be stopped
+=========  ==============  ==========================  ======================================
 
 The block is timed with axi_clk synchronous to clk. The two must therefore arrive at the
 block's ports with the skew of one balanced tree. The block meets at most 100 ps of skew
 within each clock and each shift phase.
+
+The 1.1 GHz grade is timed at 0.908 ns in func, capture and mbist and at 1.0 ns in shift
+(Detector Cluster Specification, section 15.1). It takes the place of the 1.0 GHz grade
+under the conditions below.
+
+* clk runs at 1.0 GHz from the rise of scan_en until the clock generator has switched its
+  internal scan enable back after the fall. The four shift clocks then run at 250 MHz, 1 ns
+  apart, as in the 1.0 GHz grade, and shift stays inside the package's droop budget. Shift
+  pulses continue after scan_en falls until the ring round ends, on the 3rd to 6th clk edge
+  after the fall (section 6.2), and the internal scan enable reaches the partitions on the
+  9th clk edge after the last shift pulse.
+* Launch and capture are timed at 0.908 ns, so the capture pulses may come at 1.1 GHz or at
+  1.0 GHz. A test that keeps clk at 1.0 GHz throughout is covered. For a capture at 1.1 GHz
+  the chip changes the frequency of clk after the 9th and before the 17th clk edge after the
+  last shift pulse, while all clock gates are closed, with no clk period shorter than
+  0.908 ns, and returns clk to 1.0 GHz before scan_en rises again.
+* The chip's AXI side runs at 550.7 MHz. Every port keeps its budget in nanoseconds, so the
+  chip's side of a port path has the same time as in the 1.0 GHz grade (Detector Cluster
+  Interface, section 1).
+* The TAP is unchanged, with tck at most 50 MHz.
+* The memory BIST runs at the grade's clk with the TAP sequence of section 5.3 unchanged.
+  Its counts in clk cycles are given in section 5.5.
 
 3 Reset sequencing
 ==================
@@ -288,6 +316,16 @@ fail_part at 0 and every word of all 48 macros written and read. The 2,910 cycle
 falling edge at which the check ends the scan. The first eight scans read done = 0, and the
 ninth captured done on the 133rd rising edge after Update-DR, as derived above.
 
+In the 1.1 GHz grade the delays in clk cycles are the same, and 2,575 clk cycles take
+2,338 ns at 0.908 ns. A Capture-DR of MBIST_STATUS then reads done = 1 when it comes at
+least 2,338 + 4 x 20 = 2,418 ns, or 121 tck cycles, after the Update-DR of MBIST_CTRL. The
+Capture-DR of step 6 comes on the 133rd rising edge, so the sequence stays as it is in tck
+cycles, and its 145 tck cycles from the command to the status read are about 3,194 clk
+cycles. The cluster testbench polls MBIST_STATUS with data scans back to back. It counts
+the clk cycles from the Update-DR of MBIST_CTRL to the Capture-DR that first shows done,
+which are 2,670 at 1.0 ns and 2,941 at 0.908 ns (figure ``mbist_cycles``, Detector Cluster
+Specification, section 15.8).
+
 5.6 Sample traffic and return to functional mode
 ------------------------------------------------
 
@@ -320,7 +358,9 @@ staggered shift clocks from clk and gives the capture pulses itself, so ATPG mus
 procedure of section 6.2. The figures in this section were measured in the scan shift
 simulation of the final netlists of release 1.0, run scan_cluster-11_eco-11_eco of
 ``make check-scan-cluster``, and the clock figures also in the RTL run clocks_rtl of
-``make check-clocks-rtl``. Both benches fail where a figure differs.
+``make check-clocks-rtl``. Both benches fail where a figure differs. In the 1.1 GHz grade
+clk runs at 1.0 GHz in shift (section 2), so the protocol and its clk edge counts are the
+same in both grades, and only the two capture pulses may come at 1.1 GHz.
 
 6.1 Chains
 ----------
@@ -530,27 +570,37 @@ it. Shift is staggered over four clk edges to stay inside the package's droop bu
 ================
 
 ``make handoff`` collects the views of each level's signed-off database into one folder
-for each level, ftnd_part/ and ftnd_cluster/. The variable RELEASE selects the release, as
-listed below.
+for each level, ftnd_part/ and ftnd_cluster/. The variable RELEASE selects the release, and
+each release has a folder of its own, as listed below.
 
-============  ===================  =================================  =======================
+============  ===================  =================================  =========================
 RELEASE       Folder               Sign-off runs held to              Built and signed off by
-============  ===================  =================================  =======================
+============  ===================  =================================  =========================
 1.1, default  build/handoff_eco1/  ftnd_part_eco1, ftnd_cluster_eco1  ``make signoff``
+2.0           build/handoff_1100/  ftnd_part_1100, ftnd_cluster_1100  ``make signoff`` or
+                                                                      ``make signoff-1100``
 1.0           build/handoff/       ftnd_part, ftnd_cluster            ``make signoff-1.0``
-============  ===================  =================================  =======================
+============  ===================  =================================  =========================
 
-``make signoff`` builds release 1.0 at both levels to GDS, then the ECO of release 1.1
-(Detector Cluster Specification, section 14.2), runs the project's own checks on the 1.1
-netlists and then the whole sign-off of each ECO configuration. ``make signoff-1.0`` builds
-and signs off release 1.0 from its own sources. The hand-off target takes each level's
-files as that run judged them and fails if they have changed since. Only the mode
-constraints (NAME_MODE.sdc) are written by the target itself.
+Release 1.1 is the 1.0 GHz grade and release 2.0 the 1.1 GHz grade (section 2).
+``make signoff`` builds and signs off both grades. It builds release 1.0 at both levels to
+GDS, then the ECO of release 1.1 (Detector Cluster Specification, section 14.2), runs the
+project's own checks on the 1.1 netlists and the whole sign-off of each ECO configuration.
+It then builds the 1.1 GHz grade in build/g1100/ by ECO stages on the routed databases of
+release 1.1 (Detector Cluster Specification, section 15.9), runs the own checks on the
+grade's final netlists and the whole sign-off of both grade configurations.
+``make signoff-1100`` builds and signs off the 1.1 GHz grade alone, and
+``make signoff-1.0`` builds and signs off release 1.0 from its own sources. A folder of
+release 2.0 is held to the reports of the 1100 sign-off runs and never to those of release
+1.1. The hand-off target takes each level's files as that run judged them and fails if they
+have changed since. Only the mode constraints (NAME_MODE.sdc) are written by the target
+itself.
 
 9.1 Files
 ---------
 
-Each folder holds the files below, where NAME is ftnd_part or ftnd_cluster.
+Each folder holds the files below, where NAME is ftnd_part or ftnd_cluster in every
+release, because both grades are the same design.
 
 ==========================  ==============================================================
 File                        Content
@@ -565,8 +615,9 @@ NAME.spef                   extracted parasitics of the final database
 NAME_MODE.sdc               constraints of the modes func, shift, capture and mbist, read
                             for timing
 constraints/NAME/           copies of the repository's constraint files common.sdc,
-                            func.sdc, shift.sdc, capture.sdc and mbist.sdc, which hold the
-                            written reasons of the timing exceptions and are not read for
+                            grade.sdc, func.sdc, shift.sdc, capture.sdc and mbist.sdc,
+                            which hold the written reasons of the timing exceptions and of
+                            the figures derived from the period, and are not read for
                             timing
 NAME.scan                   scan description, written by ``make scan-description``
                             (section 6.3)
@@ -579,21 +630,30 @@ MANIFEST.txt                origin and SHA-256 of every file (section 9.3)
 ==========================  ==============================================================
 
 The final database of each level, from which its DEF, netlist, SPEF and views are taken,
-is listed below with its GDS and view folder, all in build/ftnd_part/ and
-build/ftnd_cluster/.
+is listed below with its GDS and view folder.
 
-============  ===================================  =========================================
-Level         Release 1.0                          Release 1.1
-============  ===================================  =========================================
-ftnd_part     11_eco, ftnd_part.gds, views/        12_eco1, ftnd_part_eco1.gds, views_eco1/
-ftnd_cluster  11_eco, ftnd_cluster.gds, views/     12_eco1, ftnd_cluster_eco1.gds,
-                                                   views_eco1/
-============  ===================================  =========================================
+=======  ============  ===========================  ==============================================
+Release  Level         Folder                       Database, GDS and views
+=======  ============  ===========================  ==============================================
+1.0      ftnd_part     build/ftnd_part/             11_eco, ftnd_part.gds, views/
+1.0      ftnd_cluster  build/ftnd_cluster/          11_eco, ftnd_cluster.gds, views/
+1.1      ftnd_part     build/ftnd_part/             12_eco1, ftnd_part_eco1.gds, views_eco1/
+1.1      ftnd_cluster  build/ftnd_cluster/          12_eco1, ftnd_cluster_eco1.gds, views_eco1/
+2.0      ftnd_part     build/g1100/ftnd_part/       13_final, ftnd_part_1100.gds, views/
+2.0      ftnd_cluster  build/g1100/ftnd_cluster/    13_final, ftnd_cluster_1100.gds, views/
+=======  ============  ===========================  ==============================================
 
 The cluster's 12_eco1 is its 11_eco database read again with the views of the 1.1
 partition. Its DEF equals that of 11_eco byte for byte, and its SPEF is that of 11_eco.
 The cluster's GDS of release 1.1 merges the 1.1 partition's GDS, and the cluster's views
 of release 1.1 are written with the 1.1 partition's views.
+
+In release 2.0 both levels are the ECO stages of the 1.1 GHz grade on the databases of
+release 1.1 (Detector Cluster Specification, section 15.9). The grade keeps the outline,
+pins and pin order of release 1.1, and the partition's abstract differs from that of
+release 1.1 only by the obstructions of the SLVT layers. The grade's timing views and its
+NAME_MODE.sdc files are written with the grade's period, so they time clk at 0.908 ns and
+axi_clk at 1.816 ns in func, capture and mbist, and clk at 1.0 ns in shift.
 
 The abstract obstructs every layer over the whole outline, up to M6 at the partition and
 up to M9 at the cluster. At the cluster the keep-out of section 7 (166.984 to 206.984 um in
@@ -630,20 +690,27 @@ typical  NAME_typical.lib  TT, 0.70 V, 25 C    setup and hold in every mode, pow
 9.3 Manifest
 ------------
 
-MANIFEST.txt names the release, the commit, whether the working tree was clean, and the
-sign-off run and report with its verdict and hash. Its lines that begin with ``#`` also
-record the files held to each report, the check of the netlist and the abstract against
-the DEF, the IR verdict, and the role of the constraint files, as listed below.
+MANIFEST.txt names the release and its speed grade, the grade's integration conditions,
+the commit, whether the working tree was clean, and the sign-off run and report with its
+verdict and hash. Its lines that begin with ``#`` also record the files held to each
+report, the check of the netlist and the abstract against the DEF, the IR verdict, and the
+role of the constraint files, as listed below.
 
 ===========  ==================================================================
 Line         Content
 ===========  ==================================================================
-release      1.0 or 1.1
-sign-off     the run (ftnd_part_eco1 or ftnd_cluster_eco1 in release 1.1), its
-             report and its count of checks, none left out
+release      1.0, 1.1 or 2.0
+grade        1.0 GHz in releases 1.0 and 1.1, 1.1 GHz in release 2.0
+conditions   the integration conditions of the grade (section 2): in release
+             2.0 clk at 0.908 ns in functional operation and at 1.0 ns in
+             scan shift, axi_clk at 1.816 ns, capture at up to 1.1 GHz, and
+             tck at most 50 MHz
+sign-off     the run (ftnd_part_eco1 or ftnd_cluster_eco1 in release 1.1,
+             ftnd_part_1100 or ftnd_cluster_1100 in release 2.0), its report
+             and its count of checks, none left out
 ir           the verdict line of the IR sum in NAME_ir.txt
 timing       the four NAME_MODE.sdc files, which are read for timing
-reasons      the five copies under constraints/NAME/, which hold the written
+reasons      the six copies under constraints/NAME/, which hold the written
              reasons of the timing exceptions and are not read for timing
 ===========  ==================================================================
 

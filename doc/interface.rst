@@ -12,7 +12,7 @@ delay that the port's logic must allow for against the clock named.
 ==================  ====  =====  ========  ===========  ==========================================
 Port                Dir   Width  Clock     Budget       Function
 ==================  ====  =====  ========  ===========  ==========================================
-clk                 in    1                             core clock, 1.0 GHz
+clk                 in    1                             core clock, 1.0 GHz or 1.101 GHz by grade
 axi_clk             in    1                             AXI clock, clk divided by 2, same origin
 rst_n               in    1      async                  core reset, active low
 axi_rst_n           in    1      async                  AXI domain reset, active low
@@ -57,6 +57,22 @@ belong to partition ``u_partP`` and bits 64 to 69 to the top-level chains. A sca
 timed against the shift clock of its chain, which is shift_clk0 for the top-level chains
 and shift_clk q for the partitions of column q. Until scan insertion, ``scan_out`` is low
 and ``scan_in`` is not read.
+
+The budgets are the same in both speed grades. In the 1.1 GHz grade of release 2.0, clk has
+a period of 0.908 ns in func, capture and mbist and of 1.0 ns in shift, and axi_clk has a
+period of 1.816 ns (Detector Cluster Specification, section 15.1). A budget is the external
+delay in nanoseconds, so the chip's side of a port path keeps its time and the block's side
+loses the slack of its clock, as listed below.
+
+==================================  =========  ================================================
+Ports                               Clock      Time lost inside the block in the 1.1 GHz grade
+==================================  =========  ================================================
+in_valid, in_ready, in_data         clk        92 ps
+out_valid, out_ready, out_llr       clk        92 ps
+s_axi_*                             axi_clk    184 ps
+tap_tms, tap_tdi, tap_tdo           tck        none
+scan_in, scan_out                   shift      none, because clk runs at 1.0 GHz in shift
+==================================  =========  ================================================
 
 2 Partition ports
 =================
@@ -165,9 +181,55 @@ write therefore does not meet a pending commit inside the partition.
 ``mbist_run`` selects the BIST multiplexers. The March starts when ``mbist_run`` rises and
 stops and clears when it falls. ``mbist_done`` rises 2566 cycles after ``mbist_run`` rises
 at the port. ``mbist_done`` and ``mbist_fail`` are levels that hold until ``mbist_run``
-falls. While ``mbist_run`` is high, functional macro requests are ignored and no
-``llr_valid`` is sent. rst_n must be pulsed before traffic resumes. All of this holds in
-releases 1.0 and 1.1.
+falls. While ``mbist_run`` is high, functional macro requests are ignored. rst_n must be
+pulsed before traffic resumes. All of this section holds in releases 1.0 and 1.1.
+
+Partition edges are counted at the partition's port, where edge 1 is the first rising clk
+edge that samples ``mbist_run`` high, or low for its fall. The partition issues no output
+RAM read from edge 1 on, but a word whose read was issued before edge 1 still leaves.
+``llr_valid`` can therefore be high after edges 1 to 4, and is low after edge 5 and every
+later edge while ``mbist_run`` stays high. These words are words of the stream and use the
+credits of section 4.2. When ``mbist_run`` falls, the read-out resumes from the output RAM,
+which the March has overwritten. From edge 5 after the fall the partition sends such words
+while it holds credits, until rst_n. Their content is not defined.
+
+At the cluster the collector closes the egress before the partitions see ``mbist_run``, so
+that neither kind of word reaches ``out_valid`` or ``out_llr``. From then until rst_n the
+collector takes no word from its buffers and returns no credit, so each partition sends at
+most ``LLR_CREDITS`` (12) words after the fall. Cluster edges are rising clk edges counted
+from the rising tck edge of Update-DR that writes MBIST_CTRL = 1 (section 6). The table
+below gives what the partition sends and what the cluster's egress shows in each interval
+of a BIST run started during traffic, with the intervals in partition edges.
+
+===========================  ===================================  ========================================
+Interval                     Partition, ``llr_valid``             Cluster, ``out_valid`` and ``out_llr``
+===========================  ===================================  ========================================
+Update-DR to the rise        words of the stream                  words of the stream (section 3.2), with
+                                                                  ``out_valid`` low after cluster edge 16
+                                                                  at the latest and after partition edge 1
+Edges 1 to 4 after the rise  words of the stream whose read was   ``out_valid`` low, and these words are
+                             issued before edge 1                 held in the collector
+Edge 5 to the fall           low                                  ``out_valid`` low, and ``out_llr`` holds
+                                                                  the last word offered
+Fall to rst_n                words read from the overwritten      ``out_valid`` low, ``out_llr`` unchanged,
+                             output RAM, from edge 5 after the    and these words are held in the
+                             fall, while credits last             collector
+After rst_n                  words of the new stream              ``out_valid`` low until word 0 of the new
+                                                                  stream, and no word held before rst_n
+                                                                  leaves
+===========================  ===================================  ========================================
+
+The bounds of 4 partition edges and 16 cluster edges are those that the testbenches assert.
+The check run bist_egress of ``make check-bist-egress``, with the settings of release 1.1
+that ``make signoff`` gives it, simulates the cluster RTL with five BIST runs started during
+traffic and ``out_ready`` low in 20% of the cycles. It compares every word at ``out_llr``
+and every stream word at the partitions' ports with the model's zero-tap case, and fails
+where a row of the table does not hold. It measured the last ``llr_valid`` after partition
+edge 4, ``out_valid`` low after cluster edge 5, on which ``mbist_run`` rises at the
+partitions' ports, and up to 12 words from one partition after the fall, none of which
+reached ``out_llr``. The RTL of release 1.0 gives the same figures. The check fails on an
+RTL copy that reads the output RAM during the BIST and on one that reopens the egress when
+the run ends, as ``make check-bist-egress-faults`` shows.
 
 In release 1.0 ``mbist_fail`` rises on a miscompare of any read data that a wrapper
 returns while ``mbist_run`` is high. A functional read issued in the three cycles before
@@ -439,5 +501,7 @@ synchronized with two flops and acts only through the clock generator. A change 
    domain. The gates then stay closed until ``scan_en`` rises again.
 
 A shift cycle therefore lasts 4 ns with the pairs 1 ns apart, and all pairs get the same
-number of shift pulses. The first shift pulse of pair 0 comes at least 16 clk cycles after
-the synchronized ``scan_en`` rises, and scan data must be stable from then on.
+number of shift pulses. In the 1.1 GHz grade this needs clk at 1.0 GHz while the block
+shifts, as the Detector Cluster Integration Notes, section 2, state. The first shift pulse
+of pair 0 comes at least 16 clk cycles after the synchronized ``scan_en`` rises, and scan
+data must be stable from then on.

@@ -527,6 +527,9 @@ tck                          port, asynchronous to both              20 ns      
 shift_clk0 to shift_clk3     clk through the pair clock gates        4.0 ns     shift mode only
 ===========================  ======================================  =========  ========================
 
+In the 1.1 GHz grade of release 2.0, clk and axi_clk have periods of 0.908 ns and 1.816 ns
+outside shift (section 15.1).
+
 The tap transfer from the register file into the clk domain needs no synchronizer, because
 axi_clk is timed synchronously with clk. The coefficient bus is registered on clk in the
 spine before it fans out. Partition pair q is column q of the floorplan, with
@@ -718,6 +721,8 @@ miss reads of words 61 to 63 of the 64x28 macros.
 
 Release 1.1 keeps the partition's ports, pins and outline, the clocks, the March algorithm
 and the run lengths of release 1.0, at the partition and at the cluster (section 13).
+Release 2.0 has the comparator of release 1.1 at a faster clk, with the count through the
+TAP of section 15.8.
 
 10.3 Scan
 ---------
@@ -873,7 +878,8 @@ access. The functional load formed in this way must not be below the load at the
 activity of the whole dump, at either level, and the IR check fails otherwise.
 
 In shift each phase clocks one column of partitions, with the top level on phase 0, and
-the shift load is spread over the four clk edges of each 4 ns period.
+the shift load is spread over the four clk edges of each 4 ns period. The 1.1 GHz grade
+splits the limit again (section 15.5).
 
 13 Sizes and margins
 ====================
@@ -1064,3 +1070,291 @@ setup and hold slack, sign-off               +46.4 ps,    +46.4 ps,
                                              +15.5 ps     +15.5 ps
 flops of the BIST controller's chain         678          681
 ===========================================  ===========  ===========
+
+15 1.1 GHz speed grade
+======================
+
+Release 2.0 adds a second product of the same design, a speed grade whose functional clock
+runs at 1.1 GHz. It has the RTL of release 1.1, with every unit and macro at the same size
+(``CANCEL_PAIRS`` = 12), and the outline, pins, pin order, bumps, macro placement and
+partition placement of release 1.1, so that it takes the place of the 1.0 GHz grade in the
+chip. Only the clock periods and the cell mix differ. The 1.0 GHz grade stays at release
+1.1, and both grades are built and signed off from one checkout.
+
+15.1 Clocks
+-----------
+
+The clocks of the two grades are listed below.
+
+==========================  ====================  =============  ======================
+Clock                       Modes                 1.0 GHz grade  1.1 GHz grade
+==========================  ====================  =============  ======================
+clk                         func, capture, mbist  1.000 ns       0.908 ns (1.101 GHz)
+axi_clk, clk divided by 2   func, capture, mbist  2.000 ns       1.816 ns (550.7 MHz)
+clk                         shift                 1.000 ns       1.000 ns
+shift_clk0 to shift_clk3    shift                 4.000 ns       4.000 ns
+tck, asynchronous           all                   20 ns          20 ns
+==========================  ====================  =============  ======================
+
+The period is 0.908 ns and not 0.909 ns because the simulators count in whole picoseconds.
+The half period of a 0.909 ns clock, 454.5 ps, is rounded, and the testbench's clk then
+drifts against its axi_clk. At 0.908 ns the half periods of clk and axi_clk are 454 ps and
+908 ps.
+
+The chip supplies clk at 1.0 GHz in scan shift, so the four shift clocks run at 250 MHz,
+1 ns apart, and shift stays inside the package's droop budget as in release 1.0. The shift
+constraints, the shift budgets and the scan shift simulation are those of release 1.0.
+Capture is timed at 0.908 ns, which also covers a capture at 1.0 GHz. The chip's AXI side
+runs at 550.7 MHz. These are integration conditions of the grade, and the Detector Cluster
+Integration Notes, section 2, give them in full. The uncertainties of 30 ps for setup and
+10 ps for hold, the 5% OCV, the corners, the modes and all clock, mode, level and port
+names are those of release 1.0.
+
+15.2 Timing budget
+------------------
+
+The logic time per clk cycle at the slow corner, the period less 30 ps of setup uncertainty
+and derated by 5% OCV, falls from (1000 - 30) / 1.05 = 924 ps to (908 - 30) / 1.05 = 836 ps.
+It bounds the ACS loops and the canceller sum. A path keeps its logic and its clock tree and
+loses slack by the clocks at its ends, as listed below.
+
+=================================  ==========  ================================================
+Path                               Slack lost  Reason
+=================================  ==========  ================================================
+clk to clk                         92 ps       one clk period shorter
+between clk and axi_clk            92 ps       each axi_clk edge is a clk edge, so the check
+                                               spans one clk period
+axi_clk to axi_clk                 184 ps      one axi_clk period shorter
+between tck and clk                92 ps       the bound of one clk period (section 15.4)
+tck to tck                         none        tck stays at 20 ns
+shift clocks, clk in shift         none        clk runs at 1.0 ns in shift
+=================================  ==========  ================================================
+
+The known long paths are the forward RAM's read data (218 ps access) into the LLR unit, the
+ACS one-cycle loops, the canceller sum, the ingress ``in_valid`` fan-out and the AXI-to-core
+commit. The worst setup paths of release 1.1 and the slack that each loses in the grade are
+listed below.
+
+============================================================  ===========  ==========  ====
+Worst setup path, slow corner                                 Release 1.1  Slack lost  Run
+============================================================  ===========  ==========  ====
+partition, sign-off                                           +46.4 ps     92 ps       SP4
+cluster with the partitions' timing views                     +46.0 ps     92 ps       SC6
+flat, ``commit_waiting`` (axi_clk) to ``core_start`` (clk)    +33.6 ps     92 ps       SF2
+flat, ``in_valid`` into the ingress skid buffer               +54.4 ps     92 ps       SF2
+============================================================  ===========  ==========  ====
+
+The flat figures are those of the flat timing in run SF2. A path through a port of the
+partition shares its loss with the cluster's side of the port (section 15.3), so the
+partition's side of it loses 49 ps.
+
+15.3 Port budgets
+-----------------
+
+The cluster's port budgets are the chip's external delays and stay in nanoseconds: 0.4 ns
+at the ingress, 0.5 ns at the egress, 1.0 ns each way at the AXI ports, 8 ns at the TAP and
+1.8 ns at the scan ports (section 11). A port path therefore loses the slack of its clock,
+92 ps at the ingress and egress and 184 ps at the AXI ports, and the TAP and scan ports lose
+none.
+
+A functional path through a port of the partition runs from a register of the cluster to one
+of the partition, or back, in one clk period. The setup uncertainty leaves 970 ps of it at
+1.0 ns and 878 ps at 0.908 ns. The partition's constraints give the cluster's side of this
+window as the input and output delay of each functional port, and the partition's own
+paths to and from the port must fit in the rest. At 1.0 ns the cluster's side is 450 ps and
+the partition's 520 ps. The grade keeps the same share of 450 to 520, which gives 407 ps
+and 471 ps. The partition's constraints compute the split from the period
+(constraints/ftnd_part/grade.sdc). In shift the budgets count from the partition's shift
+clock and do not change. The budgets of the partition's ports are listed below.
+
+===============================================  =========  =============  =============
+Budget                                           Clock      1.0 GHz grade  1.1 GHz grade
+===============================================  =========  =============  =============
+window left by the setup uncertainty             clk        970 ps         878 ps
+cluster's side, func, capture and mbist          clk        450 ps         407 ps
+partition's side, func, capture and mbist        clk        520 ps         471 ps
+cluster's side of the functional ports, shift    shift_clk  3,450 ps       3,450 ps
+cluster's side of the scan ports, shift          shift_clk  2,000 ps       2,000 ps
+===============================================  =========  =============  =============
+
+15.4 Constraint figures
+-----------------------
+
+Every constraint figure that was derived from the 1.0 ns period is derived from the grade's
+period, so that its written reason stays true. The constraints of both levels take the
+period in picoseconds from their grade files (constraints/ftnd_part/grade.sdc and
+constraints/ftnd_cluster/grade.sdc), which read it from the variable FTND_CLK_PERIOD and
+use 1000 when it is not set. Shift sets clk to 1000 ps in both grades. The figures are
+listed below.
+
+========================================================  ========  ========  ===========================
+Constraint                                                1.0 GHz   1.1 GHz   Reason
+========================================================  ========  ========  ===========================
+clk period, func, capture and mbist                       1000 ps   908 ps    the grade's clock
+axi_clk period                                            2000 ps   1816 ps   clk divided by 2
+maximum delay from rst_n, axi_rst_n, scan_en, test_mode   1000 ps   908 ps    one clk period into a
+                                                                              two-flop synchronizer
+maximum delay between tck and clk, both ways              1000 ps   908 ps    one clk period into the
+                                                                              synchronizers of the BIST
+                                                                              request and of done
+partition ports, cluster's side                           450 ps    407 ps    section 15.3
+clk period, shift                                         1000 ps   1000 ps   clk at 1.0 GHz in shift
+maximum delay from tap_trst_n                             20000 ps  20000 ps  one tck period
+========================================================  ========  ========  ===========================
+
+15.5 Power and IR drop
+----------------------
+
+Dynamic power scales with the clock, by about 10%. Scaled from the sign-off of release 1.1
+(runs SP4 and SC6), the partition's IR drop of 0.284% becomes about 0.313%, over its share of
+0.3%, and the cluster grid's 1.77% becomes about 1.95%, under its 2.1%. For this grade the
+2.4% at the load (3% at 1.25 times the load) is therefore split again as below, which leaves
+each level about 5% of margin.
+
+===================================  ==========  ===================  ================
+Share in the 1.1 GHz grade           At load     At 1.25 times load   Scaled from 1.1
+===================================  ==========  ===================  ================
+partition grid, M6 pins to cells     0.33%       0.4125%              0.313%
+cluster grid, bumps to M6 pins       2.07%       2.5875%              1.95%
+total                                2.4%        3.0%
+===================================  ==========  ===================  ================
+
+The sum of both levels at 1.25 times the larger load, 1.075% in release 1.1 (run SF2), is
+expected at about 1.2%. The shift load does not change, because shift runs at 250 MHz in
+both grades.
+
+15.6 Area
+---------
+
+The grade keeps the outline of release 1.1 and has almost no area to spend. The routed
+partition of release 1.1 holds 5,922.3 um2 of cells, tap cells and macros in a core of
+10,619.8 um2, which is 55.8% against the upper bound of 56.0% of the utilization target
+(53 +- 3%, targets check of run SF2). That leaves 24.8 um2, about 25 um2, per partition.
+
+A synthesis trial of the partition at 0.908 ns gave the figures below against the synthesis
+at 1.0 ns (section 11). The trial needs 66 um2 more before scan insertion, placement and a
+larger hold repair, which is more than twice the room left. The grade is therefore closed as
+an ECO of release 1.1's routed databases and not by a new synthesis.
+
+=========================================  ============  ============
+Synthesis of the partition, slow corner    1.0 ns        0.908 ns
+=========================================  ============  ============
+cells                                      23,515        24,248
+cell area with the macros                  5,144.6 um2   5,210.8 um2
+=========================================  ============  ============
+
+15.7 Closure
+------------
+
+The RTL is frozen and shared with the 1.0 GHz grade, so speed comes from the cell mix and
+the layout alone, in the order below.
+
+1. SLVT cells are swapped onto the cells of failing paths. An SLVT cell has the footprint of
+   the cell that it replaces, so the swap takes no area and keeps the placement and the
+   routing. At most 10% of the cells at each level are planned as SLVT, against the limit
+   of 25%.
+2. Cells are sized and buffers are added within the area left (section 15.6).
+3. Cells are moved only where a wire is the cause, such as the ingress skid buffer at the
+   west pins.
+
+Hold is repaired with the margins of release 1.0, which are 10 ps in the flow and 15 ps at
+an ECO stage, so the grade's stages use 15 ps. The scan chains and their descriptions stay
+those of release 1.1, because the ECO neither adds nor restitches scan flops, and the
+project's own check compares the grade's chains with those of release 1.1. The figures on
+which the closure is judged are listed below with their limits, the plan and the figures of
+release 1.1. The grade's own figures are those of its sign-off runs at both levels and of
+the targets check on its final netlists.
+
+=====================================  ================  ===============  =======================
+Figure                                 Limit             Plan             Release 1.1
+=====================================  ================  ===============  =======================
+setup slack, every mode, SS, 5% OCV    met               met at 0.908 ns  +46.4 ps, +46.0 ps
+hold slack, every mode, FF, 5% OCV     met               margin 15 ps     +15.5 ps, +14.3 ps
+SLVT share of the cells, each level    at most 25%       at most 10%      0%
+partition utilization, routed          53 +- 3%          at most 56.0%    55.8%
+hold buffers, share of the cell area   under 10%         under 10%        3.46%, 6.68%, 3.72%
+=====================================  ================  ===============  =======================
+
+The slack of release 1.1 is that of its sign-off runs SP4 (partition) and SC6 (cluster).
+The SLVT share, the utilization and the hold buffers (partition, top level and cluster) are
+those of the targets check of run SF2.
+
+15.8 Throughput and memory BIST
+-------------------------------
+
+The cycle figures do not change (section 5.5). The partition's sustained run takes 664
+cycles per 256 retired symbols, and the cluster retires 2,844 LLRs per 1000 cycles, so a
+cluster at 1.101 GHz sustains 3.13 GS/s against the 2.67 GS/s that each of the twelve
+clusters of a rail must carry.
+
+The March takes 2,566 clk cycles at the partition in both grades. The count of the cluster
+testbench's mbist run (figure ``mbist_cycles``, section 13) runs from the Update-DR of
+MBIST_CTRL to the Capture-DR that first shows done, and it depends on the ratio of the 20 ns
+tck to clk. At 0.908 ns done reaches the BIST sequencer 2,573 or 2,574 clk cycles, about
+2,337 ns, after the Update-DR, passes the two-flop synchronizer on tck and is first seen by
+the status capture 2,941 clk cycles after the Update-DR, against 2,670 at 1.0 ns.
+
+The testbench of release 1.1 asserts 2,670 cycles. For this grade a bench patch of its own,
+grade/bench_1100.patch, which make applies to the grade's copy after the patches of release
+1.1, replaces that one assertion with a figure derived from the specified latencies: the
+request synchronizer and the path to the partitions, the March of 2,566 cycles, the return
+to the sequencer, the two-flop synchronizer of done on tck and the status polls that follow.
+It gives 2,941 cycles at 0.908 ns and 2,670 at 1.0 ns. Nothing else in the testbenches
+changes. A fault entry of the cluster's grade configuration stops the March after its fifth
+element in the grade's copy, so that done is read one poll early, and the cluster's mbist
+run must then fail on the derived count.
+
+15.9 Flow and sign-off
+----------------------
+
+The grade is built in a folder of its own, build/g1100, by the flow scripts of release 1.1
+with the grade's period, and its ECO stages start from the routed databases of release 1.1
+at both levels (12_eco1, section 14.2). The stages are listed below. Their rules are in
+flow/grade_source.mk and flow/grade.mk, and ``make grade1100`` runs them. Results stand in
+build/g1100/ftnd_part/ and build/g1100/ftnd_cluster/ unless another folder is given.
+
+=====================  ================  ==============================  ============================
+Stage                  Target            Script                          Result
+=====================  ================  ==============================  ============================
+patched copy           grade-source      flow/eco_design.py              build/g1100/src with the
+                                                                         patches of release 1.1 and
+                                                                         grade/bench_1100.patch, and
+                                                                         build/g1100/designs/\*.json
+                                                                         with the grade's clocks
+partition repair       grade-part        flow/grade_repair.tcl           13_final (database, DEF,
+                                                                         netlist, SPEF)
+partition views        grade-part-views  flow/part/views.tcl             views/ with the LEF and the
+                                                                         Liberty of each corner
+partition GDS          grade-part-gds    flow/gds.py                     ftnd_part_1100.gds
+cluster repair         grade-top         flow/grade_repair.tcl           13_1_repair
+cluster hold in shift  grade-top         flow/top/eco.tcl                13_final
+cluster views and GDS  grade-top-views,  flow/top/views.tcl,             views/ and
+                       grade-top-gds     flow/gds.py                     ftnd_cluster_1100.gds
+sign-off               signoff-1100      signoff/ftnd_part_1100.toml,    build/signoff/ftnd_part_1100
+                                         signoff/ftnd_cluster_1100.toml  and ftnd_cluster_1100
+=====================  ================  ==============================  ============================
+
+The repair stages read the SLVT cells beside the LVT and RVT cells of release 1.1 and work
+on extracted wires with a setup margin of 5 ps and the ECO's hold margin of 15 ps. The
+cluster's repair takes the grade's partition views, and the cluster's hold in shift is then
+repaired as in release 1.0's ECO. The partition's abstract may differ from that of release
+1.1 only by the obstructions of the SLVT layers, which cover the outline as those of the
+other threshold voltages do, and the views stage stops otherwise.
+
+Each level has a sign-off configuration of the grade, signoff/ftnd_part_1100.toml and
+signoff/ftnd_cluster_1100.toml, which includes the locked limits of the same name. These
+are the limits of release 1.0 with the functional periods of section 15.1, clk at 1.0 ns in
+shift and the IR shares of section 15.5. The configurations have the modes of release 1.0,
+and each mode reads its constraints with the grade's period, as in section 15.4. Their goals
+are the run lengths of 2,566 cycles at the partition and 2,941 at the cluster and the
+throughput of the limits.
+
+``make signoff`` builds and signs off both grades. After the 1.0 GHz grade of section 14.2
+it runs the grade's stages, the project's own checks on the grade's final netlists and the
+whole sign-off of both grade configurations. ``make signoff-1100`` builds and signs off the
+grade alone. The own checks are those of release 1.1, run on the grade with the settings
+GRADE1100_CHECK_SETTINGS in checks/checks.mk: the scan shift simulation through all 70
+chains with 13 handovers and clk at 1.0 ns in shift, the four-state simulation after reset,
+the flat BIST of all 48 macros, flat timing and skew in every mode, the IR sum at the
+grade's pass-2 load, and the targets check (SLVT share at most 25%, hold buffers, chains,
+utilization and keep-out).

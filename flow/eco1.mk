@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: eco-source eco-synth eco-part eco-views eco-gds eco-top eco-frozen eco1 \
-        signoff-eco-part signoff-eco-top
+        signoff-eco-part signoff-eco-top eco-layout-fault
 
 ECO1             := build/eco1
 ECO1_SRC         := $(ECO1)/src
@@ -179,6 +179,10 @@ ECO1_TOP_FINAL   := $(TOP)/12_eco1
 ECO1_TOP_GDS     := $(TOP)/ftnd_cluster_eco1.gds
 ECO1_TOP_VIEWS   := $(TOP)/views_eco1
 
+# The DEF written from the 1.1 database must equal the 1.0 DEF byte for
+# byte. $(1) 1.0 DEF, $(2) DEF held to it
+eco1_same_layout  = cmp -s $(1) $(2) || { echo "the 1.1 cluster layout differs from 1.0's"; false; }
+
 $(ECO1_TOP_FINAL).odb: $(TOP_FINAL).odb $(ECO1_PART_VIEWS)/ftnd_part_slow.lib flow/platform.tcl \
                        flow/top/eco1_database.tcl
 	@echo "database    ftnd_cluster 1.1"
@@ -188,9 +192,25 @@ $(ECO1_TOP_FINAL).odb: $(TOP_FINAL).odb $(ECO1_PART_VIEWS)/ftnd_part_slow.lib fl
 	  LIBS="$(SLOW_LIBS)" MACRO_LIBS=$(ECO1_PART_VIEWS)/ftnd_part_slow.lib \
 	  IN_DB=$(TOP_FINAL).odb OUT_DB=$@ OUT_DEF=$(ECO1_TOP_FINAL).def OUT_NETLIST=$(ECO1_TOP_FINAL).v \
 	  $(call top_backend_stage,flow/top/eco1_database.tcl,$(ECO1_TOP_FINAL).log,$(TOP_BACKEND_THREADS))
-	@cmp -s $(TOP_FINAL).def $(ECO1_TOP_FINAL).def \
-	  || { echo "the 1.1 cluster layout differs from 1.0's"; rm -f $@; exit 1; }
+	@$(call eco1_same_layout,$(TOP_FINAL).def,$(ECO1_TOP_FINAL).def) || { rm -f $@; exit 1; }
 	@cp $(TOP_FINAL).spef $(ECO1_TOP_FINAL).spef
+
+# A copy of the 1.0 DEF with one instance moved by a site must stop the
+# same comparison with its message.
+ECO1_FAULTS      := $(ECO1)/faults
+ECO1_MOVED_DEF   := $(ECO1_FAULTS)/ftnd_cluster_moved.def
+
+$(ECO1_MOVED_DEF): $(TOP_FINAL).def checks/make_faults.py
+	@mkdir -p $(@D)
+	@python3 checks/make_faults.py move-instance $< $@
+
+eco-layout-fault: $(TOP_FINAL).def $(ECO1_MOVED_DEF)
+	@echo "fault       cluster layout with one instance moved"
+	@{ $(call eco1_same_layout,$(TOP_FINAL).def,$(ECO1_MOVED_DEF)); } > $(ECO1_FAULTS)/layout.log 2>&1; \
+	  status=$$?; cat $(ECO1_FAULTS)/layout.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "layout differs from 1.0's" $(ECO1_FAULTS)/layout.log; then \
+	    echo "fault       cluster layout was not found, see $(ECO1_FAULTS)/layout.log"; exit 1; \
+	  fi
 
 $(ECO1_TOP_GDS): $(ECO1_TOP_FINAL).odb $(ECO1_PART_GDS) flow/gds.py
 	@echo "gds         ftnd_cluster 1.1"

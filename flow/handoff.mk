@@ -15,8 +15,16 @@ HANDOFF_THREADS      := 4
 # the ECO's partition views. The cluster's 1.1 database is that layout read
 # again with those views (12_eco1, the same DEF as 11_eco), which its
 # sign-off hashed, so the flat checks may take either. RELEASE=1.0 hands off
-# release 1.0 as it was signed off.
+# release 1.0 as it was signed off. RELEASE=2.0 hands off the 1.1 GHz grade
+# from its own build and sign-off runs, never from those of release 1.1.
 RELEASE              ?= 1.1
+
+# Releases 1.0 and 1.1 run at the constraints' own 1000 ps on LVT and RVT
+# cells, and their manifests name no grade.
+HANDOFF_FLAT          = $(FLAT)
+HANDOFF_PERIOD       :=
+HANDOFF_VT_TAGS      :=
+HANDOFF_GRADE        :=
 
 ifeq ($(RELEASE),1.0)
 HANDOFF              := build/handoff
@@ -52,26 +60,90 @@ HANDOFF_TOP_VIEWS    := $(TOP)/views_eco1
 HANDOFF_PART_SDC_DIR := $(PART)/handoff_eco1
 HANDOFF_TOP_SDC_DIR  := $(TOP)/handoff_eco1
 HANDOFF_SCAN_DIR     := build/scan_eco1
+HANDOFF_CHECKS        = $(ECO1_CHECK_SETTINGS)
 HANDOFF_FLAT_PART    := $(FLAT)/levels/ftnd_part-12_eco1
 HANDOFF_FLAT_TOP     := $(FLAT)/levels/ftnd_cluster-11_eco
 HANDOFF_FLAT_STAGES  := 11_eco-12_eco1
 HANDOFF_FAULTS       := $(FAULTS)/handoff_eco1
+else ifeq ($(RELEASE),2.0)
+HANDOFF              := build/handoff_1100
+HANDOFF_PART_REPORT  ?= build/signoff/ftnd_part_1100/report.json
+HANDOFF_TOP_REPORT   ?= build/signoff/ftnd_cluster_1100/report.json
+HANDOFF_PART_RUN     := ftnd_part_1100
+HANDOFF_TOP_RUN      := ftnd_cluster_1100
+HANDOFF_PART_STAGE   := build/g1100/ftnd_part/13_final
+HANDOFF_TOP_STAGE    := build/g1100/ftnd_cluster/13_final
+HANDOFF_PART_GDS     := build/g1100/ftnd_part/ftnd_part_1100.gds
+HANDOFF_TOP_GDS      := build/g1100/ftnd_cluster/ftnd_cluster_1100.gds
+HANDOFF_PART_VIEWS   := build/g1100/ftnd_part/views
+HANDOFF_TOP_VIEWS    := build/g1100/ftnd_cluster/views
+HANDOFF_PART_SDC_DIR := build/g1100/ftnd_part/handoff
+HANDOFF_TOP_SDC_DIR  := build/g1100/ftnd_cluster/handoff
+HANDOFF_SCAN_DIR     := build/scan_1100
+# Only the settings that the scan descriptions read. The checks' VT_TAGS
+# would change the stamps of release 1.0's stages, on which the grade's
+# final databases depend, and start the layout again.
+HANDOFF_CHECKS       := CHECK_PART_DIR=build/g1100/ftnd_part CHECK_TOP_DIR=build/g1100/ftnd_cluster \
+                        CHECK_PART_STAGE=13_final CHECK_TOP_STAGE=13_final \
+                        CHECK_PART_LEF=build/g1100/ftnd_part/views/ftnd_part.lef
+HANDOFF_FLAT         := build/flat_1100
+HANDOFF_FLAT_PART    := $(HANDOFF_FLAT)/levels/ftnd_part-13_final
+HANDOFF_FLAT_TOP     := $(HANDOFF_FLAT)/levels/ftnd_cluster-13_final
+HANDOFF_FLAT_STAGES  := 13_final-13_final
+HANDOFF_FAULTS       := $(FAULTS)/handoff_1100
+HANDOFF_PERIOD        = $(GRADE1100_PERIOD_PS)
+HANDOFF_VT_TAGS      := L R SL
+HANDOFF_GRADE        := 1.1 GHz
 else ifneq ($(filter handoff handoff-fault,$(MAKECMDGOALS)),)
-$(error RELEASE is $(RELEASE), and only releases 1.0 and 1.1 are handed off)
+$(error RELEASE is $(RELEASE), and only releases 1.0, 1.1 and 2.0 are handed off)
 endif
 
 HANDOFF_PART_LEF     := $(HANDOFF_PART_VIEWS)/ftnd_part.lef
 HANDOFF_TOP_LEF      := $(HANDOFF_TOP_VIEWS)/ftnd_cluster.lef
 
 # The IR figures and maps by the names that ir-sum writes
-HANDOFF_IR_REPORT     = $(FLAT)/ir-$(HANDOFF_FLAT_STAGES).txt
-handoff_ir_map        = $(FLAT)/ir-map-$(HANDOFF_FLAT_STAGES)-$(1).png
+HANDOFF_IR_REPORT     = $(HANDOFF_FLAT)/ir-$(HANDOFF_FLAT_STAGES).txt
+handoff_ir_map        = $(HANDOFF_FLAT)/ir-map-$(HANDOFF_FLAT_STAGES)-$(1).png
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The manifest of a grade names it, with its integration conditions as the
+# integration notes give them in sections 2 and 5.5.
+HANDOFF_GRADE_LINE    = $(HANDOFF_GRADE), under the integration conditions below (Integration \
+                        Notes, sections 2 and 5.5)
+HANDOFF_CONDITIONS   := shift function capture axi tap bist
+condition_shift      := clk at 1.0 GHz from the rise of scan_en until the internal scan enable \
+                        has switched back after its fall, on the 9th clk edge after the last \
+                        shift pulse, so that the shift clocks run at 250 MHz, 1 ns apart
+condition_function   := clk at up to 1.101 GHz (0.908 ns) in functional operation and memory BIST
+condition_capture    := capture pulses at up to 1.1 GHz, timed at 0.908 ns, with clk changed to \
+                        1.1 GHz only between the 9th and the 17th clk edge after the last shift \
+                        pulse, while all clock gates are closed
+condition_axi        := axi_clk at 550.7 MHz (1.816 ns), clk divided by 2, each rising edge on a \
+                        rising edge of clk
+condition_tap        := TAP unchanged, tck at most 50 MHz
+condition_bist       := memory BIST polled through the TAP shows done first 2,941 clk cycles of \
+                        0.908 ns after the Update-DR of MBIST_CTRL, with the TAP sequence unchanged
+
+# The clocks that the written constraints must give, in ps. Shift keeps
+# release 1.0's clk and shift clocks.
+HANDOFF_CLOCKS        = $(foreach mode,func capture mbist,ftnd_part_$(mode).sdc:clk=$(HANDOFF_PERIOD) \
+                          ftnd_cluster_$(mode).sdc:clk=$(HANDOFF_PERIOD) \
+                          ftnd_cluster_$(mode).sdc:axi_clk=$(shell expr 2 \* $(HANDOFF_PERIOD))) \
+                        ftnd_part_shift.sdc:shift_clk=4000 ftnd_cluster_shift.sdc:clk=1000
+
+# $(1) level
+handoff_grade         = $(if $(HANDOFF_GRADE), --grade "$(HANDOFF_GRADE_LINE)" \
+                          $(foreach condition,$(HANDOFF_CONDITIONS),--condition "$(condition_$(condition))") \
+                          --variable FTND_CLK_PERIOD=$(HANDOFF_PERIOD) \
+                          $(addprefix --clock ,$(filter $(1)_%,$(HANDOFF_CLOCKS))))
 
 # ----------------------------------------------------------------------------
 # Scan descriptions
 # ----------------------------------------------------------------------------
-# Release 1.1 takes the descriptions that the checks write with their 1.1
-# settings, in a make of its own.
+# Releases 1.1 and 2.0 take the descriptions that the checks write with
+# their own settings, in a make of its own.
 ifeq ($(RELEASE),1.0)
 HANDOFF_SCAN         := scan-description $(HANDOFF_SCAN_DIR)/ftnd_part.scan \
                        $(HANDOFF_SCAN_DIR)/ftnd_cluster.scan
@@ -80,7 +152,7 @@ HANDOFF_SCAN         := handoff-scan
 endif
 
 handoff-scan:
-	@$(MAKE) --no-print-directory scan-description $(filter-out SCAN_DIR=%,$(ECO1_CHECK_SETTINGS)) \
+	@$(MAKE) --no-print-directory scan-description $(filter-out SCAN_DIR=%,$(HANDOFF_CHECKS)) \
 	  SCAN_DIR=$(HANDOFF_SCAN_DIR)
 
 # ----------------------------------------------------------------------------
@@ -106,6 +178,13 @@ HANDOFF_TOP_SDC      := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP_SDC_DIR)/f
 
 $(HANDOFF_PART_SDC) $(HANDOFF_TOP_SDC): private THREADS = $(HANDOFF_THREADS)
 
+# A grade reads its clk period from the environment, and its databases hold
+# SLVT cells, which the timer must have views of.
+handoff_clock         = $(if $(HANDOFF_PERIOD),FTND_CLK_PERIOD=$(HANDOFF_PERIOD) )
+ifneq ($(HANDOFF_VT_TAGS),)
+$(HANDOFF_PART_SDC) $(HANDOFF_TOP_SDC): private VT_TAGS := $(HANDOFF_VT_TAGS)
+endif
+
 $(HANDOFF_PART_SDC_DIR)/write_sdc.tcl $(HANDOFF_TOP_SDC_DIR)/write_sdc.tcl: flow/handoff.mk
 	@$(shell mkdir -p $(@D))$(file >$@,$(handoff_sdc_script))
 
@@ -114,17 +193,19 @@ $(HANDOFF_PART_SDC_DIR)/write_sdc.tcl $(HANDOFF_TOP_SDC_DIR)/write_sdc.tcl: flow
 # layout from here. The cluster is timed with the partition views of its
 # release.
 $(HANDOFF_PART_SDC_DIR)/ftnd_part_%.sdc: $(HANDOFF_PART_STAGE).spef constraints/ftnd_part/%.sdc \
-                                         constraints/ftnd_part/common.sdc $(HANDOFF_PART_SDC_DIR)/write_sdc.tcl
+                                         constraints/ftnd_part/common.sdc constraints/ftnd_part/grade.sdc \
+                                         $(HANDOFF_PART_SDC_DIR)/write_sdc.tcl
 	@echo "sdc         ftnd_part $*"
-	@$(part_views) IN_DB=$(HANDOFF_PART_STAGE).odb IN_SPEF=$(HANDOFF_PART_STAGE).spef \
+	@$(handoff_clock)$(part_views) IN_DB=$(HANDOFF_PART_STAGE).odb IN_SPEF=$(HANDOFF_PART_STAGE).spef \
 	  SDC_FILE=constraints/ftnd_part/$*.sdc OUT_SDC=$@ \
 	  $(call layout_stage,$(HANDOFF_PART_SDC_DIR)/write_sdc.tcl,$(HANDOFF_PART_SDC_DIR)/$*.log)
 	@grep -q "^create_clock" $@ || { echo "$@ has no clock"; rm -f $@; exit 1; }
 
 $(HANDOFF_TOP_SDC_DIR)/ftnd_cluster_%.sdc: $(HANDOFF_TOP_STAGE).spef constraints/ftnd_cluster/%.sdc \
-                                           constraints/ftnd_cluster/common.sdc $(HANDOFF_TOP_SDC_DIR)/write_sdc.tcl
+                                           constraints/ftnd_cluster/common.sdc constraints/ftnd_cluster/grade.sdc \
+                                           $(HANDOFF_TOP_SDC_DIR)/write_sdc.tcl
 	@echo "sdc         ftnd_cluster $*"
-	@TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(HANDOFF_PART_VIEWS)/ftnd_part.lef" \
+	@$(handoff_clock)TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(HANDOFF_PART_VIEWS)/ftnd_part.lef" \
 	  LIBS="$(SLOW_LIBS)" MACRO_LIBS=$(HANDOFF_PART_VIEWS)/ftnd_part_slow.lib \
 	  IN_DB=$(HANDOFF_TOP_STAGE).odb IN_SPEF=$(HANDOFF_TOP_STAGE).spef \
 	  SDC_FILE=constraints/ftnd_cluster/$*.sdc OUT_SDC=$@ \
@@ -136,13 +217,17 @@ $(HANDOFF_TOP_SDC_DIR)/ftnd_cluster_%.sdc: $(HANDOFF_TOP_STAGE).spef constraints
 # ----------------------------------------------------------------------------
 # The written-back SDC loses the comments, so the constraint files go along
 # as written, under their own paths, for the reasons of the exceptions.
-HANDOFF_SOURCES      := common $(HANDOFF_MODES)
+HANDOFF_SOURCES      := common grade $(HANDOFF_MODES)
+
+# Where the written mode constraints are taken from
+HANDOFF_PART_TIMING  := $(HANDOFF_PART_SDC_DIR)
+HANDOFF_TOP_TIMING   := $(HANDOFF_TOP_SDC_DIR)
 
 # $(1) level, $(2) PART or TOP, which picks the level's settings above
 handoff_files         = $(1).gds=$(HANDOFF_$(2)_GDS) $(1).lef=$(HANDOFF_$(2)_LEF) \
                        $(foreach kind,def v spef,$(1).$(kind)=$(HANDOFF_$(2)_STAGE).$(kind)) \
                        $(foreach corner,slow typical fast,$(1)_$(corner).lib=$(HANDOFF_$(2)_VIEWS)/$(1)_$(corner).lib) \
-                       $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc=$(HANDOFF_$(2)_SDC_DIR)/$(1)_$(mode).sdc) \
+                       $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc=$(HANDOFF_$(2)_TIMING)/$(1)_$(mode).sdc) \
                        $(foreach file,$(HANDOFF_SOURCES),constraints/$(1)/$(file).sdc=constraints/$(1)/$(file).sdc) \
                        $(1).scan=$(HANDOFF_SCAN_DIR)/$(1).scan integration.rst=doc/integration.rst \
                        $(1)_ir.txt=$(HANDOFF_IR_REPORT) $(1)_signoff.json=$(HANDOFF_$(2)_REPORT)
@@ -166,11 +251,11 @@ HANDOFF_SAME          = --same $(HANDOFF_FLAT_PART)/level.def=$(HANDOFF_PART_STA
 # to the cluster's, which hashed the partition's GDS and views.
 handoff: $(HANDOFF_SCAN) $(HANDOFF_PART_SDC) $(HANDOFF_TOP_SDC)
 	@$(PIN) python3 flow/handoff.py collect --name ftnd_part --report-name $(HANDOFF_PART_RUN) \
-	  --release $(RELEASE) --out $(HANDOFF)/ftnd_part \
+	  --release $(RELEASE)$(call handoff_grade,ftnd_part) --out $(HANDOFF)/ftnd_part \
 	  --report $(HANDOFF_PART_REPORT) --report $(HANDOFF_TOP_REPORT) $(HANDOFF_SAME) \
 	  --ir-report ftnd_part_ir.txt $(call handoff_roles,ftnd_part) $(HANDOFF_PART_FILES)
 	@$(PIN) python3 flow/handoff.py collect --name ftnd_cluster --report-name $(HANDOFF_TOP_RUN) \
-	  --release $(RELEASE) --out $(HANDOFF)/ftnd_cluster \
+	  --release $(RELEASE)$(call handoff_grade,ftnd_cluster) --out $(HANDOFF)/ftnd_cluster \
 	  --report $(HANDOFF_TOP_REPORT) $(HANDOFF_SAME) \
 	  --ir-report ftnd_cluster_ir.txt $(call handoff_roles,ftnd_cluster) $(HANDOFF_TOP_FILES)
 
@@ -178,9 +263,12 @@ handoff: $(HANDOFF_SCAN) $(HANDOFF_PART_SDC) $(HANDOFF_TOP_SDC)
 # Hand-off seen to fail
 # ----------------------------------------------------------------------------
 # Copies of the partition's report, one with the GDS hash changed and one
-# with its verdict OPEN, a report that is missing, and a copy of the
-# cluster's abstract with its keep-out obstructed below M8 must each stop
-# the hand-off of their level with their reason.
+# with its verdict OPEN, a report that is missing, a copy of the cluster's
+# abstract with its keep-out obstructed below M8, and constraint copies
+# without grade.sdc, which the mode files source, must each stop the
+# hand-off of their level with their reason. A grade's partition is also
+# fed a func SDC with clk at the 1000 ps that the constraints take when
+# FTND_CLK_PERIOD is not set.
 
 # $(1) fault, $(2) the line that names it, $(3) the settings that bring it
 # in, $(4) the level that must not be handed off
@@ -201,6 +289,7 @@ HANDOFF_GDS_FAULT    := $(HANDOFF_FAULTS)/gds_hash.json
 HANDOFF_OPEN_FAULT   := $(HANDOFF_FAULTS)/verdict.json
 HANDOFF_NO_REPORT    := $(HANDOFF_FAULTS)/missing.json
 HANDOFF_KEEPOUT_LEF  := $(HANDOFF_FAULTS)/keepout.lef
+HANDOFF_CLOCK_FAULT  := $(HANDOFF_FAULTS)/timing
 
 handoff-fault:
 	@mkdir -p $(HANDOFF_FAULTS)
@@ -215,4 +304,11 @@ handoff-fault:
 	@rm -f $(HANDOFF_NO_REPORT)
 	$(call handoff_fault_run,missing,no sign-off report,HANDOFF_PART_REPORT=$(HANDOFF_NO_REPORT),ftnd_part)
 	$(call handoff_fault_run,keepout,obstructs the DEF's keep-out on,HANDOFF_TOP_LEF=$(HANDOFF_KEEPOUT_LEF),ftnd_cluster)
+	$(call handoff_fault_run,grade_sdc,sources constraints/ftnd_part/grade.sdc,HANDOFF_SOURCES='common $(HANDOFF_MODES)',ftnd_part)
+ifneq ($(HANDOFF_GRADE),)
+	@rm -rf $(HANDOFF_CLOCK_FAULT) && mkdir -p $(HANDOFF_CLOCK_FAULT) && cp $(HANDOFF_PART_SDC) $(HANDOFF_CLOCK_FAULT)/
+	@python3 flow/handoff.py fault --sdc $(HANDOFF_PART_SDC_DIR)/ftnd_part_func.sdc --clock clk=1000 \
+	  --out $(HANDOFF_CLOCK_FAULT)/ftnd_part_func.sdc
+	$(call handoff_fault_run,clock,ftnd_part_func.sdc gives clk at 1000 ps,HANDOFF_PART_TIMING=$(HANDOFF_CLOCK_FAULT),ftnd_part)
+endif
 	@echo "handoff-fault: the hand-off failed on each fault"

@@ -220,6 +220,67 @@ def check_layout(name, files, problems, notes):
 
 
 # ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+def check_sources(targets, files, problems):
+    """Every project file that a constraint copy sources must go along."""
+    for target in targets:
+        if target not in files:
+            continue
+        with open(files[target]) as file:
+            for number, line in enumerate(file, 1):
+                words = line.split()
+                if words[:1] != ["source"]:
+                    continue
+                if len(words) != 2 or "$" in words[1] or "[" in words[1]:
+                    problems.append(f"{target} line {number} sources a path that cannot be followed: "
+                                    f"{line.strip()}")
+                elif not words[1].startswith("/") and words[1] not in files:
+                    problems.append(f"{target} sources {words[1]}, which is not handed off")
+
+
+def sdc_clocks(path):
+    """Periods of the clocks that an SDC creates, by name."""
+    clocks = {}
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if words[:1] != ["create_clock"]:
+                continue
+            if "-name" not in words or "-period" not in words:
+                raise ValueError(f"{path}: clock not read: {line.strip()}")
+            name = words[words.index("-name") + 1]
+            period = float(words[words.index("-period") + 1])
+            if clocks.setdefault(name, period) != period:
+                raise ValueError(f"{path}: clock {name} is created with two periods")
+    return clocks
+
+
+def check_clocks(expected, files, problems, notes):
+    """The written mode constraints against the periods of the release."""
+    wanted = {}
+    for entry in expected:
+        target, _, clock = entry.partition(":")
+        name, _, period = clock.partition("=")
+        if not (target and name and re.fullmatch(r"\d+(\.\d+)?", period)):
+            problems.append(f"'{entry}' is not FILE:CLOCK=PERIOD")
+            continue
+        wanted.setdefault(target, []).append((name, float(period)))
+    for target, clocks in wanted.items():
+        if target not in files:
+            problems.append(f"{target} has its clocks named but is not handed off")
+            continue
+        found = sdc_clocks(files[target])
+        wrong = [f"{name} at {found[name]:g} ps, not {period:g} ps" if name in found else f"no {name}"
+                 for name, period in clocks if found.get(name) != period]
+        if wrong:
+            problems.append(f"{target} gives {', '.join(wrong)}")
+        else:
+            notes.append(f"clocks     {target} gives "
+                         f"{', '.join(f'{name} {period:g} ps' for name, period in clocks)}")
+
+
+# ----------------------------------------------------------------------------
 # Working tree
 # ----------------------------------------------------------------------------
 def git_state(problems):
@@ -247,6 +308,8 @@ def plain_target(target):
 def roles(arguments, files, problems):
     """Manifest lines that say which files are read for what."""
     lines = []
+    settings = "".join(f" They read {name} from the environment, {value} in this release."
+                       for name, _, value in (entry.partition("=") for entry in arguments.variable))
     for role, targets, use in (
             ("timing", arguments.timing,
              "are read for timing. The timer wrote them back from the final database, and "
@@ -254,7 +317,7 @@ def roles(arguments, files, problems):
             ("reasons", arguments.reasons,
              "hold the written reason of each timing exception. They are the constraint files "
              "as written, which source each other and a helper of the sign-off command, so "
-             "they are not read for timing.")):
+             "they are not read for timing." + settings)):
         missing = [target for target in targets if target not in files]
         if missing:
             problems.append(f"{', '.join(missing)} named for {role} but not handed off")
@@ -314,6 +377,11 @@ def collect(arguments):
         else:
             notes.append(f"same       {first} = {second}")
 
+    try:
+        check_sources(arguments.reasons, files, problems)
+        check_clocks(arguments.clock, files, problems, notes)
+    except (OSError, ValueError, IndexError) as error:
+        problems.append(f"the constraint files cannot be read: {error}")
     if not problems:
         try:
             check_layout(arguments.name, files, problems, notes)
@@ -346,6 +414,9 @@ def collect(arguments):
     lines = [f"# {arguments.name} hand-off"]
     if arguments.release:
         lines.append(f"# release    {arguments.release}")
+    if arguments.grade:
+        lines.append(f"# grade      {arguments.grade}")
+    lines += [f"# conditions {condition}" for condition in arguments.condition]
     lines += [
         f"# commit     {commit} (working tree {tree})",
         f"# sign-off   SIGNOFF PASS of {run_name} in {own_path}, signoff {own.get('version', '?')}, "
@@ -408,10 +479,35 @@ def obstruct_keepout(arguments):
     return 0
 
 
+def change_clock(arguments):
+    """A copy of a written SDC with one clock's period changed."""
+    name, _, period = arguments.clock.partition("=")
+    lines = []
+    changed = 0
+    with open(arguments.sdc) as file:
+        for line in file:
+            words = line.split()
+            if words[:1] == ["create_clock"] and "-name" in words and \
+                    words[words.index("-name") + 1] == name and "-period" in words:
+                old = words[words.index("-period") + 1]
+                line = line.replace(f"-period {old}", f"-period {period}", 1)
+                changed += 1
+            lines.append(line)
+    if changed != 1:
+        print(f"handoff: {arguments.sdc} creates {name} {changed} times")
+        return 1
+    with open(arguments.out, "w") as file:
+        file.writelines(lines)
+    print(f"handoff: {arguments.out} gives {name} a period of {period}")
+    return 0
+
+
 def fault(arguments):
     os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
     if arguments.lef:
         return obstruct_keepout(arguments)
+    if arguments.sdc:
+        return change_clock(arguments)
     with open(arguments.report) as file:
         report = json.load(file)
     if arguments.input:
@@ -432,6 +528,10 @@ def main():
     gather.add_argument("--name", required=True)
     gather.add_argument("--report-name")
     gather.add_argument("--release")
+    gather.add_argument("--grade")
+    gather.add_argument("--condition", action="append", default=[])
+    gather.add_argument("--variable", action="append", default=[])
+    gather.add_argument("--clock", action="append", default=[])
     gather.add_argument("--out", required=True)
     gather.add_argument("--report", action="append", required=True)
     gather.add_argument("--same", action="append", default=[])
@@ -445,13 +545,17 @@ def main():
     source = spoil.add_mutually_exclusive_group(required=True)
     source.add_argument("--report")
     source.add_argument("--lef")
+    source.add_argument("--sdc")
     spoil.add_argument("--def", dest="def_file")
+    spoil.add_argument("--clock")
     spoil.add_argument("--input")
     spoil.add_argument("--verdict")
 
     arguments = parser.parse_args()
     if arguments.command == "fault" and arguments.lef and not arguments.def_file:
         parser.error("--lef needs --def")
+    if arguments.command == "fault" and arguments.sdc and not arguments.clock:
+        parser.error("--sdc needs --clock")
     if arguments.command == "collect":
         return collect(arguments)
     return fault(arguments)
