@@ -9,26 +9,29 @@ CHECK_CPUS       ?= 4-6
 CHECK_PIN        := taskset -c $(CHECK_CPUS)
 
 .PHONY: checks check-scan-part check-scan-cluster check-clocks-rtl check-xprop-rtl \
-        check-xprop-netlist check-mbist check-mbist-rtl check-targets check-faults
+        check-xprop-netlist check-mbist check-mbist-rtl check-bist-egress check-targets \
+        check-faults check-bist-egress-faults
 
 checks: check-scan-part check-clocks-rtl check-scan-cluster check-xprop-rtl \
-        check-xprop-netlist check-mbist-rtl check-mbist check-targets
+        check-xprop-netlist check-mbist-rtl check-mbist check-bist-egress check-targets
 
 # ----------------------------------------------------------------------------
 # Designs under check
 # ----------------------------------------------------------------------------
 # The final databases after each level's ECO stage
+CHECK_PART_DIR   ?= build/ftnd_part
+CHECK_TOP_DIR    ?= build/ftnd_cluster
 CHECK_PART_STAGE ?= 11_eco
 CHECK_TOP_STAGE  ?= 11_eco
-CHECK_PART_DB    := build/ftnd_part/$(CHECK_PART_STAGE).odb
-CHECK_TOP_DB     := build/ftnd_cluster/$(CHECK_TOP_STAGE).odb
-CHECK_PART_V     := build/ftnd_part/$(CHECK_PART_STAGE).v
-CHECK_TOP_V      := build/ftnd_cluster/$(CHECK_TOP_STAGE).v
-CHECK_PART_DEF   := build/ftnd_part/$(CHECK_PART_STAGE).def
-CHECK_TOP_DEF    := build/ftnd_cluster/$(CHECK_TOP_STAGE).def
+CHECK_PART_DB    := $(CHECK_PART_DIR)/$(CHECK_PART_STAGE).odb
+CHECK_TOP_DB     := $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb
+CHECK_PART_V     := $(CHECK_PART_DIR)/$(CHECK_PART_STAGE).v
+CHECK_TOP_V      := $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).v
+CHECK_PART_DEF   := $(CHECK_PART_DIR)/$(CHECK_PART_STAGE).def
+CHECK_TOP_DEF    := $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).def
 
 # The partition's abstract, for its pins and outline in the cluster DEF
-CHECK_PART_LEF   ?= build/ftnd_part/ftnd_part.lef
+CHECK_PART_LEF   ?= $(CHECK_PART_DIR)/ftnd_part.lef
 
 # Runs on netlists carry the stages in their names, so that a change of
 # stage runs them again.
@@ -63,6 +66,19 @@ CHECK_INCLUDE    := $(call sim_include,$(SOURCE_PREFIX:%/=%))
 check_files       = $(if $(CHECK_INCLUDE),$(CHECK_INCLUDE) )$(1)
 
 # ----------------------------------------------------------------------------
+# Clock of the grade
+# ----------------------------------------------------------------------------
+# CHECK_CLK_PERIOD is the grade's clk period in ps, empty for 1000 ps. It
+# goes to the benches that run at clk speed and to every timing and power
+# session. The scan benches and the shift constraints keep clk at 1000 ps
+# in every grade.
+CHECK_CLK_PERIOD ?=
+CHECK_PERIOD_NS  := $(if $(CHECK_CLK_PERIOD),$(shell awk 'BEGIN { printf "%.10g", $(CHECK_CLK_PERIOD) / 1000 }'),1.0)
+
+# $(1) plusargs of a bench that runs at clk speed
+clock_plusargs    = $(strip $(1) $(if $(CHECK_CLK_PERIOD),+period_ns=$(CHECK_PERIOD_NS)))
+
+# ----------------------------------------------------------------------------
 # Release 1.1
 # ----------------------------------------------------------------------------
 # The checks of release 1.1 read the ECO's partition and the patched sources,
@@ -74,6 +90,22 @@ ECO1_CHECK_SETTINGS := SOURCE_ROOT=build/eco1/src CHECK_PART_STAGE=12_eco1 FLAT_
                        CHECK_PART_LEF=build/ftnd_part/views_eco1/ftnd_part.lef \
                        FLAT_PART_VIEWS=build/ftnd_part/views_eco1 CHECKS=build/checks_eco1 \
                        SCAN_DIR=build/scan_eco1
+
+# ----------------------------------------------------------------------------
+# Speed grade of 1.1 GHz
+# ----------------------------------------------------------------------------
+# The grade's final databases and views, in its own build folder, with clk
+# at 908 ps. Its netlists hold SLVT cells, so the flat sessions read the
+# SLVT views as well.
+GRADE1100_CHECK_SETTINGS := SOURCE_ROOT=build/g1100/src \
+                       CHECK_PART_DIR=build/g1100/ftnd_part CHECK_TOP_DIR=build/g1100/ftnd_cluster \
+                       CHECK_PART_STAGE=13_final CHECK_TOP_STAGE=13_final \
+                       CHECK_PART_LEF=build/g1100/ftnd_part/views/ftnd_part.lef \
+                       FLAT_PART_DIR=build/g1100/ftnd_part FLAT_TOP_DIR=build/g1100/ftnd_cluster \
+                       FLAT_PART_STAGE=13_final FLAT_TOP_STAGE=13_final \
+                       FLAT_PART_VIEWS=build/g1100/ftnd_part/views FLAT_VT_TAGS='L R SL' \
+                       CHECK_CLK_PERIOD=908 CHECKS=build/checks_1100 SCAN_DIR=build/scan_1100 \
+                       FLAT=build/flat_1100
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -101,7 +133,7 @@ $(CHECKS)/cells/SL/%.v: $(KIT_MODEL_DIR)/%.v
 # $(1) run name, $(2) bench top, $(3) files, $(4) plusargs, $(5) defines.
 # A run passes only with a clean exit and its bench's own pass line, so a
 # run that stops early, or never reaches its verdict, fails.
-CHECK_LINES      := ^(CHECK|switches|mbist|macros|protocol)
+CHECK_LINES      := ^(CHECK|switches|mbist|macros|protocol|egress)
 
 define check_run
 	$(shell mkdir -p $(dir $(CHECKS)/$(1)))
@@ -213,11 +245,11 @@ check-xprop-rtl:     $(foreach order,$(XPROP_ORDERS),$(CHECKS)/xprop_rtl_$(order
 check-xprop-netlist: $(foreach order,$(XPROP_ORDERS),$(CHECKS)/xprop_netlist_$(order)-$(FLAT_TAG).pass)
 
 $(CHECKS)/xprop_rtl_%.pass: $(XPROP_RTL_FILES) tools/sim_checks.mk
-	$(call check_run,xprop_rtl_$*,xprop_tb,$(XPROP_RTL_FILES),+order=$*,)
+	$(call check_run,xprop_rtl_$*,xprop_tb,$(XPROP_RTL_FILES),$(call clock_plusargs,+order=$*),)
 	@touch $@
 
 $(CHECKS)/xprop_netlist_%-$(FLAT_TAG).pass: $(XPROP_FLAT_FILES) tools/sim_checks.mk
-	$(call check_run,xprop_netlist_$*-$(FLAT_TAG),xprop_tb,$(XPROP_FLAT_FILES),+order=$*,NETLIST)
+	$(call check_run,xprop_netlist_$*-$(FLAT_TAG),xprop_tb,$(XPROP_FLAT_FILES),$(call clock_plusargs,+order=$*),NETLIST)
 	@touch $@
 
 # ============================================================================
@@ -235,11 +267,27 @@ check-mbist-rtl: $(CHECKS)/mbist_rtl.pass
 check-mbist:     $(CHECKS)/mbist_netlist-$(FLAT_TAG).pass
 
 $(CHECKS)/mbist_rtl.pass: $(MBIST_RTL_FILES) tools/sim_checks.mk
-	$(call check_run,mbist_rtl,mbist_flat_tb,$(MBIST_RTL_FILES),,)
+	$(call check_run,mbist_rtl,mbist_flat_tb,$(MBIST_RTL_FILES),$(call clock_plusargs),)
 	@touch $@
 
 $(CHECKS)/mbist_netlist-$(FLAT_TAG).pass: $(MBIST_FLAT_FILES) tools/sim_checks.mk
-	$(call check_run,mbist_netlist-$(FLAT_TAG),mbist_flat_tb,$(MBIST_FLAT_FILES),,NETLIST)
+	$(call check_run,mbist_netlist-$(FLAT_TAG),mbist_flat_tb,$(MBIST_FLAT_FILES),$(call clock_plusargs),NETLIST)
+	@touch $@
+
+# ============================================================================
+# LLR words around a BIST run
+# ============================================================================
+
+# The cluster RTL with BIST runs started in mid-traffic, against the
+# zero-tap case of the model
+BIST_EGRESS_FILES = $(filter-out $(KIT_MODEL_DIR)/empty.v,$(KIT_MODELS)) $(CHECK_RTL) \
+                    $(CHECK_MACROS) checks/tap_master.sv checks/bist_egress_tb.sv
+BIST_EGRESS_CASE := $(wildcard tests/cases/zero_*.hex)
+
+check-bist-egress: $(CHECKS)/bist_egress.pass
+
+$(CHECKS)/bist_egress.pass: $(BIST_EGRESS_FILES) $(BIST_EGRESS_CASE) tools/sim_checks.mk
+	$(call check_run,bist_egress,bist_egress_tb,$(BIST_EGRESS_FILES),$(call clock_plusargs),)
 	@touch $@
 
 # ============================================================================
@@ -274,8 +322,11 @@ check-targets: $(CHECK_PART_DEF) $(CHECK_TOP_DEF) $(CHECK_PART_LEF) checks/targe
 # reopening the gates at once when scan_en rises after a capture, TAP flops
 # that clear only on a tck edge, a stuck read data bit in one macro
 # during the BIST, a cell and an M2 strap moved into the keep-out in a
-# copy of the cluster DEF, and two flops of one chain swapped in a copy of
-# the cluster's scan description.
+# copy of the cluster DEF, two flops of one chain swapped in a copy of
+# the cluster's scan description, and the output RAM read out during the
+# BIST or the egress reopened before rst_n in copies of the RTL. The
+# cluster's layout comparison of release 1.1 is fed a 1.0 DEF with one
+# instance moved (eco-layout-fault).
 FAULTS           := $(CHECKS)/faults
 CUT_PART_V       := $(FAULTS)/part_cut.v
 CUT_PART_FILES    = $(subst $(CHECK_PART_V),$(CUT_PART_V),$(SCAN_PART_FILES))
@@ -289,6 +340,12 @@ KEEPOUT_DEF      := $(FAULTS)/keepout.def
 SWAP_SCAN        := $(FAULTS)/ftnd_cluster_swapped.scan
 SWAP_PROBES      := $(FAULTS)/ftnd_cluster_swapped.sv
 SWAP_FILES        = $(subst $(TOP_PROBES),$(SWAP_PROBES),$(SCAN_FLAT_FILES))
+EGRESS_RTL       := $(SOURCE_PREFIX)rtl/part/ftnd_egress.sv
+COLLECTOR_RTL    := $(SOURCE_PREFIX)rtl/top/collector.sv
+READ_BIST_RTL    := $(FAULTS)/ftnd_egress.sv
+READ_BIST_FILES   = $(subst $(EGRESS_RTL),$(READ_BIST_RTL),$(BIST_EGRESS_FILES))
+REOPEN_RTL       := $(FAULTS)/collector.sv
+REOPEN_FILES      = $(subst $(COLLECTOR_RTL),$(REOPEN_RTL),$(BIST_EGRESS_FILES))
 
 # $(1) run name, $(2) bench top, $(3) files, $(4) plusargs, $(5) defines,
 # $(6) the line that names the fault
@@ -325,6 +382,14 @@ $(KEEPOUT_DEF): $(CHECK_TOP_DEF) checks/make_faults.py
 	@mkdir -p $(@D)
 	@python3 checks/make_faults.py enter-keepout $< $@
 
+$(READ_BIST_RTL): $(EGRESS_RTL) checks/make_faults.py
+	@mkdir -p $(@D)
+	@python3 checks/make_faults.py read-in-bist $< $@
+
+$(REOPEN_RTL): $(COLLECTOR_RTL) checks/make_faults.py
+	@mkdir -p $(@D)
+	@python3 checks/make_faults.py reopen-egress $< $@
+
 $(SWAP_SCAN): $(SCAN_TOP_FILE) checks/make_faults.py
 	@mkdir -p $(@D)
 	@python3 checks/make_faults.py swap-flops $< $@
@@ -333,14 +398,19 @@ $(SWAP_PROBES): $(SWAP_SCAN) checks/scan_description.py
 	@mkdir -p $(@D)
 	@$(SCAN_SCRIPT) probes $< --root scan_cluster_tb.dut -o $@
 
-check-faults: $(CUT_PART_FILES) $(RING_FILES) $(HOLD_FILES) $(TAP_FILES) $(MBIST_FLAT_FILES) $(KEEPOUT_DEF) \
+check-bist-egress-faults: $(READ_BIST_FILES) $(REOPEN_FILES) $(BIST_EGRESS_CASE) tools/sim_checks.mk
+	$(call fault_run,egress_read_in_bist,bist_egress_tb,$(READ_BIST_FILES),$(call clock_plusargs),,llr_valid on clk edge)
+	$(call fault_run,egress_reopened,bist_egress_tb,$(REOPEN_FILES),$(call clock_plusargs),,after mbist_run fell)
+
+check-faults: check-bist-egress-faults eco-layout-fault \
+              $(CUT_PART_FILES) $(RING_FILES) $(HOLD_FILES) $(TAP_FILES) $(MBIST_FLAT_FILES) $(KEEPOUT_DEF) \
               $(SWAP_FILES) $(SWAP_SCAN) $(SCAN_PART_FILE) \
               $(CHECK_PART_DEF) $(CHECK_PART_LEF) checks/targets.py tools/sim_checks.mk
 	$(call fault_run,scan_cut,scan_part_tb,$(CUT_PART_FILES),+scan_description=$(SCAN_PART_FILE),,did not come out)
 	$(call fault_run,ring_early,scan_cluster_tb,$(RING_FILES),,,shift pulses)
 	$(call fault_run,hold_open,scan_cluster_tb,$(HOLD_FILES),,,capture 0: 3 pulses)
-	$(call fault_run,clear_on_tck,xprop_tb,$(TAP_FILES),+order=1,,is x at)
-	$(call fault_run,mbist_stuck,mbist_flat_tb,$(MBIST_FLAT_FILES),+inject_fault,NETLIST,partitions 00100000)
+	$(call fault_run,clear_on_tck,xprop_tb,$(TAP_FILES),$(call clock_plusargs,+order=1),,is x at)
+	$(call fault_run,mbist_stuck,mbist_flat_tb,$(MBIST_FLAT_FILES),$(call clock_plusargs,+inject_fault),NETLIST,partitions 00100000)
 	$(call fault_run,scan_swap,scan_cluster_tb,$(SWAP_FILES),+scan_description=$(SWAP_SCAN),NETLIST,listed flop)
 	@echo "fault       keepout"
 	@$(call targets_run,$(KEEPOUT_DEF),$(FAULTS)/keepout.txt) > $(FAULTS)/keepout.log 2>&1; \

@@ -19,16 +19,23 @@ $(FLAT)/%: private THREADS = $(FLAT_THREADS)
 # extraction, the last of its files, then at its final stage, and the
 # cluster at its placement before. A stage from the clock tree on has a
 # tree; a stage without its own extraction gets estimated parasitics.
+FLAT_PART_DIR    ?= build/ftnd_part
+FLAT_TOP_DIR     ?= build/ftnd_cluster
 flat_stage        = $(or $(firstword $(foreach stage,11_eco 10_final,\
-                      $(if $(wildcard build/$(1)/$(stage).spef),$(stage)))),$(2))
-FLAT_PART_STAGE  ?= $(call flat_stage,ftnd_part,10_final)
-FLAT_TOP_STAGE   ?= $(call flat_stage,ftnd_cluster,6_place)
+                      $(if $(wildcard $(1)/$(stage).spef),$(stage)))),$(2))
+FLAT_PART_STAGE  ?= $(call flat_stage,$(FLAT_PART_DIR),10_final)
+FLAT_TOP_STAGE   ?= $(call flat_stage,$(FLAT_TOP_DIR),6_place)
 FLAT_PART_VIEWS  ?= $(PART)/views
 FLAT_STAGES      := $(FLAT_TOP_STAGE)-$(FLAT_PART_STAGE)
-FLAT_TOP_TREE    := $(if $(filter 7_% 8_% 9_% 10_% 11_%,$(FLAT_TOP_STAGE)),1,0)
-FLAT_ESTIMATE    := $(if $(wildcard build/ftnd_cluster/$(FLAT_TOP_STAGE).spef),0,1)
-FLAT_LEFS         = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
-flat_libs         = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS))) \
+FLAT_TOP_TREE    := $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_%,$(FLAT_TOP_STAGE)),0,1)
+FLAT_ESTIMATE    := $(if $(wildcard $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).spef),0,1)
+# Threshold flavours of the netlists under check. A grade's own setting
+# names them here, never by VT_TAGS, which the layout's stamps read.
+FLAT_VT_TAGS     ?= $(VT_TAGS)
+FLAT_FLAVOURS     = $(patsubst SL,SLVT,$(patsubst R,RVT,$(patsubst L,LVT,$(FLAT_VT_TAGS))))
+FLAT_CELL_LEFS    = $(foreach vt,$(FLAT_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLAT_LEFS         = $(TECH_LEF) $(FLAT_CELL_LEFS) $(SRAM_LEFS)
+flat_libs         = $(call corner_libs,$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)),$(FLAT_FLAVOURS)) \
                     $(SRAM_LIBS)
 
 # ----------------------------------------------------------------------------
@@ -40,7 +47,7 @@ flat_libs         = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1
 # targets. Files of one copy must come from one run of the stage.
 FLAT_PART         = $(FLAT)/levels/ftnd_part-$(FLAT_PART_STAGE)
 FLAT_TOP          = $(FLAT)/levels/ftnd_cluster-$(FLAT_TOP_STAGE)
-level_files       = $(foreach kind,v def $(if $(filter 0,$(2)),spef),build/$(1).$(kind))
+level_files       = $(foreach kind,v def $(if $(filter 0,$(2)),spef),$(1).$(kind))
 
 # $(1) source files, $(2) copy folder. The database goes along with them,
 # without being a prerequisite, so that its own stage is not started here.
@@ -53,10 +60,10 @@ define level_copy
 	@touch $(2)/copied
 endef
 
-$(FLAT_PART)/copied: $(call level_files,ftnd_part/$(FLAT_PART_STAGE),0)
+$(FLAT_PART)/copied: $(call level_files,$(FLAT_PART_DIR)/$(FLAT_PART_STAGE),0)
 	$(call level_copy,$^,$(@D))
 
-$(FLAT_TOP)/copied: $(call level_files,ftnd_cluster/$(FLAT_TOP_STAGE),$(FLAT_ESTIMATE))
+$(FLAT_TOP)/copied: $(call level_files,$(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE),$(FLAT_ESTIMATE))
 	$(call level_copy,$^,$(@D))
 
 $(FLAT)/levels/%/level.v $(FLAT)/levels/%/level.def $(FLAT)/levels/%/level.odb \
@@ -70,6 +77,9 @@ FLAT_TOP_V        = $(FLAT_TOP)/timing.v
 # ----------------------------------------------------------------------------
 # Runner
 # ----------------------------------------------------------------------------
+# $(1) clk period in ps or nothing, for the constraints of a grade
+flat_clock        = $(if $(1),FTND_CLK_PERIOD=$(1) )
+
 # $(1) script, $(2) log. Parasitics that name pins the netlist lacks come
 # from another run of the level's stage, so the session fails on them.
 flat_run          = $(FLAT_PIN) $(PNR_RUN) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }; \
@@ -90,15 +100,17 @@ $(FLAT)/levels/%/timing.v: $(FLAT)/levels/%/copied
 # ----------------------------------------------------------------------------
 $(FLAT_TOP)/estimate.spef: $(FLAT_TOP)/copied checks/top_parasitics.tcl
 	@echo "parasitics  ftnd_cluster $(FLAT_TOP_STAGE) (estimate)"
-	@FLAT_TOP_DB=$(@D)/level.odb FLAT_TOP_SPEF=$@ TOP_TOP_LAYER=$(TOP_TOP_LAYER) \
+	@$(call flat_clock,$(CHECK_CLK_PERIOD))FLAT_TOP_DB=$(@D)/level.odb FLAT_TOP_SPEF=$@ TOP_TOP_LAYER=$(TOP_TOP_LAYER) \
 	  FLAT_LIBS="$(call flat_libs,slow) $(FLAT_PART_VIEWS)/ftnd_part_slow.lib" \
 	  $(call flat_run,checks/top_parasitics.tcl,$(@D)/estimate.log)
 
 # ----------------------------------------------------------------------------
 # Session settings
 # ----------------------------------------------------------------------------
-# $(1) mode, $(2) corner, $(3) SDC, $(4) fault scripts, $(5) summary, $(6) reports
-flat_env          = FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(call flat_libs,$(2))" \
+# $(1) mode, $(2) corner, $(3) SDC, $(4) fault scripts, $(5) summary, $(6) reports,
+# $(7) clk period in ps instead of the grade's
+flat_env          = $(call flat_clock,$(or $(7),$(CHECK_CLK_PERIOD)))FLAT_LEFS="$(FLAT_LEFS)" \
+                    FLAT_LIBS="$(call flat_libs,$(2))" \
                     FLAT_PART_NETLIST=$(FLAT_PART_V) FLAT_TOP_NETLIST=$(FLAT_TOP_V) \
                     FLAT_PART_SPEF=$(FLAT_PART_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
                     FLAT_TOP_TREE=$(FLAT_TOP_TREE) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
@@ -163,9 +175,10 @@ flat-skew: $(FLAT_SKEW_RUNS)
 # ============================================================================
 # Activity of the sustained workload
 # ============================================================================
-# The benches' sustained runs on the netlists, dumped over whole pair
-# periods in steady state: 1,328 cycles of the partition bench from cycle
-# 10,000, and 1,440 of the cluster bench from cycle 1,800 (rounds of 720).
+# The benches' sustained runs on the netlists at the grade's clk, dumped
+# over whole pair periods in steady state: 1,328 cycles of the partition
+# bench from cycle 10,000, and 1,440 of the cluster bench from cycle 1,800
+# (rounds of 720).
 PART_WINDOW      := 10000 1328
 TOP_WINDOW       := 1800 1440
 ACTIVITY         := $(FLAT)/activity
@@ -174,6 +187,9 @@ PASS2_ACTIVITY   := $(ACTIVITY)/ftnd_part-$(FLAT_PART_STAGE)-pass2.vcd
 TOP_ACTIVITY     := $(ACTIVITY)/ftnd_cluster-$(FLAT_STAGES).vcd
 ACTIVITY_BENCH    = $(CHECK_PKG) $(CELL_MODELS) $(CHECK_MACROS)
 
+# $(1) cycles, $(2) unit in ns
+cycles_to         = $(shell awk 'BEGIN { printf "%.10g", $(1) * $(CHECK_PERIOD_NS) / $(2) }')
+
 # $(1) bench, $(2) netlists, $(3) window, $(4) dump file
 # The run counts only if it reached the end of its window and the bench
 # reported no error from the window's start on.
@@ -181,11 +197,12 @@ define activity_run
 	$(shell mkdir -p $(ACTIVITY))
 	$(file >$(4).f,$(call check_files,$(ACTIVITY_BENCH) $(2) $(CHECK_BENCHES)/$(1).sv checks/activity_window.sv))
 	@echo "activity    $(1) $(3)"
-	@$(FLAT_PIN) $(call check_sim,activity_window,$(4).f,$(4).log,+test=sustained +period_ns=1.0 \
-	  +dump_file=$(4).new +from_ns=$(word 1,$(3)) +length_ns=$(word 2,$(3)),BENCH=$(1) DUMP_DEPTH=1) \
+	@$(FLAT_PIN) $(call check_sim,activity_window,$(4).f,$(4).log,+test=sustained +period_ns=$(CHECK_PERIOD_NS) \
+	  +dump_file=$(4).new +from_ns=$(call cycles_to,$(word 1,$(3)),1) \
+	  +length_ns=$(call cycles_to,$(word 2,$(3)),1),BENCH=$(1) DUMP_DEPTH=1) \
 	  || true
 	@grep -q "^ACTIVITY window" $(4).log || { tail -5 $(4).log; exit 1; }
-	@awk -v from=$(word 1,$(3))000 '/ERROR/ { if (match($$0, /^\[[0-9]+\]/) && \
+	@awk -v from=$(call cycles_to,$(word 1,$(3)),0.001) '/ERROR/ { if (match($$0, /^\[[0-9]+\]/) && \
 	  substr($$0, 2, RLENGTH - 2) + 0 < from) next; print; bad = 1 } END { exit bad }' $(4).log
 	@mv $(4).new $(4)
 endef
@@ -225,27 +242,29 @@ IR_LIMIT_PCT     := 3.0
 IR_LOAD_FACTOR   := 1.25
 BUMPS             = $(FLAT_TOP)/bumps.toml
 
-# SRAM power in mW, as the specification gives it: full access in func.
-# In shift each macro is clocked once in 4 ns and its enable is a scan
-# cell, high in half the shifts, so it draws an eighth of full access.
+# SRAM power in mW, as the specification gives it: full access in func at
+# 1000 ps, which a grade's faster clk raises in proportion. In shift each
+# macro is clocked once in 4 ns and its enable is a scan cell, high in half
+# the shifts, so it draws an eighth of full access.
 SRAM_FULL_MW     := fakeram_256x64=2.0 fakeram7_64x28=0.6
 SRAM_IDLE_MW     := 0.05
 SRAM_SHIFT_SHARE := 0.125
 
 $(BUMPS): $(FLAT_TOP)/copied flow/bumps.py
-	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(SRAM_LEFS) $(FLAT_PART_VIEWS)/ftnd_part.lef" \
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(FLAT_CELL_LEFS)" MACRO_LEFS="$(SRAM_LEFS) $(FLAT_PART_VIEWS)/ftnd_part.lef" \
 	  IN_DEF=$(FLAT_TOP)/level.def OUT_TOML=$@ \
 	  $(FLAT_PIN) $(ODB_PYTHON) flow/bumps.py > $@.log 2>&1 || { tail $@.log; exit 1; }
 
 $(IR)/sram_%.txt: checks/ir_sum.py
 	@mkdir -p $(@D)
 	@python3 checks/ir_sum.py sram --mode $* --full $(SRAM_FULL_MW) --idle $(SRAM_IDLE_MW) \
-	  --shift-share $(SRAM_SHIFT_SHARE) > $@
+	  --shift-share $(SRAM_SHIFT_SHARE)$(if $(CHECK_CLK_PERIOD), --period-ps $(CHECK_CLK_PERIOD)) > $@
 
 # $(1) level, $(2) mode, $(3) database, $(4) libraries, $(5) SDC, $(6) parasitics,
 # $(7) dump or nothing, $(8) shift clock, $(9) power file, $(10) bumps or nothing,
 # $(11) fault scripts, $(12) result suffix, $(13) 1 for the power alone
-ir_env            = IR_DB=$(strip $(3)) IR_LIBS="$(strip $(4))" IR_SDC=$(strip $(5)) \
+ir_env            = $(call flat_clock,$(CHECK_CLK_PERIOD))IR_DB=$(strip $(3)) IR_LIBS="$(strip $(4))" \
+                    IR_SDC=$(strip $(5)) \
                     IR_SPEF=$(strip $(6)) IR_VCD=$(strip $(7)) IR_SCOPE=activity_window/bench/dut \
                     IR_SHIFT_CLOCK=$(strip $(8)) IR_SCAN_CELL=$(SCAN_CELL) IR_INST_POWER=$(strip $(9)) \
                     IR_BUMPS=$(strip $(10)) IR_SUPPLY=$(IR_SUPPLY) IR_POINT_SIZE=4 \
@@ -301,7 +320,8 @@ ir_sum_run        = python3 checks/ir_sum.py sum --results $(1) --top-def $(FLAT
                       --part-def $(FLAT_PART)/level.def --supply $(IR_SUPPLY) \
                       --limit-pct $(IR_LIMIT_PCT) --load-factor $(IR_LOAD_FACTOR) \
                       --estimate $(FLAT_ESTIMATE) --windows $(PASS2_ACTIVITY).txt \
-                      --part-window $(PART_WINDOW) --top-window $(TOP_WINDOW) --report $(2)
+                      --part-window $(PART_WINDOW) --top-window $(TOP_WINDOW) \
+                      --report $(2)$(if $(CHECK_CLK_PERIOD), --period-ps $(CHECK_CLK_PERIOD))
 
 ir-sum: $(IR_RESULTS) checks/ir_sum.py
 	@$(call ir_sum_run,$(IR),$(FLAT)/ir-$(FLAT_STAGES).txt) --maps $(FLAT)/ir-map-$(FLAT_STAGES)
@@ -310,20 +330,15 @@ ir-sum: $(IR_RESULTS) checks/ir_sum.py
 # Checks seen to fail
 # ============================================================================
 # Each check runs once on an input with a known fault and must fail on it:
-# the func constraints with clk tightened from 1000 to 900 ps (flat timing
+# the func constraints with clk 100 ps shorter than the grade's (flat timing
 # at the slow corner), one leaf clock buffer of u_part6 slowed to 150 ps
 # (flat skew in func at the slow corner), the partition's M1 to M6 at ten
 # times their resistance (IR sum, both modes), and the partition's pass-2
 # and average power of func swapped (IR sum, load of func).
 FLAT_FAULTS      := $(FLAT)/faults/$(FLAT_STAGES)
-TIGHT_SDC        := $(FLAT_FAULTS)/func_tight.sdc
+TIGHT_PERIOD     := $(shell expr $(or $(CHECK_CLK_PERIOD),1000) - 100)
 LATE_LEAF        := $(FLAT_FAULTS)/late_leaf.tcl
 THIN_GRID        := $(FLAT_FAULTS)/thin_grid.tcl
-
-$(TIGHT_SDC): constraints/ftnd_cluster/func.sdc
-	@mkdir -p $(@D)
-	@sed -e 's/-name clk     -period 1000 /-name clk     -period 900  /' $< > $@
-	@grep -q "period 900 " $@
 
 $(LATE_LEAF):
 	@mkdir -p $(@D)
@@ -338,9 +353,10 @@ $(THIN_GRID): $(PLATFORM_DIR)/setRC.tcl
 	  $$(i + 1) = 10 * $$(i + 1); print }' $< > $@
 	@[ $$(grep -c resistance $@) -eq 6 ]
 
-$(FLAT_FAULTS)/timing.txt: $(FLAT_INPUTS) checks/flat_timing.tcl $(TIGHT_SDC)
-	@echo "fault       flat timing, clk at 900 ps"
-	@$(call flat_env,func,slow,$(TIGHT_SDC),,$@.new,$(@D)/timing) \
+$(FLAT_FAULTS)/timing.txt: $(FLAT_INPUTS) checks/flat_timing.tcl
+	@mkdir -p $(@D)
+	@echo "fault       flat timing, clk at $(TIGHT_PERIOD) ps"
+	@$(call flat_env,func,slow,constraints/ftnd_cluster/func.sdc,,$@.new,$(@D)/timing,$(TIGHT_PERIOD)) \
 	  $(call flat_run,checks/flat_timing.tcl,$(@D)/timing.log)
 	@mv $@.new $@
 

@@ -27,7 +27,7 @@ def sram_powers(arguments):
         master, full_mw = entry.split("=")
         full_mw = float(full_mw)
         if arguments.mode == "func":
-            power_mw = full_mw
+            power_mw = full_mw * 1000.0 / arguments.period_ps
         else:
             power_mw = max(arguments.idle, arguments.shift_share * full_mw)
         print(f"{master} {power_mw / 1000:.7f}")
@@ -93,9 +93,10 @@ def describe_loads(arguments, lines):
         raise SystemExit(f"ir_sum: {arguments.windows} has {len(windows)} lines, 3 expected")
 
     sram_list = ", ".join(f"{master} {watts * 1e3:.2f} mW" for master, watts in srams)
+    clock = f" at a clk period of {arguments.period_ps:g} ps" if arguments.period_ps else ""
     lines.extend(textwrap.wrap(
         "Load of func: the partition with both engines in pass 2, from the partition bench's "
-        f"sustained run on the netlist ({cycles(arguments.part_window)}). Each net takes its "
+        f"sustained run on the netlist{clock} ({cycles(arguments.part_window)}). Each net takes its "
         "waveform from the one of two windows in which it toggles more, the first whole pass 2 "
         "of engine 0 and that of engine 1, so that every engine and the canceller run at their "
         "pass-2 activity.", WIDTH))
@@ -362,6 +363,7 @@ def main():
     sram.add_argument("--full", nargs="+", required=True)
     sram.add_argument("--idle", type=float, required=True)
     sram.add_argument("--shift-share", type=float, required=True)
+    sram.add_argument("--period-ps", type=float, default=1000.0)
 
     block = commands.add_parser("block")
     block.add_argument("--result", required=True)
@@ -380,6 +382,7 @@ def main():
     total.add_argument("--top-window", type=int, nargs=2, required=True)
     total.add_argument("--report", required=True)
     total.add_argument("--maps")
+    total.add_argument("--period-ps", type=float)
 
     fault = commands.add_parser("compare")
     fault.add_argument("--clean", required=True)

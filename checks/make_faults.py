@@ -40,6 +40,21 @@ def enter_keepout(text):
     return text[:strap.start()] + wire + text[strap.end():]
 
 
+def move_instance(text):
+    """Moves the first placed logic cell by one site along its row."""
+    row = re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \w+ DO \d+ BY \d+ STEP (\d+) \d+ ;", text, re.M)
+    if row is None:
+        sys.exit("make_faults: no row found")
+    step = int(row.group(1))
+
+    cell = re.search(r"(\n\s*- (\S+) [A-Z]\w*_ASAP7_75t_\w+ \+ PLACED \( )(-?\d+)( -?\d+ \))", text)
+    if cell is None:
+        sys.exit("make_faults: no placed cell found")
+    x = int(cell.group(3))
+    print("make_faults: instance %s moved from x %d to %d" % (cell.group(2), x, x + step))
+    return text[:cell.start(3)] + str(x + step) + text[cell.end(3):]
+
+
 def swap_flops(text):
     """Swaps two flops a third and two thirds along the middle chain."""
     blocks = list(re.finditer(r"^chain (\d+)\n(?:(?!end\n).*\n)*?end\n", text, re.M))
@@ -87,6 +102,19 @@ def reopen_after_capture(text):
                    "the close after capture")
 
 
+def read_in_bist(text):
+    """Output RAM read out during the BIST, so that words leave the
+    partition throughout the run."""
+    return replace(text, "(credits != '0) && !bist_run;", "(credits != '0);",
+                   "the read-out stop at the BIST start")
+
+
+def reopen_egress(text):
+    """Egress reopened when the BIST run ends, before rst_n."""
+    return replace(text, "bist_hold <= bist_hold | bist_active;", "bist_hold <= bist_active;",
+                   "the egress hold until rst_n")
+
+
 FAULTS = {
     "cut-chain":     cut_chain,
     "enter-keepout": enter_keepout,
@@ -94,6 +122,9 @@ FAULTS = {
     "ring-early":    leave_ring_early,
     "hold-open":     reopen_after_capture,
     "swap-flops":    swap_flops,
+    "move-instance": move_instance,
+    "read-in-bist":  read_in_bist,
+    "reopen-egress": reopen_egress,
 }
 
 if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:

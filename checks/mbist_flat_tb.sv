@@ -8,7 +8,6 @@ module mbist_flat_tb;
 
   import ftnd_pkg::*;
 
-  localparam real        CLK_PERIOD_NS     = 1.0;
   localparam int         CORE_RESET_CYCLES = 16;
   localparam int         AXI_RESET_CYCLES  = 8;
   localparam real        TAP_RESET_NS      = 10.0;
@@ -18,6 +17,15 @@ module mbist_flat_tb;
   localparam int         STOP_POLLS        = 8;
   localparam logic [3:0] IR_MBIST_CTRL     = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS   = 4'b1001;
+
+  // clk runs at 1.0 ns unless +period_ns gives a speed grade's period.
+  function automatic real grade_period_ns();
+    real period = 1.0;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  real clk_period_ns = grade_period_ns();
 
   // ==========================================================================
   // Ports of the design
@@ -76,10 +84,10 @@ module mbist_flat_tb;
   // before the other.
   initial begin
     forever begin
-      #(CLK_PERIOD_NS / 2);
+      #(clk_period_ns / 2);
       clk     = 1'b1;
       axi_clk = ~axi_clk;
-      #(CLK_PERIOD_NS / 2);
+      #(clk_period_ns / 2);
       clk     = 1'b0;
     end
   end
@@ -191,13 +199,13 @@ module mbist_flat_tb;
     // Poll MBIST_STATUS until done
     u_tap.load_instruction(IR_MBIST_STATUS);
     done = 1'b0;
-    while (!done && $realtime - start_time < CYCLE_LIMIT * CLK_PERIOD_NS) begin
+    while (!done && $realtime - start_time < CYCLE_LIMIT * clk_period_ns) begin
       u_tap.scan_data(10, 32'd0, captured, ignored_time);
       done = (captured[0] === 1'b1);
     end
     done_time = $realtime;
     macro_tally_pkg::counting = 1'b0;
-    cycles = int'((done_time - start_time) / CLK_PERIOD_NS);
+    cycles = int'((done_time - start_time) / clk_period_ns);
 
     if (!done) begin
       fail($sformatf("BIST not done %0d clk cycles after MBIST_CTRL", cycles));
@@ -234,7 +242,7 @@ module mbist_flat_tb;
   end
 
   initial begin
-    #((CYCLE_LIMIT + 20000) * CLK_PERIOD_NS);
+    #((CYCLE_LIMIT + 20000) * clk_period_ns);
     $error("CHECK FAIL timeout");
     $finish;
   end

@@ -8,7 +8,6 @@ module xprop_tb;
 
   import ftnd_pkg::*;
 
-  localparam real         CLK_PERIOD_NS     = 1.0;
   localparam int          CORE_RESET_CYCLES = 16;
   localparam int          AXI_RESET_CYCLES  = 8;
   localparam real         TAP_RESET_NS      = 10.0;
@@ -19,6 +18,15 @@ module xprop_tb;
   localparam logic [31:0] ID_VALUE          = 32'h46544E44;
   localparam logic [31:0] IDCODE_VALUE      = 32'h1F7D0001;
   localparam logic [3:0]  IR_MBIST_STATUS   = 4'b1001;
+
+  // clk runs at 1.0 ns unless +period_ns gives a speed grade's period.
+  function automatic real grade_period_ns();
+    real period = 1.0;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  real clk_period_ns = grade_period_ns();
 
   // ==========================================================================
   // Ports of the design
@@ -79,10 +87,10 @@ module xprop_tb;
   // before the other.
   initial begin
     forever begin
-      #(CLK_PERIOD_NS / 2);
+      #(clk_period_ns / 2);
       clk     = 1'b1;
       axi_clk = ~axi_clk;
-      #(CLK_PERIOD_NS / 2);
+      #(clk_period_ns / 2);
       clk     = 1'b0;
     end
   end
