@@ -376,9 +376,9 @@ hold slack, fast corner         +15.5 ps          +14.3 ps          0
 static drop VDD, VSS            0.254%, 0.284%    1.77%, 1.73%      0.3%, 2.1%
 die area                        10,779 um2        129,193 um2       10,993, 131,305
 power, typical corner           31.45 mW          256.9 mW          estimate
-flat setup, hold (func)         +33.6 ps, +14.9 ps                  0
-flat skew, clk and worst phase  30.2 ps, 25.6 ps (shift_clk2)       100 ps
-IR sum, worst rail              1.074% (func, VSS)                  3%
+flat setup, hold (func)         +33.6, +14.9 ps                     0
+flat skew, clk and worst phase  30.2, 25.6 ps                       100 ps
+IR sum, worst rail              1.074%, VSS                         3%
 ==============================  ================  ================  ==============
 
 2.14 RL1 and RL2, release runs and hand-off
@@ -521,3 +521,87 @@ of its four faults, among them the abstract with the keep-out obstructed below M
 The cluster's database stage, which holds the 1.1 DEF to the 1.0 DEF, was seen to fail by
 hand on a copy of the 1.0 DEF with one instance moved ("the 1.1 cluster layout differs
 from 1.0's"). That fault is not yet one of the committed fault runs.
+
+2.19 EG1, LLR words around a BIST run
+-------------------------------------
+
+The interface description said that no ``llr_valid`` is sent while ``mbist_run`` is high.
+The benches of release 1.1 met two exceptions and allow both: the partition bench takes
+``llr_valid`` up to MBIST_DRAIN (4) cycles after ``mbist_run`` rises and does not judge the
+words after it falls, and the cluster bench holds ``out_valid`` low only from MBIST_CLOSE
+(16) cycles after the Update-DR of MBIST_CTRL. The check bench checks/bist_egress_tb.sv
+(``make check-bist-egress``) now measures both on the cluster RTL of release 1.1, with five
+BIST runs started at different points of the stream, and compares every word at the
+partitions' ports and at ``out_llr`` with the model's zero-tap case. Interface section 4.4
+was rewritten from its figures. The run is on the sources of commit cbc898a with the check
+in the working tree, and its lines are in runs/bist_egress.txt.
+
+==================================  ==================  ==================================  =======
+Figure                              Section 4.4 before  EG1                                 Bound
+==================================  ==================  ==================================  =======
+last llr_valid after the rise       none                partition edge 4, in 4 of 5 runs    4
+out_valid after Update-DR           low                 last after cluster edge 4           16
+partitions see mbist_run            not given           cluster edge 5                      n/a
+words after mbist_run falls         none                24 in five runs, 12 at most from    12
+                                                        one partition, none at out_llr
+words compared at out_llr           n/a                 3,638, of them 3,252 after rst_n    n/a
+==================================  ==================  ==================================  =======
+
+The same run on the RTL of release 1.0 printed the same lines. Its fault runs (``make
+check-bist-egress-faults``) failed as they should: with the output RAM read out during the
+BIST, "u_part3: llr_valid on clk edge 5 after mbist_run rose", and with the egress reopened
+when the run ends, "out_valid high on clk edge 3226 after Update-DR, after mbist_run fell".
+The bench was not run on the netlists, and its five starts are fixed points of one stream.
+
+2.20 LF1, the cluster layout comparison seen to fail
+----------------------------------------------------
+
+The comparison of the cluster's 1.1 DEF with its 1.0 DEF is now the make function
+eco1_same_layout, which the database stage of flow/eco1.mk and the fault target
+``eco-layout-fault`` both call, and ``make check-faults`` runs that target. It ran on a copy
+of the development build's 11_eco.def, named by TOP_FINAL on the command line so that make
+did not look at the layout stages, and stopped as it should.
+
+::
+
+  make_faults: instance _09541_ moved from x 142344 to 142398
+  fault       cluster layout with one instance moved
+  the 1.1 cluster layout differs from 1.0's
+
+A copy equal to the 1.0 DEF made the target fail ("was not found"), and the development
+build's 12_eco1.def equals its 11_eco.def.
+
+2.21 MU1, equivalence of the partition's mutant 104
+---------------------------------------------------
+
+The partition's mutant run of release 1.1 (``signoff run signoff/ftnd_part_eco1.toml --only
+design,mutants``) lists survivor 104 as "sram_256x64.sv:64: g_memory[0].u_fwd_ram.macro_write
+stuck at 0 in '~macro_write', in the logic of g_memory[0].u_fwd_ram.read_pending". In that
+one wrapper a write sets ``read_pending``, so ``read_valid`` rises three cycles after a
+write and ``read_data`` is loaded with the macro's output of the write cycle. The flag feeds
+only the BIST comparator, whose miscompares the own-read register masks, but the data
+register feeds the LLR unit of engine 0, whose metric registers load from it every cycle.
+The README had claimed that the mutant stands for the same logic as the design.
+
+A copy of the patched RTL was made with the change in that instance alone (a parameter of
+the wrapper, set only for ``g_memory[0]``), synthesized with the partition's script, and
+proved against the flat reference of the patched RTL with the partition's equivalence job
+(four reset cycles, ``scan_en`` held low, the synthesis stages as hints), on four threads.
+The proof gave no answer: with the job's budget of 900 s, and again with 3,600 s, the
+search found no relation between the registers of the two designs. The checker reported
+the changed ``read_pending`` as differing in a reachable state, and found no trace that
+reaches a port. As a control, the same job on mutant 1 (write data bit 15 of
+``g_memory[1].u_fwd_ram`` stuck at 1), which the bench kills, ended as not equivalent in
+under a minute, at that macro's write data pin.
+
+==========================  ==================  ======================  ==================
+Run                         Budget              Result                  Time
+==========================  ==================  ======================  ==================
+mutant 104 against 1.1      900 s               no answer               12 min 49 s
+mutant 104 against 1.1      3,600 s             no answer               about 43 min
+mutant 1 against 1.1        900 s               not equivalent          38 s with synthesis
+==========================  ==================  ======================  ==================
+
+Without a proof the claim was taken out of the README, and mutant 104 is listed as a
+survivor like those of record F3. The proof targets were not kept, since neither run
+decided. Whether a port can show the mutant was not settled, by proof or by a bench run.

@@ -144,9 +144,10 @@ the early sign-off of both levels, and the benches of release 1.1 on the patched
 The project's own checks beside sign-off run on the final netlists with `make checks
 check-targets scan-description` (scan shift through every chain with the staggered phases,
 the shift-to-capture handover and the test protocol, held to the scan description files,
-four-state simulation after reset, memory BIST of all 48 macros, SLVT share, hold buffers,
-chains, utilization and keep-out) and with `make flat-timing flat-skew ir-sum` (timing and
-skew across both levels, and the static IR drop of both levels added at the pass-2 load).
+four-state simulation after reset, memory BIST of all 48 macros, the LLR words around a
+BIST run started in mid-traffic on the RTL, SLVT share, hold buffers, chains, utilization
+and keep-out) and with `make flat-timing flat-skew ir-sum` (timing and skew across both
+levels, and the static IR drop of both levels added at the pass-2 load).
 `make check-faults flat-faults handoff-fault` shows each of them failing on an input with a
 known fault.
 
@@ -162,15 +163,11 @@ known fault.
   Liberty, where the specification gives 2.0 mW for a 256x64 and 0.6 mW for a 64x28. The
   project's own IR sum uses the specification's figures.
 - The fail bits of memory BIST locate a fault to a partition, not to one macro.
-- Interface section 4.4 does not describe two behaviours of both releases that the new
-  benches met: output words whose read was issued before a BIST start still leave in the
-  first four cycles after `mbist_run` rises, and after `mbist_run` falls the partition
-  sends words read from the overwritten output RAM until the next rst_n. The benches allow
-  both, and the RTL is frozen.
 - The cluster's ECO configuration holds its netlist, clock tree and logic to release 1.0
   through the sign-off command's frozen check. The command takes no start equal to the final
   layout, so the placement and wiring are held by the ECO's database stage, which stops
-  unless the 1.1 DEF equals the 1.0 DEF byte for byte.
+  unless the 1.1 DEF equals the 1.0 DEF byte for byte. `make check-faults` feeds the same
+  comparison a 1.0 DEF with one instance moved, on which it must stop (`eco-layout-fault`).
 - At the cluster the BIST is polled through the TAP, so the bench's 2,670 cycles place the
   done flag within one polling interval of 300 cycles; the exact count is asserted at the
   partition. No bench drives a low pulse of `mbist_run` shorter than three cycles
@@ -180,9 +177,11 @@ known fault.
   canceller's products, which the proof did not decide. The ECO's routed netlist is proved
   equal to the netlist of the patched RTL in full.
 - Surviving mutants of release 1.0 that cannot be shown at the ports are described in
-  runs/runs.rst, record F3. On the 1.1 copy the partition's mutant 104 (a macro write taken
-  as a read) survives as well, because that valid flag now feeds only the comparator, which
-  ignores it, so it stands for the same logic as the design; the cluster's mutant 94 is now
-  caught (record EP1).
+  runs/runs.rst, record F3. On the 1.1 copy the partition's mutant 104 survives as well. It
+  sets the read-valid flag of `g_memory[0].u_fwd_ram` on writes, which also loads that
+  wrapper's read data register after a write. No bench run shows it, but it is not proved
+  equal to the design: an equivalence run of the mutated patched RTL against the patched RTL
+  gave no answer within an hour (record MU1), so it stands as a survivor. The cluster's
+  mutant 94 is now caught (record EP1).
 - The cluster's ingress is paced at 720 cycles per round of 16 windows by the partitions'
   sample FIFO drain, which leaves 2.3% over the 2.78 samples per cycle asked for.
