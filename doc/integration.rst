@@ -28,8 +28,8 @@ Clock      1.0 GHz grade   1.1 GHz grade               Requirement
 =========  ==============  ==========================  ======================================
 clk        1.0 GHz         1.101 GHz (0.908 ns), and   free-running in all modes, including
                            1.0 GHz in scan shift       shift and mbist
-axi_clk    500 MHz         550.7 MHz (1.816 ns)        clk divided by 2 in the chip's clock
-                                                       controller, with each rising edge of
+axi_clk    500 MHz         550.7 MHz (1.816 ns), and   clk divided by 2 in the chip's clock
+                           500 MHz in scan shift       controller, with each rising edge of
                                                        axi_clk on a rising edge of clk,
                                                        balanced with clk
 tck        at most 50 MHz  at most 50 MHz              asynchronous to both, may be stopped
@@ -54,7 +54,8 @@ under the conditions below.
   the chip changes the frequency of clk after the 9th and before the 17th clk edge after the
   last shift pulse, while all clock gates are closed, with no clk period shorter than
   0.908 ns, and returns clk to 1.0 GHz before scan_en rises again.
-* The chip's AXI side runs at 550.7 MHz. Every port keeps its budget in nanoseconds, so the
+* The chip's AXI side runs at 550.7 MHz, and at 500 MHz while clk runs at 1.0 GHz for
+  shift, since axi_clk stays clk divided by 2. Every port keeps its budget in nanoseconds, so the
   chip's side of a port path has the same time as in the 1.0 GHz grade (Detector Cluster
   Interface, section 1).
 * The TAP is unchanged, with tck at most 50 MHz.

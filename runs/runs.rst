@@ -605,3 +605,74 @@ mutant 1 against 1.1        900 s               not equivalent          38 s wit
 Without a proof the claim was taken out of the README, and mutant 104 is listed as a
 survivor like those of record F3. The proof targets were not kept, since neither run
 decided. Whether a port can show the mutant was not settled, by proof or by a bench run.
+
+2.22 GS0, grade constraints and the stage files of releases 1.0 and 1.1
+------------------------------------------------------------------------
+
+The constraints now take clk's period from the grade (cbc898a): ``FTND_CLK_PERIOD`` in ps,
+1000 when unset, read by each level's grade.sdc. On the development build of 7f194b6 the
+SHA-256 of every partition and cluster stage file (netlists, DEFs, databases, SPEF, GDS,
+views) was taken, and make was run again after the change. It redid each stage whose
+stamp holds the constraints (both syntheses, the partition's global placement, placement
+and clock tree, the cluster's synthesis), and every file came out with the same SHA-256,
+so the later stages were not run again. Only a view's log differed. A synthesis of the
+partition at 1000 ps from the new constraints gave the same netlist as the old, and at
+908 ps it reported the clock of 908 ps, which shows the setting taking effect.
+
+2.23 GT1, synthesis trial at 0.908 ns
+-------------------------------------
+
+``make grade-synth-trial`` synthesizes release 1.1's RTL at the grade's period and holds
+the growth of cell area against the room that the routed 1.1 partition leaves under the
+56% bound of utilization.
+
+.. code-block:: text
+
+   grade trial: release 1.1 synthesis 23796 cells, 5164.6 um2
+   grade trial: synthesis at the grade's period 24401 cells, 5217.6 um2
+   grade trial: growth +53.0 um2 of cells before layout
+   grade trial: routed release 1.1 at 55.77% of 10619.8 um2, 24.8 um2 left under 56%
+   grade trial: a new synthesis does not fit the outline within the bound
+
+The growth is measured before layout, which added 8 to 24% to the cells of the earlier
+layouts, so no new synthesis was taken. The grade is closed as an ECO of release 1.1's
+routed databases, and its scan chains and descriptions are those of release 1.1.
+
+2.24 GP1 and GSP1, the grade's partition
+----------------------------------------
+
+The grade's repair stage (flow/grade_repair.tcl) read release 1.1's routed partition at
+908 ps with the SLVT library added, and repaired setup on extracted wires with threshold
+swaps of the same footprint only, hold at the ECO margin of 15 ps. 161 cells became SLVT
+and six hold buffers were added. No sizing was needed. The start, swap and final figures
+and the worst slack of each path class are in runs/grade_1100/ftnd_part_repair.txt.
+
+=================================  ==============  ==============
+Figure (flow, extracted wires)     release 1.1     grade
+=================================  ==============  ==============
+setup slack at 908 ps, SS          -52.7 ps        +5.6 ps
+setup TNS, SS                      -5,482.8 ps     0
+hold slack, FF                     +16.1 ps        +15.3 ps
+SLVT cells                         0               161 (0.6%)
+LVT share                          21.1%           20.7%
+cell area                          4,129.3 um2     4,129.7 um2
+hold buffers                       3.46%           3.47%
+=================================  ==============  ==============
+
+=================================  ==============  ==============
+Path class, setup slack at 908 ps  release 1.1     grade
+=================================  ==============  ==============
+ACS forward loop                   -52.7 ps        +6.8 ps
+canceller sum                      -46.1 ps        +5.6 ps
+normalize into forward RAM         -45.2 ps        +6.3 ps
+ACS backward loop                  -0.5 ps         +7.4 ps
+forward RAM read into LLR unit     +0.9 ps         +9.6 ps
+=================================  ==============  ==============
+
+The whole sign-off of signoff/ftnd_part_1100.toml with ``--record`` on that database (GSP1,
+ee2083a) gave SIGNOFF PASS with 28 checks: setup +10.7 ps, hold +15.2 ps, IR 0.311%
+against the grade's share of 0.33%, 34.58 mW at the typical corner against 31.46 mW for
+release 1.1. Its abstract equals release 1.1's but for the obstruction on the SLVT
+implant layers, which covers the outline as those of LVT and RVT do. A first run on the
+same database lost its power and IR checks to a missing source file, because the grade's
+copy of the sources was made again while it ran.
