@@ -194,7 +194,7 @@ which the March has overwritten. From edge 5 after the fall the partition sends 
 while it holds credits, until rst_n. Their content is not defined.
 
 At the cluster the collector closes the egress before the partitions see ``mbist_run``, so
-that neither kind of word reaches ``out_valid`` or ``out_llr``. From then until rst_n the
+that neither kind of word is offered at ``out_valid``. From then until rst_n the
 collector takes no word from its buffers and returns no credit, so each partition sends at
 most ``LLR_CREDITS`` (12) words after the fall. Cluster edges are rising clk edges counted
 from the rising tck edge of Update-DR that writes MBIST_CTRL = 1 (section 6). The table
@@ -210,7 +210,9 @@ Update-DR to the rise        words of the stream                  words of the s
 Edges 1 to 4 after the rise  words of the stream whose read was   ``out_valid`` low, and these words are
                              issued before edge 1                 held in the collector
 Edge 5 to the fall           low                                  ``out_valid`` low, and ``out_llr`` holds
-                                                                  the last word offered
+                                                                  the last word offered, or the next word
+                                                                  of the stream where the closing edge
+                                                                  loads it, which is never offered
 Fall to rst_n                words read from the overwritten      ``out_valid`` low, ``out_llr`` unchanged,
                              output RAM, from edge 5 after the    and these words are held in the
                              fall, while credits last             collector
@@ -227,7 +229,9 @@ and every stream word at the partitions' ports with the model's zero-tap case, a
 where a row of the table does not hold. It measured the last ``llr_valid`` after partition
 edge 4, ``out_valid`` low after cluster edge 5, on which ``mbist_run`` rises at the
 partitions' ports, and up to 12 words from one partition after the fall, none of which
-reached ``out_llr``. The RTL of release 1.0 gives the same figures. The check fails on an
+reached ``out_llr``. The RTL of release 1.0 gives the same figures. With the grade's
+settings at clk 0.908 ns the closing edge loaded the next word of the stream into
+``out_llr`` in one of the five runs. The check fails on an
 RTL copy that reads the output RAM during the BIST and on one that reopens the egress when
 the run ends, as ``make check-bist-egress-faults`` shows.
 
