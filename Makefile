@@ -450,6 +450,10 @@ include flow/top_backend.mk
 # sign-off may run on the machine at a time. The targets are phony because
 # the folder signoff/ would otherwise stand for them. signoff-1.0 signs off
 # release 1.0 from its own sources.
+# The flat sessions run four at a time on every core, since nothing else
+# runs then; each keeps its own thread count.
+SIGNOFF_FLAT_CPUS ?= 0-14
+
 .PHONY: signoff signoff-1000 signoff-1100 signoff-1.0
 
 signoff:
@@ -461,7 +465,7 @@ signoff-1000:
 	$(MAKE) backend-top bumps-top
 	$(MAKE) eco1 eco-frozen
 	$(MAKE) checks check-faults check-targets scan-description $(ECO1_CHECK_SETTINGS)
-	$(MAKE) flat-timing flat-skew ir-sum flat-faults $(ECO1_CHECK_SETTINGS)
+	$(MAKE) -j4 flat-timing flat-skew ir-sum flat-faults FLAT_CPUS=$(SIGNOFF_FLAT_CPUS) $(ECO1_CHECK_SETTINGS)
 	$(MAKE) signoff-eco-part
 	$(MAKE) signoff-eco-top
 
@@ -471,7 +475,7 @@ signoff-1100:
 	$(MAKE) eco1
 	$(MAKE) grade1100
 	$(MAKE) checks check-faults check-targets scan-description $(GRADE1100_CHECK_SETTINGS)
-	$(MAKE) flat-timing flat-skew ir-sum flat-faults $(GRADE1100_CHECK_SETTINGS)
+	$(MAKE) -j4 flat-timing flat-skew ir-sum flat-faults FLAT_CPUS=$(SIGNOFF_FLAT_CPUS) $(GRADE1100_CHECK_SETTINGS)
 	$(MAKE) signoff-grade-part
 	$(MAKE) signoff-grade-top
 
@@ -479,7 +483,7 @@ signoff-1.0:
 	$(MAKE) backend-part power-part
 	$(MAKE) backend-top bumps-top
 	$(MAKE) checks check-faults check-targets scan-description
-	$(MAKE) flat-timing flat-skew ir-sum flat-faults
+	$(MAKE) -j4 flat-timing flat-skew ir-sum flat-faults FLAT_CPUS=$(SIGNOFF_FLAT_CPUS)
 	$(MAKE) signoff-part
 	$(MAKE) signoff-top
 

@@ -2,7 +2,7 @@
 # handoff.mk  Hand-off views of the partition and the cluster
 # ============================================================================
 
-.PHONY: handoff handoff-fault handoff-scan
+.PHONY: handoff handoff-release handoff-fault handoff-scan
 
 HANDOFF_MODES        := func shift capture mbist
 HANDOFF_THREADS      := 4
@@ -94,7 +94,7 @@ HANDOFF_FAULTS       := $(FAULTS)/handoff_1100
 HANDOFF_PERIOD        = $(GRADE1100_PERIOD_PS)
 HANDOFF_VT_TAGS      := L R SL
 HANDOFF_GRADE        := 1.1 GHz
-else ifneq ($(filter handoff handoff-fault,$(MAKECMDGOALS)),)
+else ifneq ($(filter handoff handoff-release handoff-fault,$(MAKECMDGOALS)),)
 $(error RELEASE is $(RELEASE), and only releases 1.0, 1.1 and 2.0 are handed off)
 endif
 
@@ -249,7 +249,17 @@ HANDOFF_SAME          = --same $(HANDOFF_FLAT_PART)/level.def=$(HANDOFF_PART_STA
 # ----------------------------------------------------------------------------
 # Each level is held to its own whole sign-off run, and the partition also
 # to the cluster's, which hashed the partition's GDS and views.
-handoff: $(HANDOFF_SCAN) $(HANDOFF_PART_SDC) $(HANDOFF_TOP_SDC)
+# Without RELEASE on the command line both grades are handed off, release
+# 1.1 (1.0 GHz) and release 2.0 (1.1 GHz), each into its own folder.
+ifeq ($(origin RELEASE),command line)
+handoff: handoff-release
+else
+handoff:
+	$(MAKE) handoff-release RELEASE=1.1
+	$(MAKE) handoff-release RELEASE=2.0
+endif
+
+handoff-release: $(HANDOFF_SCAN) $(HANDOFF_PART_SDC) $(HANDOFF_TOP_SDC)
 	@$(PIN) python3 flow/handoff.py collect --name ftnd_part --report-name $(HANDOFF_PART_RUN) \
 	  --release $(RELEASE)$(call handoff_grade,ftnd_part) --out $(HANDOFF)/ftnd_part \
 	  --report $(HANDOFF_PART_REPORT) --report $(HANDOFF_TOP_REPORT) $(HANDOFF_SAME) \
