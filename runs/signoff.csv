@@ -14,6 +14,20 @@ ftnd_cluster,setup_slack_ns,0.045973
 ftnd_cluster,synth_cells,9382
 ftnd_cluster,timed_endpoints,36084
 ftnd_cluster,wire_length_um,231678
+ftnd_cluster_1100,bench_llrs_per_kcycle,2844
+ftnd_cluster_1100,cell_area_um2,2892.86
+ftnd_cluster_1100,core_area_um2,128642
+ftnd_cluster_1100,die_area_um2,129193
+ftnd_cluster_1100,excepted_endpoints,280
+ftnd_cluster_1100,exceptions,18
+ftnd_cluster_1100,hold_slack_ns,0.014325
+ftnd_cluster_1100,max_delays_ns,21.908
+ftnd_cluster_1100,period_ns,0.908
+ftnd_cluster_1100,power_mw,282.485
+ftnd_cluster_1100,setup_slack_ns,0.015196
+ftnd_cluster_1100,synth_cells,9382
+ftnd_cluster_1100,timed_endpoints,36084
+ftnd_cluster_1100,wire_length_um,231692
 ftnd_cluster_eco1,bench_llrs_per_kcycle,2844
 ftnd_cluster_eco1,bench_mbist_cycles,2670
 ftnd_cluster_eco1,cell_area_um2,2890.62
