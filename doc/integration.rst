@@ -584,6 +584,10 @@ RELEASE       Folder               Sign-off runs held to              Built and 
 ============  ===================  =================================  =========================
 
 Release 1.1 is the 1.0 GHz grade and release 2.0 the 1.1 GHz grade (section 2).
+``make handoff`` without RELEASE hands off release 1.1 and then release 2.0. The cluster of
+release 2.0 is not signed off while rows of ftnd_cluster_1100 stand open, and its report
+then says SIGNOFF OPEN, so the hand-off of release 2.0 collects the partition and stops at
+the cluster.
 ``make signoff`` builds and signs off both grades. It builds release 1.0 at both levels to
 GDS, then the ECO of release 1.1 (Detector Cluster Specification, section 14.2), runs the
 project's own checks on the 1.1 netlists and the whole sign-off of each ECO configuration.
@@ -701,11 +705,15 @@ role of the constraint files, as listed below.
 Line         Content
 ===========  ==================================================================
 release      1.0, 1.1 or 2.0
-grade        1.0 GHz in releases 1.0 and 1.1, 1.1 GHz in release 2.0
-conditions   the integration conditions of the grade (section 2): in release
-             2.0 clk at 0.908 ns in functional operation and at 1.0 ns in
-             scan shift, axi_clk at 1.816 ns, capture at up to 1.1 GHz, and
-             tck at most 50 MHz
+grade        1.1 GHz, in release 2.0 only
+conditions   the integration conditions of the grade (section 2), one line
+             each, in release 2.0 only: clk at 1.0 GHz in shift until the
+             internal scan enable has switched back, clk up to 1.101 GHz in
+             functional operation and BIST, capture up to 1.1 GHz, AXI at
+             550.7 MHz, the TAP unchanged, and the polled BIST count of
+             2,941 cycles at 0.908 ns
+clocks       release 2.0 only: the clock periods of each written
+             NAME_MODE.sdc, which the target compares with the grade's
 sign-off     the run (ftnd_part_eco1 or ftnd_cluster_eco1 in release 1.1,
              ftnd_part_1100 or ftnd_cluster_1100 in release 2.0), its report
              and its count of checks, none left out
@@ -726,8 +734,8 @@ rest of the outline. The IR figures count only if they were taken on the same DE
 In release 1.1 the flat checks read the cluster's 11_eco.def, which the target compares
 with the handed-off 12_eco1.def.
 
-``make handoff-fault`` shows the target failing on four faults of the selected release, as
-listed below. Each must stop the hand-off of its level with its reason and leave no
+``make handoff-fault`` shows the target failing on five faults of the selected release,
+and on a sixth in release 2.0, as listed below. Each must stop the hand-off of its level with its reason and leave no
 folder.
 
 ===================================  =============  ==========================================
@@ -739,4 +747,8 @@ partition report with verdict OPEN   ftnd_part      the report says OPEN, not SI
 missing partition report             ftnd_part      no sign-off report
 cluster abstract with the keep-out   ftnd_cluster   the abstract obstructs the DEF's keep-out
 obstructed below M8
+constraint copies without grade.sdc  ftnd_part      a copied mode file sources grade.sdc,
+                                                    which is not handed off
+written func constraints with clk    ftnd_part      the file gives clk at 1000 ps, not the
+at 1000 ps, release 2.0 only                        grade's period
 ===================================  =============  ==========================================

@@ -285,7 +285,7 @@ handoff-release: $(HANDOFF_SCAN) $(HANDOFF_PART_SDC) $(HANDOFF_TOP_SDC)
 define handoff_fault_run
 	@echo "fault       handoff $(1)"
 	@rm -rf $(HANDOFF_FAULTS)/$(1)
-	@$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_FAULTS)/$(1) $(3) > $(HANDOFF_FAULTS)/$(1).log 2>&1; \
+	@$(MAKE) --no-print-directory handoff-release HANDOFF=$(HANDOFF_FAULTS)/$(1) $(3) > $(HANDOFF_FAULTS)/$(1).log 2>&1; \
 	  status=$$?; \
 	  grep -h "$(2)" $(HANDOFF_FAULTS)/$(1).log | head -2; \
 	  if [ $$status -eq 0 ] || ! grep -q "$(4): FAIL, nothing handed off" $(HANDOFF_FAULTS)/$(1).log || \
