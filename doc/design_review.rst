@@ -231,17 +231,17 @@ same form. Each cover names the check or sign-off run of the grade that must sho
 |     |                                        |          | grade.                             |                                            |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
 | G2  | The locked cluster testbench asserts a | serious  | A bench patch of the grade's own   | Cluster run ``mbist`` with the grade's     |
-|     | polled BIST count of 2,670 clk cycles, |          | replaces that one assertion with   | bench patch. Fault entry ``short_march``   |
-|     | but at 0.908 ns done is first seen at  |          | one derived from the specified     | of signoff/ftnd_cluster_1100.toml, a March |
-|     | 2,941. An assertion on the first       |          | latencies, which gives             | of the wrong length that stops after its   |
-|     | capture after the March fails as well, |          | 2,941 cycles at 0.908 ns and 2,670 | fifth element, under which the run must    |
-|     | because done passes a two-flop         |          | at 1.0 ns. Nothing else in the     | fail.                                      |
-|     | synchronizer on tck.                   |          | testbenches changes.               |                                            |
+|     | polled BIST count of 2,670 clk cycles, |          | replaces that one assertion with   | bench patch. ``make grade-bench-fault``,   |
+|     | but at 0.908 ns done is first seen at  |          | one derived from the specified     | a March that stops after its fifth element |
+|     | 2,941. An assertion on the first       |          | latencies, which gives             | under which the derived count must fail,   |
+|     | capture after the March fails as well, |          | 2,941 cycles at 0.908 ns and 2,670 | since the fault entry ``short_march`` of   |
+|     | because done passes a two-flop         |          | at 1.0 ns. Nothing else in the     | the configuration can't show it while the  |
+|     | synchronizer on tck.                   |          | testbenches changes.               | run stands in tb/pending.                  |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
 | G3  | The routed partition is at 55.8%       | serious  | Closure starts from the routed     | Synthesis trial of the partition at        |
-|     | against the 56.0% bound, about 25 um2  |          | databases of release 1.1. SLVT     | 0.908 ns, 24,248 cells and 5,210.8 um2     |
-|     | of room, which a new synthesis at      |          | swaps, which take no area, come    | against 23,515 and 5,144.6 um2 at 1.0 ns,  |
-|     | 0.908 ns with sizing and a larger hold |          | first, then sizing within the area | 66 um2 more, which does not fit. ECO       |
+|     | against the 56.0% bound, about 25 um2  |          | databases of release 1.1. SLVT     | 0.908 ns, 24,401 cells and 5,217.6 um2     |
+|     | of room, which a new synthesis at      |          | swaps, which take no area, come    | against 23,796 and 5,164.6 um2 at 1.0 ns,  |
+|     | 0.908 ns with sizing and a larger hold |          | first, then sizing within the area | 53.0 um2 more, which does not fit. ECO     |
 |     | margin would exceed.                   |          | left. A new synthesis is taken     | stages of the grade from the routed        |
 |     |                                        |          | only if a trial fits. Hold margins | databases of release 1.1. Utilization and  |
 |     |                                        |          | stay those of release 1.0, 10 ps   | hold buffers in the targets check on the   |

@@ -1231,16 +1231,17 @@ partition of release 1.1 holds 5,922.3 um2 of cells, tap cells and macros in a c
 10,619.8 um2, which is 55.8% against the upper bound of 56.0% of the utilization target
 (53 +- 3%, targets check of run SF2). That leaves 24.8 um2, about 25 um2, per partition.
 
-A synthesis trial of the partition at 0.908 ns gave the figures below against the synthesis
-at 1.0 ns (section 11). The trial needs 66 um2 more before scan insertion, placement and a
-larger hold repair, which is more than twice the room left. The grade is therefore closed as
-an ECO of release 1.1's routed databases and not by a new synthesis.
+A synthesis trial of release 1.1's partition RTL at 0.908 ns (``make grade-synth-trial``,
+run GT1) gave the figures below against release 1.1's synthesis at 1.0 ns. The trial needs
+53.0 um2 more before scan insertion, placement and hold repair, which is more than twice
+the room left. The grade is therefore closed as an ECO of release 1.1's routed databases
+and not by a new synthesis.
 
 =========================================  ============  ============
 Synthesis of the partition, slow corner    1.0 ns        0.908 ns
 =========================================  ============  ============
-cells                                      23,515        24,248
-cell area with the macros                  5,144.6 um2   5,210.8 um2
+cells                                      23,796        24,401
+cell area with the macros                  5,164.6 um2   5,217.6 um2
 =========================================  ============  ============
 
 15.7 Closure
