@@ -1079,7 +1079,7 @@ runs at 1.1 GHz. It has the RTL of release 1.1, with every unit and macro at the
 (``CANCEL_PAIRS`` = 12), and the outline, pins, pin order, bumps, macro placement and
 partition placement of release 1.1, so that it takes the place of the 1.0 GHz grade in the
 chip. Only the clock periods and the cell mix differ. The 1.0 GHz grade stays at release
-1.1, and both grades are built and signed off from one checkout.
+1.1, and both grades are built and run through sign-off from one checkout.
 
 15.1 Clocks
 -----------
