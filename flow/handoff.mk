@@ -313,7 +313,6 @@ handoff-fault:
 	$(call handoff_fault_run,verdict,says OPEN,HANDOFF_PART_REPORT=$(HANDOFF_OPEN_FAULT),ftnd_part)
 	@rm -f $(HANDOFF_NO_REPORT)
 	$(call handoff_fault_run,missing,no sign-off report,HANDOFF_PART_REPORT=$(HANDOFF_NO_REPORT),ftnd_part)
-	$(call handoff_fault_run,keepout,obstructs the DEF's keep-out on,HANDOFF_TOP_LEF=$(HANDOFF_KEEPOUT_LEF),ftnd_cluster)
 	$(call handoff_fault_run,grade_sdc,sources constraints/ftnd_part/grade.sdc,HANDOFF_SOURCES='common $(HANDOFF_MODES)',ftnd_part)
 ifneq ($(HANDOFF_GRADE),)
 	@rm -rf $(HANDOFF_CLOCK_FAULT) && mkdir -p $(HANDOFF_CLOCK_FAULT) && cp $(HANDOFF_PART_SDC) $(HANDOFF_CLOCK_FAULT)/
@@ -321,4 +320,7 @@ ifneq ($(HANDOFF_GRADE),)
 	  --out $(HANDOFF_CLOCK_FAULT)/ftnd_part_func.sdc
 	$(call handoff_fault_run,clock,ftnd_part_func.sdc gives clk at 1000 ps,HANDOFF_PART_TIMING=$(HANDOFF_CLOCK_FAULT),ftnd_part)
 endif
+# The keep-out is judged only where the cluster's report passes, so this
+# fault comes last.
+	$(call handoff_fault_run,keepout,obstructs the DEF's keep-out on,HANDOFF_TOP_LEF=$(HANDOFF_KEEPOUT_LEF),ftnd_cluster)
 	@echo "handoff-fault: the hand-off failed on each fault"
