@@ -334,9 +334,11 @@ A BIST run overwrites the macros and leaves the partitions' state invalid. On th
 on which ``mbist_run`` reaches the partitions, ``in_ready`` and ``out_valid`` fall and STATUS
 bit ``core_ready`` reads 0. They stay so until the next rst_n, also after the BIST has been
 stopped. Beats that the block has taken, the windows in flight and a word offered on
-``out_llr`` but not yet taken are lost. Inside the block the distributor sends no beats and
-the partitions send no LLR words, and rst_n sets the sample and LLR credit counters back to
-their reset values. The AXI registers stay accessible and keep the shadow and committed tap
+``out_llr`` but not yet taken are lost. Inside the block the distributor sends no beats.
+The partitions may still send a few LLR words after the start and words from the
+overwritten output RAM after the stop, which the collector holds and never offers at the
+egress (Detector Cluster Interface, section 4.4). rst_n clears them and sets the sample and
+LLR credit counters back to their reset values. The AXI registers stay accessible and keep the shadow and committed tap
 sets.
 
 The block is returned to functional mode as follows.
