@@ -24,6 +24,12 @@ period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
+name = "axi_clk"               # clk / 2, with clk at 1.0 GHz while scan_en is high
+modes = ["shift"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
 name = "axi_clk"
 modes = ["func", "capture", "mbist"]
 period_ns = 1.816
