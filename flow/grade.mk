@@ -23,11 +23,11 @@ GRADE_CELL_LEFS      = $(CELL_LEFS) $(GRADE_SLVT_LEF)
 GRADE_CELL_GDS       = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GRADE_FILL_CELLS     = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-# Repair keeps the ECO's hold margin of 15 ps, and aims 5 ps past the
-# period in the partition, where sign-off read 5 ps better than the flow.
-# At the cluster sign-off read an AXI input into the tap registers 7 ps
-# worse than the flow (run GSC1), so its repair aims 20 ps past.
-GRADE_SETUP_MARGIN  := 5
+# Repair keeps the ECO's hold margin of 15 ps and aims 20 ps past the
+# period at both levels. The partition's forward RAM read path rests on a
+# typical-only SRAM model, and at the cluster sign-off read an AXI input
+# into the tap registers 7 ps worse than the flow (run GSC1).
+GRADE_SETUP_MARGIN  := 20
 GRADE_TOP_SETUP_MARGIN := 20
 GRADE_HOLD_MARGIN   := $(ECO_HOLD_MARGIN)
 GRADE_ROUNDS        := 2
