@@ -88,7 +88,7 @@ $(GRADE1100_FAULT)/copy.done: $(GRADE1100_FAULT)/copy.stamp $(GRADE1100)/source.
 # The RTL's clock gates and clock multiplexer are kit cells.
 GRADE1100_CELL_MODELS   = $(filter-out $(KIT_MODEL_DIR)/empty.v,$(KIT_MODELS))
 
-# $(1) run name, $(2) source root
+# $(1) run name, $(2) source root, $(3) clk period in ns or nothing
 define grade_bench_run
 	@mkdir -p $(GRADE1100_BENCH_RUNS)
 	@{ printf '%s\n' $(GRADE1100_CELL_MODELS); \
@@ -99,7 +99,7 @@ define grade_bench_run
 	@start=$$(date +%s); \
 	  $(FUNCTION_PIN) timeout $(GRADE1100_BENCH_SECONDS) $(call check_sim,ftnd_cluster_tb,\
 	    $(GRADE1100_BENCH_RUNS)/$(1).f,$(GRADE1100_BENCH_RUNS)/$(1).log,\
-	    +test=mbist +period_ns=$(GRADE1100_PERIOD_NS)); \
+	    +test=mbist +period_ns=$(or $(3),$(GRADE1100_PERIOD_NS))); \
 	  echo "$$? $$(( $$(date +%s) - start ))" > $(GRADE1100_BENCH_RUNS)/$(1).exit
 endef
 
@@ -129,12 +129,12 @@ grade-bench-fault: $(GRADE1100)/source.done $(GRADE1100_FAULT)/copy.done flow/be
 	    counts=$(call grade_bench_count,clean,$(GRADE1100_COUNT_LINE) ); \
 	    polled=$(call grade_bench_count,clean,$(GRADE1100_COUNT_LINE) $(GRADE1100_POLLED)$$); \
 	    claims=$(call grade_bench_count,clean,$(GRADE1100_COUNT_CLAIM)); \
+	    verdict=$$(grep -E "$(GRADE1100_VERDICT)" $(GRADE1100_BENCH_RUNS)/clean.log); \
 	    if [ $$counts -eq $(GRADE1100_BIST_SESSIONS) ] && [ $$polled -eq $$counts ] \
-	       && [ $$claims -eq 0 ]; then \
-	      echo "clean: pass, count $(GRADE1100_POLLED) in $$polled sessions," \
-	        "no derived-count claim failed ($$seconds s)"; \
+	       && [ $$claims -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	      echo "clean: pass, count $(GRADE1100_POLLED) in $$polled sessions ($$seconds s)"; \
 	    else \
-	      echo "clean: FAILED, $$polled of $$counts counts at $(GRADE1100_POLLED)," \
+	      echo "clean: FAILED, $$verdict, $$polled of $$counts counts at $(GRADE1100_POLLED)," \
 	        "$(GRADE1100_BIST_SESSIONS) sessions expected, $$claims derived-count claims" \
 	        "failed ($$seconds s)"; \
 	      failed=1; \
@@ -160,3 +160,64 @@ grade-bench-fault: $(GRADE1100)/source.done $(GRADE1100_FAULT)/copy.done flow/be
 	  else \
 	    echo "grade bench fault: FAILED, logs in $(GRADE1100_BENCH_RUNS)"; exit 1; \
 	  fi
+
+# ----------------------------------------------------------------------------
+# Release 1.0's comparator under traffic
+# ----------------------------------------------------------------------------
+# The grade's copy without the comparator fix of release 1.1. Functional
+# reads in flight at the start of the traffic session return into the
+# comparator, so that session must end with a fail bit set.
+.PHONY: grade-bench-comparator
+
+GRADE1100_OLD_COMPARE     := $(GRADE1100)/fault_comparator
+GRADE1100_OLD_COMPARE_SRC := $(GRADE1100_OLD_COMPARE)/src
+GRADE1100_COMPARE_FIX     := eco/mbist_comparator.patch
+GRADE1100_TRAFFIC_STATUS  := ERROR with traffic: MBIST_STATUS [0-9a-f]+, expected 001
+
+$(GRADE1100_OLD_COMPARE)/copy.done: $(GRADE1100)/source.done
+	@rm -rf $(GRADE1100_OLD_COMPARE_SRC) && mkdir -p $(GRADE1100_OLD_COMPARE_SRC)
+	@cp -r rtl tb $(GRADE1100_OLD_COMPARE_SRC)/
+	@for patch in $(filter-out $(GRADE1100_COMPARE_FIX),$(GRADE1100_PATCHES)); do \
+	  patch -s -p1 -d $(GRADE1100_OLD_COMPARE_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	@touch $@
+
+grade-bench-comparator: $(GRADE1100)/source.done $(GRADE1100_OLD_COMPARE)/copy.done flow/bench_files.py
+	@echo "grade bench on release 1.0's comparator, clk $(GRADE1100_PERIOD_NS) ns"
+	$(call grade_bench_run,comparator_1_0,$(GRADE1100_OLD_COMPARE_SRC))
+	@if $(call grade_bench_incomplete,comparator_1_0); then \
+	  exit 1; \
+	fi; \
+	  read status seconds < $(GRADE1100_BENCH_RUNS)/comparator_1_0.exit; \
+	  line=$$(grep -oE "$(GRADE1100_TRAFFIC_STATUS)" $(GRADE1100_BENCH_RUNS)/comparator_1_0.log); \
+	  status=$$(echo "$$line" | awk '{ print $$5 }' | tr -d ,); \
+	  if [ -n "$$status" ] && [ $$(( 0x$$status & 0x3fe )) -ne 0 ]; then \
+	    echo "comparator_1_0: caught, traffic session MBIST_STATUS $$status ($$seconds s)"; \
+	  else \
+	    echo "comparator_1_0: FAILED, no fail bit in the traffic session" \
+	      "($${line:-no status line}, $$seconds s)"; \
+	    exit 1; \
+	  fi
+
+# ----------------------------------------------------------------------------
+# Traffic session's start across periods
+# ----------------------------------------------------------------------------
+# Reads of each macro kind in flight when the traffic session's March
+# starts, and the verdict, at each period.
+.PHONY: grade-bench-periods
+
+GRADE1100_BENCH_PERIODS ?= 0.900 0.904 0.908 0.912 1.0
+
+$(GRADE1100_BENCH_RUNS)/period_%.exit: $(GRADE1100)/source.done flow/bench_files.py FORCE
+	$(call grade_bench_run,period_$*,$(GRADE1100_SRC),$*)
+
+grade-bench-periods: $(foreach period,$(GRADE1100_BENCH_PERIODS),$(GRADE1100_BENCH_RUNS)/period_$(period).exit)
+	@failed=0; \
+	  for period in $(GRADE1100_BENCH_PERIODS); do \
+	    if $(call grade_bench_incomplete,period_$$period); then failed=1; continue; fi; \
+	    log=$(GRADE1100_BENCH_RUNS)/period_$$period.log; \
+	    reads=$$(grep -E "^mbist with traffic: [0-9]+ .* reads in flight" $$log | awk '{ print $$4 }' | paste -sd/); \
+	    echo "clk $$period ns: reads in flight $${reads:-none} (fwd/smp/llr1/out), $$(grep -E '$(GRADE1100_VERDICT)' $$log)"; \
+	    grep -q "^BENCH PASS$$" $$log || failed=1; \
+	  done; \
+	  [ $$failed -eq 0 ] || { echo "grade bench periods: FAILED, logs in $(GRADE1100_BENCH_RUNS)"; exit 1; }
