@@ -9,11 +9,12 @@ CHECK_CPUS       ?= 4-6
 CHECK_PIN        := taskset -c $(CHECK_CPUS)
 
 .PHONY: checks check-scan-part check-scan-cluster check-clocks-rtl check-xprop-rtl \
-        check-xprop-netlist check-mbist check-mbist-rtl check-bist-egress check-targets \
-        check-faults check-bist-egress-faults
+        check-xprop-netlist check-mbist check-mbist-rtl check-bist-egress check-powerup \
+        check-targets check-faults check-bist-egress-faults check-powerup-faults
 
 checks: check-scan-part check-clocks-rtl check-scan-cluster check-xprop-rtl \
-        check-xprop-netlist check-mbist-rtl check-mbist check-bist-egress check-targets
+        check-xprop-netlist check-mbist-rtl check-mbist check-bist-egress check-powerup \
+        check-targets
 
 # ----------------------------------------------------------------------------
 # Designs under check
@@ -133,7 +134,7 @@ $(CHECKS)/cells/SL/%.v: $(KIT_MODEL_DIR)/%.v
 # $(1) run name, $(2) bench top, $(3) files, $(4) plusargs, $(5) defines.
 # A run passes only with a clean exit and its bench's own pass line, so a
 # run that stops early, or never reaches its verdict, fails.
-CHECK_LINES      := ^(CHECK|switches|mbist|macros|protocol|egress)
+CHECK_LINES      := ^(CHECK|switches|mbist|macros|protocol|egress|powerup)
 
 define check_run
 	$(shell mkdir -p $(dir $(CHECKS)/$(1)))
@@ -291,6 +292,21 @@ $(CHECKS)/bist_egress.pass: $(BIST_EGRESS_FILES) $(BIST_EGRESS_CASE) tools/sim_c
 	@touch $@
 
 # ============================================================================
+# Ports in the first reset
+# ============================================================================
+
+# The cluster RTL from every power-up code of the clock generator, with the
+# reset paths and port flops held, random or unknown
+POWERUP_FILES     = $(filter-out $(KIT_MODEL_DIR)/empty.v,$(KIT_MODELS)) $(CHECK_RTL) \
+                    $(CHECK_MACROS) checks/powerup_tb.sv
+
+check-powerup: $(CHECKS)/powerup.pass
+
+$(CHECKS)/powerup.pass: $(POWERUP_FILES) tools/sim_checks.mk
+	$(call check_run,powerup,powerup_tb,$(POWERUP_FILES),$(call clock_plusargs),)
+	@touch $@
+
+# ============================================================================
 # Targets of the layout
 # ============================================================================
 
@@ -325,6 +341,7 @@ check-targets: $(CHECK_PART_DEF) $(CHECK_TOP_DEF) $(CHECK_PART_LEF) checks/targe
 # copy of the cluster DEF, two flops of one chain swapped in a copy of
 # the cluster's scan description, and the output RAM read out during the
 # BIST or the egress reopened before rst_n in copies of the RTL. The
+# power-up check runs with its in_ready bound one edge short. The
 # cluster's layout comparison of release 1.1 is fed a 1.0 DEF with one
 # instance moved (eco-layout-fault).
 FAULTS           := $(CHECKS)/faults
@@ -402,7 +419,11 @@ check-bist-egress-faults: $(READ_BIST_FILES) $(REOPEN_FILES) $(BIST_EGRESS_CASE)
 	$(call fault_run,egress_read_in_bist,bist_egress_tb,$(READ_BIST_FILES),$(call clock_plusargs),,llr_valid on clk edge)
 	$(call fault_run,egress_reopened,bist_egress_tb,$(REOPEN_FILES),$(call clock_plusargs),,after mbist_run fell)
 
-check-faults: check-bist-egress-faults eco-layout-fault \
+# The in_ready bound one edge short must fail on the codes that reach it.
+check-powerup-faults: $(POWERUP_FILES) tools/sim_checks.mk
+	$(call fault_run,powerup_short_bound,powerup_tb,$(POWERUP_FILES),$(call clock_plusargs,+short_in_ready_bound),,in_ready 1 on clk edge 6 of the first reset)
+
+check-faults: check-bist-egress-faults check-powerup-faults eco-layout-fault \
               $(CUT_PART_FILES) $(RING_FILES) $(HOLD_FILES) $(TAP_FILES) $(MBIST_FLAT_FILES) $(KEEPOUT_DEF) \
               $(SWAP_FILES) $(SWAP_SCAN) $(SCAN_PART_FILE) \
               $(CHECK_PART_DEF) $(CHECK_PART_LEF) checks/targets.py tools/sim_checks.mk
