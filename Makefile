@@ -426,6 +426,7 @@ ci-bench-eco: ci-bench-top eco-source
 
 # The 1.1 GHz grade's benches, on its own copy
 ci-bench-grade: ci-bench-eco grade-source
+	$(MAKE) grade-bench-comparator
 	$(FUNCTION_PIN) signoff run signoff/ftnd_part_1100.toml \
 	  --only lock,design,bench --out build/ci/ftnd_part_1100
 	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster_1100.toml \
@@ -443,8 +444,9 @@ include flow/top_backend.mk
 # checks on the 1.1 netlists with each check seen failing once, and the
 # whole sign-off of each ECO configuration, whose record check compares its
 # figures with runs/signoff.csv. The 1.1 GHz grade: its repair of release
-# 1.1's routed databases, the own checks on its netlists and the whole
-# sign-off of both 1100 configurations. Each step is a make of its own, so
+# 1.1's routed databases, the fault runs and period runs of its cluster
+# bench, the own checks on its netlists and the whole sign-off of both 1100
+# configurations. Each step is a make of its own, so
 # that the cluster finds the partition's routed LEF, which no rule names,
 # and the checks find the stages that the layout has written. Only one
 # sign-off may run on the machine at a time. The targets are phony because
@@ -474,6 +476,7 @@ signoff-1100:
 	$(MAKE) backend-top bumps-top
 	$(MAKE) eco1
 	$(MAKE) grade1100
+	$(MAKE) grade-bench-fault grade-bench-comparator grade-bench-periods
 	$(MAKE) checks check-faults check-targets scan-description $(GRADE1100_CHECK_SETTINGS)
 	$(MAKE) -j4 flat-timing flat-skew ir-sum flat-faults FLAT_CPUS=$(SIGNOFF_FLAT_CPUS) $(GRADE1100_CHECK_SETTINGS)
 	$(MAKE) signoff-grade-part

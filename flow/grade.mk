@@ -240,13 +240,9 @@ grade-synth-trial: $(GRADE_TRIAL)/synth.v $(ECO1_PART_FINAL).odb
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --bound $$(( $(PART_UTILIZATION) + $(UTIL_MARGIN) ))
 
 # ============================================================================
-# Sign-off of release 2.0
+# Sign-off of release 2.1
 # ============================================================================
-# The release bars allow nothing open, so the cluster's run goes without
-# them while tb/pending holds rows of it, and its verdict is then SIGNOFF
-# OPEN, which is not signed off.
 GRADE_SIGNOFF_FLAGS ?= --release
-GRADE_TOP_SIGNOFF_FLAGS ?= $(if $(shell grep -s '^ftnd_cluster_1100:' tb/pending),,$(GRADE_SIGNOFF_FLAGS))
 
 .PHONY: signoff-grade-part signoff-grade-top
 
@@ -254,5 +250,5 @@ signoff-grade-part: grade1100
 	signoff run signoff/ftnd_part_1100.toml $(GRADE_SIGNOFF_FLAGS) --out build/signoff/ftnd_part_1100
 
 signoff-grade-top: grade1100
-	$(top_backend_pin) signoff run signoff/ftnd_cluster_1100.toml $(GRADE_TOP_SIGNOFF_FLAGS) \
+	$(top_backend_pin) signoff run signoff/ftnd_cluster_1100.toml $(GRADE_SIGNOFF_FLAGS) \
 	  --out build/signoff/ftnd_cluster_1100

@@ -15,7 +15,7 @@ HANDOFF_THREADS      := 4
 # the ECO's partition views. The cluster's 1.1 database is that layout read
 # again with those views (12_eco1, the same DEF as 11_eco), which its
 # sign-off hashed, so the flat checks may take either. RELEASE=1.0 hands off
-# release 1.0 as it was signed off. RELEASE=2.0 hands off the 1.1 GHz grade
+# release 1.0 as it was signed off. RELEASE=2.1 hands off the 1.1 GHz grade
 # from its own build and sign-off runs, never from those of release 1.1.
 RELEASE              ?= 1.1
 
@@ -65,7 +65,7 @@ HANDOFF_FLAT_PART    := $(FLAT)/levels/ftnd_part-12_eco1
 HANDOFF_FLAT_TOP     := $(FLAT)/levels/ftnd_cluster-11_eco
 HANDOFF_FLAT_STAGES  := 11_eco-12_eco1
 HANDOFF_FAULTS       := $(FAULTS)/handoff_eco1
-else ifeq ($(RELEASE),2.0)
+else ifeq ($(RELEASE),2.1)
 HANDOFF              := build/handoff_1100
 HANDOFF_PART_REPORT  ?= build/signoff/ftnd_part_1100/report.json
 HANDOFF_TOP_REPORT   ?= build/signoff/ftnd_cluster_1100/report.json
@@ -95,7 +95,7 @@ HANDOFF_PERIOD        = $(GRADE1100_PERIOD_PS)
 HANDOFF_VT_TAGS      := L R SL
 HANDOFF_GRADE        := 1.1 GHz
 else ifneq ($(filter handoff handoff-release handoff-fault,$(MAKECMDGOALS)),)
-$(error RELEASE is $(RELEASE), and only releases 1.0, 1.1 and 2.0 are handed off)
+$(error RELEASE is $(RELEASE), and only releases 1.0, 1.1 and 2.1 are handed off)
 endif
 
 HANDOFF_PART_LEF     := $(HANDOFF_PART_VIEWS)/ftnd_part.lef
@@ -142,7 +142,7 @@ handoff_grade         = $(if $(HANDOFF_GRADE), --grade "$(HANDOFF_GRADE_LINE)" \
 # ----------------------------------------------------------------------------
 # Scan descriptions
 # ----------------------------------------------------------------------------
-# Releases 1.1 and 2.0 take the descriptions that the checks write with
+# Releases 1.1 and 2.1 take the descriptions that the checks write with
 # their own settings, in a make of its own.
 ifeq ($(RELEASE),1.0)
 HANDOFF_SCAN         := scan-description $(HANDOFF_SCAN_DIR)/ftnd_part.scan \
@@ -250,13 +250,13 @@ HANDOFF_SAME          = --same $(HANDOFF_FLAT_PART)/level.def=$(HANDOFF_PART_STA
 # Each level is held to its own whole sign-off run, and the partition also
 # to the cluster's, which hashed the partition's GDS and views.
 # Without RELEASE on the command line both grades are handed off, release
-# 1.1 (1.0 GHz) and release 2.0 (1.1 GHz), each into its own folder.
+# 1.1 (1.0 GHz) and release 2.1 (1.1 GHz), each into its own folder.
 ifeq ($(origin RELEASE),command line)
 handoff: handoff-release
 else
 handoff:
 	$(MAKE) handoff-release RELEASE=1.1
-	$(MAKE) handoff-release RELEASE=2.0
+	$(MAKE) handoff-release RELEASE=2.1
 endif
 
 handoff-release: $(HANDOFF_SCAN) $(HANDOFF_PART_SDC) $(HANDOFF_TOP_SDC)
