@@ -274,3 +274,32 @@ same form. Each cover names the check or sign-off run of the grade that must sho
 |     | specification's 25%.                   |          |                                    | netlists against the limit of 25%, with    |
 |     |                                        |          |                                    | 10% planned.                               |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+
+4 Release 2.1 speed grade
+=========================
+
+Sign-off of release 2.0 left the grade's cluster open on two faults of the plan, which are
+listed below as G9 and G10. Release 2.1 removes both without a change to the RTL or the
+placement, and its partition takes the 20 ps setup aim of its cluster, because the forward
+RAM read path rests on a typical-only SRAM model.
+
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| Id  | Failing case                           | Severity | Fix                                | Covered by                                 |
++=====+========================================+==========+====================================+============================================+
+| G9  | The cluster's grade limits gave        | serious  | The limits give axi_clk 2.0 ns     | The sdc check in shift of the cluster's    |
+|     | axi_clk no period in shift, so the     |          | (clk / 2) in shift. The shift      | grade sign-off, on the shift constraints   |
+|     | functional 1.816 ns bound it there     |          | constraints, which already give    | of release 1.0.                            |
+|     | against clk at 1.0 ns, and the AXI     |          | 2.0 ns, stay as they are.          |                                            |
+|     | gate's enable missed by 648 ps on edge |          |                                    |                                            |
+|     | pairs that the chip never gives.       |          |                                    |                                            |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+| G10 | The release 1.1 bench starts its       | serious  | The grade's bench patch places     | Cluster run ``mbist`` at 0.900, 0.904,     |
+|     | traffic session's BIST after TAP scans |          | that start on clk, with the tck    | 0.908, 0.912 and 1.0 ns with the same      |
+|     | counted in ns. At 0.904 and 0.908 ns   |          | rise that loads MBIST_CTRL 1,553   | reads in flight (``make                    |
+|     | the start misses every output RAM      |          | clk cycles after the release of    | grade-bench-periods``). ``make             |
+|     | read, so the claim of a read of each   |          | the core reset that starts the     | grade-bench-comparator``, under which the  |
+|     | macro kind in flight fails, and with   |          | session's traffic. Every assertion | traffic session must end with fail bits on |
+|     | it coverage, mutants and the netlist   |          | stays, with the same bounds.       | release 1.0's comparator. Coverage,        |
+|     | simulation of the cluster.             |          |                                    | mutants and netlist simulation in the      |
+|     |                                        |          |                                    | cluster's grade sign-off.                  |
++-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+

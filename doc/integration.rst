@@ -11,7 +11,7 @@ cycle to the SD-FEC decoder, at a sustained 2.78 symbols per cycle against the 2
 one rail needs from each of its twelve clusters. Taps are written through AXI4-Lite, and
 memory BIST runs through an IEEE 1149.1 TAP. The block is hardened as one macro that
 contains eight copies of a hardened partition. It comes in two speed grades of one design,
-1.0 GHz (release 1.1) and 1.1 GHz (release 2.0), which differ only in their clocks and cell
+1.0 GHz (release 1.1) and 1.1 GHz (release 2.1), which differ only in their clocks and cell
 mix (section 2). The ports and registers are specified in the Detector Cluster Interface,
 and the function in the Detector Cluster Specification. The tools that run each step of
 the flow, and their versions, are listed in the tools/ folder.
@@ -90,6 +90,18 @@ as in section 4. rst_n alone at any later time restarts the stream and keeps the
 taps, which are sent again before ``in_ready`` rises. The equalizer must restart its
 stream with it. axi_rst_n alone clears the registers but leaves the detector running with
 its taps.
+
+In the first rst_n after power-up, ``in_ready`` and ``out_valid`` can hold power-up values
+until they fall, on the 6th rising clk edge that samples rst_n low at the latest (Detector
+Cluster Interface, section 7.2). The equalizer must not read ``in_ready`` as readiness
+before it has risen after the release of rst_n. A beat that it offers during rst_n can be
+taken and is lost, so its stream starts only after that rise, with stream samples 0 to 3
+in the first beat. The decoder must not take a word offered during rst_n as a word of the
+stream. It can hold ``out_ready`` low while rst_n is low, or drop what it takes then. The
+minimum length of rst_n counts from the first rising clk edge that samples it low, so clk
+must run during the first reset. From the release on, both ports behave as after every
+other rst_n (Detector Cluster Interface, section 7.3), which the check run powerup of
+``make check-powerup`` shows for a first reset without a committed set.
 
 4 Tap programming
 =================
@@ -580,16 +592,14 @@ each release has a folder of its own, as listed below.
 RELEASE       Folder               Sign-off runs held to              Built and signed off by
 ============  ===================  =================================  =========================
 1.1, default  build/handoff_eco1/  ftnd_part_eco1, ftnd_cluster_eco1  ``make signoff``
-2.0           build/handoff_1100/  ftnd_part_1100, ftnd_cluster_1100  ``make signoff`` or
+2.1           build/handoff_1100/  ftnd_part_1100, ftnd_cluster_1100  ``make signoff`` or
                                                                       ``make signoff-1100``
 1.0           build/handoff/       ftnd_part, ftnd_cluster            ``make signoff-1.0``
 ============  ===================  =================================  =========================
 
-Release 1.1 is the 1.0 GHz grade and release 2.0 the 1.1 GHz grade (section 2).
-``make handoff`` without RELEASE hands off release 1.1 and then release 2.0. The cluster of
-release 2.0 is not signed off while rows of ftnd_cluster_1100 stand open, and its report
-then says SIGNOFF OPEN, so the hand-off of release 2.0 collects the partition and stops at
-the cluster.
+Release 1.1 is the 1.0 GHz grade and release 2.1 the 1.1 GHz grade (section 2).
+``make handoff`` without RELEASE hands off release 1.1 and then release 2.1. Release 2.1
+replaces release 2.0, whose cluster was not signed off.
 ``make signoff`` builds and signs off both grades. It builds release 1.0 at both levels to
 GDS, then the ECO of release 1.1 (Detector Cluster Specification, section 14.2), runs the
 project's own checks on the 1.1 netlists and the whole sign-off of each ECO configuration.
@@ -598,7 +608,7 @@ release 1.1 (Detector Cluster Specification, section 15.9), runs the own checks 
 grade's final netlists and the whole sign-off of both grade configurations.
 ``make signoff-1100`` builds and signs off the 1.1 GHz grade alone, and
 ``make signoff-1.0`` builds and signs off release 1.0 from its own sources. A folder of
-release 2.0 is held to the reports of the 1100 sign-off runs and never to those of release
+release 2.1 is held to the reports of the 1100 sign-off runs and never to those of release
 1.1. The hand-off target takes each level's files as that run judged them and fails if they
 have changed since. Only the mode constraints (NAME_MODE.sdc) are written by the target
 itself.
@@ -646,8 +656,8 @@ Release  Level         Folder                       Database, GDS and views
 1.0      ftnd_cluster  build/ftnd_cluster/          11_eco, ftnd_cluster.gds, views/
 1.1      ftnd_part     build/ftnd_part/             12_eco1, ftnd_part_eco1.gds, views_eco1/
 1.1      ftnd_cluster  build/ftnd_cluster/          12_eco1, ftnd_cluster_eco1.gds, views_eco1/
-2.0      ftnd_part     build/g1100/ftnd_part/       13_final, ftnd_part_1100.gds, views/
-2.0      ftnd_cluster  build/g1100/ftnd_cluster/    13_final, ftnd_cluster_1100.gds, views/
+2.1      ftnd_part     build/g1100/ftnd_part/       13_final, ftnd_part_1100.gds, views/
+2.1      ftnd_cluster  build/g1100/ftnd_cluster/    13_final, ftnd_cluster_1100.gds, views/
 =======  ============  ===========================  ==============================================
 
 The cluster's 12_eco1 is its 11_eco database read again with the views of the 1.1
@@ -655,7 +665,7 @@ partition. Its DEF equals that of 11_eco byte for byte, and its SPEF is that of 
 The cluster's GDS of release 1.1 merges the 1.1 partition's GDS, and the cluster's views
 of release 1.1 are written with the 1.1 partition's views.
 
-In release 2.0 both levels are the ECO stages of the 1.1 GHz grade on the databases of
+In release 2.1 both levels are the ECO stages of the 1.1 GHz grade on the databases of
 release 1.1 (Detector Cluster Specification, section 15.9). The grade keeps the outline,
 pins and pin order of release 1.1, and the partition's abstract differs from that of
 release 1.1 only by the obstructions of the SLVT layers. The grade's timing views and its
@@ -706,18 +716,18 @@ role of the constraint files, as listed below.
 ===========  ==================================================================
 Line         Content
 ===========  ==================================================================
-release      1.0, 1.1 or 2.0
-grade        1.1 GHz, in release 2.0 only
+release      1.0, 1.1 or 2.1
+grade        1.1 GHz, in release 2.1 only
 conditions   the integration conditions of the grade (section 2), one line
-             each, in release 2.0 only: clk at 1.0 GHz in shift until the
+             each, in release 2.1 only: clk at 1.0 GHz in shift until the
              internal scan enable has switched back, clk up to 1.101 GHz in
              functional operation and BIST, capture up to 1.1 GHz, AXI at
              550.7 MHz, the TAP unchanged, and the polled BIST count of
              2,941 cycles at 0.908 ns
-clocks       release 2.0 only: the clock periods of each written
+clocks       release 2.1 only: the clock periods of each written
              NAME_MODE.sdc, which the target compares with the grade's
 sign-off     the run (ftnd_part_eco1 or ftnd_cluster_eco1 in release 1.1,
-             ftnd_part_1100 or ftnd_cluster_1100 in release 2.0), its report
+             ftnd_part_1100 or ftnd_cluster_1100 in release 2.1), its report
              and its count of checks, none left out
 ir           the verdict line of the IR sum in NAME_ir.txt
 timing       the four NAME_MODE.sdc files, which are read for timing
@@ -737,7 +747,7 @@ In release 1.1 the flat checks read the cluster's 11_eco.def, which the target c
 with the handed-off 12_eco1.def.
 
 ``make handoff-fault`` shows the target failing on five faults of the selected release,
-and on a sixth in release 2.0, as listed below. Each must stop the hand-off of its level with its reason and leave no
+and on a sixth in release 2.1, as listed below. Each must stop the hand-off of its level with its reason and leave no
 folder.
 
 ===================================  =============  ==========================================
@@ -752,5 +762,5 @@ obstructed below M8
 constraint copies without grade.sdc  ftnd_part      a copied mode file sources grade.sdc,
                                                     which is not handed off
 written func constraints with clk    ftnd_part      the file gives clk at 1000 ps, not the
-at 1000 ps, release 2.0 only                        grade's period
+at 1000 ps, release 2.1 only                        grade's period
 ===================================  =============  ==========================================

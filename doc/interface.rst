@@ -58,11 +58,11 @@ timed against the shift clock of its chain, which is shift_clk0 for the top-leve
 and shift_clk q for the partitions of column q. Until scan insertion, ``scan_out`` is low
 and ``scan_in`` is not read.
 
-The budgets are the same in both speed grades. In the 1.1 GHz grade of release 2.0, clk has
-a period of 0.908 ns in func, capture and mbist and of 1.0 ns in shift, and axi_clk has a
-period of 1.816 ns (Detector Cluster Specification, section 15.1). A budget is the external
-delay in nanoseconds, so the chip's side of a port path keeps its time and the block's side
-loses the slack of its clock, as listed below.
+The budgets are the same in both speed grades. In the 1.1 GHz grade of release 2.1, clk has
+a period of 0.908 ns in func, capture and mbist and of 1.0 ns in shift, and axi_clk has
+a period of 1.816 ns, or 2.0 ns in shift (Detector Cluster Specification, section 15.1).
+A budget is the external delay in nanoseconds, so the chip's side of a port path keeps its time and the
+block's side loses the slack of its clock, as listed below.
 
 ==================================  =========  ================================================
 Ports                               Clock      Time lost inside the block in the 1.1 GHz grade
@@ -397,7 +397,11 @@ No port accepts a transfer while the logic behind it is in reset:
 
 * ``in_ready`` and ``out_valid`` are low from the 5th rising clk edge after rst_n falls,
   on which the distributor and the collector enter reset. ``in_ready`` stays low until the
-  committed set has been sent again.
+  committed set has been sent again. In the first reset after power-up both ports hold
+  their power-up values until that entry, which comes on the 6th edge at the latest,
+  depending on the power-up state of the clock generator (Detector Cluster Specification,
+  section 9). Until then a beat can be taken, and a word can be offered that belongs to no
+  stream.
 * ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
   ``s_axi_rvalid`` are low from the 3rd rising edge of axi_clk after axi_rst_n falls, while
   the release pipeline holds the AXI domain. A handshake can still take place on the first
@@ -406,6 +410,22 @@ No port accepts a transfer while the logic behind it is in reset:
   states until the clock generator enters reset on the 3rd clk edge, and these outputs are
   low from the 5th rising edge of axi_clk.
 * The TAP stays in Test-Logic-Reset while tap_trst_n or its release synchronizer holds it.
+
+The check run powerup of ``make check-powerup`` simulates the first reset of the cluster
+RTL from each of the eight power-up codes of the clock generator's state register. It
+takes every value of the generator's cycle counter and internal scan enable, every ring
+value in SHIFT and every power-up pair of the core synchronizer's two ordinary flops. The
+other reset-path flops and the flops that drive both ports start in three ways: with every
+reset stage released and both ports high, at random, and unknown, 4,416 starts in all. It
+fails where ``in_ready`` or ``out_valid`` is not low after the entry edge that the
+specification gives for the code, or after the distributor or the collector has entered
+reset, and where after the release ``out_valid`` rises or ``in_ready`` does not rise on
+the edge of section 7.3. Both ports were last high on the 5th edge from OPEN, HOLD and the
+unused codes and on the 6th from SHIFT, CLOSE, SETTLE and CAPTURE, each time on the edge
+on which the distributor and the collector entered reset. The same figures came from the
+sources of release 1.1 and of the 1.1 GHz grade, the latter at clk 0.908 ns. With the
+bound of ``in_ready`` one edge short the check fails, as ``make check-powerup-faults``
+shows.
 
 7.3 First cycle after a reset
 -----------------------------

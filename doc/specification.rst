@@ -646,6 +646,30 @@ axi_rst_n length covers the synchronizer and the two ordinary flops, and lets th
 unit see the reset and abandon a transfer. No port accepts a transfer while the logic
 behind it is in reset (Detector Cluster Interface, section 7).
 
+In the first reset after power-up the clock generator's 3-bit state register holds its
+power-up code until the generator enters reset. That is the 3rd edge at the latest, when
+both ordinary flops of the core synchronizer power up high. From four of the eight codes the
+generator can keep the top gate closed on that edge, and the reset then reaches every unit
+behind the gate one clk edge later than after a later fall of rst_n. The table below gives
+the latest edge for each power-up code, counted from the first rising clk edge that samples
+rst_n low.
+
+=============================================  ======================  ==========
+Power-up code of the clock generator           Distributor, collector  Partitions
+=============================================  ======================  ==========
+OPEN (0), HOLD (5), unused (6, 7)              5th                     6th
+SHIFT (1), CLOSE (2), SETTLE (3), CAPTURE (4)  6th                     7th
+=============================================  ======================  ==========
+
+A reset-path flop that powers up low makes its unit enter reset earlier, and a partition
+can then be in reset before the distributor. A beat taken before ``in_ready`` falls is lost
+in any case (Detector Cluster Interface, section 3.1). ``in_ready`` and ``out_valid`` fall
+on the edge on which the distributor and the collector enter reset, so no port accepts a
+transfer after the logic behind it has entered reset in the first reset either. The
+partitions send their last credit pulse before the 7th edge, so the credits need rst_n low
+for at least 6 clk cycles, which the minimum of 16 covers. From the release on, the first
+reset behaves as every later one.
+
 10 Test
 =======
 
@@ -1079,7 +1103,9 @@ runs at 1.1 GHz. It has the RTL of release 1.1, with every unit and macro at the
 (``CANCEL_PAIRS`` = 12), and the outline, pins, pin order, bumps, macro placement and
 partition placement of release 1.1, so that it takes the place of the 1.0 GHz grade in the
 chip. Only the clock periods and the cell mix differ. The 1.0 GHz grade stays at release
-1.1, and both grades are built and run through sign-off from one checkout.
+1.1, and both grades are built and run through sign-off from one checkout. Release 2.1 is
+the same grade with its cluster signed off. It changes no RTL and no placement, and the
+partition's threshold swaps aim at 20 ps past the period, as the cluster's do.
 
 15.1 Clocks
 -----------
@@ -1092,6 +1118,7 @@ Clock                       Modes                 1.0 GHz grade  1.1 GHz grade
 clk                         func, capture, mbist  1.000 ns       0.908 ns (1.101 GHz)
 axi_clk, clk divided by 2   func, capture, mbist  2.000 ns       1.816 ns (550.7 MHz)
 clk                         shift                 1.000 ns       1.000 ns
+axi_clk, clk divided by 2   shift                 2.000 ns       2.000 ns
 shift_clk0 to shift_clk3    shift                 4.000 ns       4.000 ns
 tck, asynchronous           all                   20 ns          20 ns
 ==========================  ====================  =============  ======================
@@ -1300,10 +1327,21 @@ grade/bench_1100.patch, which make applies to the grade's copy after the patches
 1.1, replaces that one assertion with a figure derived from the specified latencies: the
 request synchronizer and the path to the partitions, the March of 2,566 cycles, the return
 to the sequencer, the two-flop synchronizer of done on tck and the status polls that follow.
-It gives 2,941 cycles at 0.908 ns and 2,670 at 1.0 ns. Nothing else in the testbenches
-changes. A fault entry of the cluster's grade configuration stops the March after its fifth
-element in the grade's copy, so that done is read one poll early, and the cluster's mbist
-run must then fail on the derived count.
+It gives 2,941 cycles at 0.908 ns and 2,670 at 1.0 ns. A fault entry of the cluster's grade
+configuration stops the March after its fifth element in the grade's copy, so that done is
+read one poll early, and the cluster's mbist run must then fail on the derived count.
+
+The mbist run also starts one BIST session in mid-traffic and asserts that a functional
+read of each of the four macro kinds is in flight when the March starts. The testbench of
+release 1.1 issues that command after TAP scans counted in ns, so the start depends on the
+period and misses every output RAM read at 0.904 and 0.908 ns. From release 2.1 the grade's
+patch places the start on clk instead. It releases the core reset that starts the session's
+traffic so that the tck rise that loads MBIST_CTRL falls in clk cycle 1,553 after that
+release, and it asserts that every macro starts its March within 16 cycles of that rise.
+The traffic is the same in clk cycles at every period, so the same reads are in flight at
+the start: 21 forward metric, 14 sample, 6 pass-1 LLR and 3 output RAM reads. On release
+1.0's comparator the session must end with fail bits set. Every other assertion of the
+testbenches stays as it is.
 
 15.9 Flow and sign-off
 ----------------------
@@ -1336,7 +1374,7 @@ sign-off               signoff-1100      signoff/ftnd_part_1100.toml,    build/s
 =====================  ================  ==============================  ============================
 
 The repair stages read the SLVT cells beside the LVT and RVT cells of release 1.1 and work
-on extracted wires with a setup margin of 5 ps and the ECO's hold margin of 15 ps. The
+on extracted wires with a setup margin of 20 ps and the ECO's hold margin of 15 ps. The
 cluster's repair takes the grade's partition views, and the cluster's hold in shift is then
 repaired as in release 1.0's ECO. The partition's abstract may differ from that of release
 1.1 only by the obstructions of the SLVT layers, which cover the outline as those of the
@@ -1344,8 +1382,8 @@ other threshold voltages do, and the views stage stops otherwise.
 
 Each level has a sign-off configuration of the grade, signoff/ftnd_part_1100.toml and
 signoff/ftnd_cluster_1100.toml, which includes the locked limits of the same name. These
-are the limits of release 1.0 with the functional periods of section 15.1, clk at 1.0 ns in
-shift and the IR shares of section 15.5. The configurations have the modes of release 1.0,
+are the limits of release 1.0 with the functional periods of section 15.1, clk at 1.0 ns and
+axi_clk at 2.0 ns in shift, and the IR shares of section 15.5. The configurations have the modes of release 1.0,
 and each mode reads its constraints with the grade's period, as in section 15.4. Their goals
 are the run lengths of 2,566 cycles at the partition and 2,941 at the cluster and the
 throughput of the limits.
