@@ -61,8 +61,8 @@ and ``scan_in`` is not read.
 The budgets are the same in both speed grades. In the 1.1 GHz grade of release 2.1, clk has
 a period of 0.908 ns in func, capture and mbist and of 1.0 ns in shift, and axi_clk has
 a period of 1.816 ns, or 2.0 ns in shift (Detector Cluster Specification, section 15.1).
-A budget is the external delay in nanoseconds, so the chip's side of a port path keeps its time and the
-block's side loses the slack of its clock, as listed below.
+A budget is the external delay in nanoseconds, so the chip's side of a port path keeps its
+time and the block's side loses the slack of its clock, as listed below.
 
 ==================================  =========  ================================================
 Ports                               Clock      Time lost inside the block in the 1.1 GHz grade
