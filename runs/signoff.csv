@@ -15,6 +15,7 @@ ftnd_cluster,synth_cells,9382
 ftnd_cluster,timed_endpoints,36084
 ftnd_cluster,wire_length_um,231678
 ftnd_cluster_1100,bench_llrs_per_kcycle,2844
+ftnd_cluster_1100,bench_mbist_cycles,2941
 ftnd_cluster_1100,cell_area_um2,2892.86
 ftnd_cluster_1100,core_area_um2,128642
 ftnd_cluster_1100,die_area_um2,129193
@@ -23,7 +24,7 @@ ftnd_cluster_1100,exceptions,18
 ftnd_cluster_1100,hold_slack_ns,0.014325
 ftnd_cluster_1100,max_delays_ns,21.908
 ftnd_cluster_1100,period_ns,0.908
-ftnd_cluster_1100,power_mw,282.485
+ftnd_cluster_1100,power_mw,282.584
 ftnd_cluster_1100,setup_slack_ns,0.015196
 ftnd_cluster_1100,synth_cells,9382
 ftnd_cluster_1100,timed_endpoints,36084
@@ -59,18 +60,18 @@ ftnd_part,timed_endpoints,44698
 ftnd_part,wire_length_um,131501
 ftnd_part_1100,bench_cycles_per_256_llrs,664
 ftnd_part_1100,bench_mbist_cycles,2566
-ftnd_part_1100,cell_area_um2,4129.74
+ftnd_part_1100,cell_area_um2,4130.5
 ftnd_part_1100,core_area_um2,10619.8
 ftnd_part_1100,die_area_um2,10778.9
 ftnd_part_1100,excepted_endpoints,0
 ftnd_part_1100,exceptions,10
-ftnd_part_1100,hold_slack_ns,0.01524
+ftnd_part_1100,hold_slack_ns,0.014521
 ftnd_part_1100,period_ns,0.908
-ftnd_part_1100,power_mw,34.5804
-ftnd_part_1100,setup_slack_ns,0.010725
+ftnd_part_1100,power_mw,34.5928
+ftnd_part_1100,setup_slack_ns,0.026079
 ftnd_part_1100,synth_cells,23790
 ftnd_part_1100,timed_endpoints,44722
-ftnd_part_1100,wire_length_um,132436
+ftnd_part_1100,wire_length_um,132459
 ftnd_part_eco1,bench_cycles_per_256_llrs,664
 ftnd_part_eco1,bench_mbist_cycles,2566
 ftnd_part_eco1,cell_area_um2,4129.3
