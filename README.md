@@ -8,16 +8,59 @@ max-log-MAP detector over an 8-state trellis on two engines, with a soft cancell
 pairs between the passes, and a collector returns the 6-bit LLRs in order. The top level
 (`ftnd_cluster`) also holds the AXI4-Lite tap registers, an IEEE 1149.1 TAP, memory BIST over
 the 48 SRAM macros and the staggered shift clocks of scan. It is built in ASAP7 in two speed grades of the same RTL and outline, at 1.0 GHz
-(release 1.1) and at 1.1 GHz (release 2.0).
+(release 1.1) and at 1.1 GHz (release 2.1).
 
 ![Routed cluster of the 1.1 GHz grade with its eight partitions](runs/ftnd_cluster_1100_layout.png)
 
 The specification, the interface description, the integration notes and the design review
 table are in doc/.
 
+## Release 2.1
+
+Release 2.1 is the 1.1 GHz grade with its cluster signed off, built from commit 77d8019
+(run SF4). Release 2.0 signed off the grade's partition, while its cluster stood open on
+two faults of the plan (design review, G9 and G10). Release 2.1 closes both without a
+change to the RTL or the placement, and gives the partition the margin that its cluster
+already had.
+
+- The locked limits of ftnd_cluster_1100 now give axi_clk 2.0 ns in shift, clk / 2 with clk
+  at 1.0 ns. The shift constraints, which gave it 2.0 ns already, pass the sdc check as they
+  are.
+- The release 1.1 bench starts its traffic session's BIST after TAP scans counted in ns,
+  so at 0.904 and 0.908 ns the March started with no output RAM read in flight and the
+  bench's claim of a read of each macro kind failed (record GB1). The grade's bench patch
+  now places that one start on clk: the core reset that starts the session's traffic is
+  released so that the tck rise that loads MBIST_CTRL falls in clk cycle 1,553 after it,
+  and the bench asserts that every macro starts its March within 16 cycles of that rise.
+  The traffic is the same in clk cycles at every period, so 21 forward metric, 14 sample,
+  6 pass-1 LLR and 3 output RAM reads are in flight at 0.900, 0.904, 0.908, 0.912 and 1.0 ns
+  (`make grade-bench-periods`, record GB2). Every assertion of the bench keeps its bound.
+  On release 1.0's comparator the traffic session ends with MBIST_STATUS 3ff (`make
+  grade-bench-comparator`), so the test still finds what release 1.1 fixed.
+- The partition's threshold swaps aim at 20 ps past the period, as the cluster's do,
+  because the forward RAM read path rests on a typical-only SRAM model: 283 SLVT cells
+  (1.1%), 10 more hold buffers, no sizing and no cell moved, sign-off setup +26.1 ps where
+  release 2.0 had +10.7 ps (record GP2). The cluster's repair on the new views wrote the
+  same DEF as release 2.0.
+- From four power-up codes of the clock generator, `in_ready` and `out_valid` fall on
+  edge 6 of the first reset, not 5. The specification (section 9), the interface
+  description (section 7.2) and the integration notes (section 3) now state the bound of
+  each code, and `make check-powerup` holds the RTL to it from all 4,416 power-up starts
+  (record PU1). The locked bench still allows edge 5 only.
+
+Both levels of the grade now give SIGNOFF PASS with the release bars, the cluster with
+coverage of 98.6% of lines and 96.3% of branches, mutants at 90% and 100% (the survivors
+of release 1.1, record F3), netlist simulation of the synthesized and routed netlists, the
+goal bench_mbist_cycles of 2,941 and the fault short_march (runs GSP4 and GSC4 in SF4). The
+grade's worst setup paths at sign-off run from the AXI read address `s_axi_araddr[5]`
+into the read data register `s_axi_rdata[7]` in the cluster (+15.2 ps), and from the
+normalize unit's `best_low[5]` into the forward RAM's inputs in the partition (+26.1 ps).
+
+![Routed partition of the 1.1 GHz grade](runs/ftnd_part_1100_layout.png)
+
 ## Release 2.0
 
-Release 2.0 is built from commit e091b2f (run SF3). It adds the 1.1 GHz speed grade: clk at
+Release 2.0, built from commit e091b2f (run SF3), added the 1.1 GHz speed grade: clk at
 0.908 ns (1.101 GHz, a whole picosecond of half period), axi_clk at 1.816 ns, shift at
 250 MHz from clk at 1.0 GHz and tck at 20 ns (Detector Cluster Specification, section 15).
 It has the RTL of release 1.1 and the same outline, pins, bumps, macro and partition
@@ -29,22 +72,13 @@ The outline left about 25 um2 per partition, and a synthesis trial at 0.908 ns g
 cell area by 53 um2 before layout (run GT1), so the grade is an ECO of release 1.1's routed
 databases in build/g1100, by the same flow scripts with the grade's period. Every constraint
 figure derived from the period (the clocks, the one-core-period bounds on the asynchronous
-inputs and the TAP crossing, the partition's port split of 407 and 471 ps) now follows
+inputs and the TAP crossing, the partition's port split of 407 and 471 ps) follows
 `FTND_CLK_PERIOD`, and release 1.0 and 1.1 rebuild with the same files (run GS0). Threshold
-swaps of the same footprint closed both levels: 161 SLVT cells (0.6%) in each partition and
-13 (0.1%) at the top level, against a plan of 10% and the specification's 25%, with no
-sizing, no cell moved and six hold buffers added per partition. The cluster's bench patch
-of the grade replaces only the polled BIST count (2,941 cycles at 0.908 ns, derived from
-the latencies), and `make grade-bench-fault` shows it failing on a short March.
-
-The partition of the grade is signed off: SIGNOFF PASS with the release bars. The cluster
-of the grade is not signed off. Its sign-off passes every layout, timing, power and IR
-check, and stands open only on rows of tb/pending: the locked bench's BIST run at 0.908 ns
-finds no output RAM read in flight at the start of its traffic session (the start is placed
-by TAP scans in ns and misses those reads at this period), which also stops the coverage,
-mutants, netlist simulation and fault checks that need that run, and the locked limits
-bind axi_clk in shift to 1.816 ns, where it is clk / 2 at clk 1.0 ns, 2.0 ns (section Open
-items). Neither can be closed by the layout, and the bench and the limits are locked.
+swaps of the same footprint closed both levels with no sizing and no cell moved. The
+cluster's bench patch of the grade replaced the polled BIST count with one derived from the
+latencies (2,941 cycles at 0.908 ns), and `make grade-bench-fault` shows it failing on a
+short March. Release 2.0 signed off the partition only. Its cluster stood open on the
+locked bench's traffic session and on the shift period of axi_clk, both closed in 2.1.
 
 ## Release 1.1
 
@@ -70,17 +104,18 @@ GDS and views. The new benches start the BIST with functional reads of every mac
 flight, which fails on the 1.0 comparator, and give one macro a stuck-at, transition or
 coupling fault, each detected at both levels in exactly the 1.0 run lengths.
 
-Release 1.1's figures come from one `make signoff` run from a clean checkout of c5f9638
-with an empty build folder (run SF2). It built release 1.0 at both levels, applied the
-ECO, passed the project's own checks on the 1.1 design, and gave SIGNOFF PASS with the
-release bars (`--release`) for the ECO configurations of the partition and the cluster.
-`make handoff` then collected both levels from that build, held to those reports (21 and
-23 files), and `make handoff-fault` failed on each of its four faults. Later commits
-leave its files as they were: run SF3 of release 2.0 rebuilt release 1.0 and 1.1 with the
-same SHA-256 as a build of 7f194b6 made before the constraints took the grade's period (run
-GS0), and both ECO configurations gave SIGNOFF PASS again with the release bars (SP5 and
-SC7). The runs are described in runs/runs.rst, and excerpts of
-the reports are in runs/signoff/ and runs/flat_eco1/ (release 1.0's in runs/flat/).
+Release 1.1's figures come from one `make signoff` run from a clean checkout of c5f9638 with
+an empty build folder (run SF2). It built release 1.0 at both levels, applied the ECO,
+passed the project's own checks on the 1.1 design, and gave SIGNOFF PASS with the release
+bars (`--release`) for the ECO configurations of the partition and the cluster. `make
+handoff` then collected both levels from that build, held to those reports (21 and 23
+files), and `make handoff-fault` failed on each of its four faults. Later commits leave its
+files as they were: runs SF3 of release 2.0 and SF4 of release 2.1 rebuilt release 1.0 and
+1.1 with the same SHA-256 as a build of 7f194b6 made before the constraints took the grade's
+period (run GS0), and both ECO configurations gave SIGNOFF PASS again with the release bars
+(SP5 and SC7 in SF3, SP6 and SC8 in SF4). The runs are described in runs/runs.rst, and
+excerpts of the reports are in runs/signoff/ and runs/flat_eco1/ (release 1.0's in
+runs/flat/).
 
 Release 1.0 still builds and signs off from its own sources with `make signoff-1.0`. SF2
 rebuilt its databases with the same files as SF1, and its own configurations gave SIGNOFF
@@ -97,41 +132,42 @@ They are the die-area goals of sign-off. The layout as built is 130.46 x 82.62 u
 The table gives each target of the requirements, of the ECO and of the speed grade against
 the measured result of each grade, with the runs that made them. The 1.0 GHz grade's
 figures (release 1.1) are from run SF2 on commit c5f9638, with its sign-off runs SP4 and
-SC6. The 1.1 GHz grade's figures (release 2.0) are from run SF3 on commit e091b2f, with
-its sign-off runs GSP2 and GSC2, unless a row names another run. A limit given for one
+SC6. The 1.1 GHz grade's figures (release 2.1) are from run SF4 on commit 77d8019, with
+its sign-off runs GSP4 and GSC4, unless a row names another run. A limit given for one
 grade only is marked so; the grade's clocks and IR shares come from its own locked limits.
 
-| Target | Limit | 1.0 GHz grade, release 1.1 | 1.1 GHz grade, release 2.0 | Runs |
+| Target | Limit | 1.0 GHz grade, release 1.1 | 1.1 GHz grade, release 2.1 | Runs |
 |---|---|---|---|---|
-| Whole sign-off with release bars, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS with the release bars, 29 checks | SP4; GSP2 |
-| Whole sign-off with release bars, cluster | SIGNOFF PASS | SIGNOFF PASS, 32 checks | not signed off: SIGNOFF OPEN without the release bars, 24 checks pass and record passes, open only on the rows of tb/pending (bench, coverage, mutants, gatesim, sdc, goals, faults) | SC6; GSC2 |
-| clk period in func, capture and mbist | 1.0 ns; 0.908 ns | 1.0 ns | 0.908 ns (axi_clk 1.816 ns, shift at clk 1.0 ns) | SP4, SC6; GSP2, GSC2 |
-| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.0 ps | partition +10.7 ps, cluster +15.2 ps | SP4, SC6; GSP2, GSC2 |
-| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | partition +15.2 ps, cluster +14.3 ps | SP4, SC6; GSP2, GSC2 |
-| Flat setup and hold, both netlists, every mode | met | +33.6 ps (func, SS), +14.9 ps (FF) | +5.6 ps (func, SS), +15.1 ps (FF) | SF2; SF3, `make flat-timing` |
-| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps, worst shift phase 25.5 ps | clk 30.2 ps, worst shift phase 25.5 ps | SF2; SF3, `make flat-skew` |
-| Static IR drop, sign-off share | partition 0.3% (0.33% for 1.1 GHz), cluster 2.1% (2.07%) | partition 0.284%, cluster 1.77% | partition 0.311%, cluster 1.947% | SP4, SC6; GSP2, GSC2 |
-| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.075% (func, VSS) | 1.184% (func, VSS) | SF2; SF3, `make ir-sum` |
-| SLVT share | at most 25% (10% planned for the grade) | 0% | partition 0.6% (161 cells), top level 0.1% (13), cluster 0.6% | SF2; SF3, `make check-targets` |
-| Hold buffers | under 10% of cell area | partition 3.46%, top level 6.68%, cluster 3.72% | partition 3.47%, top level 6.74%, cluster 3.74% | SF2; SF3 |
-| Partition utilization | 53 +- 3% | 55.8% | 55.8% (5,922.7 of 10,619.8 um2) | SF2; SF3 |
+| Whole sign-off with release bars, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 29 checks | SP4; GSP4 |
+| Whole sign-off with release bars, cluster | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SC6; GSC4 |
+| clk period in func, capture and mbist | 1.0 ns; 0.908 ns | 1.0 ns | 0.908 ns (axi_clk 1.816 ns; in shift clk 1.0 ns, axi_clk 2.0 ns) | SP4, SC6; GSP4, GSC4 |
+| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.0 ps | partition +26.1 ps, cluster +15.2 ps | SP4, SC6; GSP4, GSC4 |
+| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | partition +14.5 ps, cluster +14.3 ps | SP4, SC6; GSP4, GSC4 |
+| Flat setup and hold, both netlists, every mode | met | +33.6 ps (func, SS), +14.9 ps (FF) | +15.7 ps (func, SS), +15.1 ps (FF) | SF2; SF4, `make flat-timing` |
+| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps, worst shift phase 25.5 ps | clk 30.2 ps, worst shift phase 25.5 ps | SF2; SF4, `make flat-skew` |
+| Static IR drop, sign-off share | partition 0.3% (0.33% for 1.1 GHz), cluster 2.1% (2.07%) | partition 0.284%, cluster 1.77% | partition 0.311%, cluster 1.948% | SP4, SC6; GSP4, GSC4 |
+| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.075% (func, VSS) | 1.184% (func, VSS) | SF2; SF4, `make ir-sum` |
+| SLVT share | at most 25% (10% planned for the grade) | 0% | partition 1.1% (283 cells), top level 0.1% (13), cluster 1.0% | SF2; SF4, `make check-targets` |
+| Hold buffers | under 10% of cell area | partition 3.46%, top level 6.68%, cluster 3.72% | partition 3.49%, top level 6.74%, cluster 3.75% | SF2; SF4 |
+| Partition utilization | 53 +- 3% | 55.8% | 55.8% (5,923.5 of 10,619.8 um2) | SF2; SF4 |
 | New synthesis for the grade | only if it fits the outline | n/a | not taken: +53.0 um2 of cells before layout against 24.8 um2 left | GT1, `make grade-synth-trial` |
 | Outline, pins, macros, placement | those of release 1.1 | n/a | abstract equal to 1.1's but for the SLVT implant obstruction; no cell moved | `make grade-part-views` |
-| BIST run length | 2,566 at the partition; 2,670 / 2,941 polled at the cluster | 2,566 and 2,670 | 2,566 (goal met); 2,941 in the cluster run's log, goal open with that run | SP4, SC6; GSP2, GSC2 |
-| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 | 3,205 | SF2; SF3, `make check-mbist` |
-| Partition throughput | at most 736 cycles per 256 symbols | 664 | 664 | SP4; GSP2 |
-| Cluster throughput | at least 2.78 samples per cycle | 2.844 | 2.844 per cycle, 3.13 GS/s at 1.101 GHz | SC6; GSC2 |
-| Scan chains | at most 700 flops, within 10% | 678 to 682 | 678 to 682, the chains of release 1.1 | SF2; SF3 |
-| Scan shift through every chain, staggered phases | passes | 70 chains, 13 handovers | 70 chains, 13 handovers | SF2; SF3 |
-| Four-state after reset | no unknown control output | passes, three release orders | passes, three release orders | SF2; SF3 |
+| BIST run length | 2,566 at the partition; 2,670 / 2,941 polled at the cluster | 2,566 and 2,670 | 2,566 and 2,941 (goals met) | SP4, SC6; GSP4, GSC4 |
+| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 | 3,205 | SF2; SF4, `make check-mbist` |
+| Partition throughput | at most 736 cycles per 256 symbols | 664 | 664 | SP4; GSP4 |
+| Cluster throughput | at least 2.78 samples per cycle | 2.844 | 2.844 per cycle, 3.13 GS/s at 1.101 GHz | SC6; GSC4 |
+| Scan chains | at most 700 flops, within 10% | 678 to 682 | 678 to 682, the chains of release 1.1 | SF2; SF4 |
+| Scan shift through every chain, staggered phases | passes | 70 chains, 13 handovers | 70 chains, 13 handovers | SF2; SF4 |
+| Four-state after reset | no unknown control output | passes, three release orders | passes, three release orders | SF2; SF4 |
+| Ports in the first reset after power-up | no transfer once the logic behind the port is in reset | n/a | low by edge 5 or 6 by power-up code, 4,416 starts (RTL) | PU1; SF4, `make check-powerup` |
 | ECO size, partition (release 1.1) | at most 250 added, 180 removed, none moved | 228 added, 174 removed | n/a | SP4 |
-| BIST start during traffic (release 1.1) | no fail bit | passes at both levels | passes at the partition; at the cluster the bench's traffic session misses an output RAM read (tb/pending) | SP4, SC6; GSP2, GSC2 |
-| Memory faults: stuck-at, transition, coupling | exactly that partition's bit | each detected at both levels | each detected at both levels | SP4, SC6; GSP2, GSC2 |
-| Die area | 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | 10,779 and 129,193 um2 | SP4, SC6; GSP2, GSC2 |
-| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean | clean | SF2; SF3 |
-| Coverage, lines and branches | 90% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | partition 99.5% and 99.5%; cluster open (tb/pending) | SP4, SC6; GSP2 |
-| Mutants, all and control | 85% and 70% | partition 96.7% and 80%, cluster 90% and 100% | partition 96.7% and 80%; cluster open (tb/pending) | SP4, SC6; GSP2 |
-| Power, typical corner | estimate | partition 31.46 mW, cluster 256.99 mW | partition 34.58 mW, cluster 282.5 mW | SP4, SC6; GSP2, GSC2 |
+| BIST start during traffic (release 1.1) | no fail bit | passes at both levels | passes at both levels; at the cluster 21/14/6/3 reads in flight at 0.900 to 1.0 ns | SP4, SC6; GSP4, GSC4, GB2 |
+| Memory faults: stuck-at, transition, coupling | exactly that partition's bit | each detected at both levels | each detected at both levels | SP4, SC6; GSP4, GSC4 |
+| Die area | 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | 10,779 and 129,193 um2 | SP4, SC6; GSP4, GSC4 |
+| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean | clean | SF2; SF4 |
+| Coverage, lines and branches | 90% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | SP4, SC6; GSP4, GSC4 |
+| Mutants, all and control | 85% and 70% | partition 96.7% and 80%, cluster 90% and 100% | partition 96.7% and 80%, cluster 90% and 100% | SP4, SC6; GSP4, GSC4 |
+| Power, typical corner | estimate | partition 31.46 mW, cluster 256.99 mW | partition 34.59 mW, cluster 282.6 mW | SP4, SC6; GSP4, GSC4 |
 | Cluster aspect ratio, channels | about 2.5:1, at most 12 um | 2.44:1, 11.66 and 11.88 um | the same layout | layout of c05df42 |
 
 ## Hand-off
@@ -147,13 +183,13 @@ memory BIST description, and the sign-off report that the folder is held to. A m
 lists every file with its SHA-256, the release, the commit and the sign-off run, and says
 which files are read for timing and which hold the reasons. The integration notes,
 section 9, describe the files. `make handoff` hands off both grades: release 1.1 into
-build/handoff_eco1/ and release 2.0, the 1.1 GHz grade, into build/handoff_1100/, held to
+build/handoff_eco1/ and release 2.1, the 1.1 GHz grade, into build/handoff_1100/, held to
 the 1100 sign-off reports, whose manifest also names the grade, its integration conditions
-and the clocks of each written constraint file. `make handoff RELEASE=2.0` (or 1.1, or 1.0
+and the clocks of each written constraint file. `make handoff RELEASE=2.1` (or 1.1, or 1.0
 into build/handoff/) hands off one release. The hand-off takes only a report that says
-SIGNOFF PASS, so release 2.0's hand-off collects the partition and stops at the cluster,
-whose report says SIGNOFF OPEN (run HO3). The cluster's views of the grade are built in
-build/g1100/ftnd_cluster/ but not handed off.
+SIGNOFF PASS. In run HO4 it handed off both levels of both releases (22 and 24 files each, every manifest checked with sha256sum), and
+`make handoff-fault` stopped on each of its faults, six for release 2.1 with the cluster's
+keep-out fault among them.
 
 ## Building
 
@@ -165,9 +201,10 @@ then the whole sign-off of the partition's and the cluster's ECO configurations 
 release bars. `make signoff-1100`, the 1.1 GHz grade, repairs release 1.1's routed
 databases at the grade's period in build/g1100 (`make grade1100`), runs the own checks on
 the grade's netlists and the whole sign-off of signoff/ftnd_part_1100.toml and
-signoff/ftnd_cluster_1100.toml. The partition's run has the release bars. The cluster's
-runs without them while tb/pending holds its rows, so that its verdict is SIGNOFF OPEN,
-not signed off. `make signoff` took 115 minutes on this machine (run SF3).
+signoff/ftnd_cluster_1100.toml with the release bars. Before the own checks it runs the
+grade's bench fault runs (`make grade-bench-fault grade-bench-comparator`) and the cluster's
+BIST run at five periods (`make grade-bench-periods`). `make signoff` took 141 minutes
+on this machine (run SF4).
 `make signoff-1.0` signs off release 1.0 from its own sources. `make backend-part`, `make backend-top` and `make eco1` stop at the GDS and views.
 The flow repeats exactly: a rebuild from an empty folder gave the same files at every stage
 (run RB1). The tools that run each step, and their versions, are listed in
@@ -176,10 +213,9 @@ tools/README.rst.
 The sign-off command `signoff` is a tool that the project needs. Its configurations are
 signoff/ftnd_part.toml and signoff/ftnd_cluster.toml for release 1.0, and
 signoff/ftnd_part_eco1.toml and signoff/ftnd_cluster_eco1.toml for release 1.1, and
-signoff/ftnd_part_1100.toml and signoff/ftnd_cluster_1100.toml for release 2.0, all of
+signoff/ftnd_part_1100.toml and signoff/ftnd_cluster_1100.toml for release 2.1, all of
 which include the locked limits of their names. Only SIGNOFF PASS counts as signed off.
-What is not met stands in tb/pending with its reason: seven rows of the 1.1 GHz cluster
-(Open items).
+What is not met would stand in tb/pending with its reason. It holds no row.
 
 ## Testing
 
@@ -187,45 +223,48 @@ The checks of every landing run with `make ci` (the CI entry `.ci/run` calls it)
 tests, the vectors against a fresh model run, the benches with coverage and mutants at both
 levels, the partition and the cluster through placement with their constraint, macro, supply,
 floorplan and scan checks, the equivalence proof of the placed partition against its RTL, and
-the early sign-off of both levels, and the benches of releases 1.1 and 2.0 on their
+the early sign-off of both levels, and the benches of releases 1.1 and 2.1 on their
 patched copies (`signoff run --only lock,design,bench` on both ECO and both 1100
-configurations; the 1100 cluster's BIST run stands open in tb/pending).
+configurations), with the grade's bench on release 1.0's comparator, which must fail
+(`make grade-bench-comparator`).
 
 The project's own checks beside sign-off run on the final netlists with `make checks
 check-targets scan-description` (scan shift through every chain with the staggered phases,
 the shift-to-capture handover and the test protocol, held to the scan description files,
 four-state simulation after reset, memory BIST of all 48 macros, the LLR words around a
-BIST run started in mid-traffic on the RTL, SLVT share, hold buffers, chains, utilization
-and keep-out) and with `make flat-timing flat-skew ir-sum` (timing and skew across both
+BIST run started in mid-traffic on the RTL, the ports in the first reset from every
+power-up code of the clock generator on the RTL, SLVT share, hold buffers, chains,
+utilization and keep-out) and with `make flat-timing flat-skew ir-sum` (timing and skew across both
 levels, and the static IR drop of both levels added at the pass-2 load).
 `make check-faults flat-faults handoff-fault` shows each of them failing on an input with a
 known fault. The grade's checks run with the settings `GRADE1100_CHECK_SETTINGS`, as `make
-signoff-1100` gives them, and `make grade-bench-fault` shows the grade's polled BIST count
-failing on a March one element short.
+signoff-1100` gives them. `make grade-bench-fault` shows the grade's polled BIST count
+failing on a March one element short, and `make grade-bench-comparator` the traffic
+session failing on release 1.0's comparator.
 
 ## Open items
 
-- The 1.1 GHz cluster is not signed off. The locked bench of release 1.1 finds no output
-  RAM read in flight at the BIST start of its traffic session at clk 0.908 ns (24, 13 and 1
-  reads of the other three kinds). The bench places the start by TAP scans in ns, and at
-  0.904 and 0.908 ns that instant misses every output RAM read, while 0.900, 0.912 and
-  1.0 ns hit one. The unpatched bench fails the same way, so the statement that only the
-  polled count fails at 0.908 ns does not hold. The bench is locked for the grade, so the
-  run stands in tb/pending, with the coverage, mutants, netlist simulation and fault checks
-  that need it to pass. The grade's bench patch changes only the polled count.
-- The locked limits of ftnd_cluster_1100 give axi_clk a period only in func, capture and
-  mbist, so in shift the design's target of 1.816 ns binds. axi_clk is clk / 2 outside the
-  cluster and clk runs at 1.0 GHz in shift, so axi_clk is 2.0 ns there, as release 1.0's
-  shift constraints give it. Timed at 1.816 ns against clk at 1.0 ns, the AXI gate's enable
-  misses by 648 ps on a pair of edges that the chip never gives. The limit misstates the
-  plan, and the row stands in tb/pending.
-- The cluster bench bounds in_ready low in the first reset at edge 6. From a power-up state
-  in which the clock generator holds the top gate closed until its own reset on edge 3, the
-  RTL clears the skid buffer on edge 6, one edge later, which one random start state of an
-  earlier routed netlist of the grade showed (record GC1). The final netlist passes at every
-  start state that sign-off draws, and the bench is locked.
-- The 1.1 GHz partition's sign-off and release bars pass, but the grade is released as a
-  whole only when its cluster is signed off.
+- The locked cluster bench bounds `in_ready` and `out_valid` low in every reset at edge 5
+  (CORE_RESET_ENTRY). In the first reset after power-up, from the clock generator codes
+  SHIFT, CLOSE, SETTLE and CAPTURE with both ordinary flops of the core reset synchronizer
+  powering up high, the RTL clears the skid buffers on edge 6, one edge later, as one random
+  start state of an earlier routed netlist of the grade showed (records GC1 and PU1). The
+  documents now state edge 6 for those codes, and `make check-powerup` holds the RTL to the
+  bound of each code from 4,416 power-up starts. The bench is locked and still allows edge 5
+  only. Each port falls on the edge on which the distributor or collector behind it enters
+  reset. Where the partitions' reset flops power up low, a partition can enter reset before
+  the distributor, and in 111 of 3,072 starts from SHIFT `in_ready` was still high on an
+  edge after a partition had entered reset (up to edge 6). A beat taken then is lost, as any
+  beat taken before `in_ready` falls. If the partitions count as logic behind the ingress,
+  this is a miss of the rule that no port accepts a transfer while the logic behind it is in
+  reset.
+- The grade's bench places the traffic session's BIST start 1,553 clk cycles after the
+  release of the session's core reset, an offset taken from a trace of this RTL's traffic.
+  A change of the traffic's timing moves the reads in flight at that start, and the bench's
+  claims then fail rather than pass unseen.
+- The sign-off report does not hash the constraints' common.sdc and grade.sdc, so the
+  hand-off copies them beside the mode files without holding them to the run. The IR sum of
+  the grade scales the SRAMs' full-access power by 1000/908.
 - The sign-off's DRC draws a sample of windows at each level. Further runs drew 105 of the
   partition's 126 windows with no marker, and 14 runs of 274 windows on the cluster found no
   marker after the east margin fix. The number of distinct cluster windows drawn was not
