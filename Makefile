@@ -494,3 +494,5 @@ include flow/handoff.mk
 include flow/eco1.mk
 include flow/grade_source.mk
 include flow/grade.mk
+include flow/spare.mk
+include checks/spare_check.mk
