@@ -764,3 +764,55 @@ constraint copies without grade.sdc  ftnd_part      a copied mode file sources g
 written func constraints with clk    ftnd_part      the file gives clk at 1000 ps, not the
 at 1000 ps, release 2.1 only                        grade's period
 ===================================  =============  ==========================================
+
+10 Spare cells
+==============
+
+Releases 1.2 and 2.2 hold groups of spare cells in the base layers of both levels, so that a
+later fix of a few gates can be made in the metal and via layers alone. Both grades have the
+groups on the same sites with the same names. The cells of releases 1.1 and 2.1 keep their
+masters and places, and only fill gave way to the groups.
+
+Each group holds the 15 cells below. Every input is tied to the group's own tie cells, so each
+output is a constant, and every output is unconnected. The flop clocks are tied low, and the
+spare flops are in no scan chain and on no clock net.
+
+==========  ========================  =================================  ====================
+Suffix      Cell                      Function                           Inputs tied to
+==========  ========================  =================================  ====================
+dffr        DFFASRHQNx1_ASAP7_75t_R   D flop with asynchronous clear     low, SETN high
+dff         DFFHQNx1_ASAP7_75t_R      D flop                             low
+nand2_0/1   NAND2x1_ASAP7_75t_R       NAND2                              high
+nor2_0/1    NOR2x1_ASAP7_75t_R        NOR2                               low
+inv_0/1     INVx1_ASAP7_75t_R         inverter                           low
+and2        AND2x2_ASAP7_75t_R        AND2                               high
+or2         OR2x2_ASAP7_75t_R         OR2                                low
+aoi21       AOI21x1_ASAP7_75t_R       AOI21                              low
+oai21       OAI21x1_ASAP7_75t_R       OAI21                              high
+buf4        BUFx4_ASAP7_75t_R         buffer of drive 4                  low
+tiehi       TIEHIx1_ASAP7_75t_R       tie high, drives spare_gNN_tie_hi  (none)
+tielo       TIELOx1_ASAP7_75t_R       tie low, drives spare_gNN_tie_lo   (none)
+==========  ========================  =================================  ====================
+
+An instance is named by its group and suffix (spare_g05_nand2_1). A fix disconnects the
+inputs that it uses from the tie nets before it connects them. The cells of a group stand
+within about 4 um of each other, and the table gives the lowest cell origin of each group in
+the level's own coordinates. The partition's groups are the same in all eight copies.
+
+10.1 Partition
+--------------
+
+The partition holds 12 groups on a grid of 4 by 3 over its standard-cell area.
+
+.. include:: spare_groups_part.rst
+
+10.2 Cluster
+------------
+
+The cluster holds 32 groups. Four stand by each of the ingress and egress skid buffers'
+port registers and four by the rst_n input, so that the ports can be gated in the first reset
+without a clk-launched path from afar. Others stand along the paths from rst_n to the west
+and east ends, and the rest over the south band and the channels, none in the monitor's
+keep-out.
+
+.. include:: spare_groups_cluster.rst

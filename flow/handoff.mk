@@ -94,8 +94,55 @@ HANDOFF_FAULTS       := $(FAULTS)/handoff_1100
 HANDOFF_PERIOD        = $(GRADE1100_PERIOD_PS)
 HANDOFF_VT_TAGS      := L R SL
 HANDOFF_GRADE        := 1.1 GHz
+else ifeq ($(RELEASE),1.2)
+HANDOFF              := build/handoff_spare12
+HANDOFF_PART_REPORT  ?= build/signoff/ftnd_part_spare/report.json
+HANDOFF_TOP_REPORT   ?= build/signoff/ftnd_cluster_spare/report.json
+HANDOFF_PART_RUN     := ftnd_part_spare
+HANDOFF_TOP_RUN      := ftnd_cluster_spare
+HANDOFF_PART_STAGE   := build/spare12/ftnd_part/14_spare
+HANDOFF_TOP_STAGE    := build/spare12/ftnd_cluster/14_spare
+HANDOFF_PART_GDS     := build/spare12/ftnd_part/ftnd_part_spare.gds
+HANDOFF_TOP_GDS      := build/spare12/ftnd_cluster/ftnd_cluster_spare.gds
+HANDOFF_PART_VIEWS   := build/spare12/ftnd_part/views
+HANDOFF_TOP_VIEWS    := build/spare12/ftnd_cluster/views
+HANDOFF_PART_SDC_DIR := build/spare12/ftnd_part/handoff
+HANDOFF_TOP_SDC_DIR  := build/spare12/ftnd_cluster/handoff
+HANDOFF_SCAN_DIR     := build/scan_spare12
+HANDOFF_CHECKS        = $(SPARE12_CHECK_SETTINGS)
+HANDOFF_FLAT         := build/flat_spare12
+HANDOFF_FLAT_PART    := $(HANDOFF_FLAT)/levels/ftnd_part-14_spare
+HANDOFF_FLAT_TOP     := $(HANDOFF_FLAT)/levels/ftnd_cluster-14_spare
+HANDOFF_FLAT_STAGES  := 14_spare-14_spare
+HANDOFF_FAULTS       := $(FAULTS)/handoff_spare12
+else ifeq ($(RELEASE),2.2)
+HANDOFF              := build/handoff_spare22
+HANDOFF_PART_REPORT  ?= build/signoff/ftnd_part_1100_spare/report.json
+HANDOFF_TOP_REPORT   ?= build/signoff/ftnd_cluster_1100_spare/report.json
+HANDOFF_PART_RUN     := ftnd_part_1100_spare
+HANDOFF_TOP_RUN      := ftnd_cluster_1100_spare
+HANDOFF_PART_STAGE   := build/spare22/ftnd_part/14_spare
+HANDOFF_TOP_STAGE    := build/spare22/ftnd_cluster/14_spare
+HANDOFF_PART_GDS     := build/spare22/ftnd_part/ftnd_part_spare.gds
+HANDOFF_TOP_GDS      := build/spare22/ftnd_cluster/ftnd_cluster_spare.gds
+HANDOFF_PART_VIEWS   := build/spare22/ftnd_part/views
+HANDOFF_TOP_VIEWS    := build/spare22/ftnd_cluster/views
+HANDOFF_PART_SDC_DIR := build/spare22/ftnd_part/handoff
+HANDOFF_TOP_SDC_DIR  := build/spare22/ftnd_cluster/handoff
+HANDOFF_SCAN_DIR     := build/scan_spare22
+HANDOFF_CHECKS       := CHECK_PART_DIR=build/spare22/ftnd_part CHECK_TOP_DIR=build/spare22/ftnd_cluster \
+                        CHECK_PART_STAGE=14_spare CHECK_TOP_STAGE=14_spare \
+                        CHECK_PART_LEF=build/spare22/ftnd_part/views/ftnd_part.lef
+HANDOFF_FLAT         := build/flat_spare22
+HANDOFF_FLAT_PART    := $(HANDOFF_FLAT)/levels/ftnd_part-14_spare
+HANDOFF_FLAT_TOP     := $(HANDOFF_FLAT)/levels/ftnd_cluster-14_spare
+HANDOFF_FLAT_STAGES  := 14_spare-14_spare
+HANDOFF_FAULTS       := $(FAULTS)/handoff_spare22
+HANDOFF_PERIOD        = $(GRADE1100_PERIOD_PS)
+HANDOFF_VT_TAGS      := L R SL
+HANDOFF_GRADE        := 1.1 GHz
 else ifneq ($(filter handoff handoff-release handoff-fault,$(MAKECMDGOALS)),)
-$(error RELEASE is $(RELEASE), and only releases 1.0, 1.1 and 2.1 are handed off)
+$(error RELEASE is $(RELEASE), and only releases 1.0, 1.1, 1.2, 2.1 and 2.2 are handed off)
 endif
 
 HANDOFF_PART_LEF     := $(HANDOFF_PART_VIEWS)/ftnd_part.lef

@@ -7,7 +7,7 @@
 # start databases moves: only fill gives way, and the tie nets are routed
 # into the routed layouts.
 
-.PHONY: spare-sites spare-site-fault spare12 spare22 signoff-spare12 signoff-spare22
+.PHONY: spare-sites spare-site-fault spare-table spare12 spare22 signoff-spare12 signoff-spare22
 
 SPARE_SITES_PART  := flow/spares/ftnd_part.sites
 SPARE_SITES_TOP   := flow/spares/ftnd_cluster.sites
@@ -248,3 +248,15 @@ signoff-spare22: spare22
 	signoff run signoff/ftnd_part_1100_spare.toml $(SPARE_SIGNOFF_FLAGS) --out build/signoff/ftnd_part_1100_spare
 	$(top_backend_pin) signoff run signoff/ftnd_cluster_1100_spare.toml $(SPARE_SIGNOFF_FLAGS) \
 	  --out build/signoff/ftnd_cluster_1100_spare
+
+# ----------------------------------------------------------------------------
+# Table of the groups in the integration notes
+# ----------------------------------------------------------------------------
+# Written from the final layouts of both releases, which must agree, and
+# committed under doc/.
+spare-table: $(SPARE12_PART)/14_spare.odb $(SPARE22_PART)/14_spare.odb $(SPARE12_TOP)/14_spare.odb \
+             $(SPARE22_TOP)/14_spare.odb flow/spare_table.py
+	@python3 flow/spare_table.py --level ftnd_part --sites $(SPARE_SITES_PART) \
+	  --def $(SPARE12_PART)/14_spare.def $(SPARE22_PART)/14_spare.def --out doc/spare_groups_part.rst
+	@python3 flow/spare_table.py --level ftnd_cluster --sites $(SPARE_SITES_TOP) \
+	  --def $(SPARE12_TOP)/14_spare.def $(SPARE22_TOP)/14_spare.def --out doc/spare_groups_cluster.rst
