@@ -496,3 +496,4 @@ include flow/grade_source.mk
 include flow/grade.mk
 include flow/spare.mk
 include checks/spare_check.mk
+include flow/spare_plan.mk

@@ -303,3 +303,53 @@ RAM read path rests on a typical-only SRAM model.
 |     | simulation of the cluster.             |          |                                    | mutants and netlist simulation in the      |
 |     |                                        |          |                                    | cluster's grade sign-off.                  |
 +-----+----------------------------------------+----------+------------------------------------+--------------------------------------------+
+
+
+5 Releases 1.2 and 2.2 spare base
+=================================
+
+A review of the plan for spare cells in the base layers (Architecture Plan, section 12)
+read the plan, the requirements, the reset RTL and the power-up record, and looked for
+faults in ordinary operation, at power-up and mode changes, and against the budgets. Its
+findings are listed below as SB1 to SB6. Each names the test or run that answers it in
+releases 1.2 and 2.2, or the release that will.
+
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+| Id    | Failing case                             | Severity   | Fix                                  | Covered by                                   |
++=======+==========================================+============+======================================+==============================================+
+| SB1   | The planned port fix gated in_ready and  | serious    | Each port is ANDed with a reset      | make check-spares (groups by the port        |
+|       | out_valid with core_reset_n, an ordinary |            | cleared asynchronously by rst_n      | registers, rst_n and the rst_n paths). The   |
+|       | flop that powers up in either state and  |            | (rst_n buffered, or a spare flop     | trial rewiring of the planned fix on the     |
+|       | falls only after edge 2. A partition     |            | with asynchronous clear next to the  | spares (make spare-port-plan). The fix and   |
+|       | whose reset stage powers up low under a  |            | port). Spare groups stand by each    | its power-up check are release 1.3 and 2.3.  |
+|       | running pair clock is in reset from edge |            | port register, by rst_n and along    |                                              |
+|       | 1 while the gated in_ready is still high |            | both rst_n paths.                    |                                              |
+|       | on edge 2.                               |            |                                      |                                              |
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+| SB2   | One list of spare sites was to build     | serious    | The list holds only sites free in    | make spare-site-fault (a site on a hold      |
+|       | both grades as one base, but the grade's |            | the final layouts of both grades,    | buffer of the grade stops the stage). make   |
+|       | repair added its own buffers, so a site  |            | and the stage stops on a taken site. | spare-table, which requires the groups of    |
+|       | free in release 1.1 can be taken in      |            | The grades share the sites, not one  | both releases to agree.                      |
+|       | release 2.1.                             |            | base.                                |                                              |
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+| SB3   | A port gate driven by a flop in the      | serious    | No new clk-launched path may reach a | make spare-port-plan, in each grade. Its     |
+|       | middle of the spine gives a clk path of  |            | port from afar. The gate's reset is  | timing at sign-off is release 1.3 and 2.3.   |
+|       | about 400 ps to out_valid, against about |            | asynchronous on assertion, or comes  |                                              |
+|       | 378 ps of budget at 0.908 ns, and a      |            | from a flop next to the port.        |                                              |
+|       | base-layer fix leaves no swap or resize  |            |                                      |                                              |
+|       | to close it.                             |            |                                      |                                              |
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+| SB4   | The own power-up check requires each     | minor      | The fix's release changes the        | Release 1.3 and 2.3.                         |
+|       | code's bound to be reached, so the fix   |            | check's bounds and the documents'    |                                              |
+|       | fails it in every code unless its bounds |            | bounds together.                     |                                              |
+|       | change with it.                          |            |                                      |                                              |
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+| SB5   | The group table counted 15 cells as 14,  | minor      | Twelve groups are 20.47 um2 and      | Partition utilization 56.0% with the spares  |
+|       | and the flow excludes the xp cells, so a |            | leave the partition inside the band. | (make check-targets), 55.96% at sign-off.    |
+|       | group is about 1.7 um2.                  |            |                                      |                                              |
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+| SB6   | The port gate must stand ahead of the    | minor      | The AND goes ahead of the port       | make spare-port-plan rewires the AND ahead   |
+|       | port buffer at each switching port, or   |            | buffer.                              | of each port buffer. The electrical check of |
+|       | the electrical rule of a buffer at each  |            |                                      | release 1.3 and 2.3.                         |
+|       | such port fails.                         |            |                                      |                                              |
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+

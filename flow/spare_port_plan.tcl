@@ -1,0 +1,400 @@
+# ============================================================================
+# spare_port_plan.tcl  Trial of the port gates from spares
+# ============================================================================
+# The rewire is made in memory only and no database is written. The
+# record goes to OUT_REPORT.
+
+source flow/top/corners.tcl
+read_db $::env(IN_DB)
+
+# A grade database that already holds the SLVT library needs no second read.
+if {$::env(GRADE_LEF) ne ""} {
+  set grade_library [file rootname [file tail $::env(GRADE_LEF)]]
+  if {[[ord::get_db] findLib $grade_library] eq "NULL"} {
+    read_lef -library $::env(GRADE_LEF)
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(IN_SPEF)
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set record [open $::env(OUT_REPORT) w]
+set near_limit 20.0
+set far_limit  30.0
+
+proc say {text} {
+  global record
+  puts $record $text
+  puts "plan: $text"
+}
+
+# ----------------------------------------------------------------------------
+# Places
+# ----------------------------------------------------------------------------
+proc pin_xy {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc port_xy {bterm} {
+  global dbu
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc inst_xy {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "plan: net [$net getName] has no driving cell"
+}
+
+# ----------------------------------------------------------------------------
+# Groups of the site list
+# ----------------------------------------------------------------------------
+set roles [dict create]
+set listing [open $::env(SITES_FILE)]
+while {[gets $listing line] >= 0} {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lindex $fields 0] eq "group"} {
+    dict set roles [lindex $fields 1] [lindex $fields 2]
+  }
+}
+close $listing
+if {[dict size $roles] == 0} {
+  error "plan: no groups in $::env(SITES_FILE)"
+}
+
+proc spare {group kind} {
+  global block
+  set inst [$block findInst ${group}_$kind]
+  if {$inst eq "NULL"} {
+    error "plan: ${group}_$kind is not in the database"
+  }
+  return $inst
+}
+
+# ----------------------------------------------------------------------------
+# Timing to a port
+# ----------------------------------------------------------------------------
+proc worst_to {port args} {
+  set paths [find_timing_paths {*}$args -to [get_ports $port] -path_delay max -scenes slow]
+  if {[llength $paths] == 0} {
+    error "plan: no timed path to $port"
+  }
+  return [lindex $paths 0]
+}
+
+proc start_name {path} {
+  return [get_full_name [get_property $path startpoint]]
+}
+
+# Start points of every path to the port, each with its distance from the
+# given place; a port start point stands at its pin.
+proc start_points {port place} {
+  global block
+  set starts [dict create]
+  foreach path [find_timing_paths -to [get_ports $port] -path_delay max -scenes slow \
+                  -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    set name [get_full_name $pin]
+    if {[dict exists $starts $name]} {
+      continue
+    }
+    set term [$block findBTerm $name]
+    if {$term ne "NULL"} {
+      set xy [port_xy $term]
+    } else {
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      set xy [inst_xy $inst]
+    }
+    dict set starts $name [list [format %.1f [manhattan $xy $place]] \
+                                [format %.1f [get_property $path slack]]]
+  }
+  return $starts
+}
+
+proc arrival_at {path pin_name} {
+  foreach point [get_property $path points] {
+    if {[get_full_name [get_property $point pin]] eq $pin_name} {
+      return [get_property $point arrival]
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Before the rewire
+# ----------------------------------------------------------------------------
+set ports {in_ready west out_valid east}
+set side_roles [dict create \
+  west {reset reset_west west_end} \
+  east {reset reset_east east_end}]
+
+set rst_term [$block findBTerm rst_n]
+set rst_net  [$rst_term getNet]
+set rst_xy   [port_xy $rst_term]
+
+say "# Port gates from spares, a trial generated by flow/spare_port_plan.tcl"
+say "# release $::env(RELEASE), database $::env(IN_DB)"
+say "# clk period [expr {[get_property [get_clocks clk] period]}] ps, slow corner"
+say ""
+
+set before [dict create]
+foreach {port side} $ports {
+  set path [worst_to $port]
+  set buffer_xy [pin_xy [driver_of [[$block findBTerm $port] getNet]]]
+  dict set before $port [list [start_name $path] [get_property $path slack] \
+                              [dict keys [start_points $port $buffer_xy]]]
+}
+
+# ----------------------------------------------------------------------------
+# Rewire in memory
+# ----------------------------------------------------------------------------
+set touched [list [$rst_net getName]]
+set plan [dict create]
+foreach {port side} $ports {
+  set port_net  [[$block findBTerm $port] getNet]
+  set buffer_out [driver_of $port_net]
+  set buffer    [$buffer_out getInst]
+  set buffer_in [$buffer findITerm A]
+  set old_net   [$buffer_in getNet]
+  set buffer_xy [pin_xy $buffer_in]
+  set source    [driver_of $old_net]
+
+  # nearest AND2
+  set best ""
+  set best_distance 1e9
+  foreach group [dict keys $roles] {
+    set gate [spare $group and2]
+    set distance [manhattan [inst_xy $gate] $buffer_xy]
+    if {$distance < $best_distance} {
+      set best $group
+      set best_distance $distance
+    }
+  }
+  set gate [spare $best and2]
+
+  # rst_n branch, groups by distance from the pin
+  set chain {}
+  foreach group [dict keys $roles] {
+    if {[lsearch -exact [dict get $side_roles $side] [dict get $roles $group]] < 0} {
+      continue
+    }
+    set xy [inst_xy [spare $group buf4]]
+    if {[dict get $roles $group] eq "reset"} {
+      set west_of [expr {[lindex $xy 0] < [lindex $rst_xy 0]}]
+      if {($side eq "west") != $west_of} {
+        continue
+      }
+    }
+    lappend chain [list $group [manhattan $xy $rst_xy]]
+  }
+  set chain [lmap entry [lsort -real -index 1 $chain] {lindex $entry 0}]
+
+  foreach inst [concat [list $gate] [lmap group $chain {spare $group buf4}]] {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend touched [[$iterm getNet] getName]
+        $iterm disconnect
+      }
+    }
+  }
+  $buffer setDoNotTouch 0
+
+  set gate_net [odb::dbNet_create $block spare_plan_${port}_gate]
+  $buffer_in disconnect
+  $buffer_in connect $gate_net
+  [$gate findITerm Y] connect $gate_net
+  [$gate findITerm A] connect $old_net
+
+  set wires {}
+  set feed $rst_net
+  set feed_xy $rst_xy
+  set feed_name rst_n
+  set index 0
+  foreach group $chain {
+    set repeater [spare $group buf4]
+    [$repeater findITerm A] connect $feed
+    set here [pin_xy [$repeater findITerm A]]
+    lappend wires [list "$feed_name -> ${group}_buf4/A" [manhattan $feed_xy $here]]
+    set feed [odb::dbNet_create $block spare_plan_${port}_reset_$index]
+    [$repeater findITerm Y] connect $feed
+    lappend touched [$feed getName]
+    set feed_xy [pin_xy [$repeater findITerm Y]]
+    set feed_name ${group}_buf4/Y
+    incr index
+  }
+  [$gate findITerm B] connect $feed
+  lappend wires [list "$feed_name -> ${best}_and2/B" [manhattan $feed_xy [pin_xy [$gate findITerm B]]]]
+  set wires [linsert $wires 0 \
+    [list "[[$source getInst] getName]/[[$source getMTerm] getName] -> ${best}_and2/A" \
+          [manhattan [pin_xy $source] [pin_xy [$gate findITerm A]]]] \
+    [list "${best}_and2/Y -> [$buffer getName]/A" \
+          [manhattan [pin_xy [$gate findITerm Y]] $buffer_xy]]]
+  lappend touched [$old_net getName] [$gate_net getName]
+
+  dict set plan $port [dict create buffer $buffer source $source old_net $old_net \
+    group $best gate $gate distance $best_distance chain $chain wires $wires]
+}
+set touched [lsort -unique $touched]
+
+# ----------------------------------------------------------------------------
+# Parasitics after the rewire
+# ----------------------------------------------------------------------------
+# Every net is estimated from the placement and written to a scratch file,
+# then the extracted file is read again, and last the estimates of the
+# touched nets alone, so that only those nets lose their extracted wires.
+set scratch $::env(SCRATCH_DIR)
+file mkdir $scratch
+estimate_parasitics -placement -spef_file $scratch/estimate.spef
+read_spef $::env(IN_SPEF)
+
+set estimate [lindex [lsort [glob -nocomplain $scratch/estimate*slow*.spef $scratch/estimate.spef]] 0]
+if {$estimate eq ""} {
+  error "plan: estimate_parasitics wrote no file in $scratch"
+}
+set channel [open $estimate]
+set text [read $channel]
+close $channel
+set names [dict create]
+foreach {all key name} [regexp -all -inline -line {^(\*[0-9]+)\s+(\S+)$} $text] {
+  dict set names $key $name
+}
+set head [string range $text 0 [expr {[string first "*D_NET" $text] - 1}]]
+set kept 0
+set out [open $scratch/touched.spef w]
+puts -nonewline $out $head
+foreach block_text [regexp -all -inline {\*D_NET.*?\*END\n} $text] {
+  set key [lindex $block_text 1]
+  set name [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]
+  set name [string map {\\ {}} $name]
+  if {[lsearch -exact $touched $name] >= 0} {
+    puts -nonewline $out $block_text
+    incr kept
+  }
+}
+close $out
+set wanted [llength [lsearch -all -inline -not -glob $touched spare_g*_tie_*]]
+if {$kept < $wanted} {
+  error "plan: $kept of $wanted touched nets found in the estimate $estimate"
+}
+read_spef -corner slow $scratch/touched.spef
+say "parasitics: extracted for every net but the $kept touched nets, which are estimated from the placement"
+say ""
+
+# ----------------------------------------------------------------------------
+# Record of each port
+# ----------------------------------------------------------------------------
+set period [get_property [get_clocks clk] period]
+foreach {port side} $ports {
+  set entry [dict get $plan $port]
+  set gate  [dict get $entry gate]
+  set group [dict get $entry group]
+  set gate_name [$gate getName]
+
+  say "== $port ($side end)"
+  say [format "port buffer       %s (%s)" [[dict get $entry buffer] getName] \
+                                          [[[dict get $entry buffer] getMaster] getName]]
+  say [format "its input net     %s, driven by %s" [[dict get $entry old_net] getName] \
+                                                  [[[dict get $entry source] getInst] getName]]
+  say [format "gate              %s, %.1f um from the port buffer" $gate_name [dict get $entry distance]]
+  if {[dict get $entry distance] > $near_limit} {
+    say "                  no spare AND2 within $near_limit um of the port buffer"
+  }
+  say "rst_n branch      [join [lmap g [dict get $entry chain] {string cat ${g}_buf4}] { -> }] -> $gate_name/B"
+  say ""
+  say "new connections (Manhattan, um)"
+  set total 0.0
+  foreach wire [dict get $entry wires] {
+    say [format "  %-52s %7.1f" [lindex $wire 0] [lindex $wire 1]]
+    set total [expr {$total + [lindex $wire 1]}]
+  }
+  say [format "  %-52s %7.1f" total $total]
+  say ""
+
+  set path [worst_to $port -through [get_pins $gate_name/A]]
+  set slack [get_property $path slack]
+  set gate_in  [arrival_at $path $gate_name/A]
+  set gate_out [arrival_at $path $gate_name/Y]
+  lassign [dict get $before $port] start_before slack_before starts_before
+  say "worst clk path to $port (through $gate_name/A after the rewire)"
+  say [format "  %-12s %-44s %9s" "" "launch" "slack ps"]
+  say [format "  %-12s %-44s %9.1f" before $start_before $slack_before]
+  say [format "  %-12s %-44s %9.1f" after [start_name $path] $slack]
+  say [format "  %-12s %-44s %9.1f" change "" [expr {$slack - $slack_before}]]
+  if {$gate_in ne "" && $gate_out ne ""} {
+    say [format "  AND2 delay (A to Y) on this path %.1f ps" [expr {$gate_out - $gate_in}]]
+  } else {
+    say "  the worst path does not pass $gate_name/A"
+  }
+  say ""
+
+  set reset [find_timing_paths -from [get_ports rst_n] -to [get_ports $port] -path_delay max \
+               -scenes slow -unconstrained]
+  if {[llength $reset] == 0} {
+    error "plan: no path from rst_n to $port"
+  }
+  set reset [lindex $reset 0]
+  set reset_delay ""
+  foreach point [get_property $reset points] {
+    set reset_delay [get_property $point arrival]
+  }
+  set reset_slack [get_property $reset slack]
+  say "rst_n assertion path to $port"
+  say [format "  delay from the pin     %7.1f ps" $reset_delay]
+  say [format "  required               %7.1f ps  (rst_n bound of one clk period, less the port's output delay)" \
+         [expr {$reset_delay + $reset_slack}]]
+  say [format "  slack                  %7.1f ps" $reset_slack]
+  say ""
+
+  set gate_xy [inst_xy $gate]
+  say "start points of paths to $port, Manhattan distance from $gate_name"
+  say "(new marks a start point that no path to the port had before the rewire)"
+  say [format "  %-52s %9s %9s" "start point" "um" "slack ps"]
+  set far 0
+  dict for {name figures} [start_points $port $gate_xy] {
+    lassign $figures distance start_slack
+    set note ""
+    if {[lsearch -exact $starts_before $name] < 0} {
+      set note "  new"
+      if {$distance > $far_limit && $name ne "rst_n"} {
+        append note ", far"
+        incr far
+      }
+    }
+    say [format "  %-52s %9s %9s%s" $name $distance $start_slack $note]
+  }
+  if {$far == 0} {
+    say "  no new clk-launched path reaches $port from a register farther than $far_limit um"
+  } else {
+    say "  $far new start points farther than $far_limit um"
+  }
+  say ""
+}
+
+close $record
