@@ -72,6 +72,20 @@ ftnd_part_1100,setup_slack_ns,0.026079
 ftnd_part_1100,synth_cells,23790
 ftnd_part_1100,timed_endpoints,44722
 ftnd_part_1100,wire_length_um,132459
+ftnd_part_1100_spare,bench_cycles_per_256_llrs,664
+ftnd_part_1100_spare,bench_mbist_cycles,2566
+ftnd_part_1100_spare,cell_area_um2,4150.97
+ftnd_part_1100_spare,core_area_um2,10619.8
+ftnd_part_1100_spare,die_area_um2,10778.9
+ftnd_part_1100_spare,excepted_endpoints,0
+ftnd_part_1100_spare,exceptions,10
+ftnd_part_1100_spare,hold_slack_ns,0.014521
+ftnd_part_1100_spare,period_ns,0.908
+ftnd_part_1100_spare,power_mw,34.5932
+ftnd_part_1100_spare,setup_slack_ns,0.026079
+ftnd_part_1100_spare,synth_cells,23790
+ftnd_part_1100_spare,timed_endpoints,44722
+ftnd_part_1100_spare,wire_length_um,132584
 ftnd_part_eco1,bench_cycles_per_256_llrs,664
 ftnd_part_eco1,bench_mbist_cycles,2566
 ftnd_part_eco1,cell_area_um2,4129.3
@@ -86,3 +100,17 @@ ftnd_part_eco1,setup_slack_ns,0.046396
 ftnd_part_eco1,synth_cells,23790
 ftnd_part_eco1,timed_endpoints,44722
 ftnd_part_eco1,wire_length_um,132436
+ftnd_part_spare,bench_cycles_per_256_llrs,664
+ftnd_part_spare,bench_mbist_cycles,2566
+ftnd_part_spare,cell_area_um2,4149.77
+ftnd_part_spare,core_area_um2,10619.8
+ftnd_part_spare,die_area_um2,10778.9
+ftnd_part_spare,excepted_endpoints,0
+ftnd_part_spare,exceptions,10
+ftnd_part_spare,hold_slack_ns,0.015523
+ftnd_part_spare,period_ns,1
+ftnd_part_spare,power_mw,31.461
+ftnd_part_spare,setup_slack_ns,0.046396
+ftnd_part_spare,synth_cells,23790
+ftnd_part_spare,timed_endpoints,44722
+ftnd_part_spare,wire_length_um,132561
