@@ -456,11 +456,26 @@ include flow/top_backend.mk
 # runs then; each keeps its own thread count.
 SIGNOFF_FLAT_CPUS ?= 0-14
 
-.PHONY: signoff signoff-1000 signoff-1100 signoff-1.0
+.PHONY: signoff signoff-1000 signoff-1100 signoff-1.0 signoff-spare
 
 signoff:
 	$(MAKE) signoff-1000
 	$(MAKE) signoff-1100
+	$(MAKE) signoff-spare
+
+# Releases 1.2 and 2.2: the spare stage on the final databases of both
+# grades, the spare check and the stage's fault runs, the own checks on the
+# new netlists and the whole sign-off of the four spare configurations.
+signoff-spare:
+	$(MAKE) spare12 spare22 spare-site-fault
+	$(MAKE) check-spares check-spares-faults $(SPARE12_CHECK_SETTINGS)
+	$(MAKE) checks check-faults check-targets scan-description $(SPARE12_CHECK_SETTINGS)
+	$(MAKE) -j4 flat-timing flat-skew ir-sum flat-faults FLAT_CPUS=$(SIGNOFF_FLAT_CPUS) $(SPARE12_CHECK_SETTINGS)
+	$(MAKE) check-spares check-spares-faults $(SPARE22_CHECK_SETTINGS)
+	$(MAKE) checks check-faults check-targets scan-description $(SPARE22_CHECK_SETTINGS)
+	$(MAKE) -j4 flat-timing flat-skew ir-sum flat-faults FLAT_CPUS=$(SIGNOFF_FLAT_CPUS) $(SPARE22_CHECK_SETTINGS)
+	$(MAKE) signoff-spare12
+	$(MAKE) signoff-spare22
 
 signoff-1000:
 	$(MAKE) backend-part power-part

@@ -88,8 +88,12 @@ foreach line [split [read $annotation] "\n"] {
   if {$pins eq ""} {
     error "flat_timing: unannotated driver $name not found"
   }
+  # An output with no net at all, as on a spare cell, loads nothing.
   set net [get_nets -quiet -of_objects $pins]
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0 ||
+  if {$net eq ""} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0 ||
       [llength [get_ports -quiet -of_objects $net -filter "direction==output"]] > 0} {
     lappend loaded_unannotated $name
   }

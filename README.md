@@ -8,12 +8,72 @@ max-log-MAP detector over an 8-state trellis on two engines, with a soft cancell
 pairs between the passes, and a collector returns the 6-bit LLRs in order. The top level
 (`ftnd_cluster`) also holds the AXI4-Lite tap registers, an IEEE 1149.1 TAP, memory BIST over
 the 48 SRAM macros and the staggered shift clocks of scan. It is built in ASAP7 in two speed grades of the same RTL and outline, at 1.0 GHz
-(release 1.1) and at 1.1 GHz (release 2.1).
+(release 1.1) and at 1.1 GHz (release 2.1). Releases 1.2 and 2.2 add spare cells to the
+base layers of both grades, and are not yet signed off in full (see below).
 
 ![Routed cluster of the 1.1 GHz grade with its eight partitions](runs/ftnd_cluster_1100_layout.png)
 
 The specification, the interface description, the integration notes and the design review
 table are in doc/.
+
+## Releases 1.2 and 2.2 (spare base, in progress)
+
+Releases 1.1 and 2.1 hold no spare cells, so any later fix would need new base layers.
+Releases 1.2 (1.0 GHz) and 2.2 (1.1 GHz) add groups of spare cells to both levels by a
+scripted stage on the final, routed databases of releases 1.1 and 2.1, so that a fix of a
+few gates, first the port gating of section 12.5 of the plan, can be made in the metal and
+via layers alone. The RTL, the benches, the scan chains, the clock trees, the pins, the
+outline and the master and place of every cell of releases 1.1 and 2.1 stay as they are.
+
+- A group holds 15 cells (two flops, one with asynchronous clear, NAND2, NOR2 and inverter
+  twice, AND2, OR2, AOI21, OAI21, a BUFx4 and a tie high and low), 1.71 um2. Every input
+  is tied to the group's tie cells, flop clocks low, and every output is unconnected.
+  Instance names start with `spare_`. The integration notes (section 10) list every group.
+- The partition takes 12 groups on a 4 by 3 grid (20.47 um2, utilization 55.96% at
+  sign-off, 56.0% by `make check-targets`, inside 53 +- 3%). The cluster takes 32 groups:
+  4 by each of the ingress and egress port registers and by rst_n, 5 along the rst_n path to
+  the west end and 4 to the east end, and 11 over the south band and the channels, none in
+  the keep-out.
+- `make spare-sites` wrote the committed lists in flow/spares/ from the final DEFs of both
+  grades, with only sites free in both. The stage (flow/spare_stage.tcl) removes the fill
+  there, places the groups, routes the tie nets into the routed layout, fills again and
+  writes the views. It stops on a listed site that another cell holds (`make
+  spare-site-fault`, on a hold buffer of the grade).
+- `make check-spares` holds kinds, ties, unconnected outputs, flops off chains and clocks,
+  places, the keep-out and the groups by the ports and along the rst_n paths on the final
+  DEF and netlist of each level. `make check-spares-faults` feeds it a netlist with one
+  spare input on a design net and a DEF with one group missing, and it fails on each.
+- `make spare-port-plan` tries the planned port gates on the spares in memory (record PP1):
+  the AND2s stand 7.5 and 6.6 um from the port buffers, the port register paths keep 56.7
+  ps or more at 0.908 ns, and no new clk-launched path reaches a port. The rst_n branches
+  of spare buffers take 577 to 639 ps, beyond one clk period less the output delay, so the
+  fix must give that path its own bound.
+
+The stage's figures are the same in both grades (record SS1): 745 and 1,961 fill cells
+removed, 13 and 15 neighbouring nets rerouted, no router violation left. Sign-off of the
+partitions, on the development build of commit c219039:
+
+| Figure | Release 1.1 | Release 1.2 | Release 2.1 | Release 2.2 | Runs |
+|---|---|---|---|---|---|
+| Sign-off with release bars | PASS, 31 checks | PASS, 31 checks | PASS, 29 checks | PASS, 29 checks (with --record) | SP6; SSP2; GSP4; SSP1 |
+| Frozen against the start | n/a | 180 cells added, 0 removed, 0 moved, 37 nets rerouted | n/a | the same | SSP1, SSP2 |
+| Setup SS, hold FF | +46.4, +15.5 ps | +46.4, +15.5 ps | +26.1, +14.5 ps | +26.1, +14.5 ps | SP6; SSP2; GSP4; SSP1 |
+| IR drop, share | 0.284% | 0.284% | 0.311% | 0.311% | same |
+| Power, typical | 31.461 mW | 31.461 mW | 34.593 mW | 34.593 mW | same |
+| Cell area, utilization | 4,129.3 um2, 55.8% | 4,149.8 um2, 55.96% | 4,130.5 um2, 55.78% | 4,151.0 um2, 55.97% | same |
+| Spares | none | 12 groups, 180 cells, 20.47 um2 | none | 12 groups, 180 cells, 20.47 um2 | SS1 |
+
+Still open in these releases: the release sign-off of ftnd_part_1100_spare (its --record
+run passed every check), the whole sign-off of ftnd_cluster_spare and
+ftnd_cluster_1100_spare, the flat own checks and fault runs on the new netlists of both
+grades, the hand-off of releases 1.2 and 2.2 (`make handoff RELEASE=1.2` or 2.2, not run),
+and a `make signoff` from a clean checkout, which now ends with `make signoff-spare` and has
+not been run with it. The own checks on the 1.2 netlists (`make checks check-targets
+scan-description check-spares` with `SPARE12_CHECK_SETTINGS`) passed: scan shift through
+the 70 chains (678 to 682 flops), four-state after reset, flat BIST of the 48 macros in
+2,910 cycles, SLVT 0%, hold buffers 3.45% / 6.55% / 3.70%, and the keep-out clean.
+
+![Routed cluster of release 1.2 with its 32 spare groups outlined](runs/ftnd_cluster_spare_layout.png)
 
 ## Release 2.1
 
