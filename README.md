@@ -55,16 +55,16 @@ partitions, on the development build of commit c219039:
 
 | Figure | Release 1.1 | Release 1.2 | Release 2.1 | Release 2.2 | Runs |
 |---|---|---|---|---|---|
-| Sign-off with release bars | PASS, 31 checks | PASS, 31 checks | PASS, 29 checks | PASS, 29 checks (with --record) | SP6; SSP2; GSP4; SSP1 |
+| Sign-off with release bars | PASS, 31 checks | PASS, 31 checks | PASS, 29 checks | PASS, 30 checks | SP6; SSP2; GSP4; SSP3 |
 | Frozen against the start | n/a | 180 cells added, 0 removed, 0 moved, 37 nets rerouted | n/a | the same | SSP1, SSP2 |
-| Setup SS, hold FF | +46.4, +15.5 ps | +46.4, +15.5 ps | +26.1, +14.5 ps | +26.1, +14.5 ps | SP6; SSP2; GSP4; SSP1 |
+| Setup SS, hold FF | +46.4, +15.5 ps | +46.4, +15.5 ps | +26.1, +14.5 ps | +26.1, +14.5 ps | SP6; SSP2; GSP4; SSP3 |
 | IR drop, share | 0.284% | 0.284% | 0.311% | 0.311% | same |
 | Power, typical | 31.461 mW | 31.461 mW | 34.593 mW | 34.593 mW | same |
 | Cell area, utilization | 4,129.3 um2, 55.8% | 4,149.8 um2, 55.96% | 4,130.5 um2, 55.78% | 4,151.0 um2, 55.97% | same |
 | Spares | none | 12 groups, 180 cells, 20.47 um2 | none | 12 groups, 180 cells, 20.47 um2 | SS1 |
 
-Still open in these releases: the release sign-off of ftnd_part_1100_spare (its --record
-run passed every check), the whole sign-off of ftnd_cluster_spare and
+Both spare partitions give SIGNOFF PASS with the release bars (runs SSP2 and SSP3). Still
+open in these releases: the whole sign-off of ftnd_cluster_spare and
 ftnd_cluster_1100_spare, the flat own checks and fault runs on the new netlists of both
 grades, the hand-off of releases 1.2 and 2.2 (`make handoff RELEASE=1.2` or 2.2, not run),
 and a `make signoff` from a clean checkout, which now ends with `make signoff-spare` and has
