@@ -44,6 +44,21 @@ ftnd_cluster_eco1,setup_slack_ns,0.045973
 ftnd_cluster_eco1,synth_cells,9382
 ftnd_cluster_eco1,timed_endpoints,36084
 ftnd_cluster_eco1,wire_length_um,231678
+ftnd_cluster_spare,bench_llrs_per_kcycle,2844
+ftnd_cluster_spare,bench_mbist_cycles,2670
+ftnd_cluster_spare,cell_area_um2,2945.2
+ftnd_cluster_spare,core_area_um2,128642
+ftnd_cluster_spare,die_area_um2,129193
+ftnd_cluster_spare,excepted_endpoints,280
+ftnd_cluster_spare,exceptions,18
+ftnd_cluster_spare,hold_slack_ns,0.014325
+ftnd_cluster_spare,max_delays_ns,21
+ftnd_cluster_spare,period_ns,1
+ftnd_cluster_spare,power_mw,256.993
+ftnd_cluster_spare,setup_slack_ns,0.04597
+ftnd_cluster_spare,synth_cells,9382
+ftnd_cluster_spare,timed_endpoints,36084
+ftnd_cluster_spare,wire_length_um,231925
 ftnd_part,bench_cycles_per_256_llrs,664
 ftnd_part,bench_mbist_cycles,2566
 ftnd_part,cell_area_um2,4125.28

@@ -74,8 +74,10 @@ same checks passed with BIST in 3,205 cycles, flat setup +15.7 ps and hold +15.1
 30.2 and 25.5 ps and IR sum 1.184% (the flat figures of release 2.1), SLVT 1.1%, 0.1% and
 1.0%, and hold buffers 3.47%, 6.62% and 3.73%.
 
-Still open in these releases: the whole sign-off of ftnd_cluster_spare and
-ftnd_cluster_1100_spare, the fault runs of the own checks (`check-faults`, `flat-faults`)
+The 1.0 GHz cluster with spares, ftnd_cluster_spare, gave SIGNOFF PASS with --record, 31
+checks (run SSC1): 480 cells added, none moved or removed, setup +46.0 ps, hold +14.3 ps,
+IR 1.77% and 256.99 mW, each as in release 1.1. Still open in these releases: its run with
+the release bars, the whole sign-off of ftnd_cluster_1100_spare, the fault runs of the own checks (`check-faults`, `flat-faults`)
 on the new netlists, the hand-off of releases 1.2 and 2.2 (`make handoff RELEASE=1.2` or
 2.2, not run), and a `make signoff` from a clean checkout, which now ends with `make
 signoff-spare` and has not been run with it.
