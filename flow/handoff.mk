@@ -17,7 +17,9 @@ HANDOFF_THREADS      := 4
 # sign-off hashed, so the flat checks may take either. RELEASE=1.0 hands off
 # release 1.0 as it was signed off. RELEASE=2.1 hands off the 1.1 GHz grade
 # from its own build and sign-off runs, never from those of release 1.1.
-RELEASE              ?= 1.1
+# Releases 1.2 and 2.2 are 1.1 and 2.1 with the spare groups, and 1.2 is
+# the default of handoff-release and handoff-fault.
+RELEASE              ?= 1.2
 
 # Releases 1.0 and 1.1 run at the constraints' own 1000 ps on LVT and RVT
 # cells, and their manifests name no grade.
@@ -296,14 +298,15 @@ HANDOFF_SAME          = --same $(HANDOFF_FLAT_PART)/level.def=$(HANDOFF_PART_STA
 # ----------------------------------------------------------------------------
 # Each level is held to its own whole sign-off run, and the partition also
 # to the cluster's, which hashed the partition's GDS and views.
-# Without RELEASE on the command line both grades are handed off, release
-# 1.1 (1.0 GHz) and release 2.1 (1.1 GHz), each into its own folder.
+# Without RELEASE on the command line both grades of the current base are
+# handed off, release 1.2 (1.0 GHz) and release 2.2 (1.1 GHz), each into its
+# own folder; RELEASE=1.1 or 2.1 hands off the releases without spares.
 ifeq ($(origin RELEASE),command line)
 handoff: handoff-release
 else
 handoff:
-	$(MAKE) handoff-release RELEASE=1.1
-	$(MAKE) handoff-release RELEASE=2.1
+	$(MAKE) handoff-release RELEASE=1.2
+	$(MAKE) handoff-release RELEASE=2.2
 endif
 
 handoff-release: $(HANDOFF_SCAN) $(HANDOFF_PART_SDC) $(HANDOFF_TOP_SDC)
