@@ -260,3 +260,28 @@ spare-table: $(SPARE12_PART)/14_spare.odb $(SPARE22_PART)/14_spare.odb $(SPARE12
 	  --def $(SPARE12_PART)/14_spare.def $(SPARE22_PART)/14_spare.def --out doc/spare_groups_part.rst
 	@python3 flow/spare_table.py --level ftnd_cluster --sites $(SPARE_SITES_TOP) \
 	  --def $(SPARE12_TOP)/14_spare.def $(SPARE22_TOP)/14_spare.def --out doc/spare_groups_cluster.rst
+
+# ----------------------------------------------------------------------------
+# Before and after
+# ----------------------------------------------------------------------------
+# Each level of each grade against its start: the sign-off reports of the
+# whole runs, the flat timing and the targets of the own checks, and the
+# spares counted in the final DEF. Run after make signoff, which writes
+# every input; the table is committed under runs/spare/.
+SPARE_COMPARE_OUT    ?= runs/spare/before_after.rst
+spare_column          = '$(1)|$(2)|build/signoff/$(3)/report.json|$(4)|$(5)|$(6).def'
+SPARE_COMPARE_COLUMNS = \
+  $(call spare_column,1.1,partition,ftnd_part_eco1,build/checks_eco1/targets-11_eco-12_eco1.txt,build/flat/timing-11_eco-12_eco1.txt,$(ECO1_PART_FINAL)) \
+  $(call spare_column,1.2,partition,ftnd_part_spare,build/checks_spare12/targets-14_spare-14_spare.txt,build/flat_spare12/timing-14_spare-14_spare.txt,$(SPARE12_PART)/14_spare) \
+  $(call spare_column,1.1,cluster,ftnd_cluster_eco1,build/checks_eco1/targets-11_eco-12_eco1.txt,build/flat/timing-11_eco-12_eco1.txt,$(ECO1_TOP_FINAL)) \
+  $(call spare_column,1.2,cluster,ftnd_cluster_spare,build/checks_spare12/targets-14_spare-14_spare.txt,build/flat_spare12/timing-14_spare-14_spare.txt,$(SPARE12_TOP)/14_spare) \
+  $(call spare_column,2.1,partition,ftnd_part_1100,build/checks_1100/targets-13_final-13_final.txt,build/flat_1100/timing-13_final-13_final.txt,$(GRADE_PART_FINAL)) \
+  $(call spare_column,2.2,partition,ftnd_part_1100_spare,build/checks_spare22/targets-14_spare-14_spare.txt,build/flat_spare22/timing-14_spare-14_spare.txt,$(SPARE22_PART)/14_spare) \
+  $(call spare_column,2.1,cluster,ftnd_cluster_1100,build/checks_1100/targets-13_final-13_final.txt,build/flat_1100/timing-13_final-13_final.txt,$(GRADE_TOP_FINAL)) \
+  $(call spare_column,2.2,cluster,ftnd_cluster_1100_spare,build/checks_spare22/targets-14_spare-14_spare.txt,build/flat_spare22/timing-14_spare-14_spare.txt,$(SPARE22_TOP)/14_spare)
+
+.PHONY: spare-compare
+spare-compare: flow/spare_compare.py
+	@mkdir -p $(dir $(SPARE_COMPARE_OUT))
+	@python3 flow/spare_compare.py --out $(SPARE_COMPARE_OUT) --lef $(GRADE_CELL_LEFS) \
+	  $(foreach c,$(SPARE_COMPARE_COLUMNS),--column $(c))
