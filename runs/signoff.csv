@@ -29,6 +29,21 @@ ftnd_cluster_1100,setup_slack_ns,0.015196
 ftnd_cluster_1100,synth_cells,9382
 ftnd_cluster_1100,timed_endpoints,36084
 ftnd_cluster_1100,wire_length_um,231692
+ftnd_cluster_1100_spare,bench_llrs_per_kcycle,2844
+ftnd_cluster_1100_spare,bench_mbist_cycles,2941
+ftnd_cluster_1100_spare,cell_area_um2,2947.45
+ftnd_cluster_1100_spare,core_area_um2,128642
+ftnd_cluster_1100_spare,die_area_um2,129193
+ftnd_cluster_1100_spare,excepted_endpoints,280
+ftnd_cluster_1100_spare,exceptions,18
+ftnd_cluster_1100_spare,hold_slack_ns,0.014325
+ftnd_cluster_1100_spare,max_delays_ns,21.908
+ftnd_cluster_1100_spare,period_ns,0.908
+ftnd_cluster_1100_spare,power_mw,282.588
+ftnd_cluster_1100_spare,setup_slack_ns,0.015193
+ftnd_cluster_1100_spare,synth_cells,9382
+ftnd_cluster_1100_spare,timed_endpoints,36084
+ftnd_cluster_1100_spare,wire_length_um,231940
 ftnd_cluster_eco1,bench_llrs_per_kcycle,2844
 ftnd_cluster_eco1,bench_mbist_cycles,2670
 ftnd_cluster_eco1,cell_area_um2,2890.62
