@@ -7,38 +7,45 @@ side and deals them to eight hardened partitions (`ftnd_part`). Each partition r
 max-log-MAP detector over an 8-state trellis on two engines, with a soft canceller of 12 tap
 pairs between the passes, and a collector returns the 6-bit LLRs in order. The top level
 (`ftnd_cluster`) also holds the AXI4-Lite tap registers, an IEEE 1149.1 TAP, memory BIST over
-the 48 SRAM macros and the staggered shift clocks of scan. It is built in ASAP7 in two speed grades of the same RTL and outline, at 1.0 GHz
-(release 1.1) and at 1.1 GHz (release 2.1). Releases 1.2 and 2.2 add spare cells to the
-base layers of both grades, and are not yet signed off in full (see below).
+the 48 SRAM macros and the staggered shift clocks of scan. It is built in ASAP7 in two
+speed grades of the same RTL and outline, at 1.0 GHz and at 1.1 GHz. The current releases
+are 1.2 (1.0 GHz) and 2.2 (1.1 GHz): releases 1.1 and 2.1 with groups of spare cells in the
+base layers of both levels, so that a later fix can be made in the metal and via layers
+alone.
 
-![Routed cluster of the 1.1 GHz grade with its eight partitions](runs/ftnd_cluster_1100_layout.png)
+![Routed cluster of release 1.2 with its 32 spare groups outlined](runs/ftnd_cluster_spare_layout.png)
 
 The specification, the interface description, the integration notes and the design review
 table are in doc/.
 
-## Releases 1.2 and 2.2 (spare base, in progress)
+## Releases 1.2 and 2.2
 
 Releases 1.1 and 2.1 hold no spare cells, so any later fix would need new base layers.
 Releases 1.2 (1.0 GHz) and 2.2 (1.1 GHz) add groups of spare cells to both levels by a
 scripted stage on the final, routed databases of releases 1.1 and 2.1, so that a fix of a
-few gates, first the port gating of section 12.5 of the plan, can be made in the metal and
-via layers alone. The RTL, the benches, the scan chains, the clock trees, the pins, the
-outline and the master and place of every cell of releases 1.1 and 2.1 stay as they are.
+few gates, first the port gating of the Architecture Plan, section 12.5, can be made in the
+metal and via layers alone. The RTL, the benches, the scan chains, the clock trees, the
+pins, the outline and the master and place of every cell of releases 1.1 and 2.1 stay as
+they are.
+They were released from commit da9502d, whose one `make signoff` from a clean checkout
+(run SF5) gives every figure of this section and of the results table unless a row names
+another run.
 
 - A group holds 15 cells (two flops, one with asynchronous clear, NAND2, NOR2 and inverter
   twice, AND2, OR2, AOI21, OAI21, a BUFx4 and a tie high and low), 1.71 um2. Every input
   is tied to the group's tie cells, flop clocks low, and every output is unconnected.
-  Instance names start with `spare_`. The integration notes (section 10) list every group.
-- The partition takes 12 groups on a 4 by 3 grid (20.47 um2, utilization 55.96% at
-  sign-off, 56.0% by `make check-targets`, inside 53 +- 3%). The cluster takes 32 groups:
-  4 by each of the ingress and egress port registers and by rst_n, 5 along the rst_n path to
-  the west end and 4 to the east end, and 11 over the south band and the channels, none in
-  the keep-out.
+  Instance names start with `spare_`. The integration notes (section 10) list every group
+  with its site, kinds and names, written from the layouts by `make spare-table`.
+- The partition takes 12 groups on a 4 by 3 grid (180 cells, 20.47 um2; utilization 55.96%
+  at sign-off, 56.0% by `make check-targets`, inside 53 +- 3%). The cluster takes 32 groups
+  (480 cells, 54.59 um2): 4 by each of the ingress and egress port registers and by rst_n,
+  5 along the rst_n path to the west end and 4 to the east end, and 11 over the south band
+  and the channels, none in the keep-out.
 - `make spare-sites` wrote the committed lists in flow/spares/ from the final DEFs of both
   grades, with only sites free in both. The stage (flow/spare_stage.tcl) removes the fill
   there, places the groups, routes the tie nets into the routed layout, fills again and
-  writes the views. It stops on a listed site that another cell holds (`make
-  spare-site-fault`, on a hold buffer of the grade).
+  writes the views, one corner a session. It stops on a listed site that another cell holds
+  (`make spare-site-fault`, on a hold buffer of the grade).
 - `make check-spares` holds kinds, ties, unconnected outputs, flops off chains and clocks,
   places, the keep-out and the groups by the ports and along the rst_n paths on the final
   DEF and netlist of each level. `make check-spares-faults` feeds it a netlist with one
@@ -49,42 +56,59 @@ outline and the master and place of every cell of releases 1.1 and 2.1 stay as t
   of spare buffers take 577 to 639 ps, beyond one clk period less the output delay, so the
   fix must give that path its own bound.
 
-The stage's figures are the same in both grades (record SS1): 745 and 1,961 fill cells
-removed, 13 and 15 neighbouring nets rerouted, no router violation left. Sign-off of the
-partitions, on the development build of commit c219039:
+Each spare configuration (signoff/ftnd_part_spare.toml, ftnd_cluster_spare.toml,
+ftnd_part_1100_spare.toml and ftnd_cluster_1100_spare.toml) includes the locked limits of
+its grade and holds, in a [frozen] table against its start's final DEF, the placement, the
+clock tree, the pins, their order, the outline and the ports, with the spares as the only
+exception (the frozen check does not count fill). The stage's figures are the same in both
+grades (record SS1): 745 and 1,961 fill cells removed, 44 and 173 placed again, no router
+violation left.
 
-| Figure | Release 1.1 | Release 1.2 | Release 2.1 | Release 2.2 | Runs |
-|---|---|---|---|---|---|
-| Sign-off with release bars | PASS, 31 checks | PASS, 31 checks | PASS, 29 checks | PASS, 30 checks | SP6; SSP2; GSP4; SSP3 |
-| Frozen against the start | n/a | 180 cells added, 0 removed, 0 moved, 37 nets rerouted | n/a | the same | SSP1, SSP2 |
-| Setup SS, hold FF | +46.4, +15.5 ps | +46.4, +15.5 ps | +26.1, +14.5 ps | +26.1, +14.5 ps | SP6; SSP2; GSP4; SSP3 |
-| IR drop, share | 0.284% | 0.284% | 0.311% | 0.311% | same |
-| Power, typical | 31.461 mW | 31.461 mW | 34.593 mW | 34.593 mW | same |
-| Cell area, utilization | 4,129.3 um2, 55.8% | 4,149.8 um2, 55.96% | 4,130.5 um2, 55.78% | 4,151.0 um2, 55.97% | same |
-| Spares | none | 12 groups, 180 cells, 20.47 um2 | none | 12 groups, 180 cells, 20.47 um2 | SS1 |
+| Figure | Release 1.1 | Release 1.2 | Release 2.1 | Release 2.2 |
+|---|---|---|---|---|
+| Partition sign-off with release bars | PASS, 31 checks | PASS, 31 checks | PASS, 29 checks | PASS, 30 checks |
+| Cluster sign-off with release bars | PASS, 32 checks | PASS, 32 checks | PASS, 31 checks | PASS, 32 checks |
+| Frozen, partition: added, removed, moved; nets rerouted | n/a | 180, 0, 0; 37 | n/a | 180, 0, 0; 37 |
+| Frozen, cluster: added, removed, moved; nets rerouted | n/a | 480, 0, 0; 79 | n/a | 480, 0, 0; 79 |
+| Partition setup SS, hold FF | +46.4, +15.5 ps | +46.4, +15.5 ps | +26.1, +14.5 ps | +26.1, +14.5 ps |
+| Cluster setup SS, hold FF | +46.0, +14.3 ps | +46.0, +14.3 ps | +15.2, +14.3 ps | +15.2, +14.3 ps |
+| Flat setup slow, hold fast | +33.6, +14.9 ps | +33.6, +14.9 ps | +15.7, +15.1 ps | +15.7, +15.1 ps |
+| Hold buffers, partition, top level, cluster | 3.46, 6.68, 3.72% | 3.45, 6.55, 3.70% | 3.49, 6.74, 3.75% | 3.47, 6.62, 3.73% |
+| SLVT, partition, top level, cluster | 0, 0, 0% | 0, 0, 0% | 1.1, 0.1, 1.0% | 1.1, 0.1, 1.0% |
+| IR drop, partition and cluster shares | 0.284%, 1.77% | 0.284%, 1.77% | 0.311%, 1.948% | 0.311%, 1.948% |
+| Power, typical, partition and cluster | 31.46, 256.99 mW | 31.46, 256.99 mW | 34.59, 282.58 mW | 34.59, 282.59 mW |
+| Partition utilization (sign-off) | 55.77% | 55.96% | 55.78% | 55.97% |
+| Placed cells, partition and top level | 26,200, 18,590 | 26,380, 19,070 | 26,216, 18,616 | 26,396, 19,096 |
+| Spares, partition and top level | none | 180 (20.47 um2), 480 (54.59 um2) | none | 180 (20.47 um2), 480 (54.59 um2) |
 
-Both spare partitions give SIGNOFF PASS with the release bars (runs SSP2 and SSP3). The own
-checks ran on the new netlists of both grades on the development build (record SK1). On
-the 1.2 netlists they passed: scan shift through
-the 70 chains (678 to 682 flops) with the staggered phases, four-state after reset, flat
-BIST of the 48 macros in 2,910 cycles, flat setup +33.6 ps and hold +14.9 ps, skew 30.2 ps
-(clk) and 25.5 ps (worst shift phase), IR sum 1.075% (func, VSS), the flat figures of release 1.1, SLVT 0%, hold buffers
-3.45%, 6.55% and 3.70%, utilization 56.0% and the keep-out clean. On the 2.2 netlists the
-same checks passed with BIST in 3,205 cycles, flat setup +15.7 ps and hold +15.1 ps, skew
-30.2 and 25.5 ps and IR sum 1.184% (the flat figures of release 2.1), SLVT 1.1%, 0.1% and
-1.0%, and hold buffers 3.47%, 6.62% and 3.73%.
+The table of each level and grade, with setup and hold at both corners, is
+runs/spare/before_after.rst, written by `make spare-compare` from the reports of run SF5.
+No slack moved by more than 0.4 ps (flat setup at the fast corner), within the 2 ps that
+would need a named cause, so no change needed a fix; the rerouted neighbours and tie nets
+are the only wiring changes, and the hold buffer shares fall because the spares add to the
+cell area.
 
-The 1.0 GHz cluster with spares, ftnd_cluster_spare, gave SIGNOFF PASS with --record, 31
-checks (run SSC1): 480 cells added, none moved or removed, setup +46.0 ps, hold +14.3 ps,
-IR 1.77% and 256.99 mW, each as in release 1.1. Still open in these releases: its run with
-the release bars, the whole sign-off of ftnd_cluster_1100_spare, the fault runs of the own checks (`check-faults`, `flat-faults`)
-on the new netlists, the hand-off of releases 1.2 and 2.2 (`make handoff RELEASE=1.2` or
-2.2, not run), and a `make signoff` from a clean checkout, which now ends with `make
-signoff-spare` and has not been run with it.
+The own checks ran on the new netlists of both grades with their fault runs in SF5
+(excerpts in runs/flat_spare12/ and runs/flat_spare22/): scan shift through the 70 chains
+(678 to 682 flops) with the staggered phases, four-state after reset, flat BIST of the 48
+macros (2,910 and 3,205 cycles), flat timing and skew (30.2 ps clk, 25.5 ps worst shift
+phase), IR sum at the pass-2 load (1.075% and 1.184%), SLVT share, hold buffers,
+utilization and keep-out, and the spare check. `make handoff` hands off both levels of
+releases 1.2 and 2.2 (run HO5), and `make handoff-fault` stops on each of its faults.
 
-![Routed cluster of release 1.2 with its 32 spare groups outlined](runs/ftnd_cluster_spare_layout.png)
+![Routed partition of release 1.2 with its 12 spare groups outlined](runs/ftnd_part_spare_layout.png)
+
+![Routed cluster of release 2.2 with its spare groups outlined](runs/ftnd_cluster_1100_spare_layout.png)
+
+Still open in these releases, besides the open items below: the rst_n assertion branch of
+spare buffers that the planned port fix would use (577 to 639 ps) exceeds one clk period
+less the output delay, so that fix needs its own maximum delay with its reason (record
+PP1); and the spare groups in the partition spread up to 3.6 um and 10 rows where free
+sites are scarce.
 
 ## Release 2.1
+
+![Routed cluster of the 1.1 GHz grade, release 2.1, with its eight partitions](runs/ftnd_cluster_1100_layout.png)
 
 Release 2.1 is the 1.1 GHz grade with its cluster signed off, built from commit 77d8019
 (run SF4). Release 2.0 signed off the grade's partition, while its cluster stood open on
@@ -198,93 +222,109 @@ They are the die-area goals of sign-off. The layout as built is 130.46 x 82.62 u
 
 ## Results
 
-The table gives each target of the requirements, of the ECO and of the speed grade against
-the measured result of each grade, with the runs that made them. The 1.0 GHz grade's
-figures (release 1.1) are from run SF2 on commit c5f9638, with its sign-off runs SP4 and
-SC6. The 1.1 GHz grade's figures (release 2.1) are from run SF4 on commit 77d8019, with
-its sign-off runs GSP4 and GSC4, unless a row names another run. A limit given for one
-grade only is marked so; the grade's clocks and IR shares come from its own locked limits.
+The table gives each target of the requirements, of the ECO, of the speed grade and of the
+spare base against the measured result of each grade's current release, release 1.2 at
+1.0 GHz and release 2.2 at 1.1 GHz. Every figure is from run SF5, one `make signoff` on a
+clean checkout of commit da9502d, with its sign-off runs SSP4 and SSC3 (release 1.2) and
+SSP5 and SSC4 (release 2.2) and its own checks on the spare netlists, unless a row names
+another run. A limit given for one grade only is marked so; the grade's clocks and IR
+shares come from its own locked limits.
 
-| Target | Limit | 1.0 GHz grade, release 1.1 | 1.1 GHz grade, release 2.1 | Runs |
+| Target | Limit | 1.0 GHz grade, release 1.2 | 1.1 GHz grade, release 2.2 | Runs |
 |---|---|---|---|---|
-| Whole sign-off with release bars, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 29 checks | SP4; GSP4 |
-| Whole sign-off with release bars, cluster | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SC6; GSC4 |
-| clk period in func, capture and mbist | 1.0 ns; 0.908 ns | 1.0 ns | 0.908 ns (axi_clk 1.816 ns; in shift clk 1.0 ns, axi_clk 2.0 ns) | SP4, SC6; GSP4, GSC4 |
-| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.0 ps | partition +26.1 ps, cluster +15.2 ps | SP4, SC6; GSP4, GSC4 |
-| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | partition +14.5 ps, cluster +14.3 ps | SP4, SC6; GSP4, GSC4 |
-| Flat setup and hold, both netlists, every mode | met | +33.6 ps (func, SS), +14.9 ps (FF) | +15.7 ps (func, SS), +15.1 ps (FF) | SF2; SF4, `make flat-timing` |
-| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps, worst shift phase 25.5 ps | clk 30.2 ps, worst shift phase 25.5 ps | SF2; SF4, `make flat-skew` |
-| Static IR drop, sign-off share | partition 0.3% (0.33% for 1.1 GHz), cluster 2.1% (2.07%) | partition 0.284%, cluster 1.77% | partition 0.311%, cluster 1.948% | SP4, SC6; GSP4, GSC4 |
-| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.075% (func, VSS) | 1.184% (func, VSS) | SF2; SF4, `make ir-sum` |
-| SLVT share | at most 25% (10% planned for the grade) | 0% | partition 1.1% (283 cells), top level 0.1% (13), cluster 1.0% | SF2; SF4, `make check-targets` |
-| Hold buffers | under 10% of cell area | partition 3.46%, top level 6.68%, cluster 3.72% | partition 3.49%, top level 6.74%, cluster 3.75% | SF2; SF4 |
-| Partition utilization | 53 +- 3% | 55.8% | 55.8% (5,923.5 of 10,619.8 um2) | SF2; SF4 |
+| Whole sign-off with release bars, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SSP4; SSP5 |
+| Whole sign-off with release bars, cluster | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SSC3; SSC4 |
+| Releases without spares still sign off | SIGNOFF PASS | release 1.1: 31 and 32 checks | release 2.1: 29 and 31 checks | SP7, SC9; GSP5, GSC5 |
+| clk period in func, capture and mbist | 1.0 ns; 0.908 ns | 1.0 ns | 0.908 ns (axi_clk 1.816 ns; in shift clk 1.0 ns, axi_clk 2.0 ns) | SSP4, SSC3; SSP5, SSC4 |
+| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.0 ps | partition +26.1 ps, cluster +15.2 ps | SSP4, SSC3; SSP5, SSC4 |
+| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | partition +14.5 ps, cluster +14.3 ps | SSP4, SSC3; SSP5, SSC4 |
+| Flat setup and hold, both netlists, every mode | met | +33.6 ps (func, SS), +14.9 ps (FF) | +15.7 ps (func, SS), +15.1 ps (FF) | SF5, `make flat-timing` |
+| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps, worst shift phase 25.5 ps | clk 30.2 ps, worst shift phase 25.5 ps | SF5, `make flat-skew` |
+| Static IR drop, sign-off share | partition 0.3% (0.33% for 1.1 GHz), cluster 2.1% (2.07%) | partition 0.284%, cluster 1.77% | partition 0.311%, cluster 1.948% | SSP4, SSC3; SSP5, SSC4 |
+| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.075% (func, VSS) | 1.184% (func, VSS) | SF5, `make ir-sum` |
+| SLVT share | at most 25% (10% planned for the grade) | 0% | partition 1.1% (283 cells), top level 0.1% (13), cluster 1.0% | SF5, `make check-targets` |
+| Hold buffers | under 10% of cell area | partition 3.45%, top level 6.55%, cluster 3.70% | partition 3.47%, top level 6.62%, cluster 3.73% | SF5 |
+| Partition utilization, spares counted | 53 +- 3% | 56.0% (55.96% at sign-off) | 56.0% (55.97% at sign-off) | SF5; SSP4, SSP5 |
+| Spare groups | partition 12 on a 4 by 3 grid (at least 8), cluster 32 by the ports, rst_n and its paths | 12 and 32 groups, 180 and 480 cells, 20.47 and 54.59 um2 | the same sites and cells | SF5, `make check-spares` |
+| Spare base against its start | only spares added, no cell moved | 180 and 480 added, 0 removed, 0 moved, 37 and 79 nets rerouted | the same | SSP4, SSC3; SSP5, SSC4 |
+| Spare check seen failing | each bad input fails | spare input on a design net, group missing | the same | SF5, `make check-spares-faults` |
 | New synthesis for the grade | only if it fits the outline | n/a | not taken: +53.0 um2 of cells before layout against 24.8 um2 left | GT1, `make grade-synth-trial` |
-| Outline, pins, macros, placement | those of release 1.1 | n/a | abstract equal to 1.1's but for the SLVT implant obstruction; no cell moved | `make grade-part-views` |
-| BIST run length | 2,566 at the partition; 2,670 / 2,941 polled at the cluster | 2,566 and 2,670 | 2,566 and 2,941 (goals met) | SP4, SC6; GSP4, GSC4 |
-| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 | 3,205 | SF2; SF4, `make check-mbist` |
-| Partition throughput | at most 736 cycles per 256 symbols | 664 | 664 | SP4; GSP4 |
-| Cluster throughput | at least 2.78 samples per cycle | 2.844 | 2.844 per cycle, 3.13 GS/s at 1.101 GHz | SC6; GSC4 |
-| Scan chains | at most 700 flops, within 10% | 678 to 682 | 678 to 682, the chains of release 1.1 | SF2; SF4 |
-| Scan shift through every chain, staggered phases | passes | 70 chains, 13 handovers | 70 chains, 13 handovers | SF2; SF4 |
-| Four-state after reset | no unknown control output | passes, three release orders | passes, three release orders | SF2; SF4 |
-| Ports in the first reset after power-up | no transfer once the logic behind the port is in reset | n/a | low by edge 5 or 6 by power-up code, 4,416 starts (RTL) | PU1; SF4, `make check-powerup` |
-| ECO size, partition (release 1.1) | at most 250 added, 180 removed, none moved | 228 added, 174 removed | n/a | SP4 |
-| BIST start during traffic (release 1.1) | no fail bit | passes at both levels | passes at both levels; at the cluster 21/14/6/3 reads in flight at 0.900 to 1.0 ns | SP4, SC6; GSP4, GSC4, GB2 |
-| Memory faults: stuck-at, transition, coupling | exactly that partition's bit | each detected at both levels | each detected at both levels | SP4, SC6; GSP4, GSC4 |
-| Die area | 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | 10,779 and 129,193 um2 | SP4, SC6; GSP4, GSC4 |
-| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean | clean | SF2; SF4 |
-| Coverage, lines and branches | 90% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | SP4, SC6; GSP4, GSC4 |
-| Mutants, all and control | 85% and 70% | partition 96.7% and 80%, cluster 90% and 100% | partition 96.7% and 80%, cluster 90% and 100% | SP4, SC6; GSP4, GSC4 |
-| Power, typical corner | estimate | partition 31.46 mW, cluster 256.99 mW | partition 34.59 mW, cluster 282.6 mW | SP4, SC6; GSP4, GSC4 |
+| Outline, pins, macros, placement | those of release 1.1 | those of release 1.1 | abstract equal to 1.1's but for the SLVT implant obstruction; no cell moved | frozen check; `make grade-part-views` |
+| BIST run length | 2,566 at the partition; 2,670 / 2,941 polled at the cluster | 2,566 and 2,670 | 2,566 and 2,941 (goals met) | SSP4, SSC3; SSP5, SSC4 |
+| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 | 3,205 | SF5, `make check-mbist` |
+| Partition throughput | at most 736 cycles per 256 symbols | 664 | 664 | SSP4; SSP5 |
+| Cluster throughput | at least 2.78 samples per cycle | 2.844 | 2.844 per cycle, 3.13 GS/s at 1.101 GHz | SSC3; SSC4 |
+| Scan chains | at most 700 flops, within 10% | 678 to 682 | 678 to 682, the chains of release 1.1 | SF5 |
+| Scan shift through every chain, staggered phases | passes | 70 chains, 13 handovers | 70 chains, 13 handovers | SF5 |
+| Four-state after reset | no unknown control output | passes, three release orders | passes, three release orders | SF5 |
+| Ports in the first reset after power-up | no transfer once the logic behind the port is in reset | low by edge 5 or 6 by power-up code, 4,416 starts (RTL) | the same RTL | PU1; SF5, `make check-powerup` |
+| ECO size, partition (release 1.1) | at most 250 added, 180 removed, none moved | 228 added, 174 removed | n/a | SP7 |
+| BIST start during traffic (release 1.1) | no fail bit | passes at both levels | passes at both levels; at the cluster 21/14/6/3 reads in flight at 0.900 to 1.0 ns | SSP4, SSC3; SSP5, SSC4, GB2 |
+| Memory faults: stuck-at, transition, coupling | exactly that partition's bit | each detected at both levels | each detected at both levels | SSP4, SSC3; SSP5, SSC4 |
+| Die area | 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | 10,779 and 129,193 um2 | SSP4, SSC3; SSP5, SSC4 |
+| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean, no spare in it | clean, no spare in it | SF5 |
+| Coverage, lines and branches | 90% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | SSP4, SSC3; SSP5, SSC4 |
+| Mutants, all and control | 85% and 70% | partition 96.7% and 80%, cluster 90% and 100% | partition 96.7% and 80%, cluster 90% and 100% | SSP4, SSC3; SSP5, SSC4 |
+| Power, typical corner | estimate | partition 31.46 mW, cluster 256.99 mW | partition 34.59 mW, cluster 282.59 mW | SSP4, SSC3; SSP5, SSC4 |
 | Cluster aspect ratio, channels | about 2.5:1, at most 12 um | 2.44:1, 11.66 and 11.88 um | the same layout | layout of c05df42 |
 
 ## Hand-off
 
-`make handoff`, after `make signoff`, collects each level's views of release 1.1 into
-build/handoff_eco1/ftnd_part/ and build/handoff_eco1/ftnd_cluster/: the GDS, the final DEF,
+`make handoff`, after `make signoff`, collects each level's views of release 1.2 into
+build/handoff_spare12/ftnd_part/ and build/handoff_spare12/ftnd_cluster/, and those of
+release 2.2, the 1.1 GHz grade, into build/handoff_spare22/: the GDS, the final DEF,
 netlist and SPEF, the LEF abstract (with the monitor keep-out cut out of the cluster's
 obstructions below M8), Liberty views at the slow, typical and fast corners, the SDC of each
 mode (func, shift, capture, mbist) as the timer writes it, the constraint files as written
 in constraints/, which hold the reason of every timing exception, the scan description,
 the IR figures of both modes with the cluster's maps, the integration notes with the
-memory BIST description, and the sign-off report that the folder is held to. A manifest
-lists every file with its SHA-256, the release, the commit and the sign-off run, and says
-which files are read for timing and which hold the reasons. The integration notes,
-section 9, describe the files. `make handoff` hands off both grades: release 1.1 into
-build/handoff_eco1/ and release 2.1, the 1.1 GHz grade, into build/handoff_1100/, held to
-the 1100 sign-off reports, whose manifest also names the grade, its integration conditions
-and the clocks of each written constraint file. `make handoff RELEASE=2.1` (or 1.1, or 1.0
-into build/handoff/) hands off one release. The hand-off takes only a report that says
-SIGNOFF PASS. In run HO4 it handed off both levels of both releases (22 and 24 files each, every manifest checked with sha256sum), and
-`make handoff-fault` stopped on each of its faults, six for release 2.1 with the cluster's
-keep-out fault among them.
+memory BIST description and the table of spare groups, and the sign-off report that the
+folder is held to. A manifest lists every file with its SHA-256, the release, the commit
+and the sign-off run, and says which files are read for timing and which hold the reasons;
+a grade's manifest also names the grade, its integration conditions and the clocks of each
+written constraint file. The integration notes, section 9, describe the files. `make
+handoff RELEASE=1.1` (or 2.1, or 1.0 into build/handoff/) hands off one release without
+spares. The hand-off takes only a report that says SIGNOFF PASS. `make handoff-fault` (with
+RELEASE=1.2 as its default, or 2.2) feeds it a changed GDS hash, an OPEN verdict, a
+missing report, constraints without grade.sdc, for a grade a clk of 1000 ps, and a cluster
+abstract that obstructs the keep-out, and must see each refused. In run HO5 it handed off
+both levels of releases 1.2 and 2.2 from the build of SF5, and `make handoff-fault` stopped
+on each of its faults, five for release 1.2 and six for release 2.2.
 
 ## Building
 
 Every result rebuilds from a clean checkout with the installed tools. `make signoff` builds
-and signs off both grades. `make signoff-1000`, the 1.0 GHz grade, takes release 1.0's
-partition and cluster to GDS with their views, applies the ECO of release 1.1 (`make
-eco1`), runs the project's own checks on the 1.1 netlists with each check's fault run, and
-then the whole sign-off of the partition's and the cluster's ECO configurations with the
-release bars. `make signoff-1100`, the 1.1 GHz grade, repairs release 1.1's routed
-databases at the grade's period in build/g1100 (`make grade1100`), runs the own checks on
-the grade's netlists and the whole sign-off of signoff/ftnd_part_1100.toml and
-signoff/ftnd_cluster_1100.toml with the release bars. Before the own checks it runs the
-grade's bench fault runs (`make grade-bench-fault grade-bench-comparator`) and the cluster's
-BIST run at five periods (`make grade-bench-periods`). `make signoff` took 141 minutes
-on this machine (run SF4).
-`make signoff-1.0` signs off release 1.0 from its own sources. `make backend-part`, `make backend-top` and `make eco1` stop at the GDS and views.
+and signs off both grades and their spare releases. `make signoff-1000`, the 1.0 GHz grade,
+takes release 1.0's partition and cluster to GDS with their views, applies the ECO of
+release 1.1 (`make eco1`), runs the project's own checks on the 1.1 netlists with each
+check's fault run, and then the whole sign-off of the partition's and the cluster's ECO
+configurations with the release bars. `make signoff-1100`, the 1.1 GHz grade, repairs
+release 1.1's routed databases at the grade's period in build/g1100 (`make grade1100`),
+runs the grade's bench fault runs (`make grade-bench-fault grade-bench-comparator`), the
+cluster's BIST run at five periods (`make grade-bench-periods`), the own checks on the
+grade's netlists and the whole sign-off of signoff/ftnd_part_1100.toml and
+signoff/ftnd_cluster_1100.toml with the release bars. `make signoff-spare` then adds the
+spare groups to the final databases of both grades (`make spare12 spare22`, in build/spare12
+and build/spare22), runs the stage's fault run (`make spare-site-fault`), the spare check
+and every own check with their fault runs on the new netlists of each release
+(`SPARE12_CHECK_SETTINGS`, `SPARE22_CHECK_SETTINGS`), and the whole sign-off of the four
+spare configurations with the release bars. `make signoff` took 275 minutes on this machine
+(run SF5). `make spare-compare` afterwards writes runs/spare/before_after.rst.
+`make signoff-1000` and `make signoff-1100` sign off releases 1.1 and 2.1 on their own, and
+`make signoff-1.0` release 1.0 from its own sources. `make backend-part`, `make backend-top`,
+`make eco1`, `make grade1100` and `make spare12 spare22` stop at the GDS and views.
 The flow repeats exactly: a rebuild from an empty folder gave the same files at every stage
-(run RB1). The tools that run each step, and their versions, are listed in
-tools/README.rst.
+(run RB1), and SF5 rebuilt the released files of releases 1.1 and 2.1 with the SHA-256 of
+run SF4. The tools that run each step, and their versions, are listed in tools/README.rst.
 
 The sign-off command `signoff` is a tool that the project needs. Its configurations are
-signoff/ftnd_part.toml and signoff/ftnd_cluster.toml for release 1.0, and
-signoff/ftnd_part_eco1.toml and signoff/ftnd_cluster_eco1.toml for release 1.1, and
-signoff/ftnd_part_1100.toml and signoff/ftnd_cluster_1100.toml for release 2.1, all of
-which include the locked limits of their names. Only SIGNOFF PASS counts as signed off.
-What is not met would stand in tb/pending with its reason. It holds no row.
+signoff/ftnd_part.toml and signoff/ftnd_cluster.toml for release 1.0,
+signoff/ftnd_part_eco1.toml and signoff/ftnd_cluster_eco1.toml for release 1.1,
+signoff/ftnd_part_1100.toml and signoff/ftnd_cluster_1100.toml for release 2.1,
+signoff/ftnd_part_spare.toml and signoff/ftnd_cluster_spare.toml for release 1.2, and
+signoff/ftnd_part_1100_spare.toml and signoff/ftnd_cluster_1100_spare.toml for release 2.2,
+all of which include the locked limits of their grade. Only SIGNOFF PASS counts as signed
+off. What is not met would stand in tb/pending with its reason. It holds no row.
 
 ## Testing
 
@@ -307,7 +347,12 @@ utilization and keep-out) and with `make flat-timing flat-skew ir-sum` (timing a
 levels, and the static IR drop of both levels added at the pass-2 load).
 `make check-faults flat-faults handoff-fault` shows each of them failing on an input with a
 known fault. The grade's checks run with the settings `GRADE1100_CHECK_SETTINGS`, as `make
-signoff-1100` gives them. `make grade-bench-fault` shows the grade's polled BIST count
+signoff-1100` gives them, and the spare releases' with `SPARE12_CHECK_SETTINGS` and
+`SPARE22_CHECK_SETTINGS`, as `make signoff-spare` gives them. `make check-spares` holds the
+spare groups of both levels (kinds, ties, open outputs, no chain or clock, sites, keep-out,
+groups by the ports and along the rst_n paths), `make check-spares-faults` shows it failing
+on a spare input on a design net and on a missing group, and `make spare-site-fault` shows
+the spare stage stopping on a listed site that a cell of the grade holds. `make grade-bench-fault` shows the grade's polled BIST count
 failing on a March one element short, and `make grade-bench-comparator` the traffic
 session failing on release 1.0's comparator.
 
@@ -366,3 +411,11 @@ session failing on release 1.0's comparator.
   mutant 94 is now caught (record EP1).
 - The cluster's ingress is paced at 720 cycles per round of 16 windows by the partitions'
   sample FIFO drain, which leaves 2.3% over the 2.78 samples per cycle asked for.
+- The spare base is placed for the port fix of the Architecture Plan, section 12.5, but
+  that fix is not made. Its trial (record PP1) timed setup at the slow corner only, with the touched nets
+  estimated from placement, and found the rst_n assertion branch of spare buffers at 577 to
+  639 ps, over one clk period less the output delay by 38.5 to 169.3 ps: the fix needs its
+  own maximum delay of about 650 ps with its reason, or a clear source nearer the ports. In
+  the partition, where free sites are scarce, a group spreads up to 3.6 um and 10 rows. The
+  spare check counts the groups by rst_n apart from those along its paths, so the west path
+  took five groups.
