@@ -27,7 +27,7 @@ few gates, first the port gating of the Architecture Plan, section 12.5, can be 
 metal and via layers alone. The RTL, the benches, the scan chains, the clock trees, the
 pins, the outline and the master and place of every cell of releases 1.1 and 2.1 stay as
 they are.
-They were released from commit da9502d, whose one `make signoff` from a clean checkout
+They were built from commit da9502d, whose one `make signoff` from a clean checkout
 (run SF5) gives every figure of this section and of the results table unless a row names
 another run.
 
