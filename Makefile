@@ -512,3 +512,4 @@ include flow/grade.mk
 include flow/spare.mk
 include checks/spare_check.mk
 include flow/spare_plan.mk
+include flow/portfix.mk

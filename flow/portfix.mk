@@ -1,0 +1,287 @@
+# ============================================================================
+# portfix.mk  Releases 1.3 and 2.3: the ports in reset
+# ============================================================================
+# Architecture plan, section 13. Each handshake port is ANDed with rst_n on
+# spare gates of releases 1.2 and 2.2, in the metal and via layers alone.
+# The partition of each release is that of 1.2 or 2.2.
+
+.PHONY: portfix-source portfix-synth
+
+PORTFIX            := build/portfix
+PORTFIX_RTL_PATCH  := eco/portfix.patch
+PORTFIX_BENCH_PATCH := eco/portfix_bench.patch
+
+# ----------------------------------------------------------------------------
+# Patched copies and their design files
+# ----------------------------------------------------------------------------
+# Release 1.3 takes release 1.2's sources (those of 1.1), release 2.3 those of
+# 2.2 (those of 2.1); both add the port gates and the bench patch.
+PORTFIX13_NAME     := 1.3
+PORTFIX13_DIR      := build/portfix13
+PORTFIX13_PATCHES  := $(ECO1_PATCHES) $(PORTFIX_RTL_PATCH) $(PORTFIX_BENCH_PATCH)
+PORTFIX13_CLOCKS   :=
+
+PORTFIX23_NAME     := 2.3
+PORTFIX23_DIR      := build/portfix23
+PORTFIX23_PATCHES  := $(GRADE1100_PATCHES) $(PORTFIX_RTL_PATCH) $(PORTFIX_BENCH_PATCH)
+PORTFIX23_CLOCKS   := --clock clk=$(GRADE1100_PERIOD_NS) --plusarg=+period_ns=$(GRADE1100_PERIOD_NS)
+PORTFIX23_TOP_CLOCKS := --clock clk=$(GRADE1100_PERIOD_NS) --clock axi_clk=$(GRADE1100_AXI_NS) \
+                      --clock tck=$(GRADE1100_TCK_NS) --plusarg=+period_ns=$(GRADE1100_PERIOD_NS)
+
+# $(1) release tag (13 or 23)
+define portfix_source
+PORTFIX$(1)_SRC     := $$(PORTFIX$(1)_DIR)/src
+PORTFIX$(1)_DESIGNS := $$(PORTFIX$(1)_DIR)/designs
+
+$$(PORTFIX$(1)_DIR)/source.stamp: $$(ECO1_SOURCES) $$(PORTFIX$(1)_PATCHES) designs/ftnd_part.json \
+                                  designs/ftnd_cluster.json flow/eco_design.py flow/portfix.mk FORCE
+	$$(call stamp,$$(PORTFIX$(1)_CLOCKS) $$(PORTFIX$(1)_TOP_CLOCKS) $$(ECO1_PART_RUNS) $$(ECO1_TOP_RUNS) \
+	  $$(ECO1_BENCH_FIRST) $$(ECO1_INCLUDE))
+
+$$(PORTFIX$(1)_DIR)/source.done: $$(PORTFIX$(1)_DIR)/source.stamp
+	@echo "portfix source $$(PORTFIX$(1)_NAME)"
+	@rm -rf $$(PORTFIX$(1)_SRC) $$(PORTFIX$(1)_DESIGNS) && mkdir -p $$(PORTFIX$(1)_SRC)
+	@cp -r rtl tb $$(PORTFIX$(1)_SRC)/
+	@for patch in $$(PORTFIX$(1)_PATCHES); do \
+	  patch -s -p1 -d $$(PORTFIX$(1)_SRC) -i $$(CURDIR)/$$$$patch || exit 1; \
+	done
+	@python3 flow/eco_design.py --design designs/ftnd_part.json --root $$(PORTFIX$(1)_SRC) \
+	  $$(if $$(ECO1_BENCH_FIRST),--bench-first $$(ECO1_BENCH_FIRST)) \
+	  $$(foreach run,$$(ECO1_PART_RUNS),--run=$$(run)) --inc $$(ECO1_INCLUDE) $$(PORTFIX$(1)_CLOCKS) \
+	  --out $$(PORTFIX$(1)_DESIGNS)/ftnd_part.json
+	@python3 flow/eco_design.py --design designs/ftnd_cluster.json --root $$(PORTFIX$(1)_SRC) \
+	  $$(if $$(ECO1_BENCH_FIRST),--bench-first $$(ECO1_BENCH_FIRST)) \
+	  $$(foreach run,$$(ECO1_TOP_RUNS),--run=$$(run)) --inc $$(ECO1_INCLUDE) $$(PORTFIX$(1)_TOP_CLOCKS) \
+	  --out $$(PORTFIX$(1)_DESIGNS)/ftnd_cluster.json
+	@touch $$@
+endef
+
+$(eval $(call portfix_source,13))
+$(eval $(call portfix_source,23))
+
+portfix-source: $(PORTFIX13_DIR)/source.done $(PORTFIX23_DIR)/source.done
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched cluster
+# ----------------------------------------------------------------------------
+# The RTL of both releases is the same, so one netlist serves both as the
+# reference of equivalence. The partition is its release 1.0 slow view, as
+# in the synthesis of release 1.0.
+PORTFIX_SYNTH      := $(PORTFIX)/ftnd_cluster/synth
+PORTFIX_SYNTH_V    := $(PORTFIX)/ftnd_cluster/1_synth.v
+PORTFIX_TOP_RTL     = $(PORTFIX13_SRC)/rtl/common/ftnd_pkg.sv \
+                      $(filter-out $(PORTFIX13_SRC)/rtl/common/ftnd_pkg.sv,$(wildcard $(PORTFIX13_SRC)/rtl/common/*.sv)) \
+                      $(wildcard $(PORTFIX13_SRC)/rtl/top/*.sv) $(wildcard $(PORTFIX13_SRC)/rtl/part/*.sv)
+
+$(PORTFIX)/ftnd_cluster/1_synth.stamp: $(PORTFIX13_DIR)/source.done $(SYNTH_SCRIPT) $(TOP_SDC_FILES) \
+                                       $(PART_VIEWS) FORCE
+	$(call stamp,$(SLOW_LIBS) $(SRAM_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) \
+	  $(sort $(shell cat $(PORTFIX_TOP_RTL) 2>/dev/null | sha256sum)))
+
+$(PORTFIX_SYNTH_V): $(PORTFIX)/ftnd_cluster/1_synth.stamp
+	@echo "synthesis   ftnd_cluster 1.3 and 2.3"
+	@rm -rf $(PORTFIX_SYNTH) && mkdir -p $(PORTFIX_SYNTH)
+	@DESIGN=ftnd_cluster OUT_DIR=$(PORTFIX_SYNTH) THREADS=$(THREADS) \
+	  RTL_FILES="$(PORTFIX_TOP_RTL)" LIB_FILES="$(SLOW_LIBS)" \
+	  MACRO_LIB_FILES="$(SRAM_LIBS) $(PART)/ftnd_part_slow.lib" \
+	  DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) BLACKBOXES=ftnd_part \
+	  SDC_FILE=$(TOP_SDC) \
+	  $(PIN) $(SYNTH_RUN) > $(PORTFIX_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(PORTFIX_SYNTH)/synth.log; exit 1; }
+	@cp $(PORTFIX_SYNTH)/synth.v $@
+	@grep -E "^(cells|registers|area|worst)" $(PORTFIX_SYNTH)/results.txt
+
+portfix-synth: $(PORTFIX_SYNTH_V)
+
+# ============================================================================
+# Metal-only stage
+# ============================================================================
+# One list of spares serves both grades. It is written again only by hand
+# (make portfix-spares), from the final cluster of each spare release, which
+# must agree, and committed; the stage reads the committed list.
+.PHONY: portfix-spares portfix13 portfix23 portfix-fault
+
+PORTFIX_SPARES     := flow/portfix/ftnd_cluster.spares
+PORTFIX_SCRIPTS    := flow/portfix_edit.tcl flow/portfix_route.tcl flow/portfix_splice.py \
+                      flow/portfix_final.tcl flow/platform.tcl
+PORTFIX_CPUS       ?= 7-14
+PORTFIX_THREADS    ?= 8
+portfix_pin        := taskset -c $(PORTFIX_CPUS)
+# $(1) script, $(2) log
+portfix_run         = $(portfix_pin) $(PNR) -no_init -no_splash -exit -threads $(PORTFIX_THREADS) \
+                      -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
+
+portfix-spares: $(SPARE12_TOP)/14_spare.odb $(SPARE22_TOP)/14_spare.odb flow/portfix_spares.tcl
+	@mkdir -p $(dir $(PORTFIX_SPARES)) $(PORTFIX)
+	@for tag in 12 22; do \
+	  IN_DB=build/spare$$tag/ftnd_cluster/14_spare.odb SITES_FILE=$(SPARE_SITES_TOP) \
+	  OUT_LIST=$(PORTFIX)/spares_$$tag.txt \
+	  $(portfix_pin) $(PNR) -no_init -no_splash -exit -threads 1 -log $(PORTFIX)/spares_$$tag.log \
+	  flow/portfix_spares.tcl > /dev/null || exit 1; done
+	@cmp -s $(PORTFIX)/spares_12.txt $(PORTFIX)/spares_22.txt \
+	  || { echo "portfix: the two spare releases choose different spares"; exit 1; }
+	@cp $(PORTFIX)/spares_12.txt $(PORTFIX_SPARES)
+	@grep "^port" $(PORTFIX_SPARES)
+
+# Release 1.3 starts from release 1.2, release 2.3 from release 2.2.
+PORTFIX13_SPARE    := 12
+PORTFIX23_SPARE    := 22
+
+# $(1) release tag (13 or 23)
+define portfix_release
+PORTFIX$(1)_FROM       := $$(PORTFIX$(1)_SPARE)
+PORTFIX$(1)_TOP        := $$(PORTFIX$(1)_DIR)/ftnd_cluster
+PORTFIX$(1)_START      := $$(SPARE$$(PORTFIX$(1)_FROM)_TOP)/14_spare
+PORTFIX$(1)_PART_VIEWS := $$(SPARE$$(PORTFIX$(1)_FROM)_PART_VIEWS)
+PORTFIX$(1)_PART_GDS   := $$(SPARE$$(PORTFIX$(1)_FROM)_PART_GDS)
+PORTFIX$(1)_TOP_VIEWS  := $$(PORTFIX$(1)_TOP)/views
+PORTFIX$(1)_TOP_GDS    := $$(PORTFIX$(1)_TOP)/ftnd_cluster_portfix.gds
+PORTFIX$(1)_FINAL      := $$(PORTFIX$(1)_TOP)/15_portfix
+PORTFIX$(1)_CELL_LEFS   = $$(SPARE$$(PORTFIX$(1)_FROM)_CELL_LEFS)
+PORTFIX$(1)_PERIOD      = $$(SPARE$$(PORTFIX$(1)_FROM)_PERIOD)
+portfix$(1)_env         = PLATFORM_DIR=$$(PLATFORM_DIR) TECH_LEF="$$(TECH_LEF)" \
+                          CELL_LEFS="$$(PORTFIX$(1)_CELL_LEFS)" \
+                          MACRO_LEFS="$$(PORTFIX$(1)_PART_VIEWS)/ftnd_part.lef" LIBS= MACRO_LIBS=
+
+$$(PORTFIX$(1)_FINAL).stamp: $$(PORTFIX$(1)_START).odb $$(PORTFIX_SPARES) $$(PORTFIX_SCRIPTS) \
+                             $$(PORTFIX$(1)_PART_VIEWS)/ftnd_part_slow.lib FORCE
+	$$(call stamp,$$(PORTFIX$(1)_CELL_LEFS) $$(TOP_TOP_LAYER) $$(PORTFIX_THREADS))
+
+# Edit on the database, routing in a scratch session from the DEF, splice,
+# and the final database read from the spliced DEF.
+$$(PORTFIX$(1)_FINAL).odb: $$(PORTFIX$(1)_FINAL).stamp
+	@echo "portfix     ftnd_cluster $$(PORTFIX$(1)_NAME)"
+	@rm -rf $$(PORTFIX$(1)_TOP)/reports $$(PORTFIX$(1)_TOP)/scratch
+	@mkdir -p $$(PORTFIX$(1)_TOP)/reports $$(PORTFIX$(1)_TOP)/scratch
+	@$$(portfix$(1)_env) IN_DB=$$(PORTFIX$(1)_START).odb SPARES_FILE=$$(PORTFIX_SPARES) \
+	  REPORT_DIR=$$(PORTFIX$(1)_TOP)/reports OUT_CHANGED=$$(PORTFIX$(1)_TOP)/15_1_changed.txt \
+	  OUT_DEF=$$(PORTFIX$(1)_TOP)/15_1_edit.def \
+	  $$(call portfix_run,flow/portfix_edit.tcl,$$(PORTFIX$(1)_TOP)/15_1_edit.log)
+	@grep -h "^portfix:" $$(PORTFIX$(1)_TOP)/15_1_edit.log
+	@$$(portfix$(1)_env) IN_DEF=$$(PORTFIX$(1)_TOP)/15_1_edit.def \
+	  CHANGED_FILE=$$(PORTFIX$(1)_TOP)/15_1_changed.txt SPARES_FILE=$$(PORTFIX_SPARES) \
+	  OUT_ROUTED=$$(PORTFIX$(1)_TOP)/15_2_routed.txt TOP_LAYER=$$(TOP_TOP_LAYER) \
+	  SCRATCH_DIR=$$(PORTFIX$(1)_TOP)/scratch REPORT_DIR=$$(PORTFIX$(1)_TOP)/reports \
+	  OUT_DEF=$$(PORTFIX$(1)_TOP)/scratch/15_2_route.def \
+	  $$(call portfix_run,flow/portfix_route.tcl,$$(PORTFIX$(1)_TOP)/15_2_route.log)
+	@grep -h "^portfix:" $$(PORTFIX$(1)_TOP)/15_2_route.log | cut -c1-160
+	@test ! -s $$(PORTFIX$(1)_TOP)/reports/portfix_drc.rpt \
+	  || { echo "portfix: the router left violations, see $$(PORTFIX$(1)_TOP)/reports/portfix_drc.rpt"; exit 1; }
+	@python3 flow/portfix_splice.py --edited $$(PORTFIX$(1)_TOP)/15_1_edit.def \
+	  --routed $$(PORTFIX$(1)_TOP)/scratch/15_2_route.def --nets $$(PORTFIX$(1)_TOP)/15_2_routed.txt \
+	  --out $$(PORTFIX$(1)_TOP)/15_3_spliced.def
+	@$$(portfix$(1)_env) IN_DEF=$$(PORTFIX$(1)_TOP)/15_3_spliced.def OUT_DB=$$@ \
+	  OUT_DEF=$$(PORTFIX$(1)_FINAL).def OUT_NETLIST=$$(PORTFIX$(1)_FINAL).v OUT_SPEF=$$(PORTFIX$(1)_FINAL).spef \
+	  $$(call portfix_run,flow/portfix_final.tcl,$$(PORTFIX$(1)_TOP)/15_portfix.log)
+	@rm -rf $$(PORTFIX$(1)_TOP)/scratch
+
+# Views, one corner a session
+$$(PORTFIX$(1)_TOP_VIEWS)/ftnd_cluster_%.lib: $$(PORTFIX$(1)_FINAL).odb flow/top/views.tcl $$(TOP_SDC_FILES) \
+                                              $$(PORTFIX$(1)_PART_VIEWS)/ftnd_part_%.lib
+	@mkdir -p $$(@D) && echo "view        ftnd_cluster $$(PORTFIX$(1)_NAME) $$*"
+	@$$(PORTFIX$(1)_PERIOD) TECH_LEF="$$(TECH_LEF)" CELL_LEFS="$$(PORTFIX$(1)_CELL_LEFS)" \
+	  MACRO_LEFS="$$(PORTFIX$(1)_PART_VIEWS)/ftnd_part.lef" \
+	  LIBS="$$(SPARE$$(PORTFIX$(1)_FROM)_$$(call spare_corner,$$*))" \
+	  MACRO_LIBS=$$(PORTFIX$(1)_PART_VIEWS)/ftnd_part_$$*.lib \
+	  IN_DB=$$(PORTFIX$(1)_FINAL).odb IN_SPEF=$$(PORTFIX$(1)_FINAL).spef SDC_FILE=$$(TOP_SDC) \
+	  CORNER=$$* OUT_LIB=$$@ OUT_LEF=$$(if $$(filter slow,$$*),$$(PORTFIX$(1)_TOP_VIEWS)/ftnd_cluster.lef) \
+	  $$(call portfix_run,flow/top/views.tcl,$$(PORTFIX$(1)_TOP_VIEWS)/$$*.log)
+
+$$(PORTFIX$(1)_TOP_GDS): $$(PORTFIX$(1)_FINAL).odb $$(PORTFIX$(1)_PART_GDS) flow/gds.py
+	@echo "gds         ftnd_cluster $$(PORTFIX$(1)_NAME)"
+	@IN_DEF=$$(PORTFIX$(1)_FINAL).def OUT_GDS=$$@ KLAYOUT_TECH=$$(TOP_KLAYOUT_TECH) GDS_ALLOW_EMPTY='^fakeram' \
+	  TECH_LEF="$$(TECH_LEF)" CELL_LEFS="$$(PORTFIX$(1)_CELL_LEFS)" \
+	  MACRO_LEFS="$$(PORTFIX$(1)_PART_VIEWS)/ftnd_part.lef" \
+	  CELL_GDS="$$(SPARE$$(PORTFIX$(1)_FROM)_CELL_GDS) $$(PORTFIX$(1)_PART_GDS)" \
+	  $$(portfix_pin) $$(TOP_PYTHON) flow/gds.py > $$(PORTFIX$(1)_TOP)/gds.log 2>&1 \
+	  || { tail $$(PORTFIX$(1)_TOP)/gds.log; exit 1; }
+	@grep "^gds:" $$(PORTFIX$(1)_TOP)/gds.log
+
+portfix$(1): $$(PORTFIX$(1)_FINAL).odb $$(PORTFIX$(1)_TOP_GDS) \
+             $$(foreach c,slow typical fast,$$(PORTFIX$(1)_TOP_VIEWS)/ftnd_cluster_$$(c).lib)
+endef
+
+$(eval $(call portfix_release,13))
+$(eval $(call portfix_release,23))
+
+# ============================================================================
+# Slack of the port gates
+# ============================================================================
+# The bound D from rst_n and the clk paths through each gate, in every mode
+# at both corners, on the final database and its extraction. The table of
+# each release is committed under runs/portfix/.
+.PHONY: portfix-timing
+
+PORTFIX_MODES      := func shift capture mbist
+PORTFIX_SDC        := constraints/portfix/ftnd_cluster.sdc
+PORTFIX_RUNS       := runs/portfix
+PORTFIX_GATES       = $(shell awk '$$1 == "port" { print $$2, $$3 }' $(PORTFIX_SPARES))
+
+# $(1) release tag
+define portfix_timing
+$$(PORTFIX_RUNS)/timing_$$(PORTFIX$(1)_NAME).txt: $$(PORTFIX$(1)_FINAL).odb flow/portfix_timing.tcl $$(PORTFIX_SDC) \
+                                                  $$(TOP_SDC_FILES) $$(PORTFIX_SPARES)
+	@echo "timing      ftnd_cluster $$(PORTFIX$(1)_NAME) port gates"
+	@mkdir -p $$(PORTFIX$(1)_TOP)/timing $$(PORTFIX_RUNS)
+	@for mode in $$(PORTFIX_MODES); do for corner in slow fast; do \
+	  if [ $$$$corner = slow ]; then libs="$$(SPARE$$(PORTFIX$(1)_FROM)_SLOW)"; \
+	  else libs="$$(SPARE$$(PORTFIX$(1)_FROM)_FAST)"; fi; \
+	  $$(PORTFIX$(1)_PERIOD) TECH_LEF="$$(TECH_LEF)" CELL_LEFS="$$(PORTFIX$(1)_CELL_LEFS)" \
+	  MACRO_LEFS="$$(PORTFIX$(1)_PART_VIEWS)/ftnd_part.lef" LIBS="$$$$libs" \
+	  MACRO_LIBS=$$(PORTFIX$(1)_PART_VIEWS)/ftnd_part_$$$$corner.lib \
+	  IN_DB=$$(PORTFIX$(1)_FINAL).odb IN_SPEF=$$(PORTFIX$(1)_FINAL).spef \
+	  SDC_FILES="constraints/ftnd_cluster/$$$$mode.sdc $$(PORTFIX_SDC)" MODE=$$$$mode CORNER=$$$$corner \
+	  GATES="$$(PORTFIX_GATES)" OUT_REPORT=$$(PORTFIX$(1)_TOP)/timing/$$$${mode}_$$$$corner.txt \
+	  $$(call portfix_run,flow/portfix_timing.tcl,$$(PORTFIX$(1)_TOP)/timing/$$$${mode}_$$$$corner.log); \
+	  done; done
+	@{ echo "# Slack of the port gates, release $$(PORTFIX$(1)_NAME), written by make portfix-timing"; \
+	  echo "# (flow/portfix_timing.tcl) from $$(PORTFIX$(1)_FINAL).odb and its extraction; ps"; \
+	  printf '%-8s %-5s %-34s %9s %9s  %s\n' mode corner path slack arrival "start point"; \
+	  for mode in $$(PORTFIX_MODES); do for corner in slow fast; do \
+	    cat $$(PORTFIX$(1)_TOP)/timing/$$$${mode}_$$$$corner.txt; done; done; } > $$@
+	@cat $$@
+endef
+
+$(eval $(call portfix_timing,13))
+$(eval $(call portfix_timing,23))
+
+portfix-timing: $(PORTFIX_RUNS)/timing_1.3.txt $(PORTFIX_RUNS)/timing_2.3.txt
+
+# ============================================================================
+# Released files of releases 1.0 to 2.2
+# ============================================================================
+# Synthesized netlists, final databases with their DEF, netlist and
+# extraction, GDS and views of both levels. The list with the SHA-256 of run
+# SF5 is committed; make release-sha writes it again from a build folder
+# (RELEASE_BUILD), and make release-compare checks the current build.
+.PHONY: release-sha release-compare
+
+RELEASE_SHA        := runs/release/sf5.sha256
+RELEASE_BUILD      ?= build
+RELEASE_RUN        ?= SF5
+RELEASE_TYPES      := odb def v spef gds lib lef
+RELEASE_STAGES     := ftnd_part/1_synth ftnd_part/10_final ftnd_part/11_eco ftnd_part/12_1_synth \
+                      ftnd_part/12_eco1 ftnd_part/ftnd_part ftnd_part/ftnd_part_* \
+                      ftnd_part/views/* ftnd_part/views_eco1/* \
+                      ftnd_cluster/1_synth ftnd_cluster/10_final ftnd_cluster/11_eco ftnd_cluster/12_eco1 \
+                      ftnd_cluster/ftnd_cluster ftnd_cluster/ftnd_cluster_eco1 \
+                      ftnd_cluster/views/* ftnd_cluster/views_eco1/* \
+                      $(foreach level,ftnd_part ftnd_cluster,g1100/$(level)/13_final g1100/$(level)/$(level)_1100 \
+                        g1100/$(level)/views/*) \
+                      $(foreach release,spare12 spare22,$(foreach level,ftnd_part ftnd_cluster, \
+                        $(release)/$(level)/14_spare $(release)/$(level)/$(level)_spare $(release)/$(level)/views/*))
+release_files       = $(sort $(patsubst $(RELEASE_BUILD)/%,%,$(wildcard $(foreach stage,$(RELEASE_STAGES),\
+                        $(foreach type,$(RELEASE_TYPES),$(RELEASE_BUILD)/$(stage).$(type))))))
+
+release-sha:
+	@mkdir -p $(dir $(RELEASE_SHA))
+	@{ echo "# SHA-256 of the released files of releases 1.0 to 2.2, written by make release-sha from run $(RELEASE_RUN)"; \
+	  cd $(RELEASE_BUILD) && sha256sum $(release_files); } > $(RELEASE_SHA).new
+	@mv $(RELEASE_SHA).new $(RELEASE_SHA)
+	@echo "release-sha: $$(grep -vc '^#' $(RELEASE_SHA)) files of releases 1.0 to 2.2 from $(RELEASE_BUILD)"
+
+release-compare: $(RELEASE_SHA)
+	@grep -v '^#' $(RELEASE_SHA) | (cd build && sha256sum --quiet --strict -c -) \
+	  || { echo "release-compare: released files differ from run SF5"; exit 1; }
+	@echo "release-compare: $$(grep -vc '^#' $(RELEASE_SHA)) files of releases 1.0 to 2.2 equal run SF5's"
+
