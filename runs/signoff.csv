@@ -59,6 +59,21 @@ ftnd_cluster_eco1,setup_slack_ns,0.045973
 ftnd_cluster_eco1,synth_cells,9382
 ftnd_cluster_eco1,timed_endpoints,36084
 ftnd_cluster_eco1,wire_length_um,231678
+ftnd_cluster_portfix,bench_llrs_per_kcycle,2844
+ftnd_cluster_portfix,bench_mbist_cycles,2670
+ftnd_cluster_portfix,cell_area_um2,2945.2
+ftnd_cluster_portfix,core_area_um2,128642
+ftnd_cluster_portfix,die_area_um2,129193
+ftnd_cluster_portfix,excepted_endpoints,312
+ftnd_cluster_portfix,exceptions,21
+ftnd_cluster_portfix,hold_slack_ns,0.014325
+ftnd_cluster_portfix,max_delays_ns,23.9
+ftnd_cluster_portfix,period_ns,1
+ftnd_cluster_portfix,power_mw,256.994
+ftnd_cluster_portfix,setup_slack_ns,0.046359
+ftnd_cluster_portfix,synth_cells,9366
+ftnd_cluster_portfix,timed_endpoints,36084
+ftnd_cluster_portfix,wire_length_um,232581
 ftnd_cluster_spare,bench_llrs_per_kcycle,2844
 ftnd_cluster_spare,bench_mbist_cycles,2670
 ftnd_cluster_spare,cell_area_um2,2945.2
