@@ -300,10 +300,16 @@ $(CHECKS)/bist_egress.pass: $(BIST_EGRESS_FILES) $(BIST_EGRESS_CASE) tools/sim_c
 POWERUP_FILES     = $(filter-out $(KIT_MODEL_DIR)/empty.v,$(KIT_MODELS)) $(CHECK_RTL) \
                     $(CHECK_MACROS) checks/powerup_tb.sv
 
+# Releases 1.3 and 2.3 AND both ports with rst_n. Their settings give
+# POWERUP_GATED=1, which replaces the bound of each code with the rst_n
+# rule and the partition rule.
+POWERUP_GATED    ?=
+POWERUP_PLUSARGS  = $(call clock_plusargs,$(if $(POWERUP_GATED),+gated_ports))
+
 check-powerup: $(CHECKS)/powerup.pass
 
 $(CHECKS)/powerup.pass: $(POWERUP_FILES) tools/sim_checks.mk
-	$(call check_run,powerup,powerup_tb,$(POWERUP_FILES),$(call clock_plusargs),)
+	$(call check_run,powerup,powerup_tb,$(POWERUP_FILES),$(POWERUP_PLUSARGS),)
 	@touch $@
 
 # ============================================================================
@@ -423,7 +429,11 @@ check-bist-egress-faults: $(READ_BIST_FILES) $(REOPEN_FILES) $(BIST_EGRESS_CASE)
 check-powerup-faults: $(POWERUP_FILES) tools/sim_checks.mk
 	$(call fault_run,powerup_short_bound,powerup_tb,$(POWERUP_FILES),$(call clock_plusargs,+short_in_ready_bound),,in_ready 1 on clk edge 6 of the first reset)
 
-check-faults: check-bist-egress-faults check-powerup-faults eco-layout-fault \
+# Releases 1.3 and 2.3 run the power-up check with the rst_n and partition
+# rules, whose fault runs are their own.
+POWERUP_FAULTS   ?= check-powerup-faults
+
+check-faults: check-bist-egress-faults $(POWERUP_FAULTS) eco-layout-fault \
               $(CUT_PART_FILES) $(RING_FILES) $(HOLD_FILES) $(TAP_FILES) $(MBIST_FLAT_FILES) $(KEEPOUT_DEF) \
               $(SWAP_FILES) $(SWAP_SCAN) $(SCAN_PART_FILE) \
               $(CHECK_PART_DEF) $(CHECK_PART_LEF) checks/targets.py tools/sim_checks.mk

@@ -107,6 +107,10 @@ $(FLAT_TOP)/estimate.spef: $(FLAT_TOP)/copied checks/top_parasitics.tcl
 # ----------------------------------------------------------------------------
 # Session settings
 # ----------------------------------------------------------------------------
+# A release's own constraints, read after each mode's SDC in the timing and
+# skew sessions; releases 1.0 to 2.2 have none.
+FLAT_EXTRA_SDC   ?=
+
 # $(1) mode, $(2) corner, $(3) SDC, $(4) fault scripts, $(5) summary, $(6) reports,
 # $(7) clk period in ps instead of the grade's
 flat_env          = $(call flat_clock,$(or $(7),$(CHECK_CLK_PERIOD)))FLAT_LEFS="$(FLAT_LEFS)" \
@@ -114,10 +118,11 @@ flat_env          = $(call flat_clock,$(or $(7),$(CHECK_CLK_PERIOD)))FLAT_LEFS="
                     FLAT_PART_NETLIST=$(FLAT_PART_V) FLAT_TOP_NETLIST=$(FLAT_TOP_V) \
                     FLAT_PART_SPEF=$(FLAT_PART_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
                     FLAT_TOP_TREE=$(FLAT_TOP_TREE) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
-                    FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(strip $(3)) FLAT_FAULT="$(strip $(4))" \
+                    FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(strip $(3)) FLAT_EXTRA_SDC="$(FLAT_EXTRA_SDC)" \
+                    FLAT_FAULT="$(strip $(4))" \
                     FLAT_SUMMARY=$(strip $(5)) FLAT_REPORTS=$(strip $(6)) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT)
 FLAT_INPUTS       = $(FLAT_PART_V) $(FLAT_TOP_V) $(FLAT_PART_SPEF) $(FLAT_TOP_SPEF) \
-                    checks/flat_design.tcl $(wildcard constraints/ftnd_cluster/*.sdc)
+                    checks/flat_design.tcl $(wildcard constraints/ftnd_cluster/*.sdc) $(FLAT_EXTRA_SDC)
 flat_mode         = $(word 1,$(subst _, ,$(1)))
 flat_corner       = $(word 2,$(subst _, ,$(1)))
 
@@ -406,10 +411,29 @@ $(FLAT_FAULTS)/load.txt: $(IR_RESULTS) checks/ir_sum.py
 	@grep "func load verdict" $(FLAT_FAULTS)/load_sum.txt > $@.new
 	@mv $@.new $@
 
+# A release's own bound from rst_n to in_ready, cut to 100 ps from pin to
+# pin, must fail that class alone.
+SHORT_RESET      := $(FLAT_FAULTS)/short_reset_bound.tcl
+RESET_FAULTS     := $(if $(FLAT_EXTRA_SDC),reset)
+
+$(SHORT_RESET):
+	@mkdir -p $(@D)
+	@printf '%s\n' 'set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports in_ready]' \
+	  'puts "fault: rst_n to in_ready bounded to 100 ps from pin to pin"' > $@
+
+$(FLAT_FAULTS)/reset.txt: $(FLAT_INPUTS) checks/flat_timing.tcl $(SHORT_RESET)
+	@mkdir -p $(@D)
+	@echo "fault       flat timing, rst_n to in_ready within 100 ps"
+	@$(call flat_env,func,slow,constraints/ftnd_cluster/func.sdc,$(SHORT_RESET),$@.new,$(@D)/reset) \
+	  $(call flat_run,checks/flat_timing.tcl,$(@D)/reset.log)
+	@grep -q "reset_in_ready *setup *-" $@.new && ! grep -q "reset_out_valid *setup *-" $@.new \
+	  || { echo "fault       the short bound did not fail reset_in_ready alone, see $@.new"; exit 1; }
+	@mv $@.new $@
+
 # Each fault must be reported as a failure by its own check.
 flat-faults: $(FLAT_FAULTS)/timing.txt $(FLAT_FAULTS)/skew.txt $(FLAT_FAULTS)/ir.txt \
-             $(FLAT_FAULTS)/load.txt
-	@for check in timing skew ir load; do \
+             $(FLAT_FAULTS)/load.txt $(foreach check,$(RESET_FAULTS),$(FLAT_FAULTS)/$(check).txt)
+	@for check in timing skew ir load $(RESET_FAULTS); do \
 	  verdict=$$(grep -h "verdict" $(FLAT_FAULTS)/$$check.txt | tail -1); \
 	  echo "fault       $$check: $$verdict"; \
 	  echo "$$verdict" | grep -q FAIL || { echo "fault       $$check was not caught"; exit 1; }; \

@@ -43,6 +43,9 @@ set inside_partition "^([join $partition_names |])/"
 # the cluster's tree is built, and from the ideal edge before.
 set ::clock_tree_built $::env(FLAT_TOP_TREE)
 read_sdc $::env(FLAT_SDC)
+foreach sdc_file $::env(FLAT_EXTRA_SDC) {
+  read_sdc $sdc_file
+}
 
 # The partition's constraints give its typical-only SRAM views twice the
 # cell derate. Only the cluster's constraints are read here, so the same

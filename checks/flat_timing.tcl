@@ -26,6 +26,16 @@ set classes [list \
   out_of_partitions [list -from $registers -through $out_of_partitions -to $registers] \
   from_ports        [list -from [all_inputs]] \
   to_ports          [list -to [all_outputs]]]
+set judged_figures {registers {setup hold} into_partitions {setup hold} out_of_partitions {setup hold}}
+
+# A release's own constraints bound rst_n to both handshake ports from pin
+# to pin. That bound is judged on setup; its hold is a false path.
+if {$::env(FLAT_EXTRA_SDC) ne ""} {
+  foreach port {in_ready out_valid} {
+    lappend classes reset_$port [list -from [get_ports rst_n] -to [get_ports $port]]
+    dict set judged_figures reset_$port setup
+  }
+}
 
 # Worst path of a class as {slack startpoint endpoint}, or {} without one.
 proc worst_path {delay options} {
@@ -46,8 +56,8 @@ proc worst_path {delay options} {
 set summary [open $::env(FLAT_SUMMARY) w]
 set verdict PASS
 foreach {class options} $classes {
-  set judged [expr {$class ni {from_ports to_ports}}]
   foreach {figure delay} {setup max hold min} {
+    set judged [expr {$class in [dict keys $judged_figures] && $figure in [dict get $judged_figures $class]}]
     set path [worst_path $delay $options]
     if {$path eq ""} {
       set path {none - -}

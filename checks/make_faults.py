@@ -115,6 +115,18 @@ def reopen_egress(text):
                    "the egress hold until rst_n")
 
 
+def ungate_in_ready(text):
+    """in_ready straight from the skid buffer, without the AND with rst_n."""
+    return replace(text, "assign in_ready  = ingress_ready & rst_n;", "assign in_ready  = ingress_ready;",
+                   "the rst_n gate of in_ready")
+
+
+def ungate_out_valid(text):
+    """out_valid straight from the skid buffer, without the AND with rst_n."""
+    return replace(text, "assign out_valid = egress_valid & rst_n;", "assign out_valid = egress_valid;",
+                   "the rst_n gate of out_valid")
+
+
 FAULTS = {
     "cut-chain":     cut_chain,
     "enter-keepout": enter_keepout,
@@ -125,6 +137,8 @@ FAULTS = {
     "move-instance": move_instance,
     "read-in-bist":  read_in_bist,
     "reopen-egress": reopen_egress,
+    "ungate-in-ready":  ungate_in_ready,
+    "ungate-out-valid": ungate_out_valid,
 }
 
 if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:

@@ -42,6 +42,24 @@ module powerup_tb;
   // The fault run lowers the in_ready bound by one edge.
   int in_ready_shift = $test$plusargs("short_in_ready_bound") ? 1 : 0;
 
+  // Ports gated by rst_n (release 1.3 and 2.3) take two rules in place of
+  // the bound of each code: both ports low from the first step after rst_n
+  // falls until it rises, and no port high on an edge after the
+  // distributor, the collector or any partition has entered reset. The
+  // fault runs switch either rule off.
+  bit gated_ports    = $test$plusargs("gated_ports");
+  bit rst_n_rule     = gated_ports && !$test$plusargs("no_rst_n_rule");
+  bit partition_rule = gated_ports && !$test$plusargs("no_partition_rule");
+
+  // Power-up codes to run, one bit each
+  function automatic int code_mask();
+    int mask = 8'hFF;
+    void'($value$plusargs("codes=%h", mask));
+    return mask;
+  endfunction
+
+  int codes_run = code_mask();
+
   // ==========================================================================
   // Ports of the design
   // ==========================================================================
@@ -86,6 +104,31 @@ module powerup_tb;
   logic [CLUSTER_SCAN_CHAINS-1:0] scan_out;
 
   ftnd_cluster dut (.*);
+
+  // The netlist keeps the RTL's register names on its flops. Each flop
+  // holds the inverse of its register in its state.
+`ifdef NETLIST
+  wire                  netlist_top_clk      = dut.\u_clock_generator.u_top_gate.u_cell .GCLK;
+  wire                  netlist_west_reset_n = ~dut.\u_reset_control.west_reset_n$_DFF_P_ .QN;
+  wire                  netlist_east_reset_n = ~dut.\u_reset_control.east_reset_n$_DFF_P_ .QN;
+  wire [PARTITIONS-1:0] netlist_part_reset_n = ~{dut.u_part7.\reset_n$_DFF_P_ .QN,
+                                                 dut.u_part6.\reset_n$_DFF_P_ .QN,
+                                                 dut.u_part5.\reset_n$_DFF_P_ .QN,
+                                                 dut.u_part4.\reset_n$_DFF_P_ .QN,
+                                                 dut.u_part3.\reset_n$_DFF_P_ .QN,
+                                                 dut.u_part2.\reset_n$_DFF_P_ .QN,
+                                                 dut.u_part1.\reset_n$_DFF_P_ .QN,
+                                                 dut.u_part0.\reset_n$_DFF_P_ .QN};
+  `define TOP_CLK          netlist_top_clk
+  `define WEST_RESET_N     netlist_west_reset_n
+  `define EAST_RESET_N     netlist_east_reset_n
+  `define PART_RESET_N(p)  netlist_part_reset_n[p]
+`else
+  `define TOP_CLK          dut.top_clk
+  `define WEST_RESET_N     dut.west_reset_n
+  `define EAST_RESET_N     dut.east_reset_n
+  `define PART_RESET_N(p)  dut.u_part``p``.reset_n
+`endif
 
   // ==========================================================================
   // Power-up values
@@ -153,6 +196,7 @@ module powerup_tb;
               draw(variant, 1'b0)};
   endtask
 
+`ifndef NETLIST
   task automatic deposit();
 
     // Clock generator
@@ -209,6 +253,7 @@ module powerup_tb;
     `DEPOSIT(dut.u_collector.u_egress.in_ready, egress[1])
     `DEPOSIT(dut.u_collector.bist_hold, egress[0])
   endtask
+`endif
 
   // ==========================================================================
   // Reset entry of the logic behind each port
@@ -230,42 +275,42 @@ module powerup_tb;
     return (entry == 0) ? edge_number : entry;
   endfunction
 
-  always @(posedge dut.top_clk) begin
-    distributor_entry = entry_after(distributor_entry, dut.west_reset_n);
-    collector_entry   = entry_after(collector_entry, dut.east_reset_n);
+  always @(posedge `TOP_CLK) begin
+    distributor_entry = entry_after(distributor_entry, `WEST_RESET_N);
+    collector_entry   = entry_after(collector_entry, `EAST_RESET_N);
   end
 
   // Partition logic, behind its own input register
   always @(posedge dut.u_part0.clk) begin
-    partition_entry[0] = entry_after(partition_entry[0], dut.u_part0.reset_n);
+    partition_entry[0] = entry_after(partition_entry[0], `PART_RESET_N(0));
   end
 
   always @(posedge dut.u_part1.clk) begin
-    partition_entry[1] = entry_after(partition_entry[1], dut.u_part1.reset_n);
+    partition_entry[1] = entry_after(partition_entry[1], `PART_RESET_N(1));
   end
 
   always @(posedge dut.u_part2.clk) begin
-    partition_entry[2] = entry_after(partition_entry[2], dut.u_part2.reset_n);
+    partition_entry[2] = entry_after(partition_entry[2], `PART_RESET_N(2));
   end
 
   always @(posedge dut.u_part3.clk) begin
-    partition_entry[3] = entry_after(partition_entry[3], dut.u_part3.reset_n);
+    partition_entry[3] = entry_after(partition_entry[3], `PART_RESET_N(3));
   end
 
   always @(posedge dut.u_part4.clk) begin
-    partition_entry[4] = entry_after(partition_entry[4], dut.u_part4.reset_n);
+    partition_entry[4] = entry_after(partition_entry[4], `PART_RESET_N(4));
   end
 
   always @(posedge dut.u_part5.clk) begin
-    partition_entry[5] = entry_after(partition_entry[5], dut.u_part5.reset_n);
+    partition_entry[5] = entry_after(partition_entry[5], `PART_RESET_N(5));
   end
 
   always @(posedge dut.u_part6.clk) begin
-    partition_entry[6] = entry_after(partition_entry[6], dut.u_part6.reset_n);
+    partition_entry[6] = entry_after(partition_entry[6], `PART_RESET_N(6));
   end
 
   always @(posedge dut.u_part7.clk) begin
-    partition_entry[7] = entry_after(partition_entry[7], dut.u_part7.reset_n);
+    partition_entry[7] = entry_after(partition_entry[7], `PART_RESET_N(7));
   end
 
   // ==========================================================================
@@ -292,6 +337,10 @@ module powerup_tb;
   int ahead_trials      [CODES];
   int ahead_last        [CODES];
 
+  // Trials that failed each rule of the gated ports
+  int rst_n_failed      [CODES];
+  int partition_failed  [CODES];
+
   // The first errors of each code are printed, so that every code that
   // fails shows in the log.
   int code_errors [CODES];
@@ -309,6 +358,32 @@ module powerup_tb;
     return $sformatf("state %s (%0d), cycle_count %0d, scan_enable %0d, ring %04b, core reset pipeline %02b, %s start",
                      CODE_NAMES[code], code, count, scan, ring, pipeline, VARIANT_NAMES[variant]);
   endfunction
+
+  // ==========================================================================
+  // Ports while rst_n is low
+  // ==========================================================================
+
+  localparam real STEP_NS = 0.001;
+
+  // A netlist flop keeps its state in a primitive that a force cannot set,
+  // so its state net is forced from the start of a trial to its first clock
+  // edge, and released once the primitive has taken D.
+`ifdef NETLIST
+  bit trial_end = 1'b0;
+  `include "powerup_cells.svh"
+`endif
+
+  // The watch opens one step after rst_n falls and closes as it rises. The
+  // first value and time of each port that is not low are kept for the
+  // trial's verdict.
+  bit      rst_n_watch     = 1'b0;
+  realtime rst_n_fall      = 0.0;
+  bit      in_ready_miss   = 1'b0;
+  bit      out_valid_miss  = 1'b0;
+  logic    in_ready_value;
+  logic    out_valid_value;
+  realtime in_ready_after;
+  realtime out_valid_after;
 
   // ==========================================================================
   // Trial
@@ -332,7 +407,11 @@ module powerup_tb;
     int    partitions_held [PARTITIONS];
     int    partitions_first;
     int    partitions_last;
+    int    first_entry;
+    string first_unit;
     int    rise_edge;
+    bit    rst_n_missed;
+    bit    partition_missed;
     string name;
 
     clk        = 1'b0;
@@ -354,18 +433,36 @@ module powerup_tb;
     // The design's own checks are armed by the first reset. Each trial is a
     // new power-up, so they stay off until every unit is in reset.
     $assertoff(0, dut);
+`ifdef NETLIST
+    trial_end = 1'b0;
+    deposit_cells();
+`else
     deposit();
+`endif
 
     #(0.1 * clk_period_ns);
+    name = trial_name(code, count, scan, ring, pipeline, variant);
+
+    // A held start offers a transfer on both ports until rst_n falls.
+    if (variant == 0 && (in_ready !== 1'b1 || out_valid !== 1'b1)) begin
+      fail(code, $sformatf("%s: in_ready %b, out_valid %b before rst_n fell, both expected high",
+                           name, in_ready, out_valid));
+    end
+
     rst_n      = 1'b0;
     axi_rst_n  = 1'b0;
     tap_trst_n = 1'b0;
+    rst_n_fall     = $realtime;
+    in_ready_miss  = 1'b0;
+    out_valid_miss = 1'b0;
     distributor_entry = 0;
     collector_entry   = 0;
     foreach (partition_entry[p]) begin
       partition_entry[p] = 0;
     end
-    #(0.4 * clk_period_ns);
+    #(STEP_NS);
+    rst_n_watch = 1'b1;
+    #(0.4 * clk_period_ns - STEP_NS);
 
     // Each port is read just before the edge that would take a transfer.
     for (int edge_index = 1; edge_index <= TRIAL_EDGES; edge_index++) begin
@@ -385,13 +482,16 @@ module powerup_tb;
         distributor_held = distributor_entry;
         collector_held   = collector_entry;
         partitions_held  = partition_entry;
+        rst_n_watch      = 1'b0;
         rst_n            = 1'b1;
       end
       #(clk_period_ns / 2);
     end
+`ifdef NETLIST
+    trial_end = 1'b1;
+`endif
 
     // Last edges in reset with each port not low
-    name            = trial_name(code, count, scan, ring, pipeline, variant);
     in_ready_bound  = PORT_LOW_EDGE[code] - in_ready_shift;
     out_valid_bound = PORT_LOW_EDGE[code];
     in_ready_high   = 0;
@@ -410,14 +510,28 @@ module powerup_tb;
       fail(code, $sformatf("%s: distributor or collector not in reset on clk edge %0d of the first reset",
                            name, RESET_EDGES));
     end
-    if (in_ready_high > in_ready_bound) begin
+    if (!gated_ports && in_ready_high > in_ready_bound) begin
       fail(code, $sformatf("%s: in_ready %b on clk edge %0d of the first reset, bound edge %0d",
                            name, in_ready_seen[in_ready_high], in_ready_high, in_ready_bound));
     end
-    if (out_valid_high > out_valid_bound) begin
+    if (!gated_ports && out_valid_high > out_valid_bound) begin
       fail(code, $sformatf("%s: out_valid %b on clk edge %0d of the first reset, bound edge %0d",
                            name, out_valid_seen[out_valid_high], out_valid_high, out_valid_bound));
     end
+
+    // rst_n rule
+    rst_n_missed = 1'b0;
+    if (rst_n_rule && in_ready_miss) begin
+      rst_n_missed = 1'b1;
+      fail(code, $sformatf("%s: in_ready %b while rst_n is low, %0.3f ns after its fall",
+                           name, in_ready_value, in_ready_after));
+    end
+    if (rst_n_rule && out_valid_miss) begin
+      rst_n_missed = 1'b1;
+      fail(code, $sformatf("%s: out_valid %b while rst_n is low, %0.3f ns after its fall",
+                           name, out_valid_value, out_valid_after));
+    end
+    rst_n_failed[code] += rst_n_missed;
 
     // The port is low on every edge after the unit behind it has entered
     // reset. A transfer on the entry edge itself is lost with the stream
@@ -471,6 +585,38 @@ module powerup_tb;
       ahead_trials[code]++;
       ahead_last[code] = (in_ready_high > ahead_last[code]) ? in_ready_high : ahead_last[code];
     end
+
+    // Partition rule: the first entry of any unit behind the ports. A
+    // transfer on the entry edge itself is lost with the stream, as above.
+    first_entry = RESET_EDGES + 1;
+    first_unit  = "";
+    if (distributor_held > 0 && distributor_held < first_entry) begin
+      first_entry = distributor_held;
+      first_unit  = "the distributor";
+    end
+    if (collector_held > 0 && collector_held < first_entry) begin
+      first_entry = collector_held;
+      first_unit  = "the collector";
+    end
+    foreach (partitions_held[p]) begin
+      if (partitions_held[p] > 0 && partitions_held[p] < first_entry) begin
+        first_entry = partitions_held[p];
+        first_unit  = $sformatf("u_part%0d", p);
+      end
+    end
+    partition_missed = 1'b0;
+    if (partition_rule && first_entry <= RESET_EDGES && in_ready_high > first_entry) begin
+      partition_missed = 1'b1;
+      fail(code, $sformatf("%s: in_ready %b on clk edge %0d, after %s entered reset on edge %0d (partition rule)",
+                           name, in_ready_seen[in_ready_high], in_ready_high, first_unit, first_entry));
+    end
+    if (partition_rule && first_entry <= RESET_EDGES && out_valid_high > first_entry) begin
+      partition_missed = 1'b1;
+      fail(code, $sformatf("%s: out_valid %b on clk edge %0d, after %s entered reset on edge %0d (partition rule)",
+                           name, out_valid_seen[out_valid_high], out_valid_high, first_unit, first_entry));
+    end
+    partition_failed[code] += partition_missed;
+
     if (code_trials[code] == 0) begin
       distributor_first[code] = distributor_held;
       collector_first[code]   = collector_held;
@@ -500,15 +646,20 @@ module powerup_tb;
     int rings;
 
     foreach (code_trials[code]) begin
-      code_trials[code]    = 0;
-      code_errors[code]    = 0;
-      in_ready_last[code]  = 0;
-      out_valid_last[code] = 0;
-      ahead_trials[code]   = 0;
-      ahead_last[code]     = 0;
+      code_trials[code]      = 0;
+      code_errors[code]      = 0;
+      in_ready_last[code]    = 0;
+      out_valid_last[code]   = 0;
+      ahead_trials[code]     = 0;
+      ahead_last[code]       = 0;
+      rst_n_failed[code]     = 0;
+      partition_failed[code] = 0;
     end
 
     for (int code = 0; code < CODES; code++) begin
+      if (!codes_run[code]) begin
+        continue;
+      end
       rings = (code == SHIFT_CODE) ? 16 : 1;
       for (int count = 0; count < 8; count++) begin
         for (int scan = 0; scan < 2; scan++) begin
@@ -527,14 +678,22 @@ module powerup_tb;
 
     // Figures and reached bounds
     for (int code = 0; code < CODES; code++) begin
+      if (!codes_run[code]) begin
+        continue;
+      end
       $display("powerup %s (%0d): %0d trials, in_ready last high on edge %0d (bound %0d), out_valid on edge %0d (bound %0d), reset entry on edges %0d to %0d (distributor), %0d to %0d (collector), %0d to %0d (partitions), in_ready high after a partition's entry in %0d trials, up to edge %0d",
                CODE_NAMES[code], code, code_trials[code], in_ready_last[code],
-               PORT_LOW_EDGE[code] - in_ready_shift, out_valid_last[code], PORT_LOW_EDGE[code],
+               gated_ports ? 0 : PORT_LOW_EDGE[code] - in_ready_shift, out_valid_last[code],
+               gated_ports ? 0 : PORT_LOW_EDGE[code],
                distributor_first[code], distributor_last[code], collector_first[code],
                collector_last[code], partition_first[code], partition_last[code],
                ahead_trials[code], ahead_last[code]);
-      if (in_ready_last[code] < PORT_LOW_EDGE[code] - in_ready_shift
-          || out_valid_last[code] < PORT_LOW_EDGE[code]) begin
+      if (gated_ports) begin
+        $display("powerup %s (%0d): rst_n rule %s, failed in %0d trials; partition rule %s, failed in %0d trials",
+                 CODE_NAMES[code], code, rst_n_rule ? "on" : "off", rst_n_failed[code],
+                 partition_rule ? "on" : "off", partition_failed[code]);
+      end else if (in_ready_last[code] < PORT_LOW_EDGE[code] - in_ready_shift
+                   || out_valid_last[code] < PORT_LOW_EDGE[code]) begin
         fail(code, $sformatf("state %s (%0d): bound edge %0d not reached, in_ready last high on edge %0d, out_valid on edge %0d",
                              CODE_NAMES[code], code, PORT_LOW_EDGE[code], in_ready_last[code],
                              out_valid_last[code]));
@@ -542,7 +701,14 @@ module powerup_tb;
     end
 
     // Verdict
-    if (errors == 0) begin
+    if (errors == 0 && gated_ports) begin
+      $display("CHECK PASS ports in the first reset: %0d trials over codes %02h of the clock generator, in_ready and out_valid high before rst_n fell in every held start, %s, %s, low from the reset entry of the distributor and collector, in_ready rising on edge %0d after rst_n rose and out_valid low up to edge %0d",
+               trials, codes_run,
+               rst_n_rule ? "low from the first step after rst_n fell until it rose" : "rst_n rule off",
+               partition_rule ? "low on every edge after the distributor, the collector or a partition entered reset"
+                              : "partition rule off",
+               READY_EDGE, TRIAL_EDGES - RESET_EDGES);
+    end else if (errors == 0) begin
       $display("CHECK PASS ports in the first reset: %0d trials over 8 clock generator codes, in_ready and out_valid low from the bound edge of each code and from the reset entry of the distributor and collector, in_ready rising on edge %0d after rst_n rose and out_valid low up to edge %0d",
                trials, READY_EDGE, TRIAL_EDGES - RESET_EDGES);
     end else begin
@@ -555,6 +721,24 @@ module powerup_tb;
     #(TIME_LIMIT * clk_period_ns);
     $error("CHECK FAIL timeout");
     $finish;
+  end
+
+  // Ports while rst_n is low. This process must stay last, because the
+  // random starts of each process are seeded in order, and the starts of
+  // record PU1 depend on that order.
+  always @(rst_n_watch or in_ready or out_valid) begin
+    if (rst_n_watch) begin
+      if (in_ready !== 1'b0 && !in_ready_miss) begin
+        in_ready_miss  = 1'b1;
+        in_ready_value = in_ready;
+        in_ready_after = $realtime - rst_n_fall;
+      end
+      if (out_valid !== 1'b0 && !out_valid_miss) begin
+        out_valid_miss  = 1'b1;
+        out_valid_value = out_valid;
+        out_valid_after = $realtime - rst_n_fall;
+      end
+    end
   end
 
 endmodule

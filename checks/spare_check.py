@@ -92,6 +92,34 @@ def read_sites(path):
 
 
 # ----------------------------------------------------------------------------
+# Spares used by a metal-only stage
+# ----------------------------------------------------------------------------
+# Each line "port PORT GATE BUFFER..." names the AND2 gate ahead of the
+# port's buffer and the buffers of its rst_n branch, from the pin on.
+def read_used(path, cells):
+    ports = []
+    seen = set()
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] != "port" or len(fields) < 4:
+                raise CheckError("%s:%d: cannot parse: %s" % (path, number, line.strip()))
+            port, gate, branch = fields[1], fields[2], fields[3:]
+            for name, kind in [(gate, "and2")] + [(buffer, "buf4") for buffer in branch]:
+                if name not in cells or cells[name]["kind"] != kind:
+                    raise CheckError("%s:%d: %s is no listed spare of kind %s" % (path, number, name, kind))
+                if name in seen:
+                    raise CheckError("%s:%d: %s is used twice" % (path, number, name))
+                seen.add(name)
+            ports.append({"port": port, "gate": gate, "branch": branch})
+    if not ports:
+        raise CheckError("%s names no port" % path)
+    return ports
+
+
+# ----------------------------------------------------------------------------
 # LEF sizes and pins
 # ----------------------------------------------------------------------------
 def read_lefs(paths):
@@ -147,7 +175,7 @@ def keep_component(name, master, part_masters):
     return name.startswith(("spare_", INGRESS_PORT, EGRESS_PORT)) or master in part_masters
 
 
-def read_def(path, part_masters):
+def read_def(path, part_masters, ports=()):
     design = {"name": None, "units": None, "rows": [], "components": {}, "pins": {},
               "hard_blockages": [], "nets": {}, "net_use": {}, "scan_mentions": [],
               "component_count": 0, "net_count": 0}
@@ -201,7 +229,7 @@ def read_def(path, part_masters):
                 read_blockages(path, lines, design)
             elif keyword == "NETS":
                 declared = int(text.split()[1])
-                read_nets(path, lines, design)
+                read_nets(path, lines, design, ports)
                 if design["net_count"] != declared:
                     problems.append("%s declares %d nets and holds %d" % (path, declared, design["net_count"]))
             else:
@@ -273,7 +301,7 @@ def read_blockages(path, lines, design):
             design["hard_blockages"].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
 
 
-def read_nets(path, lines, design):
+def read_nets(path, lines, design, ports):
     # Only the connection list ahead of the first "+" is read; wiring is skipped.
     name = None
     connecting = False
@@ -312,7 +340,8 @@ def read_nets(path, lines, design):
                     raise CheckError("%s:%d: cannot parse the connections of %s" % (path, number, name))
             if not connecting or text.endswith(";"):
                 connecting = False
-                kept = name.startswith("spare_") or any(inst.startswith("spare_") for inst, _ in members)
+                kept = (name.startswith("spare_") or any(inst.startswith("spare_") for inst, _ in members)
+                        or any(inst == "PIN" and pin in ports for inst, pin in members))
                 if kept:
                     design["nets"][name] = members
         if kept:
@@ -334,7 +363,7 @@ TIE_NET = re.compile(r"spare_g\d+_tie_(?:hi|lo)")
 
 
 def read_verilog(path):
-    netlist = {"module": None, "instances": {}, "tie_members": {}, "port_mentions": []}
+    netlist = {"module": None, "instances": {}, "tie_members": {}, "port_mentions": [], "ports": set()}
     buffer = []
     with open(path) as source:
         for number, line in enumerate(source, 1):
@@ -349,6 +378,9 @@ def read_verilog(path):
             if "spare_" not in statement:
                 if statement.startswith("module ") and netlist["module"] is None:
                     netlist["module"] = statement.split()[1].split("(")[0]
+                elif statement.startswith(("input ", "output ", "inout ")):
+                    names = re.sub(r"^\w+\s*(\[[^\]]*\])?", "", statement.rstrip(";"))
+                    netlist["ports"].update(name.strip() for name in names.split(",") if name.strip())
                 continue
             keyword = statement.split()[0]
             if keyword in ("wire",):
@@ -374,6 +406,33 @@ def read_verilog(path):
     return netlist
 
 
+# Every pin on the given nets, a port counting as ("PIN", port) on its own
+# net, as the DEF lists it.
+def verilog_members(path, netlist, nets):
+    members = {net: [("PIN", net)] if net in netlist["ports"] else [] for net in nets}
+    wanted = re.compile(r"\(\s*(%s)\s*\)" % "|".join(re.escape(net) for net in sorted(nets)))
+    buffer = []
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            text = line.strip()
+            if not buffer and (not text or text == "endmodule" or text.startswith("//")):
+                continue
+            buffer.append(text)
+            if not text.endswith(";"):
+                continue
+            statement = " ".join(buffer)
+            buffer = []
+            if not wanted.search(statement) or statement.split()[0] in ("wire", "input", "output", "inout"):
+                continue
+            match = INSTANCE.match(statement)
+            if not match:
+                raise CheckError("%s:%d: cannot parse: %s" % (path, number, statement[:80]))
+            for pin, net in CONNECTION.findall(match.group(3)):
+                if net.strip() in members:
+                    members[net.strip()].append((match.group(2), pin))
+    return members
+
+
 # ----------------------------------------------------------------------------
 # Checks common to both views
 # ----------------------------------------------------------------------------
@@ -397,7 +456,7 @@ def check_contents(order, groups, cells, macros, problems):
     return kinds_ok
 
 
-def check_connections(view, present, cells, groups, macros, net_of, members_of, problems):
+def check_connections(view, present, cells, groups, macros, net_of, members_of, problems, used=()):
     for name in sorted(present):
         cell = cells[name]
         master = cell["master"]
@@ -408,6 +467,8 @@ def check_connections(view, present, cells, groups, macros, net_of, members_of, 
         for pin in sorted(net_of(name)):
             if pin not in pins:
                 problems.append("%s: %s has no pin %s of %s" % (view, name, pin, master))
+        if name in used:
+            continue
         if cell["kind"] in TIE_PINS:
             pin, level = TIE_PINS[cell["kind"]]
             if net_of(name).get(pin) != tie_net(group, level):
@@ -442,6 +503,61 @@ def check_connections(view, present, cells, groups, macros, net_of, members_of, 
                     problems.append("%s: %s reaches the port %s" % (view, net, member_pin))
                 elif instance not in cells or cells[instance]["group"] != group:
                     problems.append("%s: %s reaches %s %s outside its group" % (view, net, instance, member_pin))
+
+
+# ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+# A used spare has every pin on a signal net and none on a tie. Its branch
+# runs from the rst_n pin through the listed buffers, each net holding one
+# driver and one load, into the gate's B; the gate's Y net holds the gate
+# and the buffer that drives the port, and its A stays off the branch.
+def check_used(view, ports, cells, macros, net_of, members_of, port_net, problems):
+    for entry in ports:
+        for name in [entry["gate"]] + entry["branch"]:
+            master = cells[name]["master"]
+            pins = net_of(name)
+            for pin in signal_pins(macros, master, "INPUT") + signal_pins(macros, master, "OUTPUT"):
+                net = pins.get(pin)
+                if not net:
+                    problems.append("%s: used %s %s is not connected" % (view, name, pin))
+                elif TIE_NET.fullmatch(net):
+                    problems.append("%s: used %s %s is still on the tie net %s" % (view, name, pin, net))
+
+    reset_net = port_net(RESET_PIN)
+    if reset_net is None:
+        problems.append("%s: the net of the %s pin is not found" % (view, RESET_PIN))
+        return
+    for entry in ports:
+        port, gate, branch = entry["port"], entry["gate"], entry["branch"]
+        feed = reset_net
+        branch_nets = {feed}
+        loads = [(name, "A") for name in branch[1:]] + [(gate, "B")]
+        for index, name in enumerate(branch):
+            if net_of(name).get("A") != feed:
+                problems.append("%s: %s branch is not in the listed order at %s: A is on %s, not on %s"
+                                % (view, port, name, net_of(name).get("A"), feed))
+                break
+            feed = net_of(name).get("Y")
+            members = members_of(feed) if feed else None
+            if members is None or sorted(members) != sorted([(name, "Y"), loads[index]]):
+                problems.append("%s: %s branch net %s after %s holds %s, not %s Y and %s %s alone"
+                                % (view, port, feed, name, members, name, *loads[index]))
+                break
+            branch_nets.add(feed)
+
+        gate_net = net_of(gate).get("Y")
+        members = [member for member in (members_of(gate_net) or []) if member != (gate, "Y")] if gate_net else []
+        driven = port_net(port)
+        if len(members) != 1 or members[0][0] == "PIN":
+            problems.append("%s: %s Y net %s reaches %s, not the buffer of %s alone"
+                            % (view, gate, gate_net, members, port))
+        elif driven is None or not any(instance == members[0][0] and pin != members[0][1]
+                                       for instance, pin in members_of(driven)):
+            problems.append("%s: %s Y reaches %s %s, which does not drive the port %s"
+                            % (view, gate, members[0][0], members[0][1], port))
+        if net_of(gate).get("A") in branch_nets:
+            problems.append("%s: %s A is on the rst_n branch net %s" % (view, gate, net_of(gate).get("A")))
 
 
 # ----------------------------------------------------------------------------
@@ -528,7 +644,10 @@ def check_level(options):
         if "ftnd_part" not in macros or macros["ftnd_part"]["size"] is None:
             raise CheckError("no LEF read holds the macro ftnd_part")
         part_masters.add("ftnd_part")
-    design, def_problems = read_def(options.def_file, part_masters)
+    ports = read_used(options.used, cells) if options.used else []
+    used = {name for entry in ports for name in [entry["gate"]] + entry["branch"]}
+    port_names = {entry["port"] for entry in ports} | ({RESET_PIN} if ports else set())
+    design, def_problems = read_def(options.def_file, part_masters, port_names)
     netlist = read_verilog(options.netlist)
     problems.extend(def_problems)
 
@@ -571,14 +690,27 @@ def check_level(options):
                 def_pins.setdefault(instance, {})[pin] = net
     present = [name for name in cells if name in design["components"]]
     check_connections("DEF", present, cells, order, macros, lambda name: def_pins.get(name, {}),
-                      lambda net: design["nets"].get(net), problems)
+                      lambda net: design["nets"].get(net), problems, used)
     for net, members in design["nets"].items():
         if design["net_use"].get(net, "SIGNAL") == "CLOCK":
             problems.append("DEF: spare net %s is a clock net" % net)
     present = [name for name in cells if name in netlist["instances"]]
-    check_connections("Verilog", present, cells, order, macros,
-                      lambda name: {pin: net for pin, net in netlist["instances"][name]["connections"].items() if net},
-                      lambda net: netlist["tie_members"].get(net), problems)
+    verilog_pins = lambda name: {pin: net for pin, net in netlist["instances"][name]["connections"].items() if net}
+    check_connections("Verilog", present, cells, order, macros, verilog_pins,
+                      lambda net: netlist["tie_members"].get(net), problems, used)
+
+    # Used spares in each view
+    if ports:
+        def_ports = {pin: net for net, members in design["nets"].items()
+                     for instance, pin in members if instance == "PIN"}
+        check_used("DEF", ports, cells, macros, lambda name: def_pins.get(name, {}),
+                   lambda net: design["nets"].get(net), def_ports.get, problems)
+        nets = {net for name in used if name in netlist["instances"] for net in verilog_pins(name).values()}
+        nets |= {port for port in port_names if port in netlist["ports"]}
+        members = verilog_members(options.netlist, netlist, nets)
+        check_used("Verilog", ports, cells, macros,
+                   lambda name: verilog_pins(name) if name in netlist["instances"] else {},
+                   members.get, lambda port: port if port in netlist["ports"] else None, problems)
 
     # Places
     partition_boxes = [box(component, macros) for component in design["components"].values()
@@ -625,7 +757,7 @@ def check_level(options):
         x, y = centroids.get(group, (float("nan"), float("nan")))
         print("%-10s %-11s %10.3f %10.3f  %-5s %s" % (group, groups[group]["role"], x / 1000, y / 1000,
                                                     "ok" if kinds_ok[group] else "BAD", ", ".join(notes[group])))
-    return order, cells, problems
+    return order, cells, used, problems
 
 
 def main():
@@ -635,11 +767,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True, nargs="+")
+    parser.add_argument("--used", help="spares wired by a metal-only stage, one port a line")
     options = parser.parse_args()
 
     print("spare check: %s, %s and %s against %s" % (options.level, options.def_file, options.netlist, options.sites))
     try:
-        order, cells, problems = check_level(options)
+        order, cells, used, problems = check_level(options)
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
         print("spare check: FAIL %s: %s" % (options.level, error))
         return 1
@@ -648,7 +781,8 @@ def main():
     if problems:
         print("spare check: FAIL %s, %d problems" % (options.level, len(problems)))
         return 1
-    print("spare check: PASS %s, %d groups, %d cells" % (options.level, len(order), len(cells)))
+    print("spare check: PASS %s, %d groups, %d cells%s" % (options.level, len(order), len(cells),
+          ", %d of them used as %s lists them" % (len(used), options.used) if used else ""))
     return 0
 
 

@@ -65,6 +65,26 @@ def group_removed(options):
     print("spare_faults: %d components of %s removed in %s" % (removed, options.group, options.output))
 
 
+# ----------------------------------------------------------------------------
+# Used spares listed out of order
+# ----------------------------------------------------------------------------
+def used_reordered(options):
+    with open(options.input) as source:
+        lines = source.readlines()
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields and fields[0] == "port" and len(fields) >= 5:
+            fields[3], fields[4] = fields[4], fields[3]
+            lines[index] = " ".join(fields) + "\n"
+            break
+    else:
+        sys.exit("spare_faults: no branch of two buffers in %s" % options.input)
+    with open(options.output, "w") as target:
+        target.writelines(lines)
+    print("spare_faults: %s branch listed with %s ahead of %s in %s"
+          % (fields[1], fields[3], fields[4], options.output))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a faulty copy of a spare netlist or DEF.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -81,6 +101,11 @@ def main():
     removed.add_argument("--output", required=True)
     removed.add_argument("--group", default="spare_g05")
     removed.set_defaults(run=group_removed)
+
+    reordered = commands.add_parser("used-reordered")
+    reordered.add_argument("--input", required=True)
+    reordered.add_argument("--output", required=True)
+    reordered.set_defaults(run=used_reordered)
 
     options = parser.parse_args()
     options.run(options)

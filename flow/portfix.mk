@@ -145,7 +145,7 @@ portfix$(1)_env         = PLATFORM_DIR=$$(PLATFORM_DIR) TECH_LEF="$$(TECH_LEF)" 
 
 $$(PORTFIX$(1)_FINAL).stamp: $$(PORTFIX$(1)_START).odb $$(PORTFIX_SPARES) $$(PORTFIX_SCRIPTS) \
                              $$(PORTFIX$(1)_PART_VIEWS)/ftnd_part_slow.lib FORCE
-	$$(call stamp,$$(PORTFIX$(1)_CELL_LEFS) $$(TOP_TOP_LAYER) $$(PORTFIX_THREADS))
+	$$(call stamp,$$(PORTFIX$(1)_CELL_LEFS) $$(SPARE$$(PORTFIX$(1)_FROM)_SLOW) $$(TOP_TOP_LAYER) $$(PORTFIX_THREADS))
 
 # Edit on the database, routing in a scratch session from the DEF, splice,
 # and the final database read from the spliced DEF.
@@ -170,7 +170,9 @@ $$(PORTFIX$(1)_FINAL).odb: $$(PORTFIX$(1)_FINAL).stamp
 	@python3 flow/portfix_splice.py --edited $$(PORTFIX$(1)_TOP)/15_1_edit.def \
 	  --routed $$(PORTFIX$(1)_TOP)/scratch/15_2_route.def --nets $$(PORTFIX$(1)_TOP)/15_2_routed.txt \
 	  --out $$(PORTFIX$(1)_TOP)/15_3_spliced.def
-	@$$(portfix$(1)_env) IN_DEF=$$(PORTFIX$(1)_TOP)/15_3_spliced.def OUT_DB=$$@ \
+	@$$(portfix$(1)_env) LIBS="$$(SPARE$$(PORTFIX$(1)_FROM)_SLOW)" \
+	  MACRO_LIBS=$$(PORTFIX$(1)_PART_VIEWS)/ftnd_part_slow.lib \
+	  IN_DEF=$$(PORTFIX$(1)_TOP)/15_3_spliced.def OUT_DB=$$@ \
 	  OUT_DEF=$$(PORTFIX$(1)_FINAL).def OUT_NETLIST=$$(PORTFIX$(1)_FINAL).v OUT_SPEF=$$(PORTFIX$(1)_FINAL).spef \
 	  $$(call portfix_run,flow/portfix_final.tcl,$$(PORTFIX$(1)_TOP)/15_portfix.log)
 	@rm -rf $$(PORTFIX$(1)_TOP)/scratch
@@ -248,6 +250,77 @@ $(eval $(call portfix_timing,23))
 portfix-timing: $(PORTFIX_RUNS)/timing_1.3.txt $(PORTFIX_RUNS)/timing_2.3.txt
 
 # ============================================================================
+# Own checks on the port fix netlists
+# ============================================================================
+# The checks of releases 1.2 and 2.2, pointed at the metal-only cluster and
+# the spare partition of each grade, in folders of their own. The flat
+# sessions read the release's own constraints after each mode's, and the
+# spare check takes the list of spares that the stage used.
+PORTFIX13_CHECK_SETTINGS := SOURCE_ROOT=build/portfix13/src POWERUP_GATED=1 \
+                       POWERUP_FAULTS=check-powerup-portfix-faults \
+                       CHECK_PART_DIR=build/spare12/ftnd_part CHECK_TOP_DIR=build/portfix13/ftnd_cluster \
+                       CHECK_PART_STAGE=14_spare CHECK_TOP_STAGE=15_portfix \
+                       CHECK_PART_LEF=build/spare12/ftnd_part/views/ftnd_part.lef \
+                       FLAT_PART_DIR=build/spare12/ftnd_part FLAT_TOP_DIR=build/portfix13/ftnd_cluster \
+                       FLAT_PART_STAGE=14_spare FLAT_TOP_STAGE=15_portfix \
+                       FLAT_PART_VIEWS=build/spare12/ftnd_part/views FLAT_EXTRA_SDC=$(PORTFIX_SDC) \
+                       CHECKS=build/checks_portfix13 SCAN_DIR=build/scan_portfix13 FLAT=build/flat_portfix13 \
+                       SPARE_CHECK_DIR=build/portfix13 SPARE_FAULTS_DIR=build/spare_check_faults_portfix13 \
+                       SPARE_CHECK_PART_DIR=build/spare12 \
+                       SPARE_CHECK_TOP_STAGE=15_portfix SPARE_CHECK_USED=$(PORTFIX_SPARES) \
+                       SPARE_CHECK_PART_LEF=build/spare12/ftnd_part/views/ftnd_part.lef
+
+PORTFIX23_CHECK_SETTINGS := SOURCE_ROOT=build/portfix23/src POWERUP_GATED=1 \
+                       POWERUP_FAULTS=check-powerup-portfix-faults \
+                       CHECK_PART_DIR=build/spare22/ftnd_part CHECK_TOP_DIR=build/portfix23/ftnd_cluster \
+                       CHECK_PART_STAGE=14_spare CHECK_TOP_STAGE=15_portfix \
+                       CHECK_PART_LEF=build/spare22/ftnd_part/views/ftnd_part.lef \
+                       FLAT_PART_DIR=build/spare22/ftnd_part FLAT_TOP_DIR=build/portfix23/ftnd_cluster \
+                       FLAT_PART_STAGE=14_spare FLAT_TOP_STAGE=15_portfix \
+                       FLAT_PART_VIEWS=build/spare22/ftnd_part/views FLAT_VT_TAGS='L R SL' \
+                       FLAT_EXTRA_SDC=$(PORTFIX_SDC) CHECK_CLK_PERIOD=908 \
+                       CHECKS=build/checks_portfix23 SCAN_DIR=build/scan_portfix23 FLAT=build/flat_portfix23 \
+                       SPARE_CHECK_DIR=build/portfix23 SPARE_FAULTS_DIR=build/spare_check_faults_portfix23 \
+                       SPARE_CHECK_PART_DIR=build/spare22 \
+                       SPARE_CHECK_TOP_STAGE=15_portfix SPARE_CHECK_USED=$(PORTFIX_SPARES) \
+                       SPARE_CHECK_PART_LEF=build/spare22/ftnd_part/views/ftnd_part.lef
+
+# ============================================================================
+# Arcs of the cluster's views
+# ============================================================================
+# The slow and fast views of each release carry an arc from rst_n to each
+# handshake port, every table entry within D. Release 1.2's views have no
+# such arc, so the check must fail on them.
+.PHONY: check-view-arcs check-view-arcs-fault
+
+PORTFIX13_BOUND_PS := 1000
+PORTFIX23_BOUND_PS := $(shell awk 'BEGIN { printf "%.10g", $(GRADE1100_PERIOD_NS) * 1000 }')
+VIEW_ARCS_FAULT_VIEWS := $(SPARE12_TOP_VIEWS)
+
+# $(1) views folder, $(2) D in ps
+view_arcs           = python3 checks/view_arcs.py --lib $(1)/ftnd_cluster_slow.lib $(1)/ftnd_cluster_fast.lib \
+                        --cell ftnd_cluster --from rst_n --to in_ready out_valid --bound-ps $(2)
+
+check-view-arcs: $(foreach t,13 23,$(foreach c,slow fast,$(PORTFIX$(t)_TOP_VIEWS)/ftnd_cluster_$(c).lib)) \
+                 checks/view_arcs.py
+	@echo "check       view arcs $(PORTFIX13_NAME) and $(PORTFIX23_NAME)"
+	@$(call view_arcs,$(PORTFIX13_TOP_VIEWS),$(PORTFIX13_BOUND_PS)) > $(PORTFIX13_TOP)/view_arcs.log \
+	  || { cat $(PORTFIX13_TOP)/view_arcs.log; exit 1; }
+	@$(call view_arcs,$(PORTFIX23_TOP_VIEWS),$(PORTFIX23_BOUND_PS)) > $(PORTFIX23_TOP)/view_arcs.log \
+	  || { cat $(PORTFIX23_TOP)/view_arcs.log; exit 1; }
+	@cat $(PORTFIX13_TOP)/view_arcs.log $(PORTFIX23_TOP)/view_arcs.log
+
+check-view-arcs-fault: checks/view_arcs.py
+	@echo "fault       view arcs on release 1.2's views"
+	@mkdir -p $(PORTFIX)
+	@$(call view_arcs,$(VIEW_ARCS_FAULT_VIEWS),$(PORTFIX13_BOUND_PS)) > $(PORTFIX)/view_arcs_fault.log; \
+	  status=$$?; grep "no arc\|FAIL" $(PORTFIX)/view_arcs_fault.log; \
+	  if [ $$status -ne 1 ] || [ $$(grep -c "no arc from rst_n to" $(PORTFIX)/view_arcs_fault.log) -ne 4 ]; then \
+	    echo "fault       the check did not fail on release 1.2's views, see $(PORTFIX)/view_arcs_fault.log"; exit 1; \
+	  fi
+	@echo "fault       view arcs: caught on release 1.2's views"
+
+# ============================================================================
 # Released files of releases 1.0 to 2.2
 # ============================================================================
 # Synthesized netlists, final databases with their DEF, netlist and
@@ -285,3 +358,28 @@ release-compare: $(RELEASE_SHA)
 	  || { echo "release-compare: released files differ from run SF5"; exit 1; }
 	@echo "release-compare: $$(grep -vc '^#' $(RELEASE_SHA)) files of releases 1.0 to 2.2 equal run SF5's"
 
+# ============================================================================
+# Pictures
+# ============================================================================
+# The cluster of each release with the wiring of every net that the stage
+# routed and the spares that it used.
+# $(1) release tag
+define portfix_picture
+$$(PORTFIX$(1)_TOP)/layout.png: $$(PORTFIX$(1)_FINAL).odb $$(PORTFIX_SPARES) flow/picture.tcl \
+                                flow/portfix_picture.py flow/spare_picture.py
+	@echo "picture     ftnd_cluster $$(PORTFIX$(1)_NAME)"
+	@QT_QPA_PLATFORM=offscreen IN_DEF=$$(PORTFIX$(1)_FINAL).def OUT_PNG=$$@ \
+	  MICRONS_PER_PIXEL=$$(TOP_MICRONS_PER_PIXEL) TECH_LEF="$$(TECH_LEF)" CELL_LEFS="$$(PORTFIX$(1)_CELL_LEFS)" \
+	  MACRO_LEFS="$$(PORTFIX$(1)_PART_VIEWS)/ftnd_part.lef" \
+	  $$(portfix_pin) openroad -no_init -no_splash -exit flow/picture.tcl > $$(PORTFIX$(1)_TOP)/picture.log 2>&1 \
+	  || { tail $$(PORTFIX$(1)_TOP)/picture.log; exit 1; }
+	@$$(PYTHON_EXE) flow/portfix_picture.py --png $$@ --def $$(PORTFIX$(1)_FINAL).def \
+	  --nets $$(PORTFIX$(1)_TOP)/15_2_routed.txt --used $$(PORTFIX_SPARES) \
+	  --microns-per-pixel $$(TOP_MICRONS_PER_PIXEL)
+endef
+
+$(eval $(call portfix_picture,13))
+$(eval $(call portfix_picture,23))
+
+.PHONY: portfix-pictures
+portfix-pictures: $(PORTFIX13_TOP)/layout.png $(PORTFIX23_TOP)/layout.png

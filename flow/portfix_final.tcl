@@ -2,6 +2,9 @@
 # portfix_final.tcl  Final database of the port fix
 # ============================================================================
 
+# The layer resistances of setRC.tcl are read in the units of the loaded
+# Liberty, so the slow views are read first; without them the vias lose
+# their resistance in the extraction.
 source flow/platform.tcl
 read_def $::env(IN_DEF)
 source $::env(PLATFORM_DIR)/setRC.tcl
