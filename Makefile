@@ -403,7 +403,7 @@ include checks/flat.mk
 FUNCTION_CPUS    ?= 0-6
 FUNCTION_PIN     := taskset -c $(FUNCTION_CPUS)
 
-.PHONY: ci-function ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade
+.PHONY: ci-function ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade ci-bench-portfix
 
 ci-model:
 	python3 -m unittest discover -s model
@@ -432,36 +432,77 @@ ci-bench-grade: ci-bench-eco grade-source
 	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster_1100.toml \
 	  --only lock,design,bench --out build/ci/ftnd_cluster_1100
 
-ci-function: ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade
+# Releases 1.3 and 2.3: the cluster's benches with the port rule, on their
+# own copies
+ci-bench-portfix: ci-bench-grade portfix-source
+	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster_portfix.toml \
+	  --only lock,design,bench --out build/ci/ftnd_cluster_portfix
+	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster_1100_portfix.toml \
+	  --only lock,design,bench --out build/ci/ftnd_cluster_1100_portfix
+
+ci-function: ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade ci-bench-portfix
 include flow/top_backend.mk
 
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Both grades. The 1.0 GHz grade: release 1.0 at both levels to GDS with its
-# views and sign-off feed points, then the ECO of release 1.1 on the routed
-# partition and the cluster's GDS and views with it, the project's own
-# checks on the 1.1 netlists with each check seen failing once, and the
-# whole sign-off of each ECO configuration, whose record check compares its
-# figures with runs/signoff.csv. The 1.1 GHz grade: its repair of release
-# 1.1's routed databases, the fault runs and period runs of its cluster
-# bench, the own checks on its netlists and the whole sign-off of both 1100
-# configurations. Each step is a make of its own, so
-# that the cluster finds the partition's routed LEF, which no rule names,
-# and the checks find the stages that the layout has written. Only one
-# sign-off may run on the machine at a time. The targets are phony because
-# the folder signoff/ would otherwise stand for them. signoff-1.0 signs off
-# release 1.0 from its own sources.
+# Sign-off
+# ============================================================================
+# make signoff builds every release from the sources, compares the released
+# files of releases 1.0 to 2.2 with their SHA-256 of run SF5, and signs off
+# the current releases, 1.3 (1.0 GHz) and 2.3 (1.1 GHz): the metal-only
+# stage on the final clusters of 1.2 and 2.2, the project's own checks with
+# their fault runs on the new netlists, and the whole sign-off, with
+# --release, of the partitions of 1.2 and 2.2 and of both new clusters. Each
+# earlier release keeps its own target (signoff-1.0, signoff-1000,
+# signoff-1100, signoff-spare). Each step is a make of its own, so that the
+# cluster finds the partition's routed LEF, which no rule names, and the
+# checks find the stages that the layout has written. Only one sign-off may
+# run on the machine at a time. The targets are phony because the folder
+# signoff/ would otherwise stand for them.
 # The flat sessions run four at a time on every core, since nothing else
 # runs then; each keeps its own thread count.
 SIGNOFF_FLAT_CPUS ?= 0-14
 
-.PHONY: signoff signoff-1000 signoff-1100 signoff-1.0 signoff-spare
+.PHONY: signoff signoff-1000 signoff-1100 signoff-1.0 signoff-spare signoff-portfix build-releases
 
 signoff:
-	$(MAKE) signoff-1000
-	$(MAKE) signoff-1100
-	$(MAKE) signoff-spare
+	$(MAKE) build-releases
+	$(MAKE) release-compare
+	$(MAKE) signoff-portfix
+
+# Releases 1.0 to 2.2 built, without their sign-off runs
+build-releases:
+	$(MAKE) backend-part power-part
+	$(MAKE) backend-top bumps-top
+	$(MAKE) eco1
+	$(MAKE) grade1100
+	$(MAKE) spare12 spare22
+
+# Releases 1.3 and 2.3
+signoff-portfix:
+	$(MAKE) portfix-source portfix13 portfix23 portfix-timing portfix-pictures
+	$(MAKE) portfix-bench portfix-bench-faults
+	$(MAKE) -j3 check-powerup-netlist-fault powerup-netlist13 powerup-netlist23
+	$(MAKE) check-view-arcs check-view-arcs-fault
+	$(MAKE) check-spares check-spares-faults $(PORTFIX13_CHECK_SETTINGS)
+	$(MAKE) checks check-faults check-targets scan-description $(PORTFIX13_CHECK_SETTINGS)
+	$(MAKE) -j4 flat-timing flat-skew ir-sum flat-faults FLAT_CPUS=$(SIGNOFF_FLAT_CPUS) $(PORTFIX13_CHECK_SETTINGS)
+	$(MAKE) check-spares check-spares-faults $(PORTFIX23_CHECK_SETTINGS)
+	$(MAKE) checks check-faults check-targets scan-description $(PORTFIX23_CHECK_SETTINGS)
+	$(MAKE) -j4 flat-timing flat-skew ir-sum flat-faults FLAT_CPUS=$(SIGNOFF_FLAT_CPUS) $(PORTFIX23_CHECK_SETTINGS)
+	signoff run signoff/ftnd_part_spare.toml --release --out build/signoff/ftnd_part_spare
+	$(top_backend_pin) signoff run signoff/ftnd_cluster_portfix.toml --release --out build/signoff/ftnd_cluster_portfix
+	signoff run signoff/ftnd_part_1100_spare.toml --release --out build/signoff/ftnd_part_1100_spare
+	$(top_backend_pin) signoff run signoff/ftnd_cluster_1100_portfix.toml --release \
+	  --out build/signoff/ftnd_cluster_1100_portfix
+
+# The power-up check on each final netlist, beside its fault run
+.PHONY: powerup-netlist13 powerup-netlist23
+powerup-netlist13:
+	$(MAKE) check-powerup-netlist $(PORTFIX13_CHECK_SETTINGS)
+powerup-netlist23:
+	$(MAKE) check-powerup-netlist $(PORTFIX23_CHECK_SETTINGS)
 
 # Releases 1.2 and 2.2: the spare stage on the final databases of both
 # grades, the spare check and the stage's fault runs, the own checks on the
@@ -513,3 +554,4 @@ include flow/spare.mk
 include checks/spare_check.mk
 include flow/spare_plan.mk
 include flow/portfix.mk
+include checks/portfix_check.mk

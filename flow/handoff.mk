@@ -17,9 +17,10 @@ HANDOFF_THREADS      := 4
 # sign-off hashed, so the flat checks may take either. RELEASE=1.0 hands off
 # release 1.0 as it was signed off. RELEASE=2.1 hands off the 1.1 GHz grade
 # from its own build and sign-off runs, never from those of release 1.1.
-# Releases 1.2 and 2.2 are 1.1 and 2.1 with the spare groups, and 1.2 is
-# the default of handoff-release and handoff-fault.
-RELEASE              ?= 1.2
+# Releases 1.2 and 2.2 are 1.1 and 2.1 with the spare groups, releases 1.3
+# and 2.3 their clusters with the ports in reset, and 1.3 is the default of
+# handoff-release and handoff-fault.
+RELEASE              ?= 1.3
 
 # Releases 1.0 and 1.1 run at the constraints' own 1000 ps on LVT and RVT
 # cells, and their manifests name no grade.
@@ -143,9 +144,62 @@ HANDOFF_FAULTS       := $(FAULTS)/handoff_spare22
 HANDOFF_PERIOD        = $(GRADE1100_PERIOD_PS)
 HANDOFF_VT_TAGS      := L R SL
 HANDOFF_GRADE        := 1.1 GHz
+else ifeq ($(RELEASE),1.3)
+HANDOFF              := build/handoff_portfix13
+HANDOFF_PART_REPORT  ?= build/signoff/ftnd_part_spare/report.json
+HANDOFF_TOP_REPORT   ?= build/signoff/ftnd_cluster_portfix/report.json
+HANDOFF_PART_RUN     := ftnd_part_spare
+HANDOFF_TOP_RUN      := ftnd_cluster_portfix
+HANDOFF_PART_STAGE   := build/spare12/ftnd_part/14_spare
+HANDOFF_TOP_STAGE    := build/portfix13/ftnd_cluster/15_portfix
+HANDOFF_PART_GDS     := build/spare12/ftnd_part/ftnd_part_spare.gds
+HANDOFF_TOP_GDS      := build/portfix13/ftnd_cluster/ftnd_cluster_portfix.gds
+HANDOFF_PART_VIEWS   := build/spare12/ftnd_part/views
+HANDOFF_TOP_VIEWS    := build/portfix13/ftnd_cluster/views
+HANDOFF_PART_SDC_DIR := build/spare12/ftnd_part/handoff
+HANDOFF_TOP_SDC_DIR  := build/portfix13/ftnd_cluster/handoff
+HANDOFF_SCAN_DIR     := build/scan_portfix13
+HANDOFF_CHECKS        = $(PORTFIX13_CHECK_SETTINGS)
+HANDOFF_FLAT         := build/flat_portfix13
+HANDOFF_FLAT_PART    := $(HANDOFF_FLAT)/levels/ftnd_part-14_spare
+HANDOFF_FLAT_TOP     := $(HANDOFF_FLAT)/levels/ftnd_cluster-15_portfix
+HANDOFF_FLAT_STAGES  := 15_portfix-14_spare
+HANDOFF_FAULTS       := $(FAULTS)/handoff_portfix13
+HANDOFF_TOP_EXTRA_SDC := constraints/portfix/ftnd_cluster.sdc
+else ifeq ($(RELEASE),2.3)
+HANDOFF              := build/handoff_portfix23
+HANDOFF_PART_REPORT  ?= build/signoff/ftnd_part_1100_spare/report.json
+HANDOFF_TOP_REPORT   ?= build/signoff/ftnd_cluster_1100_portfix/report.json
+HANDOFF_PART_RUN     := ftnd_part_1100_spare
+HANDOFF_TOP_RUN      := ftnd_cluster_1100_portfix
+HANDOFF_PART_STAGE   := build/spare22/ftnd_part/14_spare
+HANDOFF_TOP_STAGE    := build/portfix23/ftnd_cluster/15_portfix
+HANDOFF_PART_GDS     := build/spare22/ftnd_part/ftnd_part_spare.gds
+HANDOFF_TOP_GDS      := build/portfix23/ftnd_cluster/ftnd_cluster_portfix.gds
+HANDOFF_PART_VIEWS   := build/spare22/ftnd_part/views
+HANDOFF_TOP_VIEWS    := build/portfix23/ftnd_cluster/views
+HANDOFF_PART_SDC_DIR := build/spare22/ftnd_part/handoff
+HANDOFF_TOP_SDC_DIR  := build/portfix23/ftnd_cluster/handoff
+HANDOFF_SCAN_DIR     := build/scan_portfix23
+HANDOFF_CHECKS       := CHECK_PART_DIR=build/spare22/ftnd_part CHECK_TOP_DIR=build/portfix23/ftnd_cluster \
+                        CHECK_PART_STAGE=14_spare CHECK_TOP_STAGE=15_portfix \
+                        CHECK_PART_LEF=build/spare22/ftnd_part/views/ftnd_part.lef
+HANDOFF_FLAT         := build/flat_portfix23
+HANDOFF_FLAT_PART    := $(HANDOFF_FLAT)/levels/ftnd_part-14_spare
+HANDOFF_FLAT_TOP     := $(HANDOFF_FLAT)/levels/ftnd_cluster-15_portfix
+HANDOFF_FLAT_STAGES  := 15_portfix-14_spare
+HANDOFF_FAULTS       := $(FAULTS)/handoff_portfix23
+HANDOFF_PERIOD        = $(GRADE1100_PERIOD_PS)
+HANDOFF_VT_TAGS      := L R SL
+HANDOFF_GRADE        := 1.1 GHz
+HANDOFF_TOP_EXTRA_SDC := constraints/portfix/ftnd_cluster.sdc
 else ifneq ($(filter handoff handoff-release handoff-fault,$(MAKECMDGOALS)),)
-$(error RELEASE is $(RELEASE), and only releases 1.0, 1.1, 1.2, 2.1 and 2.2 are handed off)
+$(error RELEASE is $(RELEASE), and only releases 1.0, 1.1, 1.2, 1.3, 2.1, 2.2 and 2.3 are handed off)
 endif
+
+# Releases 1.3 and 2.3 add their own constraints of the cluster to every
+# mode, read after the mode's file.
+HANDOFF_TOP_EXTRA_SDC ?=
 
 HANDOFF_PART_LEF     := $(HANDOFF_PART_VIEWS)/ftnd_part.lef
 HANDOFF_TOP_LEF      := $(HANDOFF_TOP_VIEWS)/ftnd_cluster.lef
@@ -217,7 +271,9 @@ source flow/platform.tcl
 read_db $$::env(IN_DB)
 set abstract_view 1
 set ::clock_tree_built 1
-read_sdc $$::env(SDC_FILE)
+foreach sdc $$::env(SDC_FILE) {
+  read_sdc $$sdc
+}
 read_spef $$::env(IN_SPEF)
 write_sdc -no_timestamp $$::env(OUT_SDC)
 endef
@@ -252,12 +308,12 @@ $(HANDOFF_PART_SDC_DIR)/ftnd_part_%.sdc: $(HANDOFF_PART_STAGE).spef constraints/
 
 $(HANDOFF_TOP_SDC_DIR)/ftnd_cluster_%.sdc: $(HANDOFF_TOP_STAGE).spef constraints/ftnd_cluster/%.sdc \
                                            constraints/ftnd_cluster/common.sdc constraints/ftnd_cluster/grade.sdc \
-                                           $(HANDOFF_TOP_SDC_DIR)/write_sdc.tcl
+                                           $(HANDOFF_TOP_EXTRA_SDC) $(HANDOFF_TOP_SDC_DIR)/write_sdc.tcl
 	@echo "sdc         ftnd_cluster $*"
 	@$(handoff_clock)TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(HANDOFF_PART_VIEWS)/ftnd_part.lef" \
 	  LIBS="$(SLOW_LIBS)" MACRO_LIBS=$(HANDOFF_PART_VIEWS)/ftnd_part_slow.lib \
 	  IN_DB=$(HANDOFF_TOP_STAGE).odb IN_SPEF=$(HANDOFF_TOP_STAGE).spef \
-	  SDC_FILE=constraints/ftnd_cluster/$*.sdc OUT_SDC=$@ \
+	  SDC_FILE="constraints/ftnd_cluster/$*.sdc $(HANDOFF_TOP_EXTRA_SDC)" OUT_SDC=$@ \
 	  $(call layout_stage,$(HANDOFF_TOP_SDC_DIR)/write_sdc.tcl,$(HANDOFF_TOP_SDC_DIR)/$*.log)
 	@grep -q "^create_clock" $@ || { echo "$@ has no clock"; rm -f $@; exit 1; }
 
@@ -287,6 +343,7 @@ handoff_roles         = $(foreach mode,$(HANDOFF_MODES),--timing $(1)_$(mode).sd
 
 HANDOFF_PART_FILES    = $(call handoff_files,ftnd_part,PART)
 HANDOFF_TOP_FILES     = $(call handoff_files,ftnd_cluster,TOP) \
+                       $(foreach file,$(HANDOFF_TOP_EXTRA_SDC),$(file)=$(file)) \
                        $(foreach mode,func shift,ftnd_cluster_ir_$(mode).png=$(call handoff_ir_map,$(mode)))
 
 # The IR figures count only if they were taken on the final databases.
@@ -298,15 +355,15 @@ HANDOFF_SAME          = --same $(HANDOFF_FLAT_PART)/level.def=$(HANDOFF_PART_STA
 # ----------------------------------------------------------------------------
 # Each level is held to its own whole sign-off run, and the partition also
 # to the cluster's, which hashed the partition's GDS and views.
-# Without RELEASE on the command line both grades of the current base are
-# handed off, release 1.2 (1.0 GHz) and release 2.2 (1.1 GHz), each into its
-# own folder; RELEASE=1.1 or 2.1 hands off the releases without spares.
+# Without RELEASE on the command line both grades of the current release
+# are handed off, release 1.3 (1.0 GHz) and release 2.3 (1.1 GHz), each into
+# its own folder; RELEASE names an earlier one.
 ifeq ($(origin RELEASE),command line)
 handoff: handoff-release
 else
 handoff:
-	$(MAKE) handoff-release RELEASE=1.2
-	$(MAKE) handoff-release RELEASE=2.2
+	$(MAKE) handoff-release RELEASE=1.3
+	$(MAKE) handoff-release RELEASE=2.3
 endif
 
 handoff-release: $(HANDOFF_SCAN) $(HANDOFF_PART_SDC) $(HANDOFF_TOP_SDC)
@@ -317,7 +374,8 @@ handoff-release: $(HANDOFF_SCAN) $(HANDOFF_PART_SDC) $(HANDOFF_TOP_SDC)
 	@$(PIN) python3 flow/handoff.py collect --name ftnd_cluster --report-name $(HANDOFF_TOP_RUN) \
 	  --release $(RELEASE)$(call handoff_grade,ftnd_cluster) --out $(HANDOFF)/ftnd_cluster \
 	  --report $(HANDOFF_TOP_REPORT) $(HANDOFF_SAME) \
-	  --ir-report ftnd_cluster_ir.txt $(call handoff_roles,ftnd_cluster) $(HANDOFF_TOP_FILES)
+	  --ir-report ftnd_cluster_ir.txt $(call handoff_roles,ftnd_cluster) \
+	  $(foreach file,$(HANDOFF_TOP_EXTRA_SDC),--reasons $(file)) $(HANDOFF_TOP_FILES)
 
 # ----------------------------------------------------------------------------
 # Hand-off seen to fail
