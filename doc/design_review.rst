@@ -353,3 +353,51 @@ releases 1.2 and 2.2, or the release that will.
 |       | the electrical rule of a buffer at each  |            |                                      | release 1.3 and 2.3.                         |
 |       | such port fails.                         |            |                                      |                                              |
 +-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+
+
+6 Releases 1.3 and 2.3 port fix
+===============================
+
+A review of the plan for the metal-only port fix (Architecture Plan, section 13) read the
+plan, the requirements, the reset RTL, the constraints, the configurations of releases 1.2
+and 2.2, the power-up and port-trial records and the sign-off command's crossings and frozen
+checks. It looked for faults in ordinary operation, at power-up and mode changes, and
+against the budgets. It also checked the timer's handling of a maximum delay to a port with
+an output delay, the frozen check's base layers, the locked testbench's handshake rule at a
+core reset and the value of rst_n in the test modes, and found that they fit the plan. Its
+findings are listed below as M1 to M3, with the test, run or document that answers each in
+releases 1.3 and 2.3.
+
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+| Id    | Failing case                             | Severity   | Fix                                  | Covered by                                   |
++=======+==========================================+============+======================================+==============================================+
+| M1    | The gated ports change at a time set by  | serious    | The interface description states     | Detector Cluster Interface, section 7.2.     |
+|       | rst_n alone, in every reset and not only |            | that both ports can change at any    | Detector Cluster Integration Notes, section  |
+|       | the first. At 0.908 ns out_valid reaches |            | time from the fall of rst_n and      | 3, with D, the arcs of the timing views and  |
+|       | its pin 577 ps after rst_n, so a fall of |            | carry no transfer until the 3rd      | the two conditions on the chip.              |
+|       | rst_n about 0.17 ns before edge 1 puts   |            | edge. The integration notes make it  |                                              |
+|       | the change at the decoder's setup limit  |            | a condition that the equalizer and   |                                              |
+|       | for edge 2 (at 1.0 GHz, in_ready 38.5 ps |            | decoder flops that take them are     |                                              |
+|       | before edge 1). The receiving flop can   |            | cleared asynchronously by the same   |                                              |
+|       | go metastable or split a FIFO push, and  |            | rst_n. A chip that cannot meet it    |                                              |
+|       | no bench or netlist simulation has the   |            | takes release 1.2 or 2.2.            |                                              |
+|       | delays to show it.                       |            |                                      |                                              |
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+| M2    | The planned fault run of the power-up    | serious    | Each rule has its own fault run. The | The power-up check's partition-rule and      |
+|       | check on release 1.2's RTL would fail on |            | partition rule, with the rst_n rule  | rst_n-rule fault runs, on the RTL of both    |
+|       | the new rule that the ports are low      |            | off, fails on release 1.2's RTL, at  | grades.                                      |
+|       | while rst_n is low in nearly every       |            | least on the 111 starts from SHIFT   |                                              |
+|       | start. The partition rule that answers   |            | of record PU1. The rst_n rule fails  |                                              |
+|       | record PU1 would then never be seen      |            | on the patched RTL with one port's   |                                              |
+|       | failing, and on the patched RTL it       |            | AND removed. Both counts are         |                                              |
+|       | cannot fail.                             |            | recorded.                            |                                              |
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+| M3    | A crossing entry naming the raw rst_n    | serious    | No new crossing entry. The reset     | The crossings check of the sign-off command  |
+|       | into the two gates matches no crossing,  |            | entry stays as it is, and the timing | on the first ECO netlist of release 1.3,     |
+|       | because the path runs from port to port  |            | checks carry the bound of the path.  | which passed with 10 of 10 items and no new  |
+|       | through no register, and the crossings   |            |                                      | entry.                                       |
+|       | check fails on a name that matches       |            |                                      |                                              |
+|       | nothing. Without a destination the entry |            |                                      |                                              |
+|       | would take rst_n's synchronizer          |            |                                      |                                              |
+|       | crossings ahead of the reset entry.      |            |                                      |                                              |
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+

@@ -91,17 +91,52 @@ taps, which are sent again before ``in_ready`` rises. The equalizer must restart
 stream with it. axi_rst_n alone clears the registers but leaves the detector running with
 its taps.
 
-In the first rst_n after power-up, ``in_ready`` and ``out_valid`` can hold power-up values
-until they fall, on the 6th rising clk edge that samples rst_n low at the latest (Detector
-Cluster Interface, section 7.2). The equalizer must not read ``in_ready`` as readiness
-before it has risen after the release of rst_n. A beat that it offers during rst_n can be
-taken and is lost, so its stream starts only after that rise, with stream samples 0 to 3
-in the first beat. The decoder must not take a word offered during rst_n as a word of the
-stream. It can hold ``out_ready`` low while rst_n is low, or drop what it takes then. The
-minimum length of rst_n counts from the first rising clk edge that samples it low, so clk
-must run during the first reset. From the release on, both ports behave as after every
-other rst_n (Detector Cluster Interface, section 7.3), which the check run powerup of
-``make check-powerup`` shows for a first reset without a committed set.
+The equalizer must not read ``in_ready`` as readiness before it has risen after the
+release of rst_n. A beat that it offers during rst_n can be taken and is lost, so its stream
+starts only after that rise, with stream samples 0 to 3 in the first beat. The decoder must
+not take a word offered during rst_n as a word of the stream. It can hold ``out_ready`` low
+while rst_n is low, or drop what it takes then. The minimum length of rst_n counts from the
+first rising clk edge that samples it low, so clk must run during the first reset. From the
+release on, both ports behave as after every other rst_n (Detector Cluster Interface,
+section 7.3), which the check run powerup of ``make check-powerup`` shows for a first reset
+without a committed set.
+
+In releases 1.3 and 2.3 ``in_ready`` and ``out_valid`` fall within D of the fall of rst_n,
+pin to pin, in every reset and from every power-up state. D is 1.0 ns in the 1.0 GHz grade
+and 0.908 ns in the 1.1 GHz grade. Both ports can change at any time from the fall of rst_n
+and carry no transfer until the 3rd rising clk edge that samples rst_n low, by which a
+receiver with the interface's output delay sees them low (Detector Cluster Interface,
+section 7.2). The chip must meet the two conditions below.
+
+1. The flops of the equalizer and the decoder that take ``in_ready`` and ``out_valid`` are
+   cleared asynchronously by the same rst_n. A port can then change inside their setup and
+   hold window on the 1st or 2nd edge while they are held in reset, and the sample has no
+   effect.
+2. At power-up rst_n is low from power-on and at least D before the first rising clk edge.
+   Both ports are then low before a partition whose reset flop powers up low can enter
+   reset on the 1st edge.
+
+A chip that cannot meet these conditions takes release 1.2 or 2.2. In these and the earlier
+releases both ports are driven from flops alone and fall on a clk edge. In the first rst_n
+after power-up they can hold power-up values until they fall, on the 6th rising clk edge
+that samples rst_n low at the latest (Detector Cluster Interface, section 7.2).
+
+The cluster's timing views of releases 1.3 and 2.3 hold a combinational arc from rst_n to
+each of ``in_ready`` and ``out_valid``, positive unate. Their delays over all entries of
+each view's tables are given below, for an input transition of 0 to 319 ps and a load of
+0.16 to 92.2 fF (``in_ready``) or 0.23 to 184.3 fF (``out_valid``). The fall is that of
+the assertion of rst_n. Every entry lies within D.
+
+=======  ======  ================  ================  ================  ================
+Release  Corner  rst_n to          rst_n to          rst_n to          rst_n to
+                 ``in_ready``,     ``in_ready``,     ``out_valid``,    ``out_valid``,
+                 fall (ps)         rise (ps)         fall (ps)         rise (ps)
+=======  ======  ================  ================  ================  ================
+1.3      slow    461 to 774        431 to 811        409 to 728        376 to 763
+1.3      fast    226 to 393        219 to 386        203 to 376        196 to 370
+2.3      slow    472 to 785        442 to 823        409 to 728        376 to 763
+2.3      fast    232 to 400        226 to 393        203 to 376        196 to 370
+=======  ======  ================  ================  ================  ================
 
 4 Tap programming
 =================
@@ -771,7 +806,8 @@ at 1000 ps, release 2.1 only                        grade's period
 Releases 1.2 and 2.2 hold groups of spare cells in the base layers of both levels, so that a
 later fix of a few gates can be made in the metal and via layers alone. Both grades have the
 groups on the same sites with the same names. The cells of releases 1.1 and 2.1 keep their
-masters and places, and only fill gave way to the groups.
+masters and places, and only fill gave way to the groups. Releases 1.3 and 2.3 use 15 of the
+cluster's spares for the port gates (section 10.2).
 
 Each group holds the 15 cells below. Every input is tied to the group's own tie cells, so each
 output is a constant, and every output is unconnected. The flop clocks are tied low, and the
@@ -816,3 +852,19 @@ and east ends, and the rest over the south band and the channels, none in the mo
 keep-out.
 
 .. include:: spare_groups_cluster.rst
+
+In releases 1.3 and 2.3 the port gates take the spares below, the same instances in both
+grades. Each AND2 stands ahead of its port's buffer and takes the port register and the end
+of its rst_n branch, whose buffers are listed from the rst_n input to the gate. The inputs of
+these cells are disconnected from the tie nets, and their outputs drive the new nets. Every
+other spare stays as in releases 1.2 and 2.2.
+
+=============  ==============  ======================================================
+Port           Gate            rst_n branch
+=============  ==============  ======================================================
+``in_ready``   spare_g16_and2  spare_g09_buf4, spare_g08_buf4, spare_g12_buf4,
+                               spare_g13_buf4, spare_g14_buf4, spare_g15_buf4,
+                               spare_g16_buf4
+``out_valid``  spare_g20_and2  spare_g10_buf4, spare_g11_buf4, spare_g17_buf4,
+                               spare_g18_buf4, spare_g19_buf4, spare_g20_buf4
+=============  ==============  ======================================================

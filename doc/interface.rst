@@ -6,7 +6,8 @@ Ovenbird-FTND Detector Cluster Interface
 ===============
 
 The cluster ``ftnd_cluster`` has the ports below. The outputs listed with a clock are
-driven from flops, and the inputs go to a flop first. The budget is the external
+driven from flops, and the inputs go to a flop first. In releases 1.3 and 2.3 ``in_ready``
+and ``out_valid`` also pass an AND with rst_n (section 7.2). The budget is the external
 delay that the port's logic must allow for against the clock named.
 
 ==================  ====  =====  ========  ===========  ==========================================
@@ -395,13 +396,22 @@ length has no defined effect.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* ``in_ready`` and ``out_valid`` are low from the 5th rising clk edge after rst_n falls,
-  on which the distributor and the collector enter reset. ``in_ready`` stays low until the
-  committed set has been sent again. In the first reset after power-up both ports hold
-  their power-up values until that entry, which comes on the 6th edge at the latest,
-  depending on the power-up state of the clock generator (Detector Cluster Specification,
-  section 9). Until then a beat can be taken, and a word can be offered that belongs to no
-  stream.
+* In releases 1.3 and 2.3 ``in_ready`` and ``out_valid`` fall within D of the fall of rst_n
+  at the pins, in every reset and from every power-up state. D is one clk period of the
+  grade, 1.0 ns or 0.908 ns. A receiver with the output delay of section 1 sees both ports
+  low by the 3rd rising clk edge that samples rst_n low (Detector Cluster Specification,
+  section 9). Both ports can change at any time from the fall of rst_n and carry no
+  transfer until the 3rd edge. The flops that take them must be cleared asynchronously by
+  the same rst_n, and at power-up rst_n must be low at least D before the first rising clk
+  edge (Detector Cluster Integration Notes, section 3). ``in_ready`` stays low until the
+  committed set has been sent again.
+* In releases 1.0 to 1.2 and 2.0 to 2.2 ``in_ready`` and ``out_valid`` are low from the 5th
+  rising clk edge after rst_n falls, on which the distributor and the collector enter
+  reset. ``in_ready`` stays low until the committed set has been sent again. In the first
+  reset after power-up both ports hold their power-up values until that entry, which comes
+  on the 6th edge at the latest, depending on the power-up state of the clock generator
+  (Detector Cluster Specification, section 9). Until then a beat can be taken, and a word
+  can be offered that belongs to no stream.
 * ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
   ``s_axi_rvalid`` are low from the 3rd rising edge of axi_clk after axi_rst_n falls, while
   the release pipeline holds the AXI domain. A handshake can still take place on the first
@@ -416,16 +426,29 @@ RTL from each of the eight power-up codes of the clock generator's state registe
 takes every value of the generator's cycle counter and internal scan enable, every ring
 value in SHIFT and every power-up pair of the core synchronizer's two ordinary flops. The
 other reset-path flops and the flops that drive both ports start in three ways: with every
-reset stage released and both ports high, at random, and unknown, 4,416 starts in all. It
-fails where ``in_ready`` or ``out_valid`` is not low after the entry edge that the
-specification gives for the code, or after the distributor or the collector has entered
-reset, and where after the release ``out_valid`` rises or ``in_ready`` does not rise on
-the edge of section 7.3. Both ports were last high on the 5th edge from OPEN, HOLD and the
-unused codes and on the 6th from SHIFT, CLOSE, SETTLE and CAPTURE, each time on the edge
-on which the distributor and the collector entered reset. The same figures came from the
-sources of release 1.1 and of the 1.1 GHz grade, the latter at clk 0.908 ns. With the
-bound of ``in_ready`` one edge short the check fails, as ``make check-powerup-faults``
-shows.
+reset stage released and both ports high, at random, and unknown, 4,416 starts in all.
+
+On the RTL of releases 1.3 and 2.3 the check has two rules. The rst_n rule fails where
+``in_ready`` or ``out_valid`` is high at any time while rst_n is low, and the partition
+rule where either is high on an edge after the distributor, the collector or any partition
+has entered reset. The check also fails where after the release ``out_valid`` rises or
+``in_ready`` does not rise on the edge of section 7.3. Both ports were low from the first
+step after rst_n fell in every start, at clk 1.0 ns and 0.908 ns. Each rule has a fault run
+of its own. The partition rule, with the rst_n rule off, fails on the RTL of releases 1.2
+and 2.2, and the starts on which it fails include the 111 from SHIFT in which ``in_ready``
+was high after a partition had entered reset. The rst_n rule, with the partition rule off,
+fails on the RTL of release 1.3 or 2.3 with the AND of ``in_ready`` removed. The same check
+runs on the final netlist of each grade from SHIFT, CLOSE, SETTLE and CAPTURE.
+
+On the RTL of releases 1.0 to 1.2 and 2.0 to 2.2 the check fails where ``in_ready`` or
+``out_valid`` is not low after the entry edge that the specification gives for the code,
+or after the distributor or the collector has entered reset, and where after the release
+``out_valid`` rises or ``in_ready`` does not rise on the edge of section 7.3. Both ports
+were last high on the 5th edge from OPEN, HOLD and the unused codes and on the 6th from
+SHIFT, CLOSE, SETTLE and CAPTURE, each time on the edge on which the distributor and the
+collector entered reset. The same figures came from the sources of release 1.1 and of the
+1.1 GHz grade, the latter at clk 0.908 ns. With the bound of ``in_ready`` one edge short the
+check fails, as ``make check-powerup-faults`` shows.
 
 7.3 First cycle after a reset
 -----------------------------

@@ -646,29 +646,71 @@ axi_rst_n length covers the synchronizer and the two ordinary flops, and lets th
 unit see the reset and abandon a transfer. No port accepts a transfer while the logic
 behind it is in reset (Detector Cluster Interface, section 7).
 
+In releases 1.3 and 2.3 each of ``in_ready`` and ``out_valid`` is the AND of its skid
+buffer's port register and rst_n, ahead of the port buffer. Both ports therefore fall within
+D of the fall of rst_n, pin to pin, in every reset, and before any unit enters reset, at
+power-up under the condition given below. D is one clk period T of the grade, 1.0 ns or
+0.908 ns. The path passes no register and is bounded in the release's own constraints, as
+the reset inputs are. The release is unchanged. The skid buffers stay in reset until the 7th
+edge after rst_n rises, and the AND never opens onto a set port register. In releases 1.0 to
+1.2 and 2.0 to 2.2 both ports are driven from the port registers alone and fall on the edge
+on which the distributor and the collector enter reset.
+
+Edge 1 is the first rising clk edge that samples rst_n low, so rst_n falls less than one
+period before it, or on it. With a bound B from pin to pin, a port has reached its pin by
+edge 1 plus B and the receiving flop one output delay O later (0.4 ns for ``in_ready`` and
+0.5 ns for ``out_valid``, Detector Cluster Interface, section 1). The table below gives the
+edge by which a receiver sees both ports low for three bounds B, with the figure of
+``in_ready`` first where the two differ.
+
+==================  ======================  ======================  ================
+Bound B             1.0 GHz grade           1.1 GHz grade           Port seen low by
+==================  ======================  ======================  ================
+T less O            600 ps, 500 ps          508 ps, 408 ps          2nd edge
+T                   1.0 ns                  0.908 ns                3rd edge
+2T less O           1.6 ns, 1.5 ns          1.416 ns, 1.316 ns      3rd edge
+==================  ======================  ======================  ================
+
+D is T. The rst_n branches that a metal-only fix can lay on the spare cells do not meet T
+less O at the slow corner, and 2T less O gives the same edge as T with no time to spare. A
+receiver therefore sees both ports low by the 3rd edge, with T less O to spare.
+
 In the first reset after power-up the clock generator's 3-bit state register holds its
 power-up code until the generator enters reset. That is the 3rd edge at the latest, when
 both ordinary flops of the core synchronizer power up high. From four of the eight codes the
 generator can keep the top gate closed on that edge, and the reset then reaches every unit
 behind the gate one clk edge later than after a later fall of rst_n. The table below gives
 the latest edge for each power-up code, counted from the first rising clk edge that samples
-rst_n low.
+rst_n low, with the edge by which both ports fall in releases 1.0 to 1.2 and 2.0 to 2.2 and
+their fall in releases 1.3 and 2.3.
 
-=============================================  ======================  ==========
-Power-up code of the clock generator           Distributor, collector  Partitions
-=============================================  ======================  ==========
-OPEN (0), HOLD (5), unused (6, 7)              5th                     6th
-SHIFT (1), CLOSE (2), SETTLE (3), CAPTURE (4)  6th                     7th
-=============================================  ======================  ==========
+=============================================  ============  ==========  ==========  ===============
+Power-up code of the clock generator           Distributor,  Partitions  Ports to    Ports in
+                                               collector                 1.2, 2.2    1.3, 2.3
+=============================================  ============  ==========  ==========  ===============
+OPEN (0), HOLD (5), unused (6, 7)              5th           6th         5th         within D of
+                                                                                     rst_n
+SHIFT (1), CLOSE (2), SETTLE (3), CAPTURE (4)  6th           7th         6th         within D of
+                                                                                     rst_n
+=============================================  ============  ==========  ==========  ===============
 
 A reset-path flop that powers up low makes its unit enter reset earlier, and a partition
-can then be in reset before the distributor. A beat taken before ``in_ready`` falls is lost
-in any case (Detector Cluster Interface, section 3.1). ``in_ready`` and ``out_valid`` fall
-on the edge on which the distributor and the collector enter reset, so no port accepts a
-transfer after the logic behind it has entered reset in the first reset either. The
-partitions send their last credit pulse before the 7th edge, so the credits need rst_n low
-for at least 6 clk cycles, which the minimum of 16 covers. From the release on, the first
-reset behaves as every later one.
+can then be in reset before the distributor. In releases 1.3 and 2.3 both ports fall before
+any unit enters reset, from every code, and this case is covered at entry. In the RTL they
+fall in the first step after rst_n falls, and the locked testbench's bound of the 5th edge
+holds from every code. At power-up a partition whose reset flop powers up low is in reset
+from edge 1. To cover it, rst_n must be low from power-on and at least D before the first
+rising clk edge (Detector Cluster Integration Notes, section 3).
+
+A beat taken before ``in_ready`` falls is lost in any case (Detector Cluster Interface,
+section 3.1). In releases 1.0 to 1.2 and 2.0 to 2.2 ``in_ready`` and ``out_valid`` fall on
+the edge on which the distributor and the collector enter reset, so no port accepts a
+transfer after those units have entered reset in the first reset either. ``in_ready`` can
+still be high on an edge after a partition has entered reset, up to the 6th edge.
+
+The partitions send their last credit pulse before the 7th edge, so the credits need rst_n
+low for at least 6 clk cycles, which the minimum of 16 covers. From the release on, the
+first reset behaves as every later one.
 
 10 Test
 =======
