@@ -497,12 +497,16 @@ signoff-portfix:
 	$(top_backend_pin) signoff run signoff/ftnd_cluster_1100_portfix.toml --release \
 	  --out build/signoff/ftnd_cluster_1100_portfix
 
-# The power-up check on each final netlist, beside its fault run
+# The power-up check on each final netlist, beside its fault run. The
+# databases are built by then, and are taken as they are, so that the
+# parallel makes never evaluate the layout's stamps at once.
 .PHONY: powerup-netlist13 powerup-netlist23
 powerup-netlist13:
-	$(MAKE) check-powerup-netlist $(PORTFIX13_CHECK_SETTINGS)
+	$(MAKE) check-powerup-netlist -o $(PORTFIX13_FINAL).odb -o $(SPARE12_PART)/14_spare.odb \
+	  $(PORTFIX13_CHECK_SETTINGS)
 powerup-netlist23:
-	$(MAKE) check-powerup-netlist $(PORTFIX23_CHECK_SETTINGS)
+	$(MAKE) check-powerup-netlist -o $(PORTFIX23_FINAL).odb -o $(SPARE22_PART)/14_spare.odb \
+	  $(PORTFIX23_CHECK_SETTINGS)
 
 # Releases 1.2 and 2.2: the spare stage on the final databases of both
 # grades, the spare check and the stage's fault runs, the own checks on the
