@@ -29,6 +29,21 @@ ftnd_cluster_1100,setup_slack_ns,0.015196
 ftnd_cluster_1100,synth_cells,9382
 ftnd_cluster_1100,timed_endpoints,36084
 ftnd_cluster_1100,wire_length_um,231692
+ftnd_cluster_1100_portfix,bench_llrs_per_kcycle,2844
+ftnd_cluster_1100_portfix,bench_mbist_cycles,2941
+ftnd_cluster_1100_portfix,cell_area_um2,2947.45
+ftnd_cluster_1100_portfix,core_area_um2,128642
+ftnd_cluster_1100_portfix,die_area_um2,129193
+ftnd_cluster_1100_portfix,excepted_endpoints,312
+ftnd_cluster_1100_portfix,exceptions,21
+ftnd_cluster_1100_portfix,hold_slack_ns,0.014325
+ftnd_cluster_1100_portfix,max_delays_ns,24.624
+ftnd_cluster_1100_portfix,period_ns,0.908
+ftnd_cluster_1100_portfix,power_mw,282.589
+ftnd_cluster_1100_portfix,setup_slack_ns,0.014416
+ftnd_cluster_1100_portfix,synth_cells,9366
+ftnd_cluster_1100_portfix,timed_endpoints,36084
+ftnd_cluster_1100_portfix,wire_length_um,232595
 ftnd_cluster_1100_spare,bench_llrs_per_kcycle,2844
 ftnd_cluster_1100_spare,bench_mbist_cycles,2941
 ftnd_cluster_1100_spare,cell_area_um2,2947.45
