@@ -206,41 +206,94 @@ endef
 $(eval $(call portfix_release,13))
 $(eval $(call portfix_release,23))
 
+# ----------------------------------------------------------------------------
+# Fault run: a design cell in the list
+# ----------------------------------------------------------------------------
+# The list is copied with the last buffer of the in_ready branch replaced by
+# the port buffer of in_ready, a design cell; the edit must stop on it with
+# its message and write no DEF, on release 1.2's database.
+PORTFIX_FAULTS      := build/portfix_faults
+PORTFIX_FAULT_SPARE := spare_g16_buf4
+PORTFIX_FAULT_CELL  := rebuffer1871
+
+portfix-fault: $(PORTFIX13_START).odb $(PORTFIX_SPARES) flow/portfix_edit.tcl flow/platform.tcl
+	@echo "fault       portfix list naming a design cell"
+	@rm -rf $(PORTFIX_FAULTS) && mkdir -p $(PORTFIX_FAULTS)/reports
+	@sed 's/ $(PORTFIX_FAULT_SPARE)$$/ $(PORTFIX_FAULT_CELL)/' $(PORTFIX_SPARES) > $(PORTFIX_FAULTS)/ftnd_cluster.spares
+	@! cmp -s $(PORTFIX_SPARES) $(PORTFIX_FAULTS)/ftnd_cluster.spares \
+	  || { echo "fault       $(PORTFIX_FAULT_SPARE) is not the last buffer of a branch"; exit 1; }
+	@$(portfix13_env) IN_DB=$(PORTFIX13_START).odb SPARES_FILE=$(PORTFIX_FAULTS)/ftnd_cluster.spares \
+	  REPORT_DIR=$(PORTFIX_FAULTS)/reports OUT_CHANGED=$(PORTFIX_FAULTS)/changed.txt \
+	  OUT_DEF=$(PORTFIX_FAULTS)/edit.def \
+	  $(portfix_pin) $(PNR) -no_init -no_splash -exit -threads $(PORTFIX_THREADS) \
+	  -log $(PORTFIX_FAULTS)/edit.log flow/portfix_edit.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -h "^portfix:" $(PORTFIX_FAULTS)/edit.log; \
+	  if [ $$status -eq 0 ] || [ -e $(PORTFIX_FAULTS)/edit.def ] \
+	     || ! grep -q "$(PORTFIX_FAULT_CELL) is not a spare with tied inputs" $(PORTFIX_FAULTS)/edit.log \
+	     || ! grep -q "a listed instance is not a tied spare, so the stage stops" $(PORTFIX_FAULTS)/edit.log; then \
+	    echo "fault       the stage did not stop on the design cell, see $(PORTFIX_FAULTS)/edit.log"; exit 1; \
+	  fi
+
 # ============================================================================
 # Slack of the port gates
 # ============================================================================
 # The bound D from rst_n and the clk paths through each gate, in every mode
 # at both corners, on the final database and its extraction. The table of
-# each release is committed under runs/portfix/.
-.PHONY: portfix-timing
+# each release is committed under runs/portfix/. The port register paths are
+# also timed on the start database (1.2 or 2.2), which has no gates and no
+# path from rst_n, for the before-and-after table; those tables stay in the
+# build folder.
+.PHONY: portfix-timing portfix-timing-start
 
 PORTFIX_MODES      := func shift capture mbist
 PORTFIX_SDC        := constraints/portfix/ftnd_cluster.sdc
 PORTFIX_RUNS       := runs/portfix
 PORTFIX_GATES       = $(shell awk '$$1 == "port" { print $$2, $$3 }' $(PORTFIX_SPARES))
+PORTFIX_PORTS       = $(shell awk '$$1 == "port" { print $$2 }' $(PORTFIX_SPARES))
+
+# $(1) release tag, $(2) database without suffix, $(3) constraints read after
+# each mode's, $(4) gates, $(5) report folder
+portfix_timing_runs = for mode in $(PORTFIX_MODES); do for corner in slow fast; do \
+  if [ $$corner = slow ]; then libs="$(SPARE$(PORTFIX$(1)_FROM)_SLOW)"; \
+  else libs="$(SPARE$(PORTFIX$(1)_FROM)_FAST)"; fi; \
+  $(PORTFIX$(1)_PERIOD) TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(PORTFIX$(1)_CELL_LEFS)" \
+  MACRO_LEFS="$(PORTFIX$(1)_PART_VIEWS)/ftnd_part.lef" LIBS="$$libs" \
+  MACRO_LIBS=$(PORTFIX$(1)_PART_VIEWS)/ftnd_part_$$corner.lib \
+  IN_DB=$(2).odb IN_SPEF=$(2).spef \
+  SDC_FILES="constraints/ftnd_cluster/$$mode.sdc $(3)" MODE=$$mode CORNER=$$corner \
+  GATES="$(4)" PORTS="$(PORTFIX_PORTS)" OUT_REPORT=$(5)/$${mode}_$$corner.txt \
+  $(call portfix_run,flow/portfix_timing.tcl,$(5)/$${mode}_$$corner.log); \
+  done; done
+
+# $(1) paths, $(2) release name, $(3) make target, $(4) database without
+# suffix, $(5) report folder
+portfix_timing_table = { echo "\# Slack of the $(1), release $(2), written by make $(3)"; \
+  echo "\# (flow/portfix_timing.tcl) from $(4).odb and its extraction; ps"; \
+  printf '%-8s %-5s %-34s %9s %9s  %s\n' mode corner path slack arrival "start point"; \
+  for mode in $(PORTFIX_MODES); do for corner in slow fast; do \
+    cat $(5)/$${mode}_$$corner.txt; done; done; }
 
 # $(1) release tag
 define portfix_timing
+PORTFIX$(1)_TIMING_START := $$(PORTFIX$(1)_TOP)/timing_start/timing_$$(SPARE$$(PORTFIX$(1)_FROM)_NAME).txt
+
 $$(PORTFIX_RUNS)/timing_$$(PORTFIX$(1)_NAME).txt: $$(PORTFIX$(1)_FINAL).odb flow/portfix_timing.tcl $$(PORTFIX_SDC) \
                                                   $$(TOP_SDC_FILES) $$(PORTFIX_SPARES)
 	@echo "timing      ftnd_cluster $$(PORTFIX$(1)_NAME) port gates"
 	@mkdir -p $$(PORTFIX$(1)_TOP)/timing $$(PORTFIX_RUNS)
-	@for mode in $$(PORTFIX_MODES); do for corner in slow fast; do \
-	  if [ $$$$corner = slow ]; then libs="$$(SPARE$$(PORTFIX$(1)_FROM)_SLOW)"; \
-	  else libs="$$(SPARE$$(PORTFIX$(1)_FROM)_FAST)"; fi; \
-	  $$(PORTFIX$(1)_PERIOD) TECH_LEF="$$(TECH_LEF)" CELL_LEFS="$$(PORTFIX$(1)_CELL_LEFS)" \
-	  MACRO_LEFS="$$(PORTFIX$(1)_PART_VIEWS)/ftnd_part.lef" LIBS="$$$$libs" \
-	  MACRO_LIBS=$$(PORTFIX$(1)_PART_VIEWS)/ftnd_part_$$$$corner.lib \
-	  IN_DB=$$(PORTFIX$(1)_FINAL).odb IN_SPEF=$$(PORTFIX$(1)_FINAL).spef \
-	  SDC_FILES="constraints/ftnd_cluster/$$$$mode.sdc $$(PORTFIX_SDC)" MODE=$$$$mode CORNER=$$$$corner \
-	  GATES="$$(PORTFIX_GATES)" OUT_REPORT=$$(PORTFIX$(1)_TOP)/timing/$$$${mode}_$$$$corner.txt \
-	  $$(call portfix_run,flow/portfix_timing.tcl,$$(PORTFIX$(1)_TOP)/timing/$$$${mode}_$$$$corner.log); \
-	  done; done
-	@{ echo "# Slack of the port gates, release $$(PORTFIX$(1)_NAME), written by make portfix-timing"; \
-	  echo "# (flow/portfix_timing.tcl) from $$(PORTFIX$(1)_FINAL).odb and its extraction; ps"; \
-	  printf '%-8s %-5s %-34s %9s %9s  %s\n' mode corner path slack arrival "start point"; \
-	  for mode in $$(PORTFIX_MODES); do for corner in slow fast; do \
-	    cat $$(PORTFIX$(1)_TOP)/timing/$$$${mode}_$$$$corner.txt; done; done; } > $$@
+	@$$(call portfix_timing_runs,$(1),$$(PORTFIX$(1)_FINAL),$$(PORTFIX_SDC),$$(PORTFIX_GATES),\
+	  $$(PORTFIX$(1)_TOP)/timing)
+	@$$(call portfix_timing_table,port gates,$$(PORTFIX$(1)_NAME),portfix-timing,$$(PORTFIX$(1)_FINAL),\
+	  $$(PORTFIX$(1)_TOP)/timing) > $$@
+	@cat $$@
+
+# The start has neither the gates nor the release's own constraints.
+$$(PORTFIX$(1)_TIMING_START): $$(PORTFIX$(1)_START).odb flow/portfix_timing.tcl $$(TOP_SDC_FILES) $$(PORTFIX_SPARES)
+	@echo "timing      ftnd_cluster $$(SPARE$$(PORTFIX$(1)_FROM)_NAME) port register paths"
+	@mkdir -p $$(@D)
+	@$$(call portfix_timing_runs,$(1),$$(PORTFIX$(1)_START),,,$$(@D))
+	@$$(call portfix_timing_table,port register paths,$$(SPARE$$(PORTFIX$(1)_FROM)_NAME),portfix-timing-start,\
+	  $$(PORTFIX$(1)_START),$$(@D)) > $$@
 	@cat $$@
 endef
 
@@ -248,6 +301,7 @@ $(eval $(call portfix_timing,13))
 $(eval $(call portfix_timing,23))
 
 portfix-timing: $(PORTFIX_RUNS)/timing_1.3.txt $(PORTFIX_RUNS)/timing_2.3.txt
+portfix-timing-start: $(PORTFIX13_TIMING_START) $(PORTFIX23_TIMING_START)
 
 # ============================================================================
 # Own checks on the port fix netlists
