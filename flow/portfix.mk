@@ -268,31 +268,32 @@ portfix_timing_runs = for mode in $(PORTFIX_MODES); do for corner in slow fast; 
 # $(1) paths, $(2) release name, $(3) make target, $(4) database without
 # suffix, $(5) report folder
 portfix_timing_table = { echo "\# Slack of the $(1), release $(2), written by make $(3)"; \
-  echo "\# (flow/portfix_timing.tcl) from $(4).odb and its extraction; ps"; \
+  echo "\# (flow/portfix_timing.tcl) from $(strip $(4)).odb and its extraction; ps"; \
   printf '%-8s %-5s %-34s %9s %9s  %s\n' mode corner path slack arrival "start point"; \
   for mode in $(PORTFIX_MODES); do for corner in slow fast; do \
-    cat $(5)/$${mode}_$$corner.txt; done; done; }
+    cat $(strip $(5))/$${mode}_$$corner.txt; done; done; }
 
 # $(1) release tag
 define portfix_timing
-PORTFIX$(1)_TIMING_START := $$(PORTFIX$(1)_TOP)/timing_start/timing_$$(SPARE$$(PORTFIX$(1)_FROM)_NAME).txt
+PORTFIX$(1)_TIMING       := $$(PORTFIX$(1)_TOP)/timing
+PORTFIX$(1)_START_NAME   := $$(SPARE$$(PORTFIX$(1)_FROM)_NAME)
+PORTFIX$(1)_TIMING_START := $$(PORTFIX$(1)_TOP)/timing_start/timing_$$(PORTFIX$(1)_START_NAME).txt
 
 $$(PORTFIX_RUNS)/timing_$$(PORTFIX$(1)_NAME).txt: $$(PORTFIX$(1)_FINAL).odb flow/portfix_timing.tcl $$(PORTFIX_SDC) \
                                                   $$(TOP_SDC_FILES) $$(PORTFIX_SPARES)
 	@echo "timing      ftnd_cluster $$(PORTFIX$(1)_NAME) port gates"
-	@mkdir -p $$(PORTFIX$(1)_TOP)/timing $$(PORTFIX_RUNS)
-	@$$(call portfix_timing_runs,$(1),$$(PORTFIX$(1)_FINAL),$$(PORTFIX_SDC),$$(PORTFIX_GATES),\
-	  $$(PORTFIX$(1)_TOP)/timing)
-	@$$(call portfix_timing_table,port gates,$$(PORTFIX$(1)_NAME),portfix-timing,$$(PORTFIX$(1)_FINAL),\
-	  $$(PORTFIX$(1)_TOP)/timing) > $$@
+	@mkdir -p $$(PORTFIX$(1)_TIMING) $$(PORTFIX_RUNS)
+	@$$(call portfix_timing_runs,$(1),$$(PORTFIX$(1)_FINAL),$$(PORTFIX_SDC),$$(PORTFIX_GATES),$$(PORTFIX$(1)_TIMING))
+	@$$(call portfix_timing_table,port gates,$$(PORTFIX$(1)_NAME),portfix-timing,\
+	  $$(PORTFIX$(1)_FINAL),$$(PORTFIX$(1)_TIMING)) > $$@
 	@cat $$@
 
 # The start has neither the gates nor the release's own constraints.
 $$(PORTFIX$(1)_TIMING_START): $$(PORTFIX$(1)_START).odb flow/portfix_timing.tcl $$(TOP_SDC_FILES) $$(PORTFIX_SPARES)
-	@echo "timing      ftnd_cluster $$(SPARE$$(PORTFIX$(1)_FROM)_NAME) port register paths"
+	@echo "timing      ftnd_cluster $$(PORTFIX$(1)_START_NAME) port register paths"
 	@mkdir -p $$(@D)
 	@$$(call portfix_timing_runs,$(1),$$(PORTFIX$(1)_START),,,$$(@D))
-	@$$(call portfix_timing_table,port register paths,$$(SPARE$$(PORTFIX$(1)_FROM)_NAME),portfix-timing-start,\
+	@$$(call portfix_timing_table,port register paths,$$(PORTFIX$(1)_START_NAME),portfix-timing-start,\
 	  $$(PORTFIX$(1)_START),$$(@D)) > $$@
 	@cat $$@
 endef
@@ -338,6 +339,47 @@ PORTFIX23_CHECK_SETTINGS := SOURCE_ROOT=build/portfix23/src POWERUP_GATED=1 \
                        SPARE_CHECK_PART_DIR=build/spare22 \
                        SPARE_CHECK_TOP_STAGE=15_portfix SPARE_CHECK_USED=$(PORTFIX_SPARES) \
                        SPARE_CHECK_PART_LEF=build/spare22/ftnd_part/views/ftnd_part.lef
+
+# ============================================================================
+# Before and after
+# ============================================================================
+# The cluster of each grade against release 1.2 or 2.2: the sign-off reports,
+# the flat timing and the targets of the own checks, and the port paths of
+# both databases. Run after make signoff, which writes every input; the table
+# is committed under runs/portfix/. The held layers come from each
+# configuration's [frozen] table, and the changed masks are listed below.
+.PHONY: portfix-compare
+
+PORTFIX_COMPARE_OUT   ?= $(PORTFIX_RUNS)/before_after.rst
+PORTFIX_MASKS_CHANGED ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+PORTFIX12_REPORT      ?= build/signoff/ftnd_cluster_spare/report.json
+PORTFIX12_TARGETS     ?= build/checks_spare12/targets-14_spare-14_spare.txt
+PORTFIX12_FLAT        ?= build/flat_spare12/timing-14_spare-14_spare.txt
+PORTFIX13_REPORT      ?= build/signoff/ftnd_cluster_portfix/report.json
+PORTFIX13_TARGETS     ?= build/checks_portfix13/targets-15_portfix-14_spare.txt
+PORTFIX13_FLAT        ?= build/flat_portfix13/timing-15_portfix-14_spare.txt
+PORTFIX13_CONFIG      ?= signoff/ftnd_cluster_portfix.toml
+
+PORTFIX22_REPORT      ?= build/signoff/ftnd_cluster_1100_spare/report.json
+PORTFIX22_TARGETS     ?= build/checks_spare22/targets-14_spare-14_spare.txt
+PORTFIX22_FLAT        ?= build/flat_spare22/timing-14_spare-14_spare.txt
+PORTFIX23_REPORT      ?= build/signoff/ftnd_cluster_1100_portfix/report.json
+PORTFIX23_TARGETS     ?= build/checks_portfix23/targets-15_portfix-14_spare.txt
+PORTFIX23_FLAT        ?= build/flat_portfix23/timing-15_portfix-14_spare.txt
+PORTFIX23_CONFIG      ?= signoff/ftnd_cluster_1100_portfix.toml
+
+# $(1) release name, $(2) its tag (12, 13, 22 or 23), $(3) its table of port paths
+portfix_column         = '$(1)|$(PORTFIX$(2)_REPORT)|$(PORTFIX$(2)_TARGETS)|$(PORTFIX$(2)_FLAT)|$(3)'
+
+portfix-compare: flow/portfix_compare.py flow/spare_compare.py $(PORTFIX13_TIMING_START) \
+                 $(PORTFIX23_TIMING_START) $(PORTFIX_RUNS)/timing_1.3.txt $(PORTFIX_RUNS)/timing_2.3.txt
+	@mkdir -p $(dir $(PORTFIX_COMPARE_OUT))
+	@python3 flow/portfix_compare.py --out $(PORTFIX_COMPARE_OUT) --masks-changed '$(PORTFIX_MASKS_CHANGED)' \
+	  --column $(call portfix_column,1.2,12,$(PORTFIX13_TIMING_START)) \
+	  --column $(call portfix_column,1.3,13,$(PORTFIX_RUNS)/timing_1.3.txt) --frozen $(PORTFIX13_CONFIG) \
+	  --column $(call portfix_column,2.2,22,$(PORTFIX23_TIMING_START)) \
+	  --column $(call portfix_column,2.3,23,$(PORTFIX_RUNS)/timing_2.3.txt) --frozen $(PORTFIX23_CONFIG)
 
 # ============================================================================
 # Arcs of the cluster's views

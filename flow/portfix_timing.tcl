@@ -28,13 +28,29 @@ proc path_line {label paths} {
                [get_full_name [get_property $path startpoint]]]
 }
 
-# Bound D from rst_n, then the clk paths through each gate
-foreach {port gate} $::env(GATES) {
-  path_line "rst_n to $port, max" \
-    [find_timing_paths -from [get_ports rst_n] -to [get_ports $port] -path_delay max]
-  path_line "clk to $port via $gate, max" \
-    [find_timing_paths -through [get_pins $gate/A] -to [get_ports $port] -path_delay max]
-  path_line "clk to $port via $gate, min" \
-    [find_timing_paths -through [get_pins $gate/A] -to [get_ports $port] -path_delay min]
+# Bound D from rst_n and the clk paths through each gate
+set gates [dict create {*}$::env(GATES)]
+foreach port [dict keys $gates] {
+  if {$port ni $::env(PORTS)} {
+    error "portfix_timing: $port has a gate but is not in PORTS"
+  }
+}
+
+foreach port $::env(PORTS) {
+  if {[dict exists $gates $port]} {
+    set gate [dict get $gates $port]
+    path_line "rst_n to $port, max" \
+      [find_timing_paths -from [get_ports rst_n] -to [get_ports $port] -path_delay max]
+    path_line "clk to $port via $gate, max" \
+      [find_timing_paths -through [get_pins $gate/A] -to [get_ports $port] -path_delay max]
+    path_line "clk to $port via $gate, min" \
+      [find_timing_paths -through [get_pins $gate/A] -to [get_ports $port] -path_delay min]
+  }
+
+  # Port register paths, as in a release without the gates
+  path_line "clk to $port, max" \
+    [find_timing_paths -from [all_registers -clock_pins] -to [get_ports $port] -path_delay max]
+  path_line "clk to $port, min" \
+    [find_timing_paths -from [all_registers -clock_pins] -to [get_ports $port] -path_delay min]
 }
 close $out
