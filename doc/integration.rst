@@ -11,8 +11,10 @@ cycle to the SD-FEC decoder, at a sustained 2.78 symbols per cycle against the 2
 one rail needs from each of its twelve clusters. Taps are written through AXI4-Lite, and
 memory BIST runs through an IEEE 1149.1 TAP. The block is hardened as one macro that
 contains eight copies of a hardened partition. It comes in two speed grades of one design,
-1.0 GHz (release 1.1) and 1.1 GHz (release 2.1), which differ only in their clocks and cell
-mix (section 2). The ports and registers are specified in the Detector Cluster Interface,
+1.0 GHz and 1.1 GHz, which differ only in their clocks and cell mix (section 2). The
+current releases are 1.3 (1.0 GHz) and 2.3 (1.1 GHz), which gate ``in_ready`` and
+``out_valid`` with rst_n (section 3). Releases 1.2 and 2.2 lack that gating, and releases
+1.1 and 2.1 also lack the spare cells (section 10). The ports and registers are specified in the Detector Cluster Interface,
 and the function in the Detector Cluster Specification. The tools that run each step of
 the flow, and their versions, are listed in the tools/ folder.
 
@@ -623,80 +625,32 @@ it. Shift is staggered over four clk edges to stay inside the package's droop bu
 for each level, ftnd_part/ and ftnd_cluster/. The variable RELEASE selects the release, and
 each release has a folder of its own, as listed below.
 
-============  ===================  =================================  =========================
-RELEASE       Folder               Sign-off runs held to              Built and signed off by
-============  ===================  =================================  =========================
-1.1, default  build/handoff_eco1/  ftnd_part_eco1, ftnd_cluster_eco1  ``make signoff``
-2.1           build/handoff_1100/  ftnd_part_1100, ftnd_cluster_1100  ``make signoff`` or
-                                                                      ``make signoff-1100``
-1.0           build/handoff/       ftnd_part, ftnd_cluster            ``make signoff-1.0``
-============  ===================  =================================  =========================
+============  ========================  ===============================================  =======================
+RELEASE       Folder                    Sign-off runs held to                            Built and signed off by
+============  ========================  ===============================================  =======================
+1.3, default  build/handoff_portfix13/  ftnd_part_spare, ftnd_cluster_portfix            ``make signoff``
+2.3           build/handoff_portfix23/  ftnd_part_1100_spare, ftnd_cluster_1100_portfix  ``make signoff``
+1.2           build/handoff_spare12/    ftnd_part_spare, ftnd_cluster_spare              ``make signoff-spare``
+2.2           build/handoff_spare22/    ftnd_part_1100_spare, ftnd_cluster_1100_spare    ``make signoff-spare``
+1.1           build/handoff_eco1/       ftnd_part_eco1, ftnd_cluster_eco1                ``make signoff-1000``
+2.1           build/handoff_1100/       ftnd_part_1100, ftnd_cluster_1100                ``make signoff-1100``
+1.0           build/handoff/            ftnd_part, ftnd_cluster                          ``make signoff-1.0``
+============  ========================  ===============================================  =======================
 
-Release 1.1 is the 1.0 GHz grade and release 2.1 the 1.1 GHz grade (section 2).
-``make handoff`` without RELEASE hands off release 1.1 and then release 2.1. Release 2.1
-replaces release 2.0, whose cluster was not signed off.
-``make signoff`` builds and signs off both grades. It builds release 1.0 at both levels to
-GDS, then the ECO of release 1.1 (Detector Cluster Specification, section 14.2), runs the
-project's own checks on the 1.1 netlists and the whole sign-off of each ECO configuration.
-It then builds the 1.1 GHz grade in build/g1100/ by ECO stages on the routed databases of
-release 1.1 (Detector Cluster Specification, section 15.9), runs the own checks on the
-grade's final netlists and the whole sign-off of both grade configurations.
-``make signoff-1100`` builds and signs off the 1.1 GHz grade alone, and
-``make signoff-1.0`` builds and signs off release 1.0 from its own sources. A folder of
-release 2.1 is held to the reports of the 1100 sign-off runs and never to those of release
-1.1. The hand-off target takes each level's files as that run judged them and fails if they
-have changed since. Only the mode constraints (NAME_MODE.sdc) are written by the target
-itself.
+Releases 1.x are the 1.0 GHz grade and releases 2.x the 1.1 GHz grade (section 2).
+``make handoff`` without RELEASE hands off release 1.3 and then release 2.3. Release 2.1
+replaced release 2.0, whose cluster was not signed off. ``make signoff`` builds every
+release and signs off releases 1.3 and 2.3: the partitions of releases 1.2 and 2.2, which
+are those of 1.3 and 2.3, and the clusters of 1.3 and 2.3, built by a metal-only stage on
+the final clusters of 1.2 and 2.2 (section 3). The released files of releases 1.0 to 2.2
+are held to their SHA-256 of an earlier clean run, and each of those releases keeps its own
+sign-off target, as listed. A folder of a 1.1 GHz release is held to the reports of that
+grade's runs and never to those of a 1.0 GHz release. The hand-off target takes each level's
+files as that run judged them and fails if they have changed since. Only the mode
+constraints (NAME_MODE.sdc) are written by the target itself. For releases 1.3 and 2.3 the
+cluster's mode constraints are written with the release's own constraint file read after
+the mode's file, and that file goes into the folder with the others.
 
-9.1 Files
----------
-
-Each folder holds the files below, where NAME is ftnd_part or ftnd_cluster in every
-release, because both grades are the same design.
-
-==========================  ==============================================================
-File                        Content
-==========================  ==============================================================
-NAME.gds                    layout of the final database, with the partitions merged in at
-                            the cluster
-NAME.def                    final database of the release (table below)
-NAME.lef                    abstract with the pins and the obstructions
-NAME_CORNER.lib             timing views at the slow, typical and fast corners
-NAME.v                      final netlist with the scan chains stitched
-NAME.spef                   extracted parasitics of the final database
-NAME_MODE.sdc               constraints of the modes func, shift, capture and mbist, read
-                            for timing
-constraints/NAME/           copies of the repository's constraint files common.sdc,
-                            grade.sdc, func.sdc, shift.sdc, capture.sdc and mbist.sdc,
-                            which hold the written reasons of the timing exceptions and of
-                            the figures derived from the period, and are not read for
-                            timing
-NAME.scan                   scan description, written by ``make scan-description``
-                            (section 6.3)
-integration.rst             these notes, whose section 5 describes the memory BIST
-NAME_ir.txt                 static IR drop of both levels in func and shift, from
-                            ``make ir-sum``
-ftnd_cluster_ir_*.png       IR maps of the cluster in func and shift (cluster folder only)
-NAME_signoff.json           report of the sign-off run that the hand-off is held to
-MANIFEST.txt                origin and SHA-256 of every file (section 9.3)
-==========================  ==============================================================
-
-The final database of each level, from which its DEF, netlist, SPEF and views are taken,
-is listed below with its GDS and view folder.
-
-=======  ============  ===========================  ==============================================
-Release  Level         Folder                       Database, GDS and views
-=======  ============  ===========================  ==============================================
-1.0      ftnd_part     build/ftnd_part/             11_eco, ftnd_part.gds, views/
-1.0      ftnd_cluster  build/ftnd_cluster/          11_eco, ftnd_cluster.gds, views/
-1.1      ftnd_part     build/ftnd_part/             12_eco1, ftnd_part_eco1.gds, views_eco1/
-1.1      ftnd_cluster  build/ftnd_cluster/          12_eco1, ftnd_cluster_eco1.gds, views_eco1/
-2.1      ftnd_part     build/g1100/ftnd_part/       13_final, ftnd_part_1100.gds, views/
-2.1      ftnd_cluster  build/g1100/ftnd_cluster/    13_final, ftnd_cluster_1100.gds, views/
-=======  ============  ===========================  ==============================================
-
-The cluster's 12_eco1 is its 11_eco database read again with the views of the 1.1
-partition. Its DEF equals that of 11_eco byte for byte, and its SPEF is that of 11_eco.
 The cluster's GDS of release 1.1 merges the 1.1 partition's GDS, and the cluster's views
 of release 1.1 are written with the 1.1 partition's views.
 
