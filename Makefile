@@ -481,7 +481,7 @@ build-releases:
 
 # Releases 1.3 and 2.3
 signoff-portfix:
-	$(MAKE) portfix-source portfix13 portfix23 portfix-fault portfix-timing portfix-pictures
+	$(MAKE) portfix-source portfix-synth portfix13 portfix23 portfix-fault portfix-timing portfix-pictures
 	$(MAKE) portfix-bench portfix-bench-faults
 	$(MAKE) -j3 check-powerup-netlist-fault powerup-netlist13 powerup-netlist23
 	$(MAKE) check-view-arcs check-view-arcs-fault
