@@ -69,9 +69,12 @@ portfix-source: $(PORTFIX13_DIR)/source.done $(PORTFIX23_DIR)/source.done
 # in the synthesis of release 1.0.
 PORTFIX_SYNTH      := $(PORTFIX)/ftnd_cluster/synth
 PORTFIX_SYNTH_V    := $(PORTFIX)/ftnd_cluster/1_synth.v
+# The copy is made in the same make, and make keeps the folder listings that
+# it read before, so the files are listed by the shell.
+portfix_list        = $(shell LC_ALL=C ls $(PORTFIX13_SRC)/rtl/$(1)/*.sv 2>/dev/null)
 PORTFIX_TOP_RTL     = $(PORTFIX13_SRC)/rtl/common/ftnd_pkg.sv \
-                      $(filter-out $(PORTFIX13_SRC)/rtl/common/ftnd_pkg.sv,$(wildcard $(PORTFIX13_SRC)/rtl/common/*.sv)) \
-                      $(wildcard $(PORTFIX13_SRC)/rtl/top/*.sv) $(wildcard $(PORTFIX13_SRC)/rtl/part/*.sv)
+                      $(filter-out $(PORTFIX13_SRC)/rtl/common/ftnd_pkg.sv,$(call portfix_list,common)) \
+                      $(call portfix_list,top) $(call portfix_list,part)
 
 $(PORTFIX)/ftnd_cluster/1_synth.stamp: $(PORTFIX13_DIR)/source.done $(SYNTH_SCRIPT) $(TOP_SDC_FILES) \
                                        $(PART_VIEWS) FORCE
