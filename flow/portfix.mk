@@ -72,20 +72,20 @@ PORTFIX_SYNTH_V    := $(PORTFIX)/ftnd_cluster/1_synth.v
 # The copy is made in the same make, and make keeps the folder listings that
 # it read before, so the files are listed by the shell.
 portfix_list        = $(shell LC_ALL=C ls $(PORTFIX13_SRC)/rtl/$(1)/*.sv 2>/dev/null)
-PORTFIX_TOP_RTL     = $(PORTFIX13_SRC)/rtl/common/ftnd_pkg.sv \
+PORTFIX_SYNTH_RTL     = $(PORTFIX13_SRC)/rtl/common/ftnd_pkg.sv \
                       $(filter-out $(PORTFIX13_SRC)/rtl/common/ftnd_pkg.sv,$(call portfix_list,common)) \
                       $(call portfix_list,top) $(call portfix_list,part)
 
 $(PORTFIX)/ftnd_cluster/1_synth.stamp: $(PORTFIX13_DIR)/source.done $(SYNTH_SCRIPT) $(TOP_SDC_FILES) \
                                        $(PART_VIEWS) FORCE
 	$(call stamp,$(SLOW_LIBS) $(SRAM_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) \
-	  $(sort $(shell cat $(PORTFIX_TOP_RTL) 2>/dev/null | sha256sum)))
+	  $(sort $(shell cat $(PORTFIX_SYNTH_RTL) 2>/dev/null | sha256sum)))
 
 $(PORTFIX_SYNTH_V): $(PORTFIX)/ftnd_cluster/1_synth.stamp
 	@echo "synthesis   ftnd_cluster 1.3 and 2.3"
 	@rm -rf $(PORTFIX_SYNTH) && mkdir -p $(PORTFIX_SYNTH)
 	@DESIGN=ftnd_cluster OUT_DIR=$(PORTFIX_SYNTH) THREADS=$(THREADS) \
-	  RTL_FILES="$(PORTFIX_TOP_RTL)" LIB_FILES="$(SLOW_LIBS)" \
+	  RTL_FILES="$(PORTFIX_SYNTH_RTL)" LIB_FILES="$(SLOW_LIBS)" \
 	  MACRO_LIB_FILES="$(SRAM_LIBS) $(PART)/ftnd_part_slow.lib" \
 	  DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) BLACKBOXES=ftnd_part \
 	  SDC_FILE=$(TOP_SDC) \
