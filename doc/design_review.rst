@@ -318,12 +318,12 @@ releases 1.2 and 2.2, or the release that will.
 | Id    | Failing case                             | Severity   | Fix                                  | Covered by                                   |
 +=======+==========================================+============+======================================+==============================================+
 | SB1   | The planned port fix gated in_ready and  | serious    | Each port is ANDed with a reset      | make check-spares (groups by the port        |
-|       | out_valid with core_reset_n, an ordinary |            | cleared asynchronously by rst_n      | registers, rst_n and the rst_n paths). The   |
-|       | flop that powers up in either state and  |            | (rst_n buffered, or a spare flop     | trial rewiring of the planned fix on the     |
-|       | falls only after edge 2. A partition     |            | with asynchronous clear next to the  | spares (make spare-port-plan). The fix and   |
-|       | whose reset stage powers up low under a  |            | port). Spare groups stand by each    | its power-up check are release 1.3 and 2.3.  |
-|       | running pair clock is in reset from edge |            | port register, by rst_n and along    |                                              |
-|       | 1 while the gated in_ready is still high |            | both rst_n paths.                    |                                              |
+|       | out_valid with core_reset_n, an ordinary |            | cleared asynchronously by rst_n      | registers, rst_n and the rst_n paths).       |
+|       | flop that powers up in either state and  |            | (rst_n buffered, or a spare flop     | Releases 1.3 and 2.3 AND each port with      |
+|       | falls only after edge 2. A partition     |            | with asynchronous clear next to the  | rst_n on the spares; make check-powerup with |
+|       | whose reset stage powers up low under a  |            | port). Spare groups stand by each    | its partition-rule and rst_n-rule fault      |
+|       | running pair clock is in reset from edge |            | port register, by rst_n and along    | runs, on the RTL and on the final netlists   |
+|       | 1 while the gated in_ready is still high |            | both rst_n paths.                    | (run SF6).                                   |
 |       | on edge 2.                               |            |                                      |                                              |
 +-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
 | SB2   | One list of spare sites was to build     | serious    | The list holds only sites free in    | make spare-site-fault (a site on a hold      |
@@ -332,26 +332,26 @@ releases 1.2 and 2.2, or the release that will.
 |       | free in release 1.1 can be taken in      |            | The grades share the sites, not one  | both releases to agree.                      |
 |       | release 2.1.                             |            | base.                                |                                              |
 +-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
-| SB3   | A port gate driven by a flop in the      | serious    | No new clk-launched path may reach a | make spare-port-plan, in each grade. Its     |
-|       | middle of the spine gives a clk path of  |            | port from afar. The gate's reset is  | timing at sign-off is release 1.3 and 2.3.   |
-|       | about 400 ps to out_valid, against about |            | asynchronous on assertion, or comes  |                                              |
-|       | 378 ps of budget at 0.908 ns, and a      |            | from a flop next to the port.        |                                              |
-|       | base-layer fix leaves no swap or resize  |            |                                      |                                              |
+| SB3   | A port gate driven by a flop in the      | serious    | No new clk-launched path may reach a | make spare-port-plan, in each grade. At      |
+|       | middle of the spine gives a clk path of  |            | port from afar. The gate's reset is  | sign-off of releases 1.3 and 2.3 (run SF6)   |
+|       | about 400 ps to out_valid, against about |            | asynchronous on assertion, or comes  | the port register paths keep 151.8 and 59.8  |
+|       | 378 ps of budget at 0.908 ns, and a      |            | from a flop next to the port.        | ps, and only the port register and rst_n     |
+|       | base-layer fix leaves no swap or resize  |            |                                      | reach each port (make portfix-timing).       |
 |       | to close it.                             |            |                                      |                                              |
 +-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
-| SB4   | The own power-up check requires each     | minor      | The fix's release changes the        | Release 1.3 and 2.3.                         |
-|       | code's bound to be reached, so the fix   |            | check's bounds and the documents'    |                                              |
-|       | fails it in every code unless its bounds |            | bounds together.                     |                                              |
-|       | change with it.                          |            |                                      |                                              |
+| SB4   | The own power-up check requires each     | minor      | The fix's release changes the        | Releases 1.3 and 2.3: the power-up check     |
+|       | code's bound to be reached, so the fix   |            | check's bounds and the documents'    | takes the rst_n rule and the partition rule  |
+|       | fails it in every code unless its bounds |            | bounds together.                     | in place of the per-code bounds, and the     |
+|       | change with it.                          |            |                                      | documents change with it (run SF6).          |
 +-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
 | SB5   | The group table counted 15 cells as 14,  | minor      | Twelve groups are 20.47 um2 and      | Partition utilization 56.0% with the spares  |
 |       | and the flow excludes the xp cells, so a |            | leave the partition inside the band. | (make check-targets), 55.96% at sign-off.    |
 |       | group is about 1.7 um2.                  |            |                                      |                                              |
 +-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
-| SB6   | The port gate must stand ahead of the    | minor      | The AND goes ahead of the port       | make spare-port-plan rewires the AND ahead   |
-|       | port buffer at each switching port, or   |            | buffer.                              | of each port buffer. The electrical check of |
-|       | the electrical rule of a buffer at each  |            |                                      | release 1.3 and 2.3.                         |
-|       | such port fails.                         |            |                                      |                                              |
+| SB6   | The port gate must stand ahead of the    | minor      | The AND goes ahead of the port       | The metal-only stage of releases 1.3 and 2.3 |
+|       | port buffer at each switching port, or   |            | buffer.                              | wires the AND ahead of each port buffer; the |
+|       | the electrical rule of a buffer at each  |            |                                      | electrical check passes in their sign-off    |
+|       | such port fails.                         |            |                                      | runs (PSC3, PSC2).                           |
 +-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
 
 

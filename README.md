@@ -9,14 +9,96 @@ pairs between the passes, and a collector returns the 6-bit LLRs in order. The t
 (`ftnd_cluster`) also holds the AXI4-Lite tap registers, an IEEE 1149.1 TAP, memory BIST over
 the 48 SRAM macros and the staggered shift clocks of scan. It is built in ASAP7 in two
 speed grades of the same RTL and outline, at 1.0 GHz and at 1.1 GHz. The current releases
-are 1.2 (1.0 GHz) and 2.2 (1.1 GHz): releases 1.1 and 2.1 with groups of spare cells in the
-base layers of both levels, so that a later fix can be made in the metal and via layers
-alone.
+are 1.3 (1.0 GHz) and 2.3 (1.1 GHz): releases 1.2 and 2.2 with `in_ready` and `out_valid`
+gated by rst_n, a fix made in the metal and via layers of the cluster alone on spare cells
+of the base layers. The partition of each release is that of 1.2 or 2.2, file for file.
 
-![Routed cluster of release 1.2 with its 32 spare groups outlined](runs/ftnd_cluster_spare_layout.png)
+![Routed cluster of release 1.3: the rerouted nets in yellow, the spares now used boxed in magenta](runs/ftnd_cluster_portfix_layout.png)
 
 The specification, the interface description, the integration notes and the design review
 table are in doc/.
+
+## Releases 1.3 and 2.3
+
+In releases 1.0 to 1.2 and 2.0 to 2.2 `in_ready` and `out_valid` fall on the edge on which
+the distributor and the collector enter reset. From four power-up codes of the clock
+generator that is edge 6 of the first reset, one edge past the bound of 5 in the cluster's
+testbench, and a partition whose reset flop powers up low can be in reset while
+`in_ready` is still high (record PU1). Releases 1.3 and 2.3 AND each port with rst_n ahead
+of its port buffer, so both ports fall within one clk period of rst_n at the pins, D = 1.0
+ns and 0.908 ns, in every reset and from every power-up code. The release of reset is
+unchanged. The RTL change is eco/portfix.patch on the top level, applied by make to copies
+of the 1.2 and 2.2 sources with a bench patch (eco/portfix_bench.patch) that asserts both
+ports low from the first step after each fall of rst_n. No register is added.
+
+A receiver sees the ports low by the 3rd rising clk edge that samples rst_n low. Both ports
+can change at any time from the fall of rst_n and carry no transfer until that edge. A chip
+that takes release 1.3 or 2.3 must meet two conditions, which the integration notes
+(section 3) state with the timing arcs of the views:
+
+1. The equalizer and decoder flops that take `in_ready` and `out_valid` are cleared
+   asynchronously by the same rst_n.
+2. At power-up rst_n is low from power-on and at least D before the first rising clk edge.
+
+A chip that cannot meet them takes release 1.2 or 2.2.
+
+The fix is made on spare cells of releases 1.2 and 2.2. The committed list
+flow/portfix/ftnd_cluster.spares, written by `make portfix-spares` (flow/portfix_spares.tcl)
+from both spare releases, names the same instances in both grades: spare_g16_and2 with an
+rst_n branch of seven spare buffers for `in_ready`, spare_g20_and2 with six for
+`out_valid`. The stage (`make portfix13 portfix23`, flow/portfix_edit.tcl,
+portfix_route.tcl, portfix_splice.py and portfix_final.tcl) stops unless each listed
+instance is a spare with tied inputs (`make portfix-fault`), takes the inputs off the ties,
+connects the new nets, and routes the 33 changed nets and 14 nets over the spares' output
+pins in a session in which every other net is held as special wiring, then splices that
+wiring into the DEF. No cell is added, removed, moved or resized, and the fill stays.
+
+The masks that change are M1 to M7 and V1 to V6. V7, M8, V8 and M9, the supply layers and
+their vias, are unchanged, and the base layers are the same. The bound of the assertion
+path is in the release's own constraint file, constraints/portfix/ftnd_cluster.sdc:
+a maximum delay of D from rst_n to each port, pin to pin, with the port's output delay
+added back because the timer takes it off, and no hold check. It follows
+`FTND_CLK_PERIOD`. The path runs through no register, so the crossings list gains no entry.
+
+The table compares each cluster with its start. The figures of releases 1.3 and 2.3 are
+from run SF6, one `make signoff` on a clean checkout of commit 1bb3fc4, and its sequel
+SF6b in the same build folder (record SF6), and those of releases 1.2 and 2.2 from run
+SF5. SF6 stopped at the cluster sign-off of release 1.3, because `make signoff` did not
+yet synthesize the patched cluster. After two fixes to make (commits 65a7201 to 0e67654)
+SF6b synthesized it, equal to the development build's netlist, and ran the remaining
+sign-offs in order: PSC3 (1.3), SSP7 and PSC4 (2.3). PSC4 was still running when this release landed, so the cluster of release 2.3 is signed off with the release bars in no run yet; its whole sign-off with --record on the development build (PSC2, the same DEF, GDS and netlist) passed 31 checks.
+runs/portfix/before_after.rst, written by `make portfix-compare`, gives the full tables.
+
+| Figure | Release 1.2 | Release 1.3 | Release 2.2 | Release 2.3 |
+|---|---|---|---|---|
+| Cluster sign-off with release bars | PASS, 32 checks | PASS, 32 checks (PSC3) | PASS, 32 checks | not finished at landing; PASS, 31 checks with --record (PSC2) |
+| Frozen against the start: added, removed, resized, moved | 480, 0, 0, 0 (against 1.1) | 0, 0, 0, 0 | 480, 0, 0, 0 (against 2.1) | 0, 0, 0, 0 |
+| Nets rerouted | 79 | 45 | 79 | 45 |
+| Masks changed | base and metal layers (spares added) | M1 to M7, V1 to V6 | base and metal layers (spares added) | M1 to M7, V1 to V6 |
+| Cluster setup SS, hold FF | +46.0, +14.3 ps | +46.4, +14.3 ps | +15.2, +14.3 ps | +14.4, +14.3 ps |
+| Flat setup slow, setup fast | +33.6, +289.0 ps | +34.2, +281.2 ps | +15.7, +197.3 ps | +15.0, +189.2 ps |
+| Flat hold slow, hold fast | +41.1, +14.9 ps | +41.1, +14.9 ps | +39.8, +15.1 ps | +39.8, +15.1 ps |
+| Slack of D, rst_n to `in_ready` and `out_valid`, SS | no such path | +461.1, +530.9 ps | no such path | +358.0, +438.9 ps |
+| Port register to `in_ready` and `out_valid`, setup SS | +207.0, +182.5 ps | +178.1, +151.8 ps | +115.0, +90.5 ps | +86.2, +59.8 ps |
+| The same, hold FF | +109.0, +87.6 ps | +121.9, +100.9 ps | +109.0, +87.6 ps | +121.8, +100.9 ps |
+| Power, typical | 256.99 mW | 256.99 mW | 282.59 mW | 282.59 mW |
+| IR drop, cluster share; sum of both levels | 1.772%; 1.075% | 1.772%; 1.075% | 1.948%; 1.184% | 1.948%; 1.184% |
+| Ports in reset, every power-up start (RTL) | low by edge 5 or 6 | low from the step after rst_n falls | low by edge 5 or 6 | low from the step after rst_n falls |
+
+Every slack change of more than 2 ps has one cause, the AND2 on the port path. The port
+register paths lose 29 to 31 ps of setup and gain 13 ps of hold through the gate, and the
+worst flat setup at the fast corner moves to the `out_valid` port path for the same
+reason (-7.8 and -8.1 ps, with 281.2 and 189.2 ps left). The port register paths keep
+59.8 ps or more at 0.908 ns against the grade's aim of 20 ps, and 100.9 ps of hold. The
+other changes stay under 2 ps. The 1.1 GHz cluster's worst setup, +14.4 ps at sign-off
+and +15.0 ps flat on an AXI read path, was already under the grade's aim of 20 ps in
+release 2.2 (+15.2 and +15.7 ps), and a metal-only release cannot resize its cells.
+
+![Routed cluster of release 2.3 with its rerouted nets and used spares marked](runs/ftnd_cluster_1100_portfix_layout.png)
+
+The stage's fault run (`make portfix-fault`) was added after SF6's commit and was run on
+the development build, where the stage stopped on the design cell rebuffer1871 in the list
+(record PF2).
 
 ## Releases 1.2 and 2.2
 
@@ -28,7 +110,7 @@ metal and via layers alone. The RTL, the benches, the scan chains, the clock tre
 pins, the outline and the master and place of every cell of releases 1.1 and 2.1 stay as
 they are.
 They were built from commit da9502d, whose one `make signoff` from a clean checkout
-(run SF5) gives every figure of this section and of the results table unless a row names
+(run SF5) gives every figure of this section unless a row names
 another run.
 
 - A group holds 15 cells (two flops, one with asynchronous clear, NAND2, NOR2 and inverter
@@ -100,11 +182,10 @@ releases 1.2 and 2.2 (run HO5), and `make handoff-fault` stops on each of its fa
 
 ![Routed cluster of release 2.2 with its spare groups outlined](runs/ftnd_cluster_1100_spare_layout.png)
 
-Still open in these releases, besides the open items below: the rst_n assertion branch of
-spare buffers that the planned port fix would use (577 to 639 ps) exceeds one clk period
-less the output delay, so that fix needs its own maximum delay with its reason (record
-PP1); and the spare groups in the partition spread up to 3.6 um and 10 rows where free
-sites are scarce.
+The port fix that the spares were placed for is made in releases 1.3 and 2.3, with the
+rst_n assertion path bounded by its own maximum delay of one clk period, pin to pin, as
+record PP1 showed it must be. The spare groups in the partition spread up to 3.6 um and 10
+rows where free sites are scarce.
 
 ## Release 2.1
 
@@ -222,109 +303,123 @@ They are the die-area goals of sign-off. The layout as built is 130.46 x 82.62 u
 
 ## Results
 
-The table gives each target of the requirements, of the ECO, of the speed grade and of the
-spare base against the measured result of each grade's current release, release 1.2 at
-1.0 GHz and release 2.2 at 1.1 GHz. Every figure is from run SF5, one `make signoff` on a
-clean checkout of commit da9502d, with its sign-off runs SSP4 and SSC3 (release 1.2) and
-SSP5 and SSC4 (release 2.2) and its own checks on the spare netlists, unless a row names
-another run. A limit given for one grade only is marked so; the grade's clocks and IR
-shares come from its own locked limits.
+The table gives each target of the requirements, of the ECO, of the speed grade, of the
+spare base and of the port fix against the measured result of each grade's current
+release, release 1.3 at 1.0 GHz and release 2.3 at 1.1 GHz. Every figure is from run SF6,
+one `make signoff` on a clean checkout of commit 1bb3fc4, and its sequel SF6b (record SF6),
+with the sign-off runs SSP6 and PSC3 (release 1.3) and SSP7 and PSC4 (release 2.3) and the
+own checks on the new netlists, unless a row names another run. Run PSC4, the release sign-off of release 2.3's cluster, had not finished when this release landed, so its cluster rows name PSC2, the whole sign-off with --record of the same files on the development build. The partition of each release is that of 1.2
+or 2.2. A limit given for one grade only is marked so; the grade's clocks and IR shares
+come from its own locked limits.
 
-| Target | Limit | 1.0 GHz grade, release 1.2 | 1.1 GHz grade, release 2.2 | Runs |
+| Target | Limit | 1.0 GHz grade, release 1.3 | 1.1 GHz grade, release 2.3 | Runs |
 |---|---|---|---|---|
-| Whole sign-off with release bars, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SSP4; SSP5 |
-| Whole sign-off with release bars, cluster | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | SSC3; SSC4 |
-| Releases without spares still sign off | SIGNOFF PASS | release 1.1: 31 and 32 checks | release 2.1: 29 and 31 checks | SP7, SC9; GSP5, GSC5 |
-| clk period in func, capture and mbist | 1.0 ns; 0.908 ns | 1.0 ns | 0.908 ns (axi_clk 1.816 ns; in shift clk 1.0 ns, axi_clk 2.0 ns) | SSP4, SSC3; SSP5, SSC4 |
-| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.0 ps | partition +26.1 ps, cluster +15.2 ps | SSP4, SSC3; SSP5, SSC4 |
-| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | partition +14.5 ps, cluster +14.3 ps | SSP4, SSC3; SSP5, SSC4 |
-| Flat setup and hold, both netlists, every mode | met | +33.6 ps (func, SS), +14.9 ps (FF) | +15.7 ps (func, SS), +15.1 ps (FF) | SF5, `make flat-timing` |
-| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps, worst shift phase 25.5 ps | clk 30.2 ps, worst shift phase 25.5 ps | SF5, `make flat-skew` |
-| Static IR drop, sign-off share | partition 0.3% (0.33% for 1.1 GHz), cluster 2.1% (2.07%) | partition 0.284%, cluster 1.77% | partition 0.311%, cluster 1.948% | SSP4, SSC3; SSP5, SSC4 |
-| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.075% (func, VSS) | 1.184% (func, VSS) | SF5, `make ir-sum` |
-| SLVT share | at most 25% (10% planned for the grade) | 0% | partition 1.1% (283 cells), top level 0.1% (13), cluster 1.0% | SF5, `make check-targets` |
-| Hold buffers | under 10% of cell area | partition 3.45%, top level 6.55%, cluster 3.70% | partition 3.47%, top level 6.62%, cluster 3.73% | SF5 |
-| Partition utilization, spares counted | 53 +- 3% | 56.0% (55.96% at sign-off) | 56.0% (55.97% at sign-off) | SF5; SSP4, SSP5 |
-| Spare groups | partition 12 on a 4 by 3 grid (at least 8), cluster 32 by the ports, rst_n and its paths | 12 and 32 groups, 180 and 480 cells, 20.47 and 54.59 um2 | the same sites and cells | SF5, `make check-spares` |
-| Spare base against its start | only spares added, no cell moved | 180 and 480 added, 0 removed, 0 moved, 37 and 79 nets rerouted | the same | SSP4, SSC3; SSP5, SSC4 |
-| Spare check seen failing | each bad input fails | spare input on a design net, group missing | the same | SF5, `make check-spares-faults` |
+| Whole sign-off with release bars, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SSP6; SSP7 |
+| Whole sign-off with release bars, cluster | SIGNOFF PASS | SIGNOFF PASS, 32 checks | not finished (PSC4); SIGNOFF PASS with --record, 31 checks (PSC2) | PSC3; PSC4 |
+| Earlier releases unchanged | released files as signed off | releases 1.0, 1.1, 1.2: the 105 files of 1.0 to 2.2 have the SHA-256 of run SF5 | releases 2.1, 2.2: the same | SF6, `make release-compare`; SF5 |
+| clk period in func, capture and mbist | 1.0 ns; 0.908 ns | 1.0 ns | 0.908 ns (axi_clk 1.816 ns; in shift clk 1.0 ns, axi_clk 2.0 ns) | SSP6, PSC3; SSP7, PSC4 |
+| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.4 ps | partition +26.1 ps, cluster +14.4 ps | SSP6, PSC3; SSP7, PSC4 |
+| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | partition +14.5 ps, cluster +14.3 ps | SSP6, PSC3; SSP7, PSC4 |
+| Flat setup and hold, both netlists, every mode | met | +34.2 ps (func, SS), +14.9 ps (FF) | +15.0 ps (func, SS), +15.1 ps (FF) | SF6, `make flat-timing` |
+| Ports in reset: rst_n to `in_ready` and `out_valid`, pin to pin | within D, 1.0 ns; 0.908 ns | slack +461.1 and +530.9 ps (SS), +733.9 and +766.4 ps (FF) | slack +358.0 and +438.9 ps (SS), +634.9 and +674.5 ps (FF) | SF6, `make portfix-timing`, flat timing; PSC3; PSC4 |
+| Port register paths through the gates | grade's aim of 20 ps setup, 15 ps hold | +151.8 ps setup (SS), +100.9 ps hold (FF) | +59.8 ps setup (SS), +100.9 ps hold (FF) | SF6, `make portfix-timing` |
+| rst_n arcs in the cluster's slow and fast views | present, within D | both ports, at most 810.9 ps (slow) | both ports, at most 822.5 ps (slow) | SF6, `make check-view-arcs` |
+| Metal-only fix against release 1.2 or 2.2 | no cell added, removed, moved or resized; base layers and V7 to M9 held | 0, 0, 0, 0; 45 nets rerouted; M1 to M7 and V1 to V6 changed | the same | PSC3; PSC4 |
+| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps, worst shift phase 25.5 ps | clk 30.2 ps, worst shift phase 25.5 ps | SF6, `make flat-skew` |
+| Static IR drop, sign-off share | partition 0.3% (0.33% for 1.1 GHz), cluster 2.1% (2.07%) | partition 0.284%, cluster 1.772% | partition 0.311%, cluster 1.948% | SSP6, PSC3; SSP7, PSC4 |
+| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.075% (func, VSS) | 1.184% (func, VSS) | SF6, `make ir-sum` |
+| SLVT share | at most 25% (10% planned for the grade) | 0% | partition 1.1% (283 cells), top level 0.1% (13), cluster 1.0% | SF6, `make check-targets` |
+| Hold buffers | under 10% of cell area | partition 3.45%, top level 6.55%, cluster 3.70% | partition 3.47%, top level 6.62%, cluster 3.73% | SF6 |
+| Partition utilization, spares counted | 53 +- 3% | 56.0% (55.96% at sign-off) | 56.0% (55.97% at sign-off) | SF6; SSP6, SSP7 |
+| Spare groups | partition 12 on a 4 by 3 grid (at least 8), cluster 32 by the ports, rst_n and its paths | 12 and 32 groups, 180 and 480 cells, 20.47 and 54.59 um2; 15 of the cluster's used by the port fix | the same sites and cells | SF6, `make check-spares` with the used list |
+| Spare base against its start | only spares added, no cell moved | 180 and 480 added, 0 removed, 0 moved, 37 and 79 nets rerouted (release 1.2) | the same (release 2.2) | SSP4, SSC3; SSP5, SSC4 in SF5 |
+| Spare check seen failing | each bad input fails | spare input on a design net, group missing, used spares out of order | the same | SF6, `make check-spares-faults` |
 | New synthesis for the grade | only if it fits the outline | n/a | not taken: +53.0 um2 of cells before layout against 24.8 um2 left | GT1, `make grade-synth-trial` |
 | Outline, pins, macros, placement | those of release 1.1 | those of release 1.1 | abstract equal to 1.1's but for the SLVT implant obstruction; no cell moved | frozen check; `make grade-part-views` |
-| BIST run length | 2,566 at the partition; 2,670 / 2,941 polled at the cluster | 2,566 and 2,670 | 2,566 and 2,941 (goals met) | SSP4, SSC3; SSP5, SSC4 |
-| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 | 3,205 | SF5, `make check-mbist` |
-| Partition throughput | at most 736 cycles per 256 symbols | 664 | 664 | SSP4; SSP5 |
-| Cluster throughput | at least 2.78 samples per cycle | 2.844 | 2.844 per cycle, 3.13 GS/s at 1.101 GHz | SSC3; SSC4 |
-| Scan chains | at most 700 flops, within 10% | 678 to 682 | 678 to 682, the chains of release 1.1 | SF5 |
-| Scan shift through every chain, staggered phases | passes | 70 chains, 13 handovers | 70 chains, 13 handovers | SF5 |
-| Four-state after reset | no unknown control output | passes, three release orders | passes, three release orders | SF5 |
-| Ports in the first reset after power-up | no transfer once the logic behind the port is in reset | low by edge 5 or 6 by power-up code, 4,416 starts (RTL) | the same RTL | PU1; SF5, `make check-powerup` |
+| BIST run length | 2,566 at the partition; 2,670 / 2,941 polled at the cluster | 2,566 and 2,670 | 2,566 and 2,941 (goals met) | SSP6, PSC3; SSP7, PSC4 |
+| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 | 3,205 | SF6, `make check-mbist` |
+| Partition throughput | at most 736 cycles per 256 symbols | 664 | 664 | SSP6; SSP7 |
+| Cluster throughput | at least 2.78 samples per cycle | 2.844 | 2.844 per cycle, 3.13 GS/s at 1.101 GHz | PSC3; PSC4 |
+| Scan chains | at most 700 flops, within 10% | 678 to 682 | 678 to 682, the chains of release 1.1 | SF6 |
+| Scan shift through every chain, staggered phases | passes | 70 chains, 13 handovers | 70 chains, 13 handovers | SF6 |
+| Four-state after reset | no unknown control output | passes, three release orders | passes, three release orders | SF6 |
+| Ports in the first reset after power-up | no transfer once the logic behind the port is in reset | both ports low from the step after rst_n falls and on every edge after a unit's entry, 4,416 starts (RTL) and 3,648 from the four codes of PU1 (final netlist); the partition rule fails on release 1.2's RTL in 215 starts, the rst_n rule without `in_ready`'s AND in 3,862 | the same on the grade's netlist, at 0.908 ns | SF6, `make check-powerup check-powerup-netlist` and their fault runs |
 | ECO size, partition (release 1.1) | at most 250 added, 180 removed, none moved | 228 added, 174 removed | n/a | SP7 |
-| BIST start during traffic (release 1.1) | no fail bit | passes at both levels | passes at both levels; at the cluster 21/14/6/3 reads in flight at 0.900 to 1.0 ns | SSP4, SSC3; SSP5, SSC4, GB2 |
-| Memory faults: stuck-at, transition, coupling | exactly that partition's bit | each detected at both levels | each detected at both levels | SSP4, SSC3; SSP5, SSC4 |
-| Die area | 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | 10,779 and 129,193 um2 | SSP4, SSC3; SSP5, SSC4 |
-| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean, no spare in it | clean, no spare in it | SF5 |
-| Coverage, lines and branches | 90% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | SSP4, SSC3; SSP5, SSC4 |
-| Mutants, all and control | 85% and 70% | partition 96.7% and 80%, cluster 90% and 100% | partition 96.7% and 80%, cluster 90% and 100% | SSP4, SSC3; SSP5, SSC4 |
-| Power, typical corner | estimate | partition 31.46 mW, cluster 256.99 mW | partition 34.59 mW, cluster 282.59 mW | SSP4, SSC3; SSP5, SSC4 |
+| BIST start during traffic (release 1.1) | no fail bit | passes at both levels | passes at both levels; at the cluster 21/14/6/3 reads in flight at 0.900 to 1.0 ns | SSP6, PSC3; SSP7, PSC4, GB2 |
+| Memory faults: stuck-at, transition, coupling | exactly that partition's bit | each detected at both levels | each detected at both levels | SSP6, PSC3; SSP7, PSC4 |
+| Die area | 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | 10,779 and 129,193 um2 | SSP6, PSC3; SSP7, PSC4 |
+| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean, no spare in it | clean, no spare in it | SF6 |
+| Coverage, lines and branches | 90% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | SSP6, PSC3; SSP7, PSC4 |
+| Mutants, all and control | 85% and 70% | partition 96.7% and 80%, cluster 90% and 100% | partition 96.7% and 80%, cluster 90% and 100% | SSP6, PSC3; SSP7, PSC4 |
+| Power, typical corner | estimate | partition 31.46 mW, cluster 256.99 mW | partition 34.59 mW, cluster 282.59 mW | SSP6, PSC3; SSP7, PSC4 |
 | Cluster aspect ratio, channels | about 2.5:1, at most 12 um | 2.44:1, 11.66 and 11.88 um | the same layout | layout of c05df42 |
 
 ## Hand-off
 
-`make handoff`, after `make signoff`, collects each level's views of release 1.2 into
-build/handoff_spare12/ftnd_part/ and build/handoff_spare12/ftnd_cluster/, and those of
-release 2.2, the 1.1 GHz grade, into build/handoff_spare22/: the GDS, the final DEF,
+`make handoff`, after `make signoff`, collects each level's views of release 1.3 into
+build/handoff_portfix13/ftnd_part/ and build/handoff_portfix13/ftnd_cluster/, and those of
+release 2.3, the 1.1 GHz grade, into build/handoff_portfix23/: the GDS, the final DEF,
 netlist and SPEF, the LEF abstract (with the monitor keep-out cut out of the cluster's
-obstructions below M8), Liberty views at the slow, typical and fast corners, the SDC of each
-mode (func, shift, capture, mbist) as the timer writes it, the constraint files as written
-in constraints/, which hold the reason of every timing exception, the scan description,
-the IR figures of both modes with the cluster's maps, the integration notes with the
-memory BIST description and the table of spare groups, and the sign-off report that the
-folder is held to. A manifest lists every file with its SHA-256, the release, the commit
-and the sign-off run, and says which files are read for timing and which hold the reasons;
-a grade's manifest also names the grade, its integration conditions and the clocks of each
-written constraint file. The integration notes, section 9, describe the files. `make
-handoff RELEASE=1.1` (or 2.1, or 1.0 into build/handoff/) hands off one release without
-spares. The hand-off takes only a report that says SIGNOFF PASS. `make handoff-fault` (with
-RELEASE=1.2 as its default, or 2.2) feeds it a changed GDS hash, an OPEN verdict, a
-missing report, constraints without grade.sdc, for a grade a clk of 1000 ps, and a cluster
-abstract that obstructs the keep-out, and must see each refused. In run HO5 it handed off
-both levels of releases 1.2 and 2.2 from the build of SF5, and `make handoff-fault` stopped
-on each of its faults, five for release 1.2 and six for release 2.2.
+obstructions below M8), Liberty views at the slow, typical and fast corners (the cluster's
+with the arcs from rst_n to `in_ready` and `out_valid`), the SDC of each mode (func, shift,
+capture, mbist) as the timer writes it, with the release's own constraints read after the
+mode's, the constraint files as written in constraints/, which hold the reason of every
+timing exception, the scan description, the IR figures of both modes with the cluster's
+maps, the integration notes with the memory BIST description, the table of spare groups
+and the spares now used, and the sign-off report that the folder is held to. The partition
+of each release is that of 1.2 or 2.2 and is held to their partition runs. A manifest lists
+every file with its SHA-256, the release, the commit and the sign-off run, and says which
+files are read for timing and which hold the reasons; a grade's manifest also names the
+grade, its integration conditions and the clocks of each written constraint file. The
+integration notes, section 9, describe the files. `make handoff RELEASE=1.2` (or 1.0, 1.1,
+2.1, 2.2) hands off an earlier release. The hand-off takes only a report that says SIGNOFF
+PASS. `make handoff-fault` (with RELEASE=1.3 as its default, or 2.3) feeds it a changed GDS
+hash, an OPEN verdict, a missing report, constraints without grade.sdc, for a grade a clk
+of 1000 ps, and a cluster abstract that obstructs the keep-out, and must see each refused.
+In run HO6 it handed off both levels of release 1.3 from the build of SF6 and SF6b (22
+files for the partition, 25 for the cluster), every manifest line checked with
+sha256sum, and `make handoff-fault RELEASE=1.3` stopped on each of its five faults. Release 2.3 was not handed off, since its cluster has no release sign-off yet.
 
 ## Building
 
 Every result rebuilds from a clean checkout with the installed tools. `make signoff` builds
-and signs off both grades and their spare releases. `make signoff-1000`, the 1.0 GHz grade,
-takes release 1.0's partition and cluster to GDS with their views, applies the ECO of
-release 1.1 (`make eco1`), runs the project's own checks on the 1.1 netlists with each
-check's fault run, and then the whole sign-off of the partition's and the cluster's ECO
-configurations with the release bars. `make signoff-1100`, the 1.1 GHz grade, repairs
-release 1.1's routed databases at the grade's period in build/g1100 (`make grade1100`),
-runs the grade's bench fault runs (`make grade-bench-fault grade-bench-comparator`), the
-cluster's BIST run at five periods (`make grade-bench-periods`), the own checks on the
-grade's netlists and the whole sign-off of signoff/ftnd_part_1100.toml and
-signoff/ftnd_cluster_1100.toml with the release bars. `make signoff-spare` then adds the
-spare groups to the final databases of both grades (`make spare12 spare22`, in build/spare12
-and build/spare22), runs the stage's fault run (`make spare-site-fault`), the spare check
-and every own check with their fault runs on the new netlists of each release
-(`SPARE12_CHECK_SETTINGS`, `SPARE22_CHECK_SETTINGS`), and the whole sign-off of the four
-spare configurations with the release bars. `make signoff` took 275 minutes on this machine
-(run SF5). `make spare-compare` afterwards writes runs/spare/before_after.rst.
-`make signoff-1000` and `make signoff-1100` sign off releases 1.1 and 2.1 on their own, and
-`make signoff-1.0` release 1.0 from its own sources. `make backend-part`, `make backend-top`,
-`make eco1`, `make grade1100` and `make spare12 spare22` stop at the GDS and views.
-The flow repeats exactly: a rebuild from an empty folder gave the same files at every stage
-(run RB1), and SF5 rebuilt the released files of releases 1.1 and 2.1 with the SHA-256 of
-run SF4. The tools that run each step, and their versions, are listed in tools/README.rst.
+every release and signs off the current ones. It builds releases 1.0 to 2.2 to their GDS
+and views without their sign-off runs (`make build-releases`), compares the 105 released
+files of those releases (synthesized netlists, final databases with their DEF, netlist and
+SPEF, GDS and views of both levels) with their SHA-256 of run SF5 in
+runs/release/sf5.sha256 (`make release-compare`), and then runs `make signoff-portfix`:
+the metal-only stage of both grades (`make portfix13 portfix23`, in build/portfix13 and
+build/portfix23) with its fault run, the slack of the port gates (`make portfix-timing`,
+runs/portfix/), the bench patch and its fault runs, the power-up check on the RTL and on
+both final netlists with its fault runs, the view check, the spare check and every own
+check with their fault runs on the new netlists (`PORTFIX13_CHECK_SETTINGS`,
+`PORTFIX23_CHECK_SETTINGS`), and the whole sign-off with the release bars of
+signoff/ftnd_part_spare.toml, ftnd_cluster_portfix.toml, ftnd_part_1100_spare.toml and
+ftnd_cluster_1100_portfix.toml. Run SF6 built releases 1.0 to 2.2 in 14 minutes and reached the cluster sign-off of
+release 1.3 after 2 hours 26 minutes; its sequel SF6b ran the three remaining sign-offs
+(record SF6). `make portfix-compare` afterwards writes
+runs/portfix/before_after.rst.
+
+Each earlier release keeps its own target: `make signoff-1.0` for release 1.0 from its own
+sources, `make signoff-1000` for release 1.1 (the ECO, `make eco1`), `make signoff-1100`
+for release 2.1 (the grade's repair, `make grade1100`) and `make signoff-spare` for
+releases 1.2 and 2.2 (`make spare12 spare22`). `make backend-part`, `make backend-top`,
+`make eco1`, `make grade1100`, `make spare12 spare22` and `make portfix13 portfix23` stop
+at the GDS and views. The flow repeats exactly at the pinned thread counts: a rebuild from
+an empty folder gave the same files at every stage (run RB1), and each clean run since has
+rebuilt the released files of the earlier releases with their SHA-256. The tools that run
+each step, and their versions, are listed in tools/README.rst.
 
 The sign-off command `signoff` is a tool that the project needs. Its configurations are
 signoff/ftnd_part.toml and signoff/ftnd_cluster.toml for release 1.0,
 signoff/ftnd_part_eco1.toml and signoff/ftnd_cluster_eco1.toml for release 1.1,
 signoff/ftnd_part_1100.toml and signoff/ftnd_cluster_1100.toml for release 2.1,
-signoff/ftnd_part_spare.toml and signoff/ftnd_cluster_spare.toml for release 1.2, and
+signoff/ftnd_part_spare.toml and signoff/ftnd_cluster_spare.toml for release 1.2,
 signoff/ftnd_part_1100_spare.toml and signoff/ftnd_cluster_1100_spare.toml for release 2.2,
-all of which include the locked limits of their grade. Only SIGNOFF PASS counts as signed
-off. What is not met would stand in tb/pending with its reason. It holds no row.
+and the partition configurations of 1.2 and 2.2 with signoff/ftnd_cluster_portfix.toml
+and signoff/ftnd_cluster_1100_portfix.toml for releases 1.3 and 2.3, all of which include
+the locked limits of their grade. Only SIGNOFF PASS counts as signed off. What is not met
+would stand in tb/pending with its reason. It holds no row.
 
 ## Testing
 
@@ -335,7 +430,8 @@ floorplan and scan checks, the equivalence proof of the placed partition against
 the early sign-off of both levels, and the benches of releases 1.1 and 2.1 on their
 patched copies (`signoff run --only lock,design,bench` on both ECO and both 1100
 configurations), with the grade's bench on release 1.0's comparator, which must fail
-(`make grade-bench-comparator`).
+(`make grade-bench-comparator`), and the benches of releases 1.3 and 2.3 with the port
+rule (`signoff run --only lock,design,bench` on both portfix configurations).
 
 The project's own checks beside sign-off run on the final netlists with `make checks
 check-targets scan-description` (scan shift through every chain with the staggered phases,
@@ -356,22 +452,40 @@ the spare stage stopping on a listed site that a cell of the grade holds. `make 
 failing on a March one element short, and `make grade-bench-comparator` the traffic
 session failing on release 1.0's comparator.
 
+Releases 1.3 and 2.3 add their own. `make portfix-bench` runs every run of each grade's
+design file with the bench patch, and `make portfix-bench-faults` sees the port rule fail on
+release 1.2's RTL and on the patched RTL with either AND removed. With
+`POWERUP_GATED=1`, as the release's settings give it, `make check-powerup` holds both
+ports low while rst_n is low (the rst_n rule) and no port high on an edge on which the
+distributor, the collector or a partition is in reset (the partition rule), from all 4,416
+power-up starts. `make check-powerup-portfix-faults` runs each rule alone on its bad input:
+the partition rule on release 1.2's RTL, the rst_n rule on the RTL with `in_ready`'s AND
+removed. `make check-powerup-netlist` runs the same check on a final netlist from the four
+codes that gave edge 6, and `make check-powerup-netlist-fault` sees it fail on release
+1.2's netlist. `make check-view-arcs` finds the arcs from rst_n to both ports in the slow
+and fast views within D, and `make check-view-arcs-fault` sees it fail on release 1.2's
+views. The spare check takes the list of used spares (`SPARE_CHECK_USED`), with a fault
+run on a list in the wrong order, and the flat timing judges the new bound, with a fault
+run at a bound of 100 ps. `make portfix-fault` sees the stage stop on a design cell in the
+list.
+
 ## Open items
 
-- The locked cluster bench bounds `in_ready` and `out_valid` low in every reset at edge 5
-  (CORE_RESET_ENTRY). In the first reset after power-up, from the clock generator codes
-  SHIFT, CLOSE, SETTLE and CAPTURE with both ordinary flops of the core reset synchronizer
-  powering up high, the RTL clears the skid buffers on edge 6, one edge later, as one random
-  start state of an earlier routed netlist of the grade showed (records GC1 and PU1). The
-  documents now state edge 6 for those codes, and `make check-powerup` holds the RTL to the
-  bound of each code from 4,416 power-up starts. The bench is locked and still allows edge 5
-  only. Each port falls on the edge on which the distributor or collector behind it enters
-  reset. Where the partitions' reset flops power up low, a partition can enter reset before
-  the distributor, and in 111 of 3,072 starts from SHIFT `in_ready` was still high on an
-  edge after a partition had entered reset (up to edge 6). A beat taken then is lost, as any
-  beat taken before `in_ready` falls. If the partitions count as logic behind the ingress,
-  this is a miss of the rule that no port accepts a transfer while the logic behind it is in
-  reset.
+- No single `make signoff` has yet run from a clean checkout to the end with the current
+  commit: run SF6 stopped at the cluster sign-off of release 1.3, and its sequel SF6b ran
+  the three remaining sign-offs in the same build folder after the fixes to make (record
+  SF6). The stage's fault run came after SF6's commit and ran on the development build
+  (record PF2).
+- Releases 1.3 and 2.3 close the miss of record PU1 only for a chip that meets their two
+  integration conditions (asynchronous clear of the receiving flops by the same rst_n, and
+  rst_n low at least D before the first clk edge at power-up). The ports change at a time
+  set by rst_n alone, so a receiver without that clear can sample them inside its setup and
+  hold window on the 1st or 2nd edge; no bench or netlist simulation has delays to show it
+  (design review, M1). In releases 1.0 to 1.2 and 2.0 to 2.2 the ports still fall on edge 6
+  from four power-up codes, and `in_ready` can be high after a partition has entered reset.
+- The power-up check and the bench run without delays, so the bound D of the assertion
+  path rests on the timing checks alone (the maximum delay in the release's constraints,
+  the flat timing and the view check).
 - The grade's bench places the traffic session's BIST start 1,553 clk cycles after the
   release of the session's core reset, an offset taken from a trace of this RTL's traffic.
   A change of the traffic's timing moves the reads in flight at that start, and the bench's
@@ -411,11 +525,10 @@ session failing on release 1.0's comparator.
   mutant 94 is now caught (record EP1).
 - The cluster's ingress is paced at 720 cycles per round of 16 windows by the partitions'
   sample FIFO drain, which leaves 2.3% over the 2.78 samples per cycle asked for.
-- The spare base is placed for the port fix of the Architecture Plan, section 12.5, but
-  that fix is not made. Its trial (record PP1) timed setup at the slow corner only, with the touched nets
-  estimated from placement, and found the rst_n assertion branch of spare buffers at 577 to
-  639 ps, over one clk period less the output delay by 38.5 to 169.3 ps: the fix needs its
-  own maximum delay of about 650 ps with its reason, or a clear source nearer the ports. In
-  the partition, where free sites are scarce, a group spreads up to 3.6 um and 10 rows. The
-  spare check counts the groups by rst_n apart from those along its paths, so the west path
-  took five groups.
+- In the partition, where free sites are scarce, a spare group spreads up to 3.6 um and 10
+  rows. The spare check counts the groups by rst_n apart from those along its paths, so the
+  west path took five groups. The cluster's port fix used 15 of its 480 spares.
+- The metal-only stage routed 14 held nets again whose M1, V1 or M2 shapes lay over a
+  spare's output pin, because the router found no access to that pin otherwise (record
+  PF1). It reads the routed DEF in a scratch session, since the router does not take a
+  routed database, and writes the final database from the spliced DEF.
