@@ -323,7 +323,7 @@ releases 1.2 and 2.2, or the release that will.
 |       | falls only after edge 2. A partition     |            | with asynchronous clear next to the  | rst_n on the spares; make check-powerup with |
 |       | whose reset stage powers up low under a  |            | port). Spare groups stand by each    | its partition-rule and rst_n-rule fault      |
 |       | running pair clock is in reset from edge |            | port register, by rst_n and along    | runs, on the RTL and on the final netlists   |
-|       | 1 while the gated in_ready is still high |            | both rst_n paths.                    | (run SF6).                                   |
+|       | 1 while the gated in_ready is still high |            | both rst_n paths.                    | (run SF7).                                   |
 |       | on edge 2.                               |            |                                      |                                              |
 +-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
 | SB2   | One list of spare sites was to build     | serious    | The list holds only sites free in    | make spare-site-fault (a site on a hold      |
@@ -333,7 +333,7 @@ releases 1.2 and 2.2, or the release that will.
 |       | release 2.1.                             |            | base.                                |                                              |
 +-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
 | SB3   | A port gate driven by a flop in the      | serious    | No new clk-launched path may reach a | make spare-port-plan, in each grade. At      |
-|       | middle of the spine gives a clk path of  |            | port from afar. The gate's reset is  | sign-off of releases 1.3 and 2.3 (run SF6)   |
+|       | middle of the spine gives a clk path of  |            | port from afar. The gate's reset is  | sign-off of releases 1.3 and 2.3 (run SF7)   |
 |       | about 400 ps to out_valid, against about |            | asynchronous on assertion, or comes  | the port register paths keep 151.8 and 59.8  |
 |       | 378 ps of budget at 0.908 ns, and a      |            | from a flop next to the port.        | ps, and only the port register and rst_n     |
 |       | base-layer fix leaves no swap or resize  |            |                                      | reach each port (make portfix-timing).       |
@@ -342,7 +342,7 @@ releases 1.2 and 2.2, or the release that will.
 | SB4   | The own power-up check requires each     | minor      | The fix's release changes the        | Releases 1.3 and 2.3: the power-up check     |
 |       | code's bound to be reached, so the fix   |            | check's bounds and the documents'    | takes the rst_n rule and the partition rule  |
 |       | fails it in every code unless its bounds |            | bounds together.                     | in place of the per-code bounds, and the     |
-|       | change with it.                          |            |                                      | documents change with it (run SF6).          |
+|       | change with it.                          |            |                                      | documents change with it (run SF7).          |
 +-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
 | SB5   | The group table counted 15 cells as 14,  | minor      | Twelve groups are 20.47 um2 and      | Partition utilization 56.0% with the spares  |
 |       | and the flow excludes the xp cells, so a |            | leave the partition inside the band. | (make check-targets), 55.96% at sign-off.    |

@@ -61,17 +61,15 @@ added back because the timer takes it off, and no hold check. It follows
 `FTND_CLK_PERIOD`. The path runs through no register, so the crossings list gains no entry.
 
 The table compares each cluster with its start. The figures of releases 1.3 and 2.3 are
-from run SF6, one `make signoff` on a clean checkout of commit 1bb3fc4, and its sequel
-SF6b in the same build folder (record SF6), and those of releases 1.2 and 2.2 from run
-SF5. SF6 stopped at the cluster sign-off of release 1.3, because `make signoff` did not
-yet synthesize the patched cluster. After two fixes to make (commits 65a7201 to 0e67654)
-SF6b synthesized it, equal to the development build's netlist, and ran the remaining
-sign-offs in order: PSC3 (1.3), SSP7 and PSC4 (2.3).
+from run SF7, one `make signoff` on a clean checkout of commit 8c12e06 with an empty build
+folder, which ran to the end with the sign-offs SSP8 and PSC5 (release 1.3) and SSP9 and
+PSC6 (release 2.3) (record SF7). Those of releases 1.2 and 2.2 are from run SF5. SF7 gave
+every figure of the earlier runs SF6 and SF6b again (record SF7).
 runs/portfix/before_after.rst, written by `make portfix-compare`, gives the full tables.
 
 | Figure | Release 1.2 | Release 1.3 | Release 2.2 | Release 2.3 |
 |---|---|---|---|---|
-| Cluster sign-off with release bars | PASS, 32 checks | PASS, 32 checks (PSC3) | PASS, 32 checks | PASS, 32 checks (PSC4) |
+| Cluster sign-off with release bars | PASS, 32 checks | PASS, 32 checks (PSC5) | PASS, 32 checks | PASS, 32 checks (PSC6) |
 | Frozen against the start: added, removed, resized, moved | 480, 0, 0, 0 (against 1.1) | 0, 0, 0, 0 | 480, 0, 0, 0 (against 2.1) | 0, 0, 0, 0 |
 | Nets rerouted | 79 | 45 | 79 | 45 |
 | Masks changed | base and metal layers (spares added) | M1 to M7, V1 to V6 | base and metal layers (spares added) | M1 to M7, V1 to V6 |
@@ -96,9 +94,9 @@ release 2.2 (+15.2 and +15.7 ps), and a metal-only release cannot resize its cel
 
 ![Routed cluster of release 2.3 with its rerouted nets and used spares marked](runs/ftnd_cluster_1100_portfix_layout.png)
 
-The stage's fault run (`make portfix-fault`) was added after SF6's commit and was run on
-the development build, where the stage stopped on the design cell rebuffer1871 in the list
-(record PF2).
+The stage's fault run (`make portfix-fault`) is part of `make signoff`. In run SF7 the
+stage stopped on the design cell rebuffer1871 put in the list, and wrote no DEF (records
+PF2 and SF7).
 
 ## Releases 1.2 and 2.2
 
@@ -305,53 +303,53 @@ They are the die-area goals of sign-off. The layout as built is 130.46 x 82.62 u
 
 The table gives each target of the requirements, of the ECO, of the speed grade, of the
 spare base and of the port fix against the measured result of each grade's current
-release, release 1.3 at 1.0 GHz and release 2.3 at 1.1 GHz. Every figure is from run SF6,
-one `make signoff` on a clean checkout of commit 1bb3fc4, and its sequel SF6b (record SF6),
-with the sign-off runs SSP6 and PSC3 (release 1.3) and SSP7 and PSC4 (release 2.3) and the
-own checks on the new netlists, unless a row names another run. The partition of each release is that of 1.2
+release, release 1.3 at 1.0 GHz and release 2.3 at 1.1 GHz. Every figure is from run SF7,
+one `make signoff` on a clean checkout of commit 8c12e06 (record SF7), with the sign-off
+runs SSP8 and PSC5 (release 1.3) and SSP9 and PSC6 (release 2.3) and the own checks on the
+new netlists, unless a row names another run. The partition of each release is that of 1.2
 or 2.2. A limit given for one grade only is marked so; the grade's clocks and IR shares
 come from its own locked limits.
 
 | Target | Limit | 1.0 GHz grade, release 1.3 | 1.1 GHz grade, release 2.3 | Runs |
 |---|---|---|---|---|
-| Whole sign-off with release bars, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SSP6; SSP7 |
-| Whole sign-off with release bars, cluster | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | PSC3; PSC4 |
-| Earlier releases unchanged | released files as signed off | releases 1.0, 1.1, 1.2: the 105 files of 1.0 to 2.2 have the SHA-256 of run SF5 | releases 2.1, 2.2: the same | SF6, `make release-compare`; SF5 |
-| clk period in func, capture and mbist | 1.0 ns; 0.908 ns | 1.0 ns | 0.908 ns (axi_clk 1.816 ns; in shift clk 1.0 ns, axi_clk 2.0 ns) | SSP6, PSC3; SSP7, PSC4 |
-| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.4 ps | partition +26.1 ps, cluster +14.4 ps | SSP6, PSC3; SSP7, PSC4 |
-| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | partition +14.5 ps, cluster +14.3 ps | SSP6, PSC3; SSP7, PSC4 |
-| Flat setup and hold, both netlists, every mode | met | +34.2 ps (func, SS), +14.9 ps (FF) | +15.0 ps (func, SS), +15.1 ps (FF) | SF6, `make flat-timing` |
-| Ports in reset: rst_n to `in_ready` and `out_valid`, pin to pin | within D, 1.0 ns; 0.908 ns | slack +461.1 and +530.9 ps (SS), +733.9 and +766.4 ps (FF) | slack +358.0 and +438.9 ps (SS), +634.9 and +674.5 ps (FF) | SF6, `make portfix-timing`, flat timing; PSC3; PSC4 |
-| Port register paths through the gates | grade's aim of 20 ps setup, 15 ps hold | +151.8 ps setup (SS), +100.9 ps hold (FF) | +59.8 ps setup (SS), +100.9 ps hold (FF) | SF6, `make portfix-timing` |
-| rst_n arcs in the cluster's slow and fast views | present, within D | both ports, at most 810.9 ps (slow) | both ports, at most 822.5 ps (slow) | SF6, `make check-view-arcs` |
-| Metal-only fix against release 1.2 or 2.2 | no cell added, removed, moved or resized; base layers and V7 to M9 held | 0, 0, 0, 0; 45 nets rerouted; M1 to M7 and V1 to V6 changed | the same | PSC3; PSC4 |
-| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps, worst shift phase 25.5 ps | clk 30.2 ps, worst shift phase 25.5 ps | SF6, `make flat-skew` |
-| Static IR drop, sign-off share | partition 0.3% (0.33% for 1.1 GHz), cluster 2.1% (2.07%) | partition 0.284%, cluster 1.772% | partition 0.311%, cluster 1.948% | SSP6, PSC3; SSP7, PSC4 |
-| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.075% (func, VSS) | 1.184% (func, VSS) | SF6, `make ir-sum` |
-| SLVT share | at most 25% (10% planned for the grade) | 0% | partition 1.1% (283 cells), top level 0.1% (13), cluster 1.0% | SF6, `make check-targets` |
-| Hold buffers | under 10% of cell area | partition 3.45%, top level 6.55%, cluster 3.70% | partition 3.47%, top level 6.62%, cluster 3.73% | SF6 |
-| Partition utilization, spares counted | 53 +- 3% | 56.0% (55.96% at sign-off) | 56.0% (55.97% at sign-off) | SF6; SSP6, SSP7 |
-| Spare groups | partition 12 on a 4 by 3 grid (at least 8), cluster 32 by the ports, rst_n and its paths | 12 and 32 groups, 180 and 480 cells, 20.47 and 54.59 um2; 15 of the cluster's used by the port fix | the same sites and cells | SF6, `make check-spares` with the used list |
+| Whole sign-off with release bars, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SSP8; SSP9 |
+| Whole sign-off with release bars, cluster | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | PSC5; PSC6 |
+| Earlier releases unchanged | released files as signed off | releases 1.0, 1.1, 1.2: the 105 files of 1.0 to 2.2 have the SHA-256 of run SF5 | releases 2.1, 2.2: the same | SF7, `make release-compare`; SF5 |
+| clk period in func, capture and mbist | 1.0 ns; 0.908 ns | 1.0 ns | 0.908 ns (axi_clk 1.816 ns; in shift clk 1.0 ns, axi_clk 2.0 ns) | SSP8, PSC5; SSP9, PSC6 |
+| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.4 ps | partition +26.1 ps, cluster +14.4 ps | SSP8, PSC5; SSP9, PSC6 |
+| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | partition +14.5 ps, cluster +14.3 ps | SSP8, PSC5; SSP9, PSC6 |
+| Flat setup and hold, both netlists, every mode | met | +34.2 ps (func, SS), +14.9 ps (FF) | +15.0 ps (func, SS), +15.1 ps (FF) | SF7, `make flat-timing` |
+| Ports in reset: rst_n to `in_ready` and `out_valid`, pin to pin | within D, 1.0 ns; 0.908 ns | slack +461.1 and +530.9 ps (SS), +733.9 and +766.4 ps (FF) | slack +358.0 and +438.9 ps (SS), +634.9 and +674.5 ps (FF) | SF7, `make portfix-timing`, flat timing; PSC5; PSC6 |
+| Port register paths through the gates | grade's aim of 20 ps setup, 15 ps hold | +151.8 ps setup (SS), +100.9 ps hold (FF) | +59.8 ps setup (SS), +100.9 ps hold (FF) | SF7, `make portfix-timing` |
+| rst_n arcs in the cluster's slow and fast views | present, within D | both ports, at most 817.8 ps (slow), 400.2 ps (fast) | both ports, at most 829.5 ps (slow), 407.0 ps (fast) | SF7, `make check-view-arcs` |
+| Metal-only fix against release 1.2 or 2.2 | no cell added, removed, moved or resized; base layers and V7 to M9 held | 0, 0, 0, 0; 45 nets rerouted; M1 to M7 and V1 to V6 changed | the same | PSC5; PSC6 |
+| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps, worst shift phase 25.5 ps | clk 30.2 ps, worst shift phase 25.5 ps | SF7, `make flat-skew` |
+| Static IR drop, sign-off share | partition 0.3% (0.33% for 1.1 GHz), cluster 2.1% (2.07%) | partition 0.284%, cluster 1.772% | partition 0.311%, cluster 1.948% | SSP8, PSC5; SSP9, PSC6 |
+| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.075% (func, VSS) | 1.184% (func, VSS) | SF7, `make ir-sum` |
+| SLVT share | at most 25% (10% planned for the grade) | 0% | partition 1.1% (283 cells), top level 0.1% (13), cluster 1.0% | SF7, `make check-targets` |
+| Hold buffers | under 10% of cell area | partition 3.45%, top level 6.55%, cluster 3.70% | partition 3.47%, top level 6.62%, cluster 3.73% | SF7 |
+| Partition utilization, spares counted | 53 +- 3% | 56.0% (55.96% at sign-off) | 56.0% (55.97% at sign-off) | SF7; SSP8, SSP9 |
+| Spare groups | partition 12 on a 4 by 3 grid (at least 8), cluster 32 by the ports, rst_n and its paths | 12 and 32 groups, 180 and 480 cells, 20.47 and 54.59 um2; 15 of the cluster's used by the port fix | the same sites and cells | SF7, `make check-spares` with the used list |
 | Spare base against its start | only spares added, no cell moved | 180 and 480 added, 0 removed, 0 moved, 37 and 79 nets rerouted (release 1.2) | the same (release 2.2) | SSP4, SSC3; SSP5, SSC4 in SF5 |
-| Spare check seen failing | each bad input fails | spare input on a design net, group missing, used spares out of order | the same | SF6, `make check-spares-faults` |
+| Spare check seen failing | each bad input fails | spare input on a design net, group missing, used spares out of order | the same | SF7, `make check-spares-faults` |
 | New synthesis for the grade | only if it fits the outline | n/a | not taken: +53.0 um2 of cells before layout against 24.8 um2 left | GT1, `make grade-synth-trial` |
 | Outline, pins, macros, placement | those of release 1.1 | those of release 1.1 | abstract equal to 1.1's but for the SLVT implant obstruction; no cell moved | frozen check; `make grade-part-views` |
-| BIST run length | 2,566 at the partition; 2,670 / 2,941 polled at the cluster | 2,566 and 2,670 | 2,566 and 2,941 (goals met) | SSP6, PSC3; SSP7, PSC4 |
-| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 | 3,205 | SF6, `make check-mbist` |
-| Partition throughput | at most 736 cycles per 256 symbols | 664 | 664 | SSP6; SSP7 |
-| Cluster throughput | at least 2.78 samples per cycle | 2.844 | 2.844 per cycle, 3.13 GS/s at 1.101 GHz | PSC3; PSC4 |
-| Scan chains | at most 700 flops, within 10% | 678 to 682 | 678 to 682, the chains of release 1.1 | SF6 |
-| Scan shift through every chain, staggered phases | passes | 70 chains, 13 handovers | 70 chains, 13 handovers | SF6 |
-| Four-state after reset | no unknown control output | passes, three release orders | passes, three release orders | SF6 |
-| Ports in the first reset after power-up | no transfer once the logic behind the port is in reset | both ports low from the step after rst_n falls and on every edge after a unit's entry, 4,416 starts (RTL) and 3,648 from the four codes of PU1 (final netlist); the partition rule fails on release 1.2's RTL in 215 starts, the rst_n rule without `in_ready`'s AND in 3,862 | the same on the grade's netlist, at 0.908 ns | SF6, `make check-powerup check-powerup-netlist` and their fault runs |
+| BIST run length | 2,566 at the partition; 2,670 / 2,941 polled at the cluster | 2,566 and 2,670 | 2,566 and 2,941 (goals met) | SSP8, PSC5; SSP9, PSC6 |
+| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 | 3,205 | SF7, `make check-mbist` |
+| Partition throughput | at most 736 cycles per 256 symbols | 664 | 664 | SSP8; SSP9 |
+| Cluster throughput | at least 2.78 samples per cycle | 2.844 | 2.844 per cycle, 3.13 GS/s at 1.101 GHz | PSC5; PSC6 |
+| Scan chains | at most 700 flops, within 10% | 678 to 682 | 678 to 682, the chains of release 1.1 | SF7 |
+| Scan shift through every chain, staggered phases | passes | 70 chains, 13 handovers | 70 chains, 13 handovers | SF7 |
+| Four-state after reset | no unknown control output | passes, three release orders | passes, three release orders | SF7 |
+| Ports in the first reset after power-up | no transfer once the logic behind the port is in reset | both ports low from the step after rst_n falls and on every edge after a unit's entry, 4,416 starts (RTL) and 3,648 from the four codes of PU1 (final netlist); the partition rule fails on release 1.2's RTL in 215 starts, the rst_n rule without `in_ready`'s AND in 3,862 | the same on the grade's netlist, at 0.908 ns | SF7, `make check-powerup check-powerup-netlist` and their fault runs |
 | ECO size, partition (release 1.1) | at most 250 added, 180 removed, none moved | 228 added, 174 removed | n/a | SP7 |
-| BIST start during traffic (release 1.1) | no fail bit | passes at both levels | passes at both levels; at the cluster 21/14/6/3 reads in flight at 0.900 to 1.0 ns | SSP6, PSC3; SSP7, PSC4, GB2 |
-| Memory faults: stuck-at, transition, coupling | exactly that partition's bit | each detected at both levels | each detected at both levels | SSP6, PSC3; SSP7, PSC4 |
-| Die area | 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | 10,779 and 129,193 um2 | SSP6, PSC3; SSP7, PSC4 |
-| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean, no spare in it | clean, no spare in it | SF6 |
-| Coverage, lines and branches | 90% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | SSP6, PSC3; SSP7, PSC4 |
-| Mutants, all and control | 85% and 70% | partition 96.7% and 80%, cluster 90% and 100% | partition 96.7% and 80%, cluster 90% and 100% | SSP6, PSC3; SSP7, PSC4 |
-| Power, typical corner | estimate | partition 31.46 mW, cluster 256.99 mW | partition 34.59 mW, cluster 282.59 mW | SSP6, PSC3; SSP7, PSC4 |
+| BIST start during traffic (release 1.1) | no fail bit | passes at both levels | passes at both levels; at the cluster 21/14/6/3 reads in flight at 0.900 to 1.0 ns | SSP8, PSC5; SSP9, PSC6, GB2 |
+| Memory faults: stuck-at, transition, coupling | exactly that partition's bit | each detected at both levels | each detected at both levels | SSP8, PSC5; SSP9, PSC6 |
+| Die area | 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | 10,779 and 129,193 um2 | SSP8, PSC5; SSP9, PSC6 |
+| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean, no spare in it | clean, no spare in it | SF7 |
+| Coverage, lines and branches | 90% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | SSP8, PSC5; SSP9, PSC6 |
+| Mutants, all and control | 85% and 70% | partition 96.7% and 80%, cluster 90% and 100% | partition 96.7% and 80%, cluster 90% and 100% | SSP8, PSC5; SSP9, PSC6 |
+| Power, typical corner | estimate | partition 31.46 mW, cluster 256.99 mW | partition 34.59 mW, cluster 282.59 mW | SSP8, PSC5; SSP9, PSC6 |
 | Cluster aspect ratio, channels | about 2.5:1, at most 12 um | 2.44:1, 11.66 and 11.88 um | the same layout | layout of c05df42 |
 
 ## Hand-off
@@ -376,9 +374,10 @@ integration notes, section 9, describe the files. `make handoff RELEASE=1.2` (or
 PASS. `make handoff-fault` (with RELEASE=1.3 as its default, or 2.3) feeds it a changed GDS
 hash, an OPEN verdict, a missing report, constraints without grade.sdc, for a grade a clk
 of 1000 ps, and a cluster abstract that obstructs the keep-out, and must see each refused.
-In run HO6 it handed off both levels of release 1.3 from the build of SF6 and SF6b (22
-files for the partition, 25 for the cluster), every manifest line checked with
-sha256sum, and `make handoff-fault RELEASE=1.3` stopped on each of its five faults.
+In run HO7 `make handoff` handed off both levels of releases 1.3 and 2.3 from the build of
+SF7 (22 files for the partition, 25 for the cluster, in each release), every manifest line
+checked with sha256sum; `make handoff-fault RELEASE=1.3` stopped on each of its five
+faults and `make handoff-fault RELEASE=2.3` on each of its six.
 
 ## Building
 
@@ -395,10 +394,11 @@ both final netlists with its fault runs, the view check, the spare check and eve
 check with their fault runs on the new netlists (`PORTFIX13_CHECK_SETTINGS`,
 `PORTFIX23_CHECK_SETTINGS`), and the whole sign-off with the release bars of
 signoff/ftnd_part_spare.toml, ftnd_cluster_portfix.toml, ftnd_part_1100_spare.toml and
-ftnd_cluster_1100_portfix.toml. Run SF6 built releases 1.0 to 2.2 in 14 minutes and reached the cluster sign-off of
-release 1.3 after 2 hours 26 minutes; its sequel SF6b ran the three remaining sign-offs
-(record SF6). `make portfix-compare` afterwards writes
-runs/portfix/before_after.rst.
+ftnd_cluster_1100_portfix.toml. In run SF7 it ran from a clean checkout of 8c12e06 to the
+end in 2 hours 36 minutes, with a peak of 13.2 GB of memory (record SF7). `make
+portfix-compare` afterwards writes runs/portfix/before_after.rst, given the reports and
+check files of releases 1.2 and 2.2 (`PORTFIX12_*` and `PORTFIX22_*`), which `make
+signoff` does not sign off again.
 
 Each earlier release keeps its own target: `make signoff-1.0` for release 1.0 from its own
 sources, `make signoff-1000` for release 1.1 (the ECO, `make eco1`), `make signoff-1100`
@@ -471,11 +471,6 @@ list.
 
 ## Open items
 
-- No single `make signoff` has yet run from a clean checkout to the end with the current
-  commit: run SF6 stopped at the cluster sign-off of release 1.3, and its sequel SF6b ran
-  the three remaining sign-offs in the same build folder after the fixes to make (record
-  SF6). The stage's fault run came after SF6's commit and ran on the development build
-  (record PF2).
 - Releases 1.3 and 2.3 close the miss of record PU1 only for a chip that meets their two
   integration conditions (asynchronous clear of the receiving flops by the same rst_n, and
   rst_n low at least D before the first clk edge at power-up). The ports change at a time
