@@ -60,11 +60,12 @@ a maximum delay of D from rst_n to each port, pin to pin, with the port's output
 added back because the timer takes it off, and no hold check. It follows
 `FTND_CLK_PERIOD`. The path runs through no register, so the crossings list gains no entry.
 
-The table compares each cluster with its start. The figures of releases 1.3 and 2.3 are
-from run SF7, one `make signoff` on a clean checkout of commit 8c12e06 with an empty build
-folder, which ran to the end with the sign-offs SSP8 and PSC5 (release 1.3) and SSP9 and
-PSC6 (release 2.3) (record SF7). Those of releases 1.2 and 2.2 are from run SF5. SF7 gave
-every figure of the earlier runs SF6 and SF6b again (record SF7).
+Releases 1.3 and 2.3 are built from commit 8c12e06. The table compares each cluster with
+its start. The figures of releases 1.3 and 2.3 are from run SF7, one `make signoff` on a
+clean checkout of that commit with an empty build folder, which ran to the end with the
+sign-offs SSP8 and PSC5 (release 1.3) and SSP9 and PSC6 (release 2.3). Those of releases
+1.2 and 2.2 are from run SF5. SF7 gave every figure of the earlier runs SF6 and SF6b
+again (record SF7).
 runs/portfix/before_after.rst, written by `make portfix-compare`, gives the full tables.
 
 | Figure | Release 1.2 | Release 1.3 | Release 2.2 | Release 2.3 |
