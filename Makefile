@@ -403,7 +403,8 @@ include checks/flat.mk
 FUNCTION_CPUS    ?= 0-6
 FUNCTION_PIN     := taskset -c $(FUNCTION_CPUS)
 
-.PHONY: ci-function ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade ci-bench-portfix
+.PHONY: ci-function ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade ci-bench-portfix \
+        ci-bench-bistfix
 
 ci-model:
 	python3 -m unittest discover -s model
@@ -440,7 +441,17 @@ ci-bench-portfix: ci-bench-grade portfix-source
 	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster_1100_portfix.toml \
 	  --only lock,design,bench --out build/ci/ftnd_cluster_1100_portfix
 
-ci-function: ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade ci-bench-portfix
+# Releases 1.4 and 2.4: the cluster's benches with the sweep of rst_n across
+# the status capture, on their own copies, and the sweep on the TAP of
+# releases 1.3 and 2.3, which must fail
+ci-bench-bistfix: ci-bench-portfix bistfix-source
+	$(MAKE) bistfix-bench-fault
+	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster_bistfix.toml \
+	  --only lock,design,bench --out build/ci/ftnd_cluster_bistfix
+	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster_1100_bistfix.toml \
+	  --only lock,design,bench --out build/ci/ftnd_cluster_1100_bistfix
+
+ci-function: ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade ci-bench-portfix ci-bench-bistfix
 include flow/top_backend.mk
 
 # ============================================================================
@@ -450,12 +461,13 @@ include flow/top_backend.mk
 # ============================================================================
 # make signoff builds every release from the sources, compares the released
 # files of releases 1.0 to 2.2 with their SHA-256 of run SF5, and signs off
-# the current releases, 1.3 (1.0 GHz) and 2.3 (1.1 GHz): the metal-only
-# stage on the final clusters of 1.2 and 2.2, the project's own checks with
-# their fault runs on the new netlists, and the whole sign-off, with
-# --release, of the partitions of 1.2 and 2.2 and of both new clusters. Each
-# earlier release keeps its own target (signoff-1.0, signoff-1000,
-# signoff-1100, signoff-spare). Each step is a make of its own, so that the
+# the current releases, 1.4 (1.0 GHz) and 2.4 (1.1 GHz): the TAP's new
+# registers and capture cones copied into the final clusters of 1.3 and 2.3,
+# the project's own checks with their fault runs on the new netlists, and
+# the whole sign-off, with --release, of the partitions of 1.2 and 2.2 and
+# of both new clusters. Each earlier release keeps its own target
+# (signoff-1.0, signoff-1000, signoff-1100, signoff-spare, signoff-portfix).
+# Each step is a make of its own, so that the
 # cluster finds the partition's routed LEF, which no rule names, and the
 # checks find the stages that the layout has written. Only one sign-off may
 # run on the machine at a time. The targets are phony because the folder
@@ -464,12 +476,14 @@ include flow/top_backend.mk
 # runs then; each keeps its own thread count.
 SIGNOFF_FLAT_CPUS ?= 0-14
 
-.PHONY: signoff signoff-1000 signoff-1100 signoff-1.0 signoff-spare signoff-portfix build-releases
+.PHONY: signoff signoff-1000 signoff-1100 signoff-1.0 signoff-spare signoff-portfix signoff-bistfix \
+        build-releases
 
 signoff:
 	$(MAKE) build-releases
 	$(MAKE) release-compare
-	$(MAKE) signoff-portfix
+	$(MAKE) portfix-source portfix-synth portfix13 portfix23
+	$(MAKE) signoff-bistfix
 
 # Releases 1.0 to 2.2 built, without their sign-off runs
 build-releases:
@@ -496,6 +510,24 @@ signoff-portfix:
 	signoff run signoff/ftnd_part_1100_spare.toml --release --out build/signoff/ftnd_part_1100_spare
 	$(top_backend_pin) signoff run signoff/ftnd_cluster_1100_portfix.toml --release \
 	  --out build/signoff/ftnd_cluster_1100_portfix
+
+# Releases 1.4 and 2.4
+signoff-bistfix:
+	$(MAKE) bistfix-source bistfix-synth bistfix14 bistfix24 bistfix-pictures
+	$(MAKE) bistfix-bench bistfix-bench-fault
+	$(MAKE) -j3 check-powerup-netlist-fault powerup-netlist14 powerup-netlist24
+	$(MAKE) check-view-arcs-bistfix check-view-arcs-fault
+	$(MAKE) check-spares check-spares-faults $(BISTFIX14_CHECK_SETTINGS)
+	$(MAKE) checks check-faults check-targets scan-description $(BISTFIX14_CHECK_SETTINGS)
+	$(MAKE) -j4 flat-timing flat-skew ir-sum flat-faults FLAT_CPUS=$(SIGNOFF_FLAT_CPUS) $(BISTFIX14_CHECK_SETTINGS)
+	$(MAKE) check-spares check-spares-faults $(BISTFIX24_CHECK_SETTINGS)
+	$(MAKE) checks check-faults check-targets scan-description $(BISTFIX24_CHECK_SETTINGS)
+	$(MAKE) -j4 flat-timing flat-skew ir-sum flat-faults FLAT_CPUS=$(SIGNOFF_FLAT_CPUS) $(BISTFIX24_CHECK_SETTINGS)
+	signoff run signoff/ftnd_part_spare.toml --release --out build/signoff/ftnd_part_spare
+	$(top_backend_pin) signoff run signoff/ftnd_cluster_bistfix.toml --release --out build/signoff/ftnd_cluster_bistfix
+	signoff run signoff/ftnd_part_1100_spare.toml --release --out build/signoff/ftnd_part_1100_spare
+	$(top_backend_pin) signoff run signoff/ftnd_cluster_1100_bistfix.toml --release \
+	  --out build/signoff/ftnd_cluster_1100_bistfix
 
 # The power-up check on each final netlist, beside its fault run. The
 # databases are built by then, and are taken as they are, so that the
@@ -559,3 +591,5 @@ include checks/spare_check.mk
 include flow/spare_plan.mk
 include flow/portfix.mk
 include checks/portfix_check.mk
+include flow/bistfix.mk
+include checks/bistfix_check.mk

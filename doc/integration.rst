@@ -264,7 +264,7 @@ Step  Action                                                     tck cycles
 3     Data scan of 1 bit, tap_tdi 1. The BIST starts on the      6
       last rising edge, which leaves Update-DR.
 4     Instruction scan of MBIST_STATUS, tap_tdi 1, 0, 0, 1.      10
-5     Wait in Run-Test/Idle with tap_tms at 0 (section 5.5).     120
+5     Wait in Run-Test/Idle with tap_tms at 0 (section 5.5).     122
 6     Data scan of 10 bits. tap_tdo gives done, fail and         15
       fail_part of partitions 0 to 7, in this order.
 7     Instruction scan of MBIST_CTRL, tap_tdi 0, 0, 0, 1.        10
@@ -331,16 +331,16 @@ the partitions                                  sequencer, two spine stages)
 partitions
 ``mbist_done`` of the partitions to the         3 clk cycles (column register, spine,
 sequencer                                       sequencer)
-done of the sequencer to done in MBIST_STATUS   2 or 3 rising tck edges (done synchronizer),
-                                                then the next Capture-DR
+done of the sequencer to done in MBIST_STATUS   4 or 5 rising tck edges (done synchronizer
+                                                and two registers), then the next Capture-DR
 ==============================================  ==============================================
 
 Allowing one more cycle of each clock for a synchronizer that resolves late, a Capture-DR
-of MBIST_STATUS reads done = 1 when it comes at least 2,575 clk cycles and 4 tck cycles
+of MBIST_STATUS reads done = 1 when it comes at least 2,575 clk cycles and 6 tck cycles
 after the Update-DR of MBIST_CTRL. With clk at 1.0 GHz and tck at 50 MHz this is
-2,575 + 4 x 20 = 2,655 ns, or 133 tck cycles after rounding up. In steps 4 to 6 the
-Capture-DR comes on the 10 + 120 + 3 = 133rd rising edge after Update-DR, which sets the
-120 cycles of step 5. A slower tck needs no more cycles.
+2,575 + 6 x 20 = 2,695 ns, or 135 tck cycles after rounding up. In steps 4 to 6 the
+Capture-DR comes on the 10 + 122 + 3 = 135th rising edge after Update-DR, which sets the
+122 cycles of step 5. A slower tck needs no more cycles.
 
 The time of the sequence at 50 MHz tck is derived below.
 
@@ -348,14 +348,15 @@ The time of the sequence at 50 MHz tck is derived below.
 Steps                    tck cycles  Time
 =======================  ==========  =======
 1 to 3, to the command   22          0.44 us
-4 to 6, to the result    145         2.90 us
-1 to 6                   167         3.34 us
+4 to 6, to the result    147         2.94 us
+1 to 6                   169         3.38 us
 7 and 8, stop            16          0.32 us
 =======================  ==========  =======
 
-From the command to the status read the sequence takes 145 tck cycles, or 2,900 clk
-cycles, against the limit of 50,000 clk cycles. The delays, the sequence and its length are
-the same in releases 1.0 and 1.1.
+From the command to the status read the sequence takes 147 tck cycles, or 2,940 clk
+cycles, against the limit of 50,000 clk cycles. Releases 1.0 to 1.3 and 2.0 to 2.3 show
+done two tck edges sooner, after 2 or 3 rising edges, and step 5 of 120 cycles serves
+them.
 
 The BIST check (``make check-mbist`` at commit f25a4b5) simulates the final netlists of both
 levels of release 1.0, from the layout of commit 3f01209, with tck at 50 MHz. After step 4
@@ -364,13 +365,13 @@ Update-DR edge of MBIST_CTRL to the end of the data scan that read done, with fa
 fail_part at 0 and every word of all 48 macros written and read. The 2,910 cycles are
 10 + 9 x 15 = 145 tck cycles, step 4 and nine data scans, plus the half cycle up to the
 falling edge at which the check ends the scan. The first eight scans read done = 0, and the
-ninth captured done on the 133rd rising edge after Update-DR, as derived above.
+ninth captured done on the 133rd rising edge after Update-DR.
 
 In the 1.1 GHz grade the delays in clk cycles are the same, and 2,575 clk cycles take
 2,338 ns at 0.908 ns. A Capture-DR of MBIST_STATUS then reads done = 1 when it comes at
-least 2,338 + 4 x 20 = 2,418 ns, or 121 tck cycles, after the Update-DR of MBIST_CTRL. The
-Capture-DR of step 6 comes on the 133rd rising edge, so the sequence stays as it is in tck
-cycles, and its 145 tck cycles from the command to the status read are about 3,194 clk
+least 2,338 + 6 x 20 = 2,458 ns, or 123 tck cycles, after the Update-DR of MBIST_CTRL. The
+Capture-DR of step 6 comes on the 135th rising edge, so the sequence stays as it is in tck
+cycles, and its 147 tck cycles from the command to the status read are about 3,238 clk
 cycles. The cluster testbench polls MBIST_STATUS with data scans back to back. It counts
 the clk cycles from the Update-DR of MBIST_CTRL to the Capture-DR that first shows done,
 which are 2,670 at 1.0 ns and 2,941 at 0.908 ns (figure ``mbist_cycles``, Detector Cluster
@@ -485,9 +486,11 @@ applied in the steps below.
 3. Shift. Hold scan_en at 1 for 4L + 16 clk cycles to give every shift clock exactly L
    pulses, so that scan_en falls in the clk cycle after the L-th pulse of shift_clk0. The
    block ends a load only after a whole round of the ring, up to shift_clk3, so any time
-   from 4L + 13 to 4L + 16 cycles gives the same L pulses on all four clocks. The longest
-   chain has 682 flops, so a full load takes 682 pulses and 2,744 clk cycles of scan_en
-   high. The previous pattern's response leaves the scan outputs during the same pulses.
+   from 4L + 13 to 4L + 16 cycles gives the same L pulses on all four clocks. L is at least
+   1, because scan_en high for 13 to 16 cycles still gives one pulse on every shift clock
+   and moves the capture pulses. The longest chain has 682 flops, so a full load takes 682
+   pulses and 2,744 clk cycles of scan_en high. The previous pattern's response leaves the
+   scan outputs during the same pulses.
 4. Capture. Lower scan_en. After the last shift_clk3 pulse the gates stay closed for 16
    clk cycles. Every partition and the top level then get two clk pulses, 1 ns apart, on
    the 17th and 18th clk edges after that pulse (launch and capture). The AXI domain gets
@@ -496,9 +499,11 @@ applied in the steps below.
    until scan_en rises again. The second capture pulse comes 21 to 24 clk edges after the
    fall of scan_en, depending on where the ring stood, so scan_en must stay low for at
    least 24 clk cycles. The simulation held it low for 60.
-5. End. After the unload of the last pattern, lower scan_en and then test_mode, at least
-   24 clk cycles later. clk reaches the partitions again from the 4th clk edge after
-   test_mode fell.
+5. End. After the unload of the last pattern, lower scan_en. At least 24 clk cycles later,
+   assert rst_n and axi_rst_n. Lower test_mode once both have been low for their minimum
+   lengths (Detector Cluster Interface, section 7), and then release them. Function after
+   scan is defined only after this reset, because scan leaves every chained flop undefined,
+   among them the distributor's credit counters and the partitions' FIFO pointers.
 
 The netlist simulation applied 13 loads, whose falls of scan_en met each of the four ring
 positions, and measured the figures below. The RTL run, whose first load has 65 pulses,

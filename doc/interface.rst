@@ -124,7 +124,8 @@ has been sent after rst_n (STATUS bit ``core_ready``). Beats taken after rst_n f
 before ``in_ready`` falls are lost with the stream that rst_n ends. ``in_ready`` also falls
 when a memory BIST run starts and stays low until the next rst_n, also after MBIST_CTRL
 has been cleared, because the run leaves the partitions' state invalid. The source may
-hold ``in_valid`` low for any number of cycles.
+hold ``in_valid`` low for any number of cycles, and ``in_valid`` may fall before its beat
+has been taken.
 
 3.2 Egress
 ----------
@@ -290,12 +291,13 @@ All 12 address bits are decoded. An address with bits 1:0 not zero, and the offs
 and 0x0C0 (m = 0), are other addresses.
 
 The slave accepts AW and W together. ``s_axi_awready`` and ``s_axi_wready`` are high
-together for one cycle, one cycle after both valids were seen with no write response
-pending, and ``s_axi_bvalid`` follows one cycle after the handshake. ``s_axi_arready`` is
-high for one cycle, one cycle after ``s_axi_arvalid`` was seen with no read response
-pending, and ``s_axi_rvalid`` follows one cycle after the handshake. The slave holds one
-write and one read at a time. ``s_axi_awprot``, ``s_axi_arprot``, ``s_axi_wdata`` bits 31
-to 8 (bits 31 to 1 for COMMIT) and ``s_axi_wstrb`` bits 3 to 1 are not used.
+together for one cycle, one cycle after an edge that sees both valids high while
+``s_axi_bvalid`` is low, and ``s_axi_bvalid`` follows one cycle after the handshake.
+``s_axi_arready`` is high for one cycle, one cycle after an edge that sees
+``s_axi_arvalid`` high while ``s_axi_rvalid`` is low, and ``s_axi_rvalid`` follows one
+cycle after the handshake. The slave holds one write and one read at a time.
+``s_axi_awprot``, ``s_axi_arprot``, ``s_axi_wdata`` bits 31 to 8 (bits 31 to 1 for
+COMMIT) and ``s_axi_wstrb`` bits 3 to 1 are not used.
 
 5.3 Tap writes and commits
 --------------------------
@@ -323,8 +325,15 @@ set is being sent                               handshake
 COMMIT waiting for the partitions               on the 26th rising clk edge after the edge on
                                                 which ``coef_busy`` falls at the last
                                                 partition's port
-COMMIT while a set is being sent, before its    18 clk cycles later than that set's commit
-commit word                                     word would have been, for each such COMMIT
+COMMIT while a set is being sent, with its      18 clk cycles later than that set's commit
+handshake at least 4 clk edges before that      word would have been, for each such COMMIT,
+set's commit word enters the broadcast, that    because the transfer restarts with the new set
+is, by the 18th rising clk edge after the
+handshake of a COMMIT that started a transfer
+from free partitions
+COMMIT while a set is being sent, with a later  unchanged for the set being sent, and the new
+handshake, from the 20th edge on in the case    set waits for the partitions as in the second
+above                                           row
 ==============================================  ==============================================
 
 The 26 cycles are the longest time from the partitions being free to the commit word. A
@@ -354,12 +363,25 @@ changes on the falling edge of tck and is 0 outside Shift-IR and Shift-DR.
 Bit     Name            Meaning
 ======  ==============  ==========================================================
 0       done            all eight partitions have finished the March
-1       fail            a partition has seen a miscompare, reads 0 until done is 1
-9:2     fail_part       bit p+2 is the fail flag of partition p, reads 0 until done is 1
+1       fail            a partition has seen a miscompare, reads 0 while done is 0
+9:2     fail_part       bit p+2 is the fail flag of partition p, reads 0 while done is 0
 ======  ==============  ==========================================================
 
 Writing 1 into MBIST_CTRL starts the BIST in all partitions. Writing 0 stops it and
 clears done and fail.
+
+MBIST_STATUS is loaded on the rising tck edge that leaves Capture-DR. The BIST sequencer
+sets and clears done on clk edges, and tck edges are counted here from the first rising
+tck edge after such a clk edge, which is edge 1. A capture reads done = 1 from edge 5
+after the clk edge that sets done. A capture never returns done = 1 with fail bits other
+than those of the run that set done.
+
+rst_n during or after a BIST run clears done and the fail bits in the sequencer on one clk
+edge, about two clk cycles after rst_n falls. A capture on edge 1 or 2 after that clk edge
+still reads the status of the run that set done, for example 0x3FF after a run in which
+every partition failed, and a capture from edge 3 on reads 0. While MBIST_CTRL holds 1,
+the BIST starts again after rst_n rises (section 8). MBIST_STATUS then reads 0 during the
+new run and reads its result once that run is done.
 
 7 Resets
 ========
@@ -381,9 +403,12 @@ rst_n           16 clk cycles      The distributor, collector, partitions, trans
                                    ``in_ready`` rises. Without a COMMIT since axi_rst_n the
                                    set is zero and is not sent.
 axi_rst_n       8 axi_clk cycles   The AXI slave and register file are cleared, with all taps
-                                   at 0 and no pending COMMIT. A transfer that has not yet sent
-                                   its commit word is abandoned. The partitions keep their
-                                   active sets and the sample stream continues.
+                                   at 0 and no COMMIT waiting to be sent. A transfer that has
+                                   not yet sent its commit word is abandoned. A set whose
+                                   commit word has already been sent is still taken by the
+                                   engines, and STATUS ``commit_pending`` stays high until
+                                   they have taken it. The partitions keep their active sets
+                                   and the sample stream continues.
 tap_trst_n      10 ns, tck may     The TAP goes to Test-Logic-Reset with IDCODE selected, and
                 be stopped         MBIST_CTRL is cleared, which ends a BIST run.
 ==============  =================  ============================================================
@@ -413,12 +438,13 @@ No port accepts a transfer while the logic behind it is in reset:
   (Detector Cluster Specification, section 9). Until then a beat can be taken, and a word
   can be offered that belongs to no stream.
 * ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-  ``s_axi_rvalid`` are low from the 3rd rising edge of axi_clk after axi_rst_n falls, while
-  the release pipeline holds the AXI domain. A handshake can still take place on the first
-  two edges, and its response can then be lost with the reset. At power-up, with rst_n and
-  axi_rst_n asserted together, the AXI clock gate and test multiplexer hold their power-up
-  states until the clock generator enters reset on the 3rd clk edge, and these outputs are
-  low from the 5th rising edge of axi_clk.
+  ``s_axi_rvalid`` fall on the 3rd rising edge of axi_clk after axi_rst_n falls, on which
+  the AXI slave and register file enter reset, and stay low while the release pipeline
+  holds the AXI domain. A handshake can still take place on the first three edges, and its
+  response can then be lost with the reset. At power-up, with rst_n and axi_rst_n asserted
+  together, the AXI clock gate and test multiplexer hold their power-up states until the
+  clock generator enters reset on the 3rd clk edge. These outputs then fall by the 5th
+  rising edge of axi_clk, and a handshake can take place up to and including that edge.
 * The TAP stays in Test-Logic-Reset while tap_trst_n or its release synchronizer holds it.
 
 The check run powerup of ``make check-powerup`` simulates the first reset of the cluster
@@ -461,8 +487,12 @@ Reset           Access in the first cycle after release
 rst_n           A beat offered on ``in_valid`` waits, because ``in_ready`` stays low until the
                 partitions hold the committed set. ``in_ready`` rises on the 25th rising clk
                 edge after rst_n rises when no set is resent, and on the 44th when the
-                committed set is resent, unless a COMMIT is written meanwhile or axi_rst_n
-                holds the AXI domain. The first beat taken carries stream samples 0 to 3.
+                committed set is resent, unless axi_rst_n holds the AXI domain. A COMMIT
+                whose handshake comes by the 39th rising clk edge after rst_n rises restarts
+                the resend and moves the rise of ``in_ready`` 18 edges later for each such
+                COMMIT (the 62nd edge for one). A later COMMIT does not move the rise. Window
+                0 then takes the resent set, and the new set follows by the commit rule
+                (section 5.3). The first beat taken carries stream samples 0 to 3.
                 An AXI or TAP access is not affected by rst_n and completes normally.
                 STATUS reads ``core_ready`` = 0 until ``in_ready`` is enabled.
 axi_rst_n       An AXI read or write offered in the first axi_clk cycle waits, because the
@@ -498,7 +528,9 @@ COMMIT while a commit is pending           The committed set is overwritten at o
                                            the detector. ``commit_pending`` stays high until
                                            the latest set has been taken.
 COMMIT while the transfer unit is          The transfer unit starts again with the new set,
-sending an earlier set                     and no partition takes a mix of two sets.
+sending an earlier set                     or sends the earlier set first, depending on the
+                                           edge of the handshake (section 5.3). No partition
+                                           takes a mix of two sets.
 COMMIT in the cycle of a STATUS read       The read returns the value before the write.
 COMMIT with no sample traffic              Completes at once. The set is sent, and the engines
                                            take it on the first 16 windows that follow.

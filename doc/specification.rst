@@ -623,8 +623,8 @@ Reset           Domain    Alone it clears                                      M
 ==============  ========  ===================================================  ===================
 rst_n           clk       distributor, collector, partitions, transfer unit,   16 clk cycles
                           clk side of the BIST sequencer, clock generator
-axi_rst_n       axi_clk   AXI slave and register file (all taps 0, no pending  8 axi_clk cycles
-                          COMMIT)
+axi_rst_n       axi_clk   AXI slave and register file (all taps 0, no COMMIT   8 axi_clk cycles
+                          waiting to be sent)
 tap_trst_n      tck       TAP to Test-Logic-Reset, MBIST_CTRL                  10 ns, tck may be
                                                                                stopped
 ==============  ========  ===================================================  ===================
@@ -738,8 +738,17 @@ registers are specified in the Detector Cluster Interface, section 6.
 
 The BIST sequencer synchronizes MBIST_CTRL into clk with two flops and drives
 ``mbist_run`` of all eight partitions. It gathers ``mbist_done`` and ``mbist_fail`` in
-clk, and the TAP synchronizes done into tck with two flops and captures the fail bits only
-once done is set, when they are stable.
+clk, where rst_n clears done and the fail bits on one clk edge. The TAP synchronizes done
+into tck with two flops and registers the synchronized done on two more tck edges.
+MBIST_STATUS shows done only when the synchronized done has been high on three tck edges
+in a row. The fail bits are sampled on tck while the synchronized done is low and held
+from its rise, and MBIST_STATUS shows them only while it shows done. The fail bits are not
+read from clk directly, because such a read would see a clear by rst_n up to two tck edges
+before the synchronized done falls. Once the synchronized done has been high on three tck
+edges, the held bits have been sampled about one tck cycle or more before any such clear.
+tap_trst_n clears the synchronizer, both registers and the held fail bits. What
+MBIST_STATUS reads after a run and after rst_n is given in the Detector Cluster Interface,
+section 6.
 
 A BIST run overwrites the macros and leaves the partitions' state invalid. The distributor
 and the collector therefore close the ingress and the egress when ``mbist_run`` rises and
@@ -1361,15 +1370,16 @@ The March takes 2,566 clk cycles at the partition in both grades. The count of t
 testbench's mbist run (figure ``mbist_cycles``, section 13) runs from the Update-DR of
 MBIST_CTRL to the Capture-DR that first shows done, and it depends on the ratio of the 20 ns
 tck to clk. At 0.908 ns done reaches the BIST sequencer 2,573 or 2,574 clk cycles, about
-2,337 ns, after the Update-DR, passes the two-flop synchronizer on tck and is first seen by
-the status capture 2,941 clk cycles after the Update-DR, against 2,670 at 1.0 ns.
+2,337 ns, after the Update-DR, passes the synchronizer and the two registers of done on
+tck (section 10.2) and is first seen by the status capture 2,941 clk cycles after the
+Update-DR, against 2,670 at 1.0 ns.
 
 The testbench of release 1.1 asserts 2,670 cycles. For this grade a bench patch of its own,
 grade/bench_1100.patch, which make applies to the grade's copy after the patches of release
 1.1, replaces that one assertion with a figure derived from the specified latencies: the
 request synchronizer and the path to the partitions, the March of 2,566 cycles, the return
-to the sequencer, the two-flop synchronizer of done on tck and the status polls that follow.
-It gives 2,941 cycles at 0.908 ns and 2,670 at 1.0 ns. A fault entry of the cluster's grade
+to the sequencer, the path of done into tck and the status polls that follow. It gives
+2,941 cycles at 0.908 ns and 2,670 at 1.0 ns. A fault entry of the cluster's grade
 configuration stops the March after its fifth element in the grade's copy, so that done is
 read one poll early, and the cluster's mbist run must then fail on the derived count.
 

@@ -134,6 +134,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--registers", nargs="+", required=True)
+    parser.add_argument("--data-pins", nargs="+", default=None)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -200,6 +201,8 @@ def main():
     for instance in wanted:
         master, pins = cells[instance]
         for pin, bit in pins.items():
+            if args.data_pins is not None and pin not in args.data_pins:
+                continue
             if directions[master].get(pin) == "INPUT" and pin != "CLK" and not boundary(bit):
                 stack.append(resolve(bit))
     while stack:
@@ -227,7 +230,8 @@ def main():
         for instance in sorted(wanted):
             master, pins = cells[instance]
             connections = " ".join(f"{pin} {{{net_of(bit)}}}" for pin, bit in sorted(pins.items())
-                                   if directions[master].get(pin) == "INPUT")
+                                   if directions[master].get(pin) == "INPUT"
+                                   and (args.data_pins is None or pin in args.data_pins))
             file.write(f"  {{{{{instance}}} {master} {{{connections}}}}}\n")
         file.write("}\n")
     print(f"eco_cone: {len(wanted)} registers, {len(cone)} cells in their cones, "
