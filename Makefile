@@ -511,8 +511,18 @@ signoff-portfix:
 	$(top_backend_pin) signoff run signoff/ftnd_cluster_1100_portfix.toml --release \
 	  --out build/signoff/ftnd_cluster_1100_portfix
 
-# Releases 1.4 and 2.4
+# Releases 1.4 and 2.4: the stage and every own check, then the sign-off
+.PHONY: bistfix-checks
+
 signoff-bistfix:
+	$(MAKE) bistfix-checks
+	signoff run signoff/ftnd_part_spare.toml --release --out build/signoff/ftnd_part_spare
+	$(top_backend_pin) signoff run signoff/ftnd_cluster_bistfix.toml --release --out build/signoff/ftnd_cluster_bistfix
+	signoff run signoff/ftnd_part_1100_spare.toml --release --out build/signoff/ftnd_part_1100_spare
+	$(top_backend_pin) signoff run signoff/ftnd_cluster_1100_bistfix.toml --release \
+	  --out build/signoff/ftnd_cluster_1100_bistfix
+
+bistfix-checks:
 	$(MAKE) bistfix-source bistfix-synth bistfix14 bistfix24 bistfix-pictures
 	$(MAKE) bistfix-bench bistfix-bench-fault
 	$(MAKE) -j3 check-powerup-netlist-fault powerup-netlist14 powerup-netlist24
@@ -523,11 +533,6 @@ signoff-bistfix:
 	$(MAKE) check-spares check-spares-faults $(BISTFIX24_CHECK_SETTINGS)
 	$(MAKE) checks check-faults check-targets scan-description $(BISTFIX24_CHECK_SETTINGS)
 	$(MAKE) -j4 flat-timing flat-skew ir-sum flat-faults FLAT_CPUS=$(SIGNOFF_FLAT_CPUS) $(BISTFIX24_CHECK_SETTINGS)
-	signoff run signoff/ftnd_part_spare.toml --release --out build/signoff/ftnd_part_spare
-	$(top_backend_pin) signoff run signoff/ftnd_cluster_bistfix.toml --release --out build/signoff/ftnd_cluster_bistfix
-	signoff run signoff/ftnd_part_1100_spare.toml --release --out build/signoff/ftnd_part_1100_spare
-	$(top_backend_pin) signoff run signoff/ftnd_cluster_1100_bistfix.toml --release \
-	  --out build/signoff/ftnd_cluster_1100_bistfix
 
 # The power-up check on each final netlist, beside its fault run. The
 # databases are built by then, and are taken as they are, so that the

@@ -18,9 +18,10 @@ HANDOFF_THREADS      := 4
 # release 1.0 as it was signed off. RELEASE=2.1 hands off the 1.1 GHz grade
 # from its own build and sign-off runs, never from those of release 1.1.
 # Releases 1.2 and 2.2 are 1.1 and 2.1 with the spare groups, releases 1.3
-# and 2.3 their clusters with the ports in reset, and 1.3 is the default of
+# and 2.3 their clusters with the ports in reset, releases 1.4 and 2.4 those
+# with the BIST status held in tck, and 1.4 is the default of
 # handoff-release and handoff-fault.
-RELEASE              ?= 1.3
+RELEASE              ?= 1.4
 
 # Releases 1.0 and 1.1 run at the constraints' own 1000 ps on LVT and RVT
 # cells, and their manifests name no grade.
@@ -193,11 +194,60 @@ HANDOFF_PERIOD        = $(GRADE1100_PERIOD_PS)
 HANDOFF_VT_TAGS      := L R SL
 HANDOFF_GRADE        := 1.1 GHz
 HANDOFF_TOP_EXTRA_SDC := constraints/portfix/ftnd_cluster.sdc
+else ifeq ($(RELEASE),1.4)
+HANDOFF              := build/handoff_bistfix14
+HANDOFF_PART_REPORT  ?= build/signoff/ftnd_part_spare/report.json
+HANDOFF_TOP_REPORT   ?= build/signoff/ftnd_cluster_bistfix/report.json
+HANDOFF_PART_RUN     := ftnd_part_spare
+HANDOFF_TOP_RUN      := ftnd_cluster_bistfix
+HANDOFF_PART_STAGE   := build/spare12/ftnd_part/14_spare
+HANDOFF_TOP_STAGE    := build/bistfix14/ftnd_cluster/16_bistfix
+HANDOFF_PART_GDS     := build/spare12/ftnd_part/ftnd_part_spare.gds
+HANDOFF_TOP_GDS      := build/bistfix14/ftnd_cluster/ftnd_cluster_bistfix.gds
+HANDOFF_PART_VIEWS   := build/spare12/ftnd_part/views
+HANDOFF_TOP_VIEWS    := build/bistfix14/ftnd_cluster/views
+HANDOFF_PART_SDC_DIR := build/spare12/ftnd_part/handoff
+HANDOFF_TOP_SDC_DIR  := build/bistfix14/ftnd_cluster/handoff
+HANDOFF_SCAN_DIR     := build/scan_bistfix14
+HANDOFF_CHECKS        = $(BISTFIX14_CHECK_SETTINGS)
+HANDOFF_FLAT         := build/flat_bistfix14
+HANDOFF_FLAT_PART    := $(HANDOFF_FLAT)/levels/ftnd_part-14_spare
+HANDOFF_FLAT_TOP     := $(HANDOFF_FLAT)/levels/ftnd_cluster-16_bistfix
+HANDOFF_FLAT_STAGES  := 16_bistfix-14_spare
+HANDOFF_FAULTS       := $(FAULTS)/handoff_bistfix14
+HANDOFF_TOP_EXTRA_SDC := constraints/portfix/ftnd_cluster.sdc
+else ifeq ($(RELEASE),2.4)
+HANDOFF              := build/handoff_bistfix24
+HANDOFF_PART_REPORT  ?= build/signoff/ftnd_part_1100_spare/report.json
+HANDOFF_TOP_REPORT   ?= build/signoff/ftnd_cluster_1100_bistfix/report.json
+HANDOFF_PART_RUN     := ftnd_part_1100_spare
+HANDOFF_TOP_RUN      := ftnd_cluster_1100_bistfix
+HANDOFF_PART_STAGE   := build/spare22/ftnd_part/14_spare
+HANDOFF_TOP_STAGE    := build/bistfix24/ftnd_cluster/16_bistfix
+HANDOFF_PART_GDS     := build/spare22/ftnd_part/ftnd_part_spare.gds
+HANDOFF_TOP_GDS      := build/bistfix24/ftnd_cluster/ftnd_cluster_bistfix.gds
+HANDOFF_PART_VIEWS   := build/spare22/ftnd_part/views
+HANDOFF_TOP_VIEWS    := build/bistfix24/ftnd_cluster/views
+HANDOFF_PART_SDC_DIR := build/spare22/ftnd_part/handoff
+HANDOFF_TOP_SDC_DIR  := build/bistfix24/ftnd_cluster/handoff
+HANDOFF_SCAN_DIR     := build/scan_bistfix24
+HANDOFF_CHECKS       := CHECK_PART_DIR=build/spare22/ftnd_part CHECK_TOP_DIR=build/bistfix24/ftnd_cluster \
+                        CHECK_PART_STAGE=14_spare CHECK_TOP_STAGE=16_bistfix \
+                        CHECK_PART_LEF=build/spare22/ftnd_part/views/ftnd_part.lef
+HANDOFF_FLAT         := build/flat_bistfix24
+HANDOFF_FLAT_PART    := $(HANDOFF_FLAT)/levels/ftnd_part-14_spare
+HANDOFF_FLAT_TOP     := $(HANDOFF_FLAT)/levels/ftnd_cluster-16_bistfix
+HANDOFF_FLAT_STAGES  := 16_bistfix-14_spare
+HANDOFF_FAULTS       := $(FAULTS)/handoff_bistfix24
+HANDOFF_PERIOD        = $(GRADE1100_PERIOD_PS)
+HANDOFF_VT_TAGS      := L R SL
+HANDOFF_GRADE        := 1.1 GHz
+HANDOFF_TOP_EXTRA_SDC := constraints/portfix/ftnd_cluster.sdc
 else ifneq ($(filter handoff handoff-release handoff-fault,$(MAKECMDGOALS)),)
-$(error RELEASE is $(RELEASE), and only releases 1.0, 1.1, 1.2, 1.3, 2.1, 2.2 and 2.3 are handed off)
+$(error RELEASE is $(RELEASE), and only releases 1.0, 1.1, 1.2, 1.3, 1.4, 2.1, 2.2, 2.3 and 2.4 are handed off)
 endif
 
-# Releases 1.3 and 2.3 add their own constraints of the cluster to every
+# Releases 1.3 to 2.4 add their own constraints of the cluster to every
 # mode, read after the mode's file.
 HANDOFF_TOP_EXTRA_SDC ?=
 
@@ -356,14 +406,14 @@ HANDOFF_SAME          = --same $(HANDOFF_FLAT_PART)/level.def=$(HANDOFF_PART_STA
 # Each level is held to its own whole sign-off run, and the partition also
 # to the cluster's, which hashed the partition's GDS and views.
 # Without RELEASE on the command line both grades of the current release
-# are handed off, release 1.3 (1.0 GHz) and release 2.3 (1.1 GHz), each into
+# are handed off, release 1.4 (1.0 GHz) and release 2.4 (1.1 GHz), each into
 # its own folder; RELEASE names an earlier one.
 ifeq ($(origin RELEASE),command line)
 handoff: handoff-release
 else
 handoff:
-	$(MAKE) handoff-release RELEASE=1.3
-	$(MAKE) handoff-release RELEASE=2.3
+	$(MAKE) handoff-release RELEASE=1.4
+	$(MAKE) handoff-release RELEASE=2.4
 endif
 
 handoff-release: $(HANDOFF_SCAN) $(HANDOFF_PART_SDC) $(HANDOFF_TOP_SDC)
