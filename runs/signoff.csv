@@ -29,6 +29,21 @@ ftnd_cluster_1100,setup_slack_ns,0.015196
 ftnd_cluster_1100,synth_cells,9382
 ftnd_cluster_1100,timed_endpoints,36084
 ftnd_cluster_1100,wire_length_um,231692
+ftnd_cluster_1100_bistfix,bench_llrs_per_kcycle,2844
+ftnd_cluster_1100_bistfix,bench_mbist_cycles,2941
+ftnd_cluster_1100_bistfix,cell_area_um2,2954.37
+ftnd_cluster_1100_bistfix,core_area_um2,128642
+ftnd_cluster_1100_bistfix,die_area_um2,129193
+ftnd_cluster_1100_bistfix,excepted_endpoints,312
+ftnd_cluster_1100_bistfix,exceptions,21
+ftnd_cluster_1100_bistfix,hold_slack_ns,0.014325
+ftnd_cluster_1100_bistfix,max_delays_ns,24.624
+ftnd_cluster_1100_bistfix,period_ns,0.908
+ftnd_cluster_1100_bistfix,power_mw,282.591
+ftnd_cluster_1100_bistfix,setup_slack_ns,0.014224
+ftnd_cluster_1100_bistfix,synth_cells,9459
+ftnd_cluster_1100_bistfix,timed_endpoints,36172
+ftnd_cluster_1100_bistfix,wire_length_um,233086
 ftnd_cluster_1100_portfix,bench_llrs_per_kcycle,2844
 ftnd_cluster_1100_portfix,bench_mbist_cycles,2941
 ftnd_cluster_1100_portfix,cell_area_um2,2947.45
@@ -59,6 +74,21 @@ ftnd_cluster_1100_spare,setup_slack_ns,0.015193
 ftnd_cluster_1100_spare,synth_cells,9382
 ftnd_cluster_1100_spare,timed_endpoints,36084
 ftnd_cluster_1100_spare,wire_length_um,231940
+ftnd_cluster_bistfix,bench_llrs_per_kcycle,2844
+ftnd_cluster_bistfix,bench_mbist_cycles,2670
+ftnd_cluster_bistfix,cell_area_um2,2952.13
+ftnd_cluster_bistfix,core_area_um2,128642
+ftnd_cluster_bistfix,die_area_um2,129193
+ftnd_cluster_bistfix,excepted_endpoints,312
+ftnd_cluster_bistfix,exceptions,21
+ftnd_cluster_bistfix,hold_slack_ns,0.014325
+ftnd_cluster_bistfix,max_delays_ns,23.9
+ftnd_cluster_bistfix,period_ns,1
+ftnd_cluster_bistfix,power_mw,256.997
+ftnd_cluster_bistfix,setup_slack_ns,0.046589
+ftnd_cluster_bistfix,synth_cells,9459
+ftnd_cluster_bistfix,timed_endpoints,36172
+ftnd_cluster_bistfix,wire_length_um,233072
 ftnd_cluster_eco1,bench_llrs_per_kcycle,2844
 ftnd_cluster_eco1,bench_mbist_cycles,2670
 ftnd_cluster_eco1,cell_area_um2,2890.62
