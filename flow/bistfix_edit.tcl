@@ -117,6 +117,20 @@ proc output_net {inst pin} {
   return $net
 }
 
+# An input port meets logic only through its port buffer, so a cone takes the
+# buffer's output where the port drives one.
+proc port_net {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[regexp {^BUFx} [[$buffer getMaster] getName]]} {
+      return [[$buffer findITerm Y] getNet]
+    }
+  }
+  error "bistfix: input $name drives no lone port buffer"
+}
+
 proc net_of {signal} {
   global nets net_count registers block
   if {[dict exists $nets $signal]} {
@@ -131,7 +145,7 @@ proc net_of {signal} {
       set net [output_net [dict get $registers [lindex $fields 0]] [lindex $fields 1]]
     }
     p {
-      set net [[$block findBTerm [string range $signal 2 end]] getNet]
+      set net [port_net [string range $signal 2 end]]
     }
     default {
       error "bistfix: no net for $signal"
