@@ -12,9 +12,10 @@ one rail needs from each of its twelve clusters. Taps are written through AXI4-L
 memory BIST runs through an IEEE 1149.1 TAP. The block is hardened as one macro that
 contains eight copies of a hardened partition. It comes in two speed grades of one design,
 1.0 GHz and 1.1 GHz, which differ only in their clocks and cell mix (section 2). The
-current releases are 1.3 (1.0 GHz) and 2.3 (1.1 GHz), which gate ``in_ready`` and
-``out_valid`` with rst_n (section 3). Releases 1.2 and 2.2 lack that gating, and releases
-1.1 and 2.1 also lack the spare cells (section 10). The ports and registers are specified in the Detector Cluster Interface,
+current releases are 1.4 (1.0 GHz) and 2.4 (1.1 GHz), which gate ``in_ready`` and
+``out_valid`` with rst_n (section 3) and hold the fail bits of MBIST_STATUS in tck (section
+5.5). Releases 1.3 and 2.3 lack the latter, releases 1.2 and 2.2 also lack the gating, and
+releases 1.1 and 2.1 also lack the spare cells (section 10). The ports and registers are specified in the Detector Cluster Interface,
 and the function in the Detector Cluster Specification. The tools that run each step of
 the flow, and their versions, are listed in the tools/ folder.
 
@@ -103,7 +104,7 @@ release on, both ports behave as after every other rst_n (Detector Cluster Inter
 section 7.3), which the check run powerup of ``make check-powerup`` shows for a first reset
 without a committed set.
 
-In releases 1.3 and 2.3 ``in_ready`` and ``out_valid`` fall within D of the fall of rst_n,
+From releases 1.3 and 2.3 on ``in_ready`` and ``out_valid`` fall within D of the fall of rst_n,
 pin to pin, in every reset and from every power-up state. D is 1.0 ns in the 1.0 GHz grade
 and 0.908 ns in the 1.1 GHz grade. Both ports can change at any time from the fall of rst_n
 and carry no transfer until the 3rd rising clk edge that samples rst_n low, by which a
@@ -123,7 +124,7 @@ releases both ports are driven from flops alone and fall on a clk edge. In the f
 after power-up they can hold power-up values until they fall, on the 6th rising clk edge
 that samples rst_n low at the latest (Detector Cluster Interface, section 7.2).
 
-The cluster's timing views of releases 1.3 and 2.3 hold a combinational arc from rst_n to
+The cluster's timing views from releases 1.3 and 2.3 on hold a combinational arc from rst_n to
 each of ``in_ready`` and ``out_valid``, positive unate. Their delays over all entries of
 each view's tables are given below, for an input transition of 0 to 319 ps and a load of
 0.16 to 92.2 fF (``in_ready``) or 0.23 to 184.3 fF (``out_valid``). The fall is that of
@@ -447,7 +448,7 @@ scan_out 0.5 ns after each pulse, on the falling edge of the chain's clock. The 
 domain's flops are on the top-level chains and shift on shift_clk0 through the test clock
 multiplexer.
 
-Every flop of the partitions is on a chain. The top level keeps the 88 flops below off
+Every flop of the partitions is on a chain. The top level keeps the 99 flops below off
 its chains (Detector Cluster Specification, section 10.3), and the 48 SRAM macros are
 covered by the memory BIST of section 5 instead.
 
@@ -459,7 +460,7 @@ internal scan enable and its eight copies,
 synchronizers of scan_en and test_mode
 reset synchronizers of the three resets and     15     clk, AXI domain clock, tck and the
 the distribution registers of the core reset           top-level clock
-TAP                                             48     tck
+TAP                                             59     tck
 BIST request synchronizer                       2      clk
 ==============================================  =====  ===================================
 
@@ -633,8 +634,10 @@ each release has a folder of its own, as listed below.
 ============  ========================  ===============================================  =======================
 RELEASE       Folder                    Sign-off runs held to                            Built and signed off by
 ============  ========================  ===============================================  =======================
-1.3, default  build/handoff_portfix13/  ftnd_part_spare, ftnd_cluster_portfix            ``make signoff``
-2.3           build/handoff_portfix23/  ftnd_part_1100_spare, ftnd_cluster_1100_portfix  ``make signoff``
+1.4, default  build/handoff_bistfix14/  ftnd_part_spare, ftnd_cluster_bistfix            ``make signoff``
+2.4           build/handoff_bistfix24/  ftnd_part_1100_spare, ftnd_cluster_1100_bistfix  ``make signoff``
+1.3           build/handoff_portfix13/  ftnd_part_spare, ftnd_cluster_portfix            ``make signoff-portfix``
+2.3           build/handoff_portfix23/  ftnd_part_1100_spare, ftnd_cluster_1100_portfix  ``make signoff-portfix``
 1.2           build/handoff_spare12/    ftnd_part_spare, ftnd_cluster_spare              ``make signoff-spare``
 2.2           build/handoff_spare22/    ftnd_part_1100_spare, ftnd_cluster_1100_spare    ``make signoff-spare``
 1.1           build/handoff_eco1/       ftnd_part_eco1, ftnd_cluster_eco1                ``make signoff-1000``
@@ -643,16 +646,17 @@ RELEASE       Folder                    Sign-off runs held to                   
 ============  ========================  ===============================================  =======================
 
 Releases 1.x are the 1.0 GHz grade and releases 2.x the 1.1 GHz grade (section 2).
-``make handoff`` without RELEASE hands off release 1.3 and then release 2.3. Release 2.1
+``make handoff`` without RELEASE hands off release 1.4 and then release 2.4. Release 2.1
 replaced release 2.0, whose cluster was not signed off. ``make signoff`` builds every
-release and signs off releases 1.3 and 2.3: the partitions of releases 1.2 and 2.2, which
-are those of 1.3 and 2.3, and the clusters of 1.3 and 2.3, built by a metal-only stage on
-the final clusters of 1.2 and 2.2 (section 3). The released files of releases 1.0 to 2.2
+release and signs off releases 1.4 and 2.4: the partitions of releases 1.2 and 2.2, which
+are those of 1.4 and 2.4, and the clusters of 1.4 and 2.4, built by an ECO of the TAP on
+the final clusters of 1.3 and 2.3, which a metal-only stage built on those of 1.2 and 2.2
+(section 3). The released files of releases 1.0 to 2.2
 are held to their SHA-256 of an earlier clean run, and each of those releases keeps its own
 sign-off target, as listed. A folder of a 1.1 GHz release is held to the reports of that
 grade's runs and never to those of a 1.0 GHz release. The hand-off target takes each level's
 files as that run judged them and fails if they have changed since. Only the mode
-constraints (NAME_MODE.sdc) are written by the target itself. For releases 1.3 and 2.3 the
+constraints (NAME_MODE.sdc) are written by the target itself. From releases 1.3 and 2.3 on the
 cluster's mode constraints are written with the release's own constraint file read after
 the mode's file, and that file goes into the folder with the others.
 

@@ -646,7 +646,7 @@ axi_rst_n length covers the synchronizer and the two ordinary flops, and lets th
 unit see the reset and abandon a transfer. No port accepts a transfer while the logic
 behind it is in reset (Detector Cluster Interface, section 7).
 
-In releases 1.3 and 2.3 each of ``in_ready`` and ``out_valid`` is the AND of its skid
+From releases 1.3 and 2.3 on each of ``in_ready`` and ``out_valid`` is the AND of its skid
 buffer's port register and rst_n, ahead of the port buffer. Both ports therefore fall within
 D of the fall of rst_n, pin to pin, in every reset, and before any unit enters reset, at
 power-up under the condition given below. D is one clk period T of the grade, 1.0 ns or
@@ -682,11 +682,11 @@ generator can keep the top gate closed on that edge, and the reset then reaches 
 behind the gate one clk edge later than after a later fall of rst_n. The table below gives
 the latest edge for each power-up code, counted from the first rising clk edge that samples
 rst_n low, with the edge by which both ports fall in releases 1.0 to 1.2 and 2.0 to 2.2 and
-their fall in releases 1.3 and 2.3.
+their fall from releases 1.3 and 2.3 on.
 
 =============================================  ============  ==========  ==========  ===============
 Power-up code of the clock generator           Distributor,  Partitions  Ports to    Ports in
-                                               collector                 1.2, 2.2    1.3, 2.3
+                                               collector                 1.2, 2.2    1.3, 2.3 on
 =============================================  ============  ==========  ==========  ===============
 OPEN (0), HOLD (5), unused (6, 7)              5th           6th         5th         within D of
                                                                                      rst_n
@@ -695,7 +695,7 @@ SHIFT (1), CLOSE (2), SETTLE (3), CAPTURE (4)  6th           7th         6th    
 =============================================  ============  ==========  ==========  ===============
 
 A reset-path flop that powers up low makes its unit enter reset earlier, and a partition
-can then be in reset before the distributor. In releases 1.3 and 2.3 both ports fall before
+can then be in reset before the distributor. From releases 1.3 and 2.3 on both ports fall before
 any unit enters reset, from every code, and this case is covered at entry. In the RTL they
 fall in the first step after rst_n falls, and the locked testbench's bound of the 5th edge
 holds from every code. At power-up a partition whose reset flop powers up low is in reset

@@ -9,14 +9,88 @@ pairs between the passes, and a collector returns the 6-bit LLRs in order. The t
 (`ftnd_cluster`) also holds the AXI4-Lite tap registers, an IEEE 1149.1 TAP, memory BIST over
 the 48 SRAM macros and the staggered shift clocks of scan. It is built in ASAP7 in two
 speed grades of the same RTL and outline, at 1.0 GHz and at 1.1 GHz. The current releases
-are 1.3 (1.0 GHz) and 2.3 (1.1 GHz): releases 1.2 and 2.2 with `in_ready` and `out_valid`
-gated by rst_n, a fix made in the metal and via layers of the cluster alone on spare cells
-of the base layers. The partition of each release is that of 1.2 or 2.2, file for file.
+are 1.4 (1.0 GHz) and 2.4 (1.1 GHz): releases 1.3 and 2.3 with the fail bits of
+MBIST_STATUS held in tck, so that rst_n can no longer make a failing BIST run read as a
+pass. The change is an ECO of the routed cluster, and the partition of each release is
+that of 1.2 or 2.2, file for file.
 
-![Routed cluster of release 1.3: the rerouted nets in yellow, the spares now used boxed in magenta](runs/ftnd_cluster_portfix_layout.png)
+![Routed cluster of release 1.4: the rerouted nets in yellow, the new gates boxed in magenta](runs/ftnd_cluster_bistfix_layout.png)
 
 The specification, the interface description, the integration notes and the design review
 table are in doc/.
+
+## Releases 1.4 and 2.4
+
+MBIST_STATUS reports done and the fail bits of the memory BIST (Detector Cluster
+Interface, section 6). In releases 1.0 to 1.3 and 2.0 to 2.3 the TAP took done through
+its two-flop synchronizer but read the fail bits straight from the BIST sequencer in clk.
+rst_n clears done and the fail bits on one clk edge, so for up to two tck edges after that
+edge a Capture-DR paired the old done with cleared fail bits. A run in which every
+partition failed then read 001, done alone, for every fall of rst_n from 2.2 to 38.8 ns
+before the capture edge (record BS1). Releases 1.4 and 2.4 sample the fail bits in tck
+while the synchronized done is low, hold them from its rise, and show done only after
+three high samples of it in a row. A capture reads either the status of the run that set
+done or 0, and done appears two tck edges later than before (Detector Cluster
+Specification, section 10.2). The RTL change is eco/bistfix.patch on the TAP controller,
+applied by make to copies of the 1.3 and 2.3 sources.
+
+The cluster testbench's mbist run gains a sweep (eco/bistfix_bench.patch). With bit 17 of
+word 137 stuck at 1 in every forward-metric RAM it reads 3ff, then lets rst_n fall at 24
+points from 0.5 to 38.8 ns before the tck edge that leaves Capture-DR, polls each
+restarted run to done, and asserts that no capture reads anything but 3ff or 000. On the
+mended RTL all 24 swept captures read 3ff in both grades. On the TAP of releases 1.3 and
+2.3 the run fails from the fall 2.2 ns before the edge on (`make bistfix-bench-fault`, and
+the fault `tap_1_3` of both sign-off configurations). The grade's bench patch takes the
+four tck edges of the new status path (eco/bistfix_grade_bench.patch). The polled BIST
+count stays 2,670 cycles at 1.0 ns and 2,941 at 0.908 ns, and the flat BIST of the final
+netlists 2,910 and 3,205.
+
+The change is an ECO of the routed clusters of releases 1.3 and 2.3 (`make bistfix14
+bistfix24`). flow/eco_cone.py takes the data cones of the 11 new registers and of the 10
+changed capture bits from the synthesized patched RTL. flow/bistfix_edit.tcl adds them (73
+cells, 11 of them flops), hangs the new flops on the tck leaf of the done synchronizer
+with the clear of the BIST request register, removes the 25 gates of the old cones that
+lost their last load, places the new cells on fill sites by their pins, and lists 174 nets
+to route: the changed ones and the held nets whose M1, V1 or M2 wires lie over a new cell.
+The routing session of the port fix routes them with every other wire held, and the final
+database is read from the spliced DEF. No cell of release 1.3 moves or changes size, and
+the new flops stay off the scan chains, as every TAP flop does. The stages of releases 1.0
+to 1.3 all stay in the build, since each release starts from the one before.
+
+The crossing of the fail bits into tck now ends on the held register, and its reason in
+both configurations (signoff/ftnd_cluster_bistfix.toml and ftnd_cluster_1100_bistfix.toml)
+is that of the mended design. Each holds placement, clock tree, pins, outline and ports
+against the final DEF of release 1.3 or 2.3 in a [frozen] table, with the new flops and
+the removed gates as the only exceptions.
+
+The figures of releases 1.4 and 2.4 are from run BF1: this session's build of every
+release from an empty folder (`make build-releases`, with the 105 released files of 1.0 to
+2.2 equal to run SF5's), the stage, `make bistfix-checks` and the four sign-offs SSP10,
+BSC1, SSP11 and BSC2 (runs/runs.rst, record BF1). Those of releases 1.3 and 2.3 are from
+run SF7.
+
+| Figure | Release 1.3 | Release 1.4 | Release 2.3 | Release 2.4 |
+|---|---|---|---|---|
+| Cluster sign-off with release bars | PASS, 32 checks | PASS, 32 checks (BSC1) | PASS, 32 checks | PASS, 32 checks (BSC2) |
+| Frozen against the start: added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; 45 (against 1.2) | 73, 25, 0, 0; 194 (against 1.3) | 0, 0, 0, 0; 45 (against 2.2) | 73, 25, 0, 0; 194 (against 2.3) |
+| Cluster setup SS, hold FF | +46.4, +14.3 ps | +46.5, +14.3 ps | +14.4, +14.3 ps | +14.8, +14.3 ps |
+| Flat setup slow, hold fast | +34.2, +14.9 ps | +34.3, +14.9 ps | +15.0, +15.1 ps | +14.4, +15.1 ps |
+| MBIST_STATUS after rst_n, failing run | 001 from the fall 2.2 ns before the capture edge | 3ff or 000 on every capture | 001 from the fall 2.2 ns before the capture edge | 3ff or 000 on every capture |
+| BIST polled at the cluster; flat BIST of the final netlists | 2,670; 2,910 cycles | 2,670; 2,910 cycles | 2,941; 3,205 cycles | 2,941; 3,205 cycles |
+| Power, typical | 256.99 mW | 257.00 mW | 282.59 mW | 282.59 mW |
+| IR drop, cluster share; sum of both levels | 1.772%; 1.075% | 1.772%; 1.075% | 1.948%; 1.184% | 1.948%; 1.184% |
+| Hold buffers, top level | 6.55% | 6.54% | 6.62% | 6.60% |
+
+Every flat slack moves by 2.0 ps or less, but for one: the hold of the `s_axi_rdata[11]`
+port path in shift mode reads 92.0 ps in release 1.4 against 109.6 ps in 1.3. In the
+1.1 GHz grade the same path reads 107.8 ps against 107.7 ps. That port's output delay is
+counted from the clock arrival at the register nearest the clock's mean arrival, which in
+release 1.4 is a partition's coefficient register. The 1.3 report with which to compare
+that reference was not rebuilt, so the cause is not confirmed. The 1.1 GHz cluster's worst
+setup, +14.8 ps at sign-off and +14.4 ps flat on the AXI read path, stays under the
+grade's aim of 20 ps, as in releases 2.2 and 2.3.
+
+![Routed cluster of release 2.4 with its rerouted nets and new gates marked](runs/ftnd_cluster_1100_bistfix_layout.png)
 
 ## Releases 1.3 and 2.3
 
@@ -302,62 +376,63 @@ They are the die-area goals of sign-off. The layout as built is 130.46 x 82.62 u
 
 ## Results
 
-The table gives each target of the requirements, of the ECO, of the speed grade, of the
-spare base and of the port fix against the measured result of each grade's current
-release, release 1.3 at 1.0 GHz and release 2.3 at 1.1 GHz. Every figure is from run SF7,
-one `make signoff` on a clean checkout of commit 8c12e06 (record SF7), with the sign-off
-runs SSP8 and PSC5 (release 1.3) and SSP9 and PSC6 (release 2.3) and the own checks on the
-new netlists, unless a row names another run. The partition of each release is that of 1.2
-or 2.2. A limit given for one grade only is marked so; the grade's clocks and IR shares
-come from its own locked limits.
+The table gives each target of the requirements, of the ECOs, of the speed grade, of the
+spare base, of the port fix and of the status fix against the measured result of each
+grade's current release, release 1.4 at 1.0 GHz and release 2.4 at 1.1 GHz. Every figure
+is from run BF1 (record BF1), with the sign-off runs SSP10 and BSC1 (release 1.4) and
+SSP11 and BSC2 (release 2.4) and the own checks on the new netlists, unless a row names
+another run. The partition of each release is that of 1.2 or 2.2. A limit given for one
+grade only is marked so; the grade's clocks and IR shares come from its own locked limits.
 
-| Target | Limit | 1.0 GHz grade, release 1.3 | 1.1 GHz grade, release 2.3 | Runs |
+| Target | Limit | 1.0 GHz grade, release 1.4 | 1.1 GHz grade, release 2.4 | Runs |
 |---|---|---|---|---|
-| Whole sign-off with release bars, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SSP8; SSP9 |
-| Whole sign-off with release bars, cluster | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | PSC5; PSC6 |
-| Earlier releases unchanged | released files as signed off | releases 1.0, 1.1, 1.2: the 105 files of 1.0 to 2.2 have the SHA-256 of run SF5 | releases 2.1, 2.2: the same | SF7, `make release-compare`; SF5 |
-| clk period in func, capture and mbist | 1.0 ns; 0.908 ns | 1.0 ns | 0.908 ns (axi_clk 1.816 ns; in shift clk 1.0 ns, axi_clk 2.0 ns) | SSP8, PSC5; SSP9, PSC6 |
-| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.4 ps | partition +26.1 ps, cluster +14.4 ps | SSP8, PSC5; SSP9, PSC6 |
-| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | partition +14.5 ps, cluster +14.3 ps | SSP8, PSC5; SSP9, PSC6 |
-| Flat setup and hold, both netlists, every mode | met | +34.2 ps (func, SS), +14.9 ps (FF) | +15.0 ps (func, SS), +15.1 ps (FF) | SF7, `make flat-timing` |
-| Ports in reset: rst_n to `in_ready` and `out_valid`, pin to pin | within D, 1.0 ns; 0.908 ns | slack +461.1 and +530.9 ps (SS), +733.9 and +766.4 ps (FF) | slack +358.0 and +438.9 ps (SS), +634.9 and +674.5 ps (FF) | SF7, `make portfix-timing`, flat timing; PSC5; PSC6 |
-| Port register paths through the gates | grade's aim of 20 ps setup, 15 ps hold | +151.8 ps setup (SS), +100.9 ps hold (FF) | +59.8 ps setup (SS), +100.9 ps hold (FF) | SF7, `make portfix-timing` |
-| rst_n arcs in the cluster's slow and fast views | present, within D | both ports, at most 817.8 ps (slow), 400.2 ps (fast) | both ports, at most 829.5 ps (slow), 407.0 ps (fast) | SF7, `make check-view-arcs` |
-| Metal-only fix against release 1.2 or 2.2 | no cell added, removed, moved or resized; base layers and V7 to M9 held | 0, 0, 0, 0; 45 nets rerouted; M1 to M7 and V1 to V6 changed | the same | PSC5; PSC6 |
-| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps, worst shift phase 25.5 ps | clk 30.2 ps, worst shift phase 25.5 ps | SF7, `make flat-skew` |
-| Static IR drop, sign-off share | partition 0.3% (0.33% for 1.1 GHz), cluster 2.1% (2.07%) | partition 0.284%, cluster 1.772% | partition 0.311%, cluster 1.948% | SSP8, PSC5; SSP9, PSC6 |
-| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.075% (func, VSS) | 1.184% (func, VSS) | SF7, `make ir-sum` |
-| SLVT share | at most 25% (10% planned for the grade) | 0% | partition 1.1% (283 cells), top level 0.1% (13), cluster 1.0% | SF7, `make check-targets` |
-| Hold buffers | under 10% of cell area | partition 3.45%, top level 6.55%, cluster 3.70% | partition 3.47%, top level 6.62%, cluster 3.73% | SF7 |
-| Partition utilization, spares counted | 53 +- 3% | 56.0% (55.96% at sign-off) | 56.0% (55.97% at sign-off) | SF7; SSP8, SSP9 |
-| Spare groups | partition 12 on a 4 by 3 grid (at least 8), cluster 32 by the ports, rst_n and its paths | 12 and 32 groups, 180 and 480 cells, 20.47 and 54.59 um2; 15 of the cluster's used by the port fix | the same sites and cells | SF7, `make check-spares` with the used list |
+| Whole sign-off with release bars, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SSP10; SSP11 |
+| Whole sign-off with release bars, cluster | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | BSC1; BSC2 |
+| Earlier releases unchanged | released files as signed off | releases 1.0, 1.1, 1.2: the 105 files of 1.0 to 2.2 have the SHA-256 of run SF5 | releases 2.1, 2.2: the same | BF1, `make release-compare`; SF5 |
+| clk period in func, capture and mbist | 1.0 ns; 0.908 ns | 1.0 ns | 0.908 ns (axi_clk 1.816 ns; in shift clk 1.0 ns, axi_clk 2.0 ns) | SSP10, BSC1; SSP11, BSC2 |
+| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.5 ps | partition +26.1 ps, cluster +14.8 ps | SSP10, BSC1; SSP11, BSC2 |
+| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | partition +14.5 ps, cluster +14.3 ps | SSP10, BSC1; SSP11, BSC2 |
+| Flat setup and hold, both netlists, every mode | met | +34.3 ps (func, SS), +14.9 ps (FF) | +14.4 ps (func, SS), +15.1 ps (FF) | BF1, `make flat-timing` |
+| Ports in reset: rst_n to `in_ready` and `out_valid`, pin to pin | within D, 1.0 ns; 0.908 ns | slack +461.1 and +530.9 ps (SS), +733.9 and +766.4 ps (FF) | slack +358.0 and +438.9 ps (SS), +634.9 and +674.5 ps (FF) | BF1, flat timing; BSC1; BSC2 |
+| Port register paths through the gates | grade's aim of 20 ps setup, 15 ps hold | release 1.3: +151.8 ps setup (SS), +100.9 ps hold (FF); release 1.4 flat: +124.4 ps setup to `out_valid` (SS) | release 2.3: +59.8 ps setup (SS), +100.9 ps hold (FF) | SF7, `make portfix-timing`; BF1 |
+| rst_n arcs in the cluster's slow and fast views | present, within D | both ports, at most 817.8 ps (slow), 400.2 ps (fast) | both ports, at most 829.5 ps (slow), 407.0 ps (fast) | BF1, `make check-view-arcs-bistfix` |
+| ECO against release 1.3 or 2.3 | no start cell moved or resized | 73 added (11 flops), 25 removed, 0 moved, 0 resized, 194 nets rerouted | the same | BSC1; BSC2 |
+| MBIST_STATUS across rst_n after a failing run | done never read with fail bits of another run | 24 falls from 0.5 to 38.8 ns before the capture edge: every capture 3ff or 000; 001 on release 1.3's TAP | the same at 0.908 ns; 001 on release 2.3's TAP | BF1, `make bistfix-bench bistfix-bench-fault`; BSC1, BSC2 (fault `tap_1_3`) |
+| Metal-only fix against release 1.2 or 2.2 (release 1.3) | no cell added, removed, moved or resized; base layers and V7 to M9 held | 0, 0, 0, 0; 45 nets rerouted; M1 to M7 and V1 to V6 changed | the same (release 2.3) | PSC5; PSC6 |
+| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps, worst shift phase 25.5 ps | clk 30.2 ps, worst shift phase 25.5 ps | BF1, `make flat-skew` |
+| Static IR drop, sign-off share | partition 0.3% (0.33% for 1.1 GHz), cluster 2.1% (2.07%) | partition 0.284%, cluster 1.772% | partition 0.311%, cluster 1.948% | SSP10, BSC1; SSP11, BSC2 |
+| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.075% (func, VSS) | 1.184% (func, VSS) | BF1, `make ir-sum` |
+| SLVT share | at most 25% (10% planned for the grade) | 0% | partition 1.1% (283 cells), top level 0.1% (13), cluster 1.0% | BF1, `make check-targets` |
+| Hold buffers | under 10% of cell area | partition 3.45%, top level 6.54%, cluster 3.70% | partition 3.47%, top level 6.60%, cluster 3.73% | BF1 |
+| Partition utilization, spares counted | 53 +- 3% | 56.0% (55.96% at sign-off) | 56.0% (55.97% at sign-off) | BF1; SSP10, SSP11 |
+| Spare groups | partition 12 on a 4 by 3 grid (at least 8), cluster 32 by the ports, rst_n and its paths | 12 and 32 groups, 180 and 480 cells, 20.47 and 54.59 um2; 15 of the cluster's used by the port fix | the same sites and cells | BF1, `make check-spares` with the used list |
 | Spare base against its start | only spares added, no cell moved | 180 and 480 added, 0 removed, 0 moved, 37 and 79 nets rerouted (release 1.2) | the same (release 2.2) | SSP4, SSC3; SSP5, SSC4 in SF5 |
-| Spare check seen failing | each bad input fails | spare input on a design net, group missing, used spares out of order | the same | SF7, `make check-spares-faults` |
+| Spare check seen failing | each bad input fails | spare input on a design net, group missing, used spares out of order | the same | BF1, `make check-spares-faults` |
 | New synthesis for the grade | only if it fits the outline | n/a | not taken: +53.0 um2 of cells before layout against 24.8 um2 left | GT1, `make grade-synth-trial` |
 | Outline, pins, macros, placement | those of release 1.1 | those of release 1.1 | abstract equal to 1.1's but for the SLVT implant obstruction; no cell moved | frozen check; `make grade-part-views` |
-| BIST run length | 2,566 at the partition; 2,670 / 2,941 polled at the cluster | 2,566 and 2,670 | 2,566 and 2,941 (goals met) | SSP8, PSC5; SSP9, PSC6 |
-| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 | 3,205 | SF7, `make check-mbist` |
-| Partition throughput | at most 736 cycles per 256 symbols | 664 | 664 | SSP8; SSP9 |
-| Cluster throughput | at least 2.78 samples per cycle | 2.844 | 2.844 per cycle, 3.13 GS/s at 1.101 GHz | PSC5; PSC6 |
-| Scan chains | at most 700 flops, within 10% | 678 to 682 | 678 to 682, the chains of release 1.1 | SF7 |
-| Scan shift through every chain, staggered phases | passes | 70 chains, 13 handovers | 70 chains, 13 handovers | SF7 |
-| Four-state after reset | no unknown control output | passes, three release orders | passes, three release orders | SF7 |
-| Ports in the first reset after power-up | no transfer once the logic behind the port is in reset | both ports low from the step after rst_n falls and on every edge after a unit's entry, 4,416 starts (RTL) and 3,648 from the four codes of PU1 (final netlist); the partition rule fails on release 1.2's RTL in 215 starts, the rst_n rule without `in_ready`'s AND in 3,862 | the same on the grade's netlist, at 0.908 ns | SF7, `make check-powerup check-powerup-netlist` and their fault runs |
+| BIST run length | 2,566 at the partition; 2,670 / 2,941 polled at the cluster | 2,566 and 2,670 | 2,566 and 2,941 (goals met) | SSP10, BSC1; SSP11, BSC2 |
+| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 | 3,205 | BF1, `make check-mbist` |
+| Partition throughput | at most 736 cycles per 256 symbols | 664 | 664 | SSP10; SSP11 |
+| Cluster throughput | at least 2.78 samples per cycle | 2.844 | 2.844 per cycle, 3.13 GS/s at 1.101 GHz | BSC1; BSC2 |
+| Scan chains | at most 700 flops, within 10% | 678 to 682 | 678 to 682, the chains of release 1.1 | BF1 |
+| Scan shift through every chain, staggered phases | passes | 70 chains, 13 handovers | 70 chains, 13 handovers | BF1 |
+| Four-state after reset | no unknown control output | passes, three release orders | passes, three release orders | BF1 |
+| Ports in the first reset after power-up | no transfer once the logic behind the port is in reset | both ports low from the step after rst_n falls and on every edge after a unit's entry, 4,416 starts (RTL) and 3,648 from the four codes of PU1 (final netlist); the partition rule fails on release 1.2's RTL in 215 starts, the rst_n rule without `in_ready`'s AND in 3,862 | the same on the grade's netlist, at 0.908 ns | BF1, `make check-powerup check-powerup-netlist` and their fault runs |
 | ECO size, partition (release 1.1) | at most 250 added, 180 removed, none moved | 228 added, 174 removed | n/a | SP7 |
-| BIST start during traffic (release 1.1) | no fail bit | passes at both levels | passes at both levels; at the cluster 21/14/6/3 reads in flight at 0.900 to 1.0 ns | SSP8, PSC5; SSP9, PSC6, GB2 |
-| Memory faults: stuck-at, transition, coupling | exactly that partition's bit | each detected at both levels | each detected at both levels | SSP8, PSC5; SSP9, PSC6 |
-| Die area | 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | 10,779 and 129,193 um2 | SSP8, PSC5; SSP9, PSC6 |
-| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean, no spare in it | clean, no spare in it | SF7 |
-| Coverage, lines and branches | 90% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | SSP8, PSC5; SSP9, PSC6 |
-| Mutants, all and control | 85% and 70% | partition 96.7% and 80%, cluster 90% and 100% | partition 96.7% and 80%, cluster 90% and 100% | SSP8, PSC5; SSP9, PSC6 |
-| Power, typical corner | estimate | partition 31.46 mW, cluster 256.99 mW | partition 34.59 mW, cluster 282.59 mW | SSP8, PSC5; SSP9, PSC6 |
+| BIST start during traffic (release 1.1) | no fail bit | passes at both levels | passes at both levels; at the cluster 21/14/6/3 reads in flight at 0.900 to 1.0 ns | SSP10, BSC1; SSP11, BSC2, GB2 |
+| Memory faults: stuck-at, transition, coupling | exactly that partition's bit | each detected at both levels | each detected at both levels | SSP10, BSC1; SSP11, BSC2 |
+| Die area | 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | 10,779 and 129,193 um2 | SSP10, BSC1; SSP11, BSC2 |
+| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean, no spare in it | clean, no spare in it | BF1 |
+| Coverage, lines and branches | 90% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | SSP10, BSC1; SSP11, BSC2 |
+| Mutants, all and control | 85% and 70% | partition 96.7% and 80%, cluster 90% and 100% | partition 96.7% and 80%, cluster 90% and 100% | SSP10, BSC1; SSP11, BSC2 |
+| Power, typical corner | estimate | partition 31.46 mW, cluster 257.00 mW | partition 34.59 mW, cluster 282.59 mW | SSP10, BSC1; SSP11, BSC2 |
 | Cluster aspect ratio, channels | about 2.5:1, at most 12 um | 2.44:1, 11.66 and 11.88 um | the same layout | layout of c05df42 |
 
 ## Hand-off
 
-`make handoff`, after `make signoff`, collects each level's views of release 1.3 into
-build/handoff_portfix13/ftnd_part/ and build/handoff_portfix13/ftnd_cluster/, and those of
-release 2.3, the 1.1 GHz grade, into build/handoff_portfix23/: the GDS, the final DEF,
+`make handoff`, after `make signoff`, collects each level's views of release 1.4 into
+build/handoff_bistfix14/ftnd_part/ and build/handoff_bistfix14/ftnd_cluster/, and those of
+release 2.4, the 1.1 GHz grade, into build/handoff_bistfix24/: the GDS, the final DEF,
 netlist and SPEF, the LEF abstract (with the monitor keep-out cut out of the cluster's
 obstructions below M8), Liberty views at the slow, typical and fast corners (the cluster's
 with the arcs from rst_n to `in_ready` and `out_valid`), the SDC of each mode (func, shift,
@@ -370,15 +445,12 @@ of each release is that of 1.2 or 2.2 and is held to their partition runs. A man
 every file with its SHA-256, the release, the commit and the sign-off run, and says which
 files are read for timing and which hold the reasons; a grade's manifest also names the
 grade, its integration conditions and the clocks of each written constraint file. The
-integration notes, section 9, describe the files. `make handoff RELEASE=1.2` (or 1.0, 1.1,
-2.1, 2.2) hands off an earlier release. The hand-off takes only a report that says SIGNOFF
-PASS. `make handoff-fault` (with RELEASE=1.3 as its default, or 2.3) feeds it a changed GDS
+integration notes, section 9, describe the files. `make handoff RELEASE=1.3` (or 1.0, 1.1,
+1.2, 2.1, 2.2, 2.3) hands off an earlier release. The hand-off takes only a report that says SIGNOFF
+PASS. `make handoff-fault` (with RELEASE=1.4 as its default, or 2.4) feeds it a changed GDS
 hash, an OPEN verdict, a missing report, constraints without grade.sdc, for a grade a clk
 of 1000 ps, and a cluster abstract that obstructs the keep-out, and must see each refused.
-In run HO7 `make handoff` handed off both levels of releases 1.3 and 2.3 from the build of
-SF7 (22 files for the partition, 25 for the cluster, in each release), every manifest line
-checked with sha256sum; `make handoff-fault RELEASE=1.3` stopped on each of its five
-faults and `make handoff-fault RELEASE=2.3` on each of its six.
+HO8_TEXT
 
 ## Building
 
@@ -387,26 +459,26 @@ every release and signs off the current ones. It builds releases 1.0 to 2.2 to t
 and views without their sign-off runs (`make build-releases`), compares the 105 released
 files of those releases (synthesized netlists, final databases with their DEF, netlist and
 SPEF, GDS and views of both levels) with their SHA-256 of run SF5 in
-runs/release/sf5.sha256 (`make release-compare`), and then runs `make signoff-portfix`:
-the metal-only stage of both grades (`make portfix13 portfix23`, in build/portfix13 and
-build/portfix23) with its fault run, the slack of the port gates (`make portfix-timing`,
-runs/portfix/), the bench patch and its fault runs, the power-up check on the RTL and on
-both final netlists with its fault runs, the view check, the spare check and every own
-check with their fault runs on the new netlists (`PORTFIX13_CHECK_SETTINGS`,
-`PORTFIX23_CHECK_SETTINGS`), and the whole sign-off with the release bars of
-signoff/ftnd_part_spare.toml, ftnd_cluster_portfix.toml, ftnd_part_1100_spare.toml and
-ftnd_cluster_1100_portfix.toml. In run SF7 it ran from a clean checkout of 8c12e06 to the
-end in 2 hours 36 minutes, with a peak of 13.2 GB of memory (record SF7). `make
-portfix-compare` afterwards writes runs/portfix/before_after.rst, given the reports and
-check files of releases 1.2 and 2.2 (`PORTFIX12_*` and `PORTFIX22_*`), which `make
-signoff` does not sign off again.
+runs/release/sf5.sha256 (`make release-compare`), builds releases 1.3 and 2.3 (`make
+portfix13 portfix23`), and then runs `make signoff-bistfix`: the ECO of both grades (`make
+bistfix14 bistfix24`, in build/bistfix14 and build/bistfix24), and `make bistfix-checks`,
+that is the bench of both grades with the sweep and its fault run on the TAP of 1.3 and
+2.3, the power-up check on both final netlists with its fault run, the view check, the
+spare check and every own check with their fault runs on the new netlists
+(`BISTFIX14_CHECK_SETTINGS`, `BISTFIX24_CHECK_SETTINGS`), followed by the whole sign-off
+with the release bars of signoff/ftnd_part_spare.toml, ftnd_cluster_bistfix.toml,
+ftnd_part_1100_spare.toml and ftnd_cluster_1100_bistfix.toml. In run BF1 the build of
+every release took 30 minutes and `make bistfix-checks` 73 minutes (record BF1). That run
+was made step by step in one build folder, not as one `make signoff` from a clean
+checkout. Run SF7 made release 1.3's `make signoff` in 2 hours 36 minutes.
 
 Each earlier release keeps its own target: `make signoff-1.0` for release 1.0 from its own
 sources, `make signoff-1000` for release 1.1 (the ECO, `make eco1`), `make signoff-1100`
-for release 2.1 (the grade's repair, `make grade1100`) and `make signoff-spare` for
-releases 1.2 and 2.2 (`make spare12 spare22`). `make backend-part`, `make backend-top`,
-`make eco1`, `make grade1100`, `make spare12 spare22` and `make portfix13 portfix23` stop
-at the GDS and views. The flow repeats exactly at the pinned thread counts: a rebuild from
+for release 2.1 (the grade's repair, `make grade1100`), `make signoff-spare` for
+releases 1.2 and 2.2 (`make spare12 spare22`) and `make signoff-portfix` for releases 1.3
+and 2.3, with `make portfix-compare` for their before-and-after table. `make
+backend-part`, `make backend-top`, `make eco1`, `make grade1100`, `make spare12 spare22`,
+`make portfix13 portfix23` and `make bistfix14 bistfix24` stop at the GDS and views. The flow repeats exactly at the pinned thread counts: a rebuild from
 an empty folder gave the same files at every stage (run RB1), and each clean run since has
 rebuilt the released files of the earlier releases with their SHA-256. The tools that run
 each step, and their versions, are listed in tools/README.rst.
@@ -418,8 +490,9 @@ signoff/ftnd_part_1100.toml and signoff/ftnd_cluster_1100.toml for release 2.1,
 signoff/ftnd_part_spare.toml and signoff/ftnd_cluster_spare.toml for release 1.2,
 signoff/ftnd_part_1100_spare.toml and signoff/ftnd_cluster_1100_spare.toml for release 2.2,
 and the partition configurations of 1.2 and 2.2 with signoff/ftnd_cluster_portfix.toml
-and signoff/ftnd_cluster_1100_portfix.toml for releases 1.3 and 2.3, all of which include
-the locked limits of their grade. Only SIGNOFF PASS counts as signed off. What is not met
+and signoff/ftnd_cluster_1100_portfix.toml for releases 1.3 and 2.3 and with
+signoff/ftnd_cluster_bistfix.toml and signoff/ftnd_cluster_1100_bistfix.toml for releases
+1.4 and 2.4, all of which include the locked limits of their grade. Only SIGNOFF PASS counts as signed off. What is not met
 would stand in tb/pending with its reason. It holds no row.
 
 ## Testing
@@ -431,8 +504,10 @@ floorplan and scan checks, the equivalence proof of the placed partition against
 the early sign-off of both levels, and the benches of releases 1.1 and 2.1 on their
 patched copies (`signoff run --only lock,design,bench` on both ECO and both 1100
 configurations), with the grade's bench on release 1.0's comparator, which must fail
-(`make grade-bench-comparator`), and the benches of releases 1.3 and 2.3 with the port
-rule (`signoff run --only lock,design,bench` on both portfix configurations).
+(`make grade-bench-comparator`), the benches of releases 1.3 and 2.3 with the port
+rule (`signoff run --only lock,design,bench` on both portfix configurations), and those of
+releases 1.4 and 2.4 with the sweep of rst_n across the status capture, with the sweep's
+fault run.
 
 The project's own checks beside sign-off run on the final netlists with `make checks
 check-targets scan-description` (scan shift through every chain with the staggered phases,
@@ -470,7 +545,29 @@ run on a list in the wrong order, and the flat timing judges the new bound, with
 run at a bound of 100 ps. `make portfix-fault` sees the stage stop on a design cell in the
 list.
 
+Releases 1.4 and 2.4 add theirs. `make bistfix-bench` runs every run of each grade's design
+file on the new copy and requires the mbist run to report all 24 swept captures, and `make
+bistfix-bench-fault` sees the sweep fail on each grade's copy with the RTL patch taken
+back. `make check-view-arcs-bistfix` holds the new views to the bound D. CI runs the
+benches of both new copies and the fault run (`make ci-bench-bistfix`).
+
 ## Open items
+
+- Releases 1.0 to 1.3 and 2.0 to 2.3 keep the status fault of record BS1, and the crossing
+  reason in their configurations, which says that the fail bits are captured once the
+  synchronized done is seen, is not true of them across rst_n. Their configurations are
+  left as they were signed off.
+- The status path of releases 1.4 and 2.4 shows done two tck edges later. At 1.0 ns the
+  polled count of 2,670 cycles, which the locked bench patch asserts, now falls on the
+  first poll whose capture edge can read done, by the latencies of the specification, so
+  a status path one tck edge longer would move it to 2,970. Step 5 of the BIST sequence in
+  the integration notes takes 122 tck cycles for these releases.
+- The sweep and the bench run without delays. A fall of rst_n within a flop's setup and
+  hold window of a tck edge is covered by the argument of the Detector Cluster
+  Specification, section 10.2 (three high samples of done around the held sample), not by
+  a simulation.
+- The shift-mode hold of the `s_axi_rdata[11]` port path reads 17.6 ps less in release 1.4
+  than in 1.3, at 92.0 ps, and is unchanged in 2.4. Its cause is not confirmed (record BF1).
 
 - Releases 1.3 and 2.3 close the miss of record PU1 only for a chip that meets their two
   integration conditions (asynchronous clear of the receiving flops by the same rst_n, and
