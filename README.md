@@ -450,7 +450,11 @@ integration notes, section 9, describe the files. `make handoff RELEASE=1.3` (or
 PASS. `make handoff-fault` (with RELEASE=1.4 as its default, or 2.4) feeds it a changed GDS
 hash, an OPEN verdict, a missing report, constraints without grade.sdc, for a grade a clk
 of 1000 ps, and a cluster abstract that obstructs the keep-out, and must see each refused.
-HO8_TEXT
+In run HO8 `make handoff` handed off both levels of releases 1.4 and 2.4 from the build of
+BF1 at commit d1610a9 with a clean working tree (22 files for the partition, 25 for the
+cluster, in each release), every manifest line checked with sha256sum; `make handoff-fault
+RELEASE=1.4` stopped on each of its five faults and `make handoff-fault RELEASE=2.4` on
+each of its six.
 
 ## Building
 
