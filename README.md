@@ -63,7 +63,7 @@ is that of the mended design. Each holds placement, clock tree, pins, outline an
 against the final DEF of release 1.3 or 2.3 in a [frozen] table, with the new flops and
 the removed gates as the only exceptions.
 
-The figures of releases 1.4 and 2.4 are from run BF1: this session's build of every
+The figures of releases 1.4 and 2.4 are from run BF1: one build of every
 release from an empty folder (`make build-releases`, with the 105 released files of 1.0 to
 2.2 equal to run SF5's), the stage, `make bistfix-checks` and the four sign-offs SSP10,
 BSC1, SSP11 and BSC2 (runs/runs.rst, record BF1). Those of releases 1.3 and 2.3 are from
