@@ -234,7 +234,8 @@ MBIST_STATUS  9:2  fail_part  bit p+2 is set by a miscompare in partition p, rea
 
 MBIST_CTRL is cleared by tap_trst_n and also by every entry into Test-Logic-Reset through
 tap_tms, and either ends a run. MBIST_STATUS can be read any number of times, because its
-bits hold until MBIST_CTRL is cleared.
+bits hold until MBIST_CTRL is cleared or rst_n falls (Detector Cluster Interface,
+section 6).
 
 5.3 Sequence
 ------------
@@ -526,8 +527,6 @@ fall of scan_en
 capture pulse that the AXI domain takes             first, second   7, 6
 nearest gated clock edge to a switch of a scan      8.0 ns          26 at the top, 208 at
 enable                                                              partition ports
-clk edge of the first functional pulse after the    4               the last
-fall of test_mode
 ==================================================  ==============  ======================
 
 6.3 Scan description files

@@ -465,9 +465,10 @@ clk domain sends the committed set to the partitions once no earlier commit is p
 there, as 15 words with ``coef_index`` 1 to 15 followed by one commit word with
 ``coef_index`` 0. A COMMIT while an earlier one is still pending overwrites the committed
 set, and only the latest set is sent once the partitions are free. An intermediate set may
-then not reach the detector at all. A COMMIT that arrives while a set is being sent,
-before its commit word, makes the transfer unit send the new set from its first word
-again.
+then not reach the detector at all. A COMMIT whose handshake comes while a set is being
+sent, at least 4 clk edges before its commit word enters the sample broadcast (Detector
+Cluster Interface, section 5.3), makes the transfer unit send the new set from its first
+word again.
 
 In the cycle in which the commit word enters the sample broadcast, the distributor marks
 the next 16 windows whose first beat enters it after that cycle. The coefficient bus and
@@ -504,10 +505,12 @@ wait for that beat.
 After rst_n alone, with a set committed since the last axi_rst_n, the transfer unit sends
 the committed set, not the uncommitted shadow values, followed by a commit word, before
 ``in_ready`` rises, and windows 0 to 15 after rst_n are marked. The partitions and the
-COMMITTED_TAP registers therefore agree again before the first sample is taken. Without a
-COMMIT since axi_rst_n, rst_n alone behaves as at power-up. ``commit_pending`` is also high
-while rst_n holds the transfer unit, during its start-up of 16 clk cycles, and until the
-engines have taken a resent set.
+COMMITTED_TAP registers therefore agree again before the first sample is taken, unless a
+COMMIT comes after the 39th rising clk edge after rst_n rises, whose set then follows by
+the commit rule (Detector Cluster Interface, section 7.3). Without a COMMIT since
+axi_rst_n, rst_n alone behaves as at power-up. ``commit_pending`` is also high while rst_n
+holds the transfer unit, during its start-up of 16 clk cycles, and until the engines have
+taken a resent set.
 
 8 Clocks and modes
 ==================
