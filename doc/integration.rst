@@ -333,8 +333,8 @@ the partitions                                  sequencer, two spine stages)
 partitions
 ``mbist_done`` of the partitions to the         3 clk cycles (column register, spine,
 sequencer                                       sequencer)
-done of the sequencer to done in MBIST_STATUS   4 or 5 rising tck edges (done synchronizer
-                                                and two registers), then the next Capture-DR
+done of the sequencer to done in MBIST_STATUS   read from the 5th or 6th rising tck edge
+                                                (Detector Cluster Interface, section 6)
 ==============================================  ==============================================
 
 Allowing one more cycle of each clock for a synchronizer that resolves late, a Capture-DR

@@ -373,15 +373,18 @@ clears done and fail.
 MBIST_STATUS is loaded on the rising tck edge that leaves Capture-DR. The BIST sequencer
 sets and clears done on clk edges, and tck edges are counted here from the first rising
 tck edge after such a clk edge, which is edge 1. A capture reads done = 1 from edge 5
-after the clk edge that sets done. A capture never returns done = 1 with fail bits other
-than those of the run that set done.
+after the clk edge that sets done, or from edge 6 when that clk edge comes so close before
+edge 1 that the first synchronizer flop takes the change one edge late. A capture never
+returns done = 1 with fail bits other than those of the run that set done.
 
 rst_n during or after a BIST run clears done and the fail bits in the sequencer on one clk
 edge, about two clk cycles after rst_n falls. A capture on edge 1 or 2 after that clk edge
 still reads the status of the run that set done, for example 0x3FF after a run in which
-every partition failed, and a capture from edge 3 on reads 0. While MBIST_CTRL holds 1,
-the BIST starts again after rst_n rises (section 8). MBIST_STATUS then reads 0 during the
-new run and reads its result once that run is done.
+every partition failed, and a capture from edge 3 on reads 0. With the late synchronizer
+flop of the case above, a capture on edge 3 also reads the old status, and the reads of 0
+start on edge 4. While MBIST_CTRL holds 1, the BIST starts again after rst_n rises
+(section 8). MBIST_STATUS then reads 0 during the new run and reads its result once that
+run is done.
 
 7 Resets
 ========
