@@ -30,8 +30,10 @@ endef
 # Every run of each grade's design file
 # ----------------------------------------------------------------------------
 # Each run must end in BENCH PASS, and the mbist run must report the whole
-# sweep of rst_n across the status capture.
+# sweep of rst_n across the status capture and every capture after the done
+# rise, on its planned edge.
 BISTFIX_SWEEP_LINE := ^mbist status reset: 24 trials, [0-9]* reads, swept captures 24 at 3ff, 0 at 000$$
+BISTFIX_DONE_LINE  := ^mbist status after done: 70 trials on tck edges 2 to 8, 70 on the planned edge, 40 at 3ff, 30 at 000, done first on edge 5$$
 
 # $(1) release tag
 define bistfix_bench_grade
@@ -57,6 +59,10 @@ define bistfix_bench_grade
 	  sweep=$$(grep -h "^mbist status reset: " $(BISTFIX_BENCH_DIR)/$(1)/test=mbist*.log); \
 	  echo "  $$sweep"; \
 	  echo "$$sweep" | grep -q '$(BISTFIX_SWEEP_LINE)' || { echo "  the mbist run swept no capture"; failed=1; }; \
+	  after=$$(grep -h "^mbist status after done: " $(BISTFIX_BENCH_DIR)/$(1)/test=mbist*.log); \
+	  echo "  $$after"; \
+	  echo "$$after" | grep -q '$(BISTFIX_DONE_LINE)' \
+	    || { echo "  the mbist run missed captures after the done rise"; failed=1; }; \
 	  [ $$failed -eq 0 ]
 endef
 
