@@ -442,8 +442,8 @@ ci-bench-portfix: ci-bench-grade portfix-source
 	  --only lock,design,bench --out build/ci/ftnd_cluster_1100_portfix
 
 # Releases 1.4 and 2.4: the cluster's benches with the sweep of rst_n across
-# the status capture, on their own copies, and the sweep on the TAP of
-# releases 1.3 and 2.3, which must fail
+# the status capture, on their own copies, and the mbist run on the TAP of
+# releases 1.3 and 2.3 and on two wrong mends of it, which must fail
 ci-bench-bistfix: ci-bench-portfix bistfix-source
 	$(MAKE) bistfix-bench-fault
 	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster_bistfix.toml \

@@ -71,34 +71,52 @@ bistfix-bench: $(BISTFIX14_DIR)/source.done $(BISTFIX24_DIR)/source.done flow/be
 	$(call bistfix_bench_grade,24)
 
 # ----------------------------------------------------------------------------
-# Bench fault run: the TAP of releases 1.3 and 2.3
+# Bench fault runs: the TAP of releases 1.3 and 2.3, and two wrong mends
 # ----------------------------------------------------------------------------
-# Each grade's copy with the RTL patch taken back must fail the mbist run on
-# a capture that reads done with the fail bits cleared.
-BISTFIX_FAULT_DIR      := build/bf_faults
-BISTFIX_FAULT_LINE     := MBIST_STATUS 001, expected 3ff or 000
+# Each grade's copy must fail the mbist run on a capture that reads done with
+# the fail bits cleared. With the RTL patch taken back the sweep fails. With
+# done shown straight from the synchronizer the capture on tck edge 3 after
+# the done rise fails, and with the fail bits sampled until done is shown the
+# capture on edge 5 fails.
+BISTFIX_FAULT_DIR                := build/bf_faults
 
-# $(1) release tag
+BISTFIX_tap_1_3_PATCH            := -R -i $(CURDIR)/$(BISTFIX_RTL_PATCH)
+BISTFIX_tap_1_3_LINE             := MBIST_STATUS 001, expected 3ff or 000
+BISTFIX_tap_1_3_NAME              = TAP of release $(PORTFIX$(BISTFIX$(1)_FROM)_NAME)
+
+BISTFIX_status_done_synced_PATCH := -i $(CURDIR)/eco/bistfix_fault_status.patch
+BISTFIX_status_done_synced_LINE  := tck edge 3 after done, rst_n fell [0-9.]* ns before Capture-DR: MBIST_STATUS 001, expected 3ff or 000
+BISTFIX_status_done_synced_NAME   = done shown from the synchronizer, release $(BISTFIX$(1)_NAME)
+
+BISTFIX_fail_sampled_late_PATCH  := -i $(CURDIR)/eco/bistfix_fault_sample.patch
+BISTFIX_fail_sampled_late_LINE   := tck edge 5 after done, rst_n fell [0-9.]* ns before Capture-DR: MBIST_STATUS 001, expected 3ff or 000
+BISTFIX_fail_sampled_late_NAME    = fail bits sampled until done shows, release $(BISTFIX$(1)_NAME)
+
+# $(1) release tag, $(2) fault
 define bistfix_bench_fault
-	@rm -rf $(BISTFIX_FAULT_DIR)/$(1) && mkdir -p $(BISTFIX_FAULT_DIR)/$(1)
-	@cp -r $(BISTFIX$(1)_SRC)/rtl $(BISTFIX$(1)_SRC)/tb $(BISTFIX_FAULT_DIR)/$(1)/
-	@patch -s -R -p1 -d $(BISTFIX_FAULT_DIR)/$(1) -i $(CURDIR)/$(BISTFIX_RTL_PATCH)
-	@$(call bistfix_bench_list,$(1),$(BISTFIX_FAULT_DIR)/$(1)) > $(BISTFIX_FAULT_DIR)/$(1)/bench.f
-	@$(call bistfix_bench_sim,$(BISTFIX_FAULT_DIR)/$(1),mbist,$(BISTFIX_FAULT_DIR)/$(1)/bench.f,\
+	@rm -rf $(BISTFIX_FAULT_DIR)/$(1)/$(2) && mkdir -p $(BISTFIX_FAULT_DIR)/$(1)/$(2)
+	@cp -r $(BISTFIX$(1)_SRC)/rtl $(BISTFIX$(1)_SRC)/tb $(BISTFIX_FAULT_DIR)/$(1)/$(2)/
+	@patch -s -p1 -d $(BISTFIX_FAULT_DIR)/$(1)/$(2) $(BISTFIX_$(2)_PATCH)
+	@$(call bistfix_bench_list,$(1),$(BISTFIX_FAULT_DIR)/$(1)/$(2)) > $(BISTFIX_FAULT_DIR)/$(1)/$(2)/bench.f
+	@$(call bistfix_bench_sim,$(BISTFIX_FAULT_DIR)/$(1)/$(2),mbist,$(BISTFIX_FAULT_DIR)/$(1)/$(2)/bench.f,\
 	  +test=mbist +period_ns=$(BISTFIX$(1)_PERIOD_NS))
-	@log=$(BISTFIX_FAULT_DIR)/$(1)/mbist.log; \
-	  read status seconds < $(BISTFIX_FAULT_DIR)/$(1)/mbist.exit; \
-	  grep -m 2 "$(BISTFIX_FAULT_LINE)" $$log; \
-	  if [ $$status -eq 0 ] || ! grep -q "^BENCH FAIL$$" $$log || ! grep -q "$(BISTFIX_FAULT_LINE)" $$log; then \
-	    echo "fault       the sweep did not fail on the TAP of release $(PORTFIX$(BISTFIX$(1)_FROM)_NAME), see $$log"; \
+	@log=$(BISTFIX_FAULT_DIR)/$(1)/$(2)/mbist.log; \
+	  read status seconds < $(BISTFIX_FAULT_DIR)/$(1)/$(2)/mbist.exit; \
+	  grep -m 2 "$(BISTFIX_$(2)_LINE)" $$log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^BENCH FAIL$$" $$log || ! grep -q "$(BISTFIX_$(2)_LINE)" $$log; then \
+	    echo "fault       $(BISTFIX_$(2)_NAME): the mbist run did not fail on it, see $$log"; \
 	    exit 1; \
 	  fi
-	@echo "fault       TAP of release $(PORTFIX$(BISTFIX$(1)_FROM)_NAME): caught by the sweep"
+	@echo "fault       $(BISTFIX_$(2)_NAME): caught by the mbist run"
 endef
 
 bistfix-bench-fault: $(BISTFIX14_DIR)/source.done $(BISTFIX24_DIR)/source.done flow/bench_files.py
-	$(call bistfix_bench_fault,14)
-	$(call bistfix_bench_fault,24)
+	$(call bistfix_bench_fault,14,tap_1_3)
+	$(call bistfix_bench_fault,24,tap_1_3)
+	$(call bistfix_bench_fault,14,status_done_synced)
+	$(call bistfix_bench_fault,24,status_done_synced)
+	$(call bistfix_bench_fault,14,fail_sampled_late)
+	$(call bistfix_bench_fault,24,fail_sampled_late)
 
 # ----------------------------------------------------------------------------
 # Arcs of the new clusters' views

@@ -190,3 +190,17 @@ fails  = "bench"
 name   = "tap_1_3"
 build  = "sh -c 'patch -s -R -p1 -d build/bistfix14/src < eco/bistfix.patch'"
 fails  = "bench"
+
+# Done shown straight from the synchronizer must fail the capture on tck
+# edge 3 after the done rise.
+[[fault]]
+name   = "status_done_synced"
+build  = "sh -c 'patch -s -p1 -d build/bistfix14/src < eco/bistfix_fault_status.patch'"
+fails  = "bench"
+
+# Fail bits sampled until done is shown must fail the capture on tck edge 5
+# after the done rise.
+[[fault]]
+name   = "fail_sampled_late"
+build  = "sh -c 'patch -s -p1 -d build/bistfix14/src < eco/bistfix_fault_sample.patch'"
+fails  = "bench"
