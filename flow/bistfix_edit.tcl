@@ -3,8 +3,8 @@
 # ============================================================================
 # The new registers and the data cones of the changed ones come from the
 # synthesized patched RTL. Every cell of the start keeps its master and
-# place, fill gives way, and the nets to route again are listed for the
-# routing session.
+# place, the whole die is filled again, and the nets to route again are
+# listed for the routing session.
 
 source flow/platform.tcl
 read_db $::env(IN_DB)
@@ -296,7 +296,9 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# Fill gives way to the new cells and closes the gaps of the removed ones.
+# Fill is removed and placed again over the whole die, because the filler
+# command works on the whole block. Fillers far from the new cells can
+# therefore change size.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {

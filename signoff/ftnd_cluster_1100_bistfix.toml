@@ -165,7 +165,7 @@ except = ["u_tap_controller.done_seen*", "u_tap_controller.done_steady*",
           "_14482_", "_14483_", "_14485_", "_14486_", "_14488_", "_14489_", "_14491_",
           "_14492_", "_14494_", "_14495_", "_14497_", "_14498_", "_14500_", "_14501_",
           "_14503_", "_14505_", "_14507_", "_14508_"]
-reason = "the new TAP registers hang on the tck leaf of the done synchronizer's last stage, and the gates of the old capture cones of MBIST_STATUS, which lost their last load, are removed; the new cones take sites that held only fill, which the check does not count"
+reason = "the new TAP registers hang on the tck leaf of the done synchronizer's last stage, and the gates of the old capture cones of MBIST_STATUS, which lost their last load, are removed; the new cones take sites that held only fill, and the fill of the whole die is placed again; the check counts no filler"
 
 [[goal]]
 figure = "cells_moved"
@@ -192,7 +192,7 @@ name   = "short_march"
 build  = "sh -c \"sed -i 's/(element == LAST_ELEMENT) begin/(element + 1 == LAST_ELEMENT) begin/' build/bistfix24/src/rtl/part/ftnd_mbist.sv && grep -q 'element + 1 ==' build/bistfix24/src/rtl/part/ftnd_mbist.sv\""
 fails  = "bench"
 
-# The TAP of release 1.3, restored in the patched copy, must fail the status
+# The TAP of release 2.3, restored in the patched copy, must fail the status
 # reads across rst_n.
 [[fault]]
 name   = "tap_1_3"
