@@ -401,3 +401,57 @@ releases 1.3 and 2.3.
 |       | would take rst_n's synchronizer          |            |                                      |                                              |
 |       | crossings ahead of the reset entry.      |            |                                      |                                              |
 +-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+
+
+7 Releases 1.4 and 2.4 BIST status ECO
+======================================
+
+A review of releases 1.4 and 2.4 read the RTL and bench patches, the ECO stage's scripts,
+the sign-off configurations and the documents, and ran the mbist run of the bench without
+delays on the mended RTL and on four wrong mends of the TAP in both grades. It looked for
+faults at each reset and at Test-Logic-Reset, across the crossing of done and the fail
+bits into tck, in the documented edge counts and in the layout stage. It found the logic
+of the mend, the crossing reason of both configurations, the clock and clear of the new
+flops, the 122-cycle wait of the BIST sequence and the list of routed nets to fit. It ran
+no sign-off, equivalence check, timing analysis or netlist simulation. Its findings are
+listed below as B1 to B4.
+
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+| Id    | Failing case                             | Severity   | Fix                                  | Covered by                                   |
++=======+==========================================+============+======================================+==============================================+
+| B1    | The sweep lets rst_n fall only long      | serious    | The mbist run also captures          | make bistfix-bench (70 captures after the    |
+|       | after done shows, so its captures come   |            | MBIST_STATUS on tck edges 2 to 8     | done rise) and make bistfix-bench-fault,     |
+|       | on tck edge 1 or 2 after the clear. A    |            | after the done rise, with rst_n      | with the faults status_done_synced and       |
+|       | TAP that shows done straight from its    |            | falling at ten points before each    | fail_sampled_late of both sign-off           |
+|       | synchronizer reads 001 when rst_n falls  |            | capture. Both wrong mends are fault  | configurations (run BF2).                    |
+|       | 12 to 28 ns after the sequencer's done   |            | runs.                                |                                              |
+|       | rises and the capture is on edge 3, and  |            |                                      |                                              |
+|       | one that samples the fail bits until     |            |                                      |                                              |
+|       | done shows reads 001 on edge 5. Both     |            |                                      |                                              |
+|       | passed the whole bench.                  |            |                                      |                                              |
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+| B2    | The interface gave the edge counts of    | minor      | Detector Cluster Interface, section  | Detector Cluster Interface, section 6. No    |
+|       | MBIST_STATUS as exact. A clk edge that   |            | 6, states both cases, and the        | simulation has the delays to show it.        |
+|       | sets or clears done within the first     |            | integration notes refer to it. The   |                                              |
+|       | synchronizer flop's setup window of tck  |            | 122-cycle wait already allowed the   |                                              |
+|       | edge 1 is taken one edge late, so done   |            | late edge.                           |                                              |
+|       | may first read 1 on edge 6, and a        |            |                                      |                                              |
+|       | capture on edge 3 after a clear may      |            |                                      |                                              |
+|       | still read the old status.               |            |                                      |                                              |
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+| B3    | The reason of the maximum delays between | minor      | None in these releases. The file is  | Open item of the README.                     |
+|       | tck and clk in the cluster's common      |            | shared with releases 1.0 to 2.3, and |                                              |
+|       | constraints says that the fail bits are  |            | a change would alter what they hand  |                                              |
+|       | read only once done is seen. Releases    |            | off.                                 |                                              |
+|       | 1.4 and 2.4 sample them on every tck     |            |                                      |                                              |
+|       | edge until the synchronized done rises   |            |                                      |                                              |
+|       | and then hold them.                      |            |                                      |                                              |
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
+| B4    | The ECO stage removes every filler and   | minor      | The comments and the reason state    | The frozen check of the sign-off counts no   |
+|       | fills the die again, so about 11,000     |            | the die-wide fill. The layout is     | filler. DRC and LVS of the final layout (run |
+|       | filler sites far from the new cells are  |            | unchanged.                           | BF2).                                        |
+|       | filled anew and 529 fillers in unchanged |            |                                      |                                              |
+|       | places change size. The stage's comments |            |                                      |                                              |
+|       | and the frozen table's reason said that  |            |                                      |                                              |
+|       | fill only gave way to the new cells.     |            |                                      |                                              |
++-------+------------------------------------------+------------+--------------------------------------+----------------------------------------------+
