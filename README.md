@@ -45,6 +45,19 @@ four tck edges of the new status path (eco/bistfix_grade_bench.patch). The polle
 count stays 2,670 cycles at 1.0 ns and 2,941 at 0.908 ns, and the flat BIST of the final
 netlists 2,910 and 3,205.
 
+A second part of the mbist run lets rst_n fall in the first tck cycles after the BIST
+sequencer's done rises. It starts 70 failing runs, places each done rise from the
+Update-DR of MBIST_CTRL by the latencies of the specification, and captures MBIST_STATUS on
+tck edges 2 to 8 after that rise, with rst_n falling at ten points from 0.5 to 38.8 ns
+before the capture. Every capture must read 3ff or 000 on its planned edge, done must read
+0 up to edge 4 and 3ff from edge 6, and both grades report 40 captures at 3ff, 30 at 000
+and done first on edge 5. Two wrong mends of the TAP passed the sweep and fail this part:
+done shown straight from the synchronizer reads 001 on edge 3, and fail bits sampled until
+done shows read 001 on edge 5 (design review, B1). Each is a fault run of `make
+bistfix-bench-fault` (eco/bistfix_fault_status.patch, eco/bistfix_fault_sample.patch) and a
+fault of both sign-off configurations (`status_done_synced`, `fail_sampled_late`). The mbist
+run grows from 101,273 to 335,073 clk cycles at 1.0 ns.
+
 The change is an ECO of the routed clusters of releases 1.3 and 2.3 (`make bistfix14
 bistfix24`). flow/eco_cone.py takes the data cones of the 11 new registers and of the 10
 changed capture bits from the synthesized patched RTL. flow/bistfix_edit.tcl adds them (73
@@ -63,15 +76,15 @@ is that of the mended design. Each holds placement, clock tree, pins, outline an
 against the final DEF of release 1.3 or 2.3 in a [frozen] table, with the new flops and
 the removed gates as the only exceptions.
 
-The figures of releases 1.4 and 2.4 are from run BF1: one build of every
-release from an empty folder (`make build-releases`, with the 105 released files of 1.0 to
-2.2 equal to run SF5's), the stage, `make bistfix-checks` and the four sign-offs SSP10,
-BSC1, SSP11 and BSC2 (runs/runs.rst, record BF1). Those of releases 1.3 and 2.3 are from
-run SF7.
+The figures of releases 1.4 and 2.4 are from run BF2: one `make signoff` from a clean
+checkout of 1e0fefc into an empty folder, which built every release (with the 105 released
+files of 1.0 to 2.2 equal to run SF5's), ran the stage, `make bistfix-checks` and the four
+sign-offs SSP12, BSC3, SSP13 and BSC4 (runs/runs.rst, record BF2). They equal those of the
+earlier run BF1. Those of releases 1.3 and 2.3 are from run SF7.
 
 | Figure | Release 1.3 | Release 1.4 | Release 2.3 | Release 2.4 |
 |---|---|---|---|---|
-| Cluster sign-off with release bars | PASS, 32 checks | PASS, 32 checks (BSC1) | PASS, 32 checks | PASS, 32 checks (BSC2) |
+| Cluster sign-off with release bars | PASS, 32 checks | PASS, 32 checks (BSC3) | PASS, 32 checks | PASS, 32 checks (BSC4) |
 | Frozen against the start: added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; 45 (against 1.2) | 73, 25, 0, 0; 194 (against 1.3) | 0, 0, 0, 0; 45 (against 2.2) | 73, 25, 0, 0; 194 (against 2.3) |
 | Cluster setup SS, hold FF | +46.4, +14.3 ps | +46.5, +14.3 ps | +14.4, +14.3 ps | +14.8, +14.3 ps |
 | Flat setup slow, hold fast | +34.2, +14.9 ps | +34.3, +14.9 ps | +15.0, +15.1 ps | +14.4, +15.1 ps |
@@ -379,53 +392,55 @@ They are the die-area goals of sign-off. The layout as built is 130.46 x 82.62 u
 The table gives each target of the requirements, of the ECOs, of the speed grade, of the
 spare base, of the port fix and of the status fix against the measured result of each
 grade's current release, release 1.4 at 1.0 GHz and release 2.4 at 1.1 GHz. Every figure
-is from run BF1 (record BF1), with the sign-off runs SSP10 and BSC1 (release 1.4) and
-SSP11 and BSC2 (release 2.4) and the own checks on the new netlists, unless a row names
-another run. The partition of each release is that of 1.2 or 2.2. A limit given for one
+is from run BF2 (record BF2), one `make signoff` from a clean checkout of 1e0fefc, with the
+sign-off runs SSP12 and BSC3 (release 1.4) and SSP13 and BSC4 (release 2.4) and the own
+checks on the new netlists, unless a row names another run. BF2 gave every figure of run
+BF1 again. The partition of each release is that of 1.2 or 2.2. A limit given for one
 grade only is marked so; the grade's clocks and IR shares come from its own locked limits.
 
 | Target | Limit | 1.0 GHz grade, release 1.4 | 1.1 GHz grade, release 2.4 | Runs |
 |---|---|---|---|---|
-| Whole sign-off with release bars, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SSP10; SSP11 |
-| Whole sign-off with release bars, cluster | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | BSC1; BSC2 |
-| Earlier releases unchanged | released files as signed off | releases 1.0, 1.1, 1.2: the 105 files of 1.0 to 2.2 have the SHA-256 of run SF5 | releases 2.1, 2.2: the same | BF1, `make release-compare`; SF5 |
-| clk period in func, capture and mbist | 1.0 ns; 0.908 ns | 1.0 ns | 0.908 ns (axi_clk 1.816 ns; in shift clk 1.0 ns, axi_clk 2.0 ns) | SSP10, BSC1; SSP11, BSC2 |
-| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.5 ps | partition +26.1 ps, cluster +14.8 ps | SSP10, BSC1; SSP11, BSC2 |
-| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | partition +14.5 ps, cluster +14.3 ps | SSP10, BSC1; SSP11, BSC2 |
-| Flat setup and hold, both netlists, every mode | met | +34.3 ps (func, SS), +14.9 ps (FF) | +14.4 ps (func, SS), +15.1 ps (FF) | BF1, `make flat-timing` |
-| Ports in reset: rst_n to `in_ready` and `out_valid`, pin to pin | within D, 1.0 ns; 0.908 ns | slack +461.1 and +530.9 ps (SS), +733.9 and +766.4 ps (FF) | slack +358.0 and +438.9 ps (SS), +634.9 and +674.5 ps (FF) | BF1, flat timing; BSC1; BSC2 |
-| Port register paths through the gates | grade's aim of 20 ps setup, 15 ps hold | release 1.3: +151.8 ps setup (SS), +100.9 ps hold (FF); release 1.4 flat: +124.4 ps setup to `out_valid` (SS) | release 2.3: +59.8 ps setup (SS), +100.9 ps hold (FF) | SF7, `make portfix-timing`; BF1 |
-| rst_n arcs in the cluster's slow and fast views | present, within D | both ports, at most 817.8 ps (slow), 400.2 ps (fast) | both ports, at most 829.5 ps (slow), 407.0 ps (fast) | BF1, `make check-view-arcs-bistfix` |
-| ECO against release 1.3 or 2.3 | no start cell moved or resized | 73 added (11 flops), 25 removed, 0 moved, 0 resized, 194 nets rerouted | the same | BSC1; BSC2 |
-| MBIST_STATUS across rst_n after a failing run | done never read with fail bits of another run | 24 falls from 0.5 to 38.8 ns before the capture edge: every capture 3ff or 000; 001 on release 1.3's TAP | the same at 0.908 ns; 001 on release 2.3's TAP | BF1, `make bistfix-bench bistfix-bench-fault`; BSC1, BSC2 (fault `tap_1_3`) |
+| Whole sign-off with release bars, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SSP12; SSP13 |
+| Whole sign-off with release bars, cluster | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | BSC3; BSC4 |
+| Earlier releases unchanged | released files as signed off | releases 1.0, 1.1, 1.2: the 105 files of 1.0 to 2.2 have the SHA-256 of run SF5 | releases 2.1, 2.2: the same | BF2, `make release-compare`; SF5 |
+| clk period in func, capture and mbist | 1.0 ns; 0.908 ns | 1.0 ns | 0.908 ns (axi_clk 1.816 ns; in shift clk 1.0 ns, axi_clk 2.0 ns) | SSP12, BSC3; SSP13, BSC4 |
+| Setup slack, every mode, SS, 5% OCV | met | partition +46.4 ps, cluster +46.5 ps | partition +26.1 ps, cluster +14.8 ps | SSP12, BSC3; SSP13, BSC4 |
+| Hold slack, every mode, FF, 5% OCV | met | partition +15.5 ps, cluster +14.3 ps | partition +14.5 ps, cluster +14.3 ps | SSP12, BSC3; SSP13, BSC4 |
+| Flat setup and hold, both netlists, every mode | met | +34.3 ps (func, SS), +14.9 ps (FF) | +14.4 ps (func, SS), +15.1 ps (FF) | BF2, `make flat-timing` |
+| Ports in reset: rst_n to `in_ready` and `out_valid`, pin to pin | within D, 1.0 ns; 0.908 ns | slack +461.1 and +530.9 ps (SS), +733.9 and +766.4 ps (FF) | slack +358.0 and +438.9 ps (SS), +634.9 and +674.5 ps (FF) | BF2, flat timing; BSC3; BSC4 |
+| Port register paths through the gates | grade's aim of 20 ps setup, 15 ps hold | release 1.3: +151.8 ps setup (SS), +100.9 ps hold (FF); release 1.4 flat: +124.4 ps setup to `out_valid` (SS) | release 2.3: +59.8 ps setup (SS), +100.9 ps hold (FF) | SF7, `make portfix-timing`; BF2 |
+| rst_n arcs in the cluster's slow and fast views | present, within D | both ports, at most 817.8 ps (slow), 400.2 ps (fast) | both ports, at most 829.5 ps (slow), 407.0 ps (fast) | BF2, `make check-view-arcs-bistfix` |
+| ECO against release 1.3 or 2.3 | no start cell moved or resized | 73 added (11 flops), 25 removed, 0 moved, 0 resized, 194 nets rerouted | the same | BSC3; BSC4 |
+| MBIST_STATUS across rst_n after a failing run | done never read with fail bits of another run | 24 falls from 0.5 to 38.8 ns before the capture edge: every capture 3ff or 000; 001 on release 1.3's TAP | the same at 0.908 ns; 001 on release 2.3's TAP | BF2, `make bistfix-bench bistfix-bench-fault`; BSC3, BSC4 (fault `tap_1_3`) |
+| MBIST_STATUS after rst_n in the first tck cycles after done rises | done never read with fail bits of another run | 70 captures on tck edges 2 to 8 after the rise, rst_n 0.5 to 38.8 ns before each: 40 at 3ff, 30 at 000, done first on edge 5; 001 on edge 3 with done shown from the synchronizer, on edge 5 with the fail bits sampled until done shows | the same at 0.908 ns | BF2, `make bistfix-bench bistfix-bench-fault`; BSC3, BSC4 (faults `status_done_synced`, `fail_sampled_late`) |
 | Metal-only fix against release 1.2 or 2.2 (release 1.3) | no cell added, removed, moved or resized; base layers and V7 to M9 held | 0, 0, 0, 0; 45 nets rerouted; M1 to M7 and V1 to V6 changed | the same (release 2.3) | PSC5; PSC6 |
-| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps, worst shift phase 25.5 ps | clk 30.2 ps, worst shift phase 25.5 ps | BF1, `make flat-skew` |
-| Static IR drop, sign-off share | partition 0.3% (0.33% for 1.1 GHz), cluster 2.1% (2.07%) | partition 0.284%, cluster 1.772% | partition 0.311%, cluster 1.948% | SSP10, BSC1; SSP11, BSC2 |
-| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.075% (func, VSS) | 1.184% (func, VSS) | BF1, `make ir-sum` |
-| SLVT share | at most 25% (10% planned for the grade) | 0% | partition 1.1% (283 cells), top level 0.1% (13), cluster 1.0% | BF1, `make check-targets` |
-| Hold buffers | under 10% of cell area | partition 3.45%, top level 6.54%, cluster 3.70% | partition 3.47%, top level 6.60%, cluster 3.73% | BF1 |
-| Partition utilization, spares counted | 53 +- 3% | 56.0% (55.96% at sign-off) | 56.0% (55.97% at sign-off) | BF1; SSP10, SSP11 |
-| Spare groups | partition 12 on a 4 by 3 grid (at least 8), cluster 32 by the ports, rst_n and its paths | 12 and 32 groups, 180 and 480 cells, 20.47 and 54.59 um2; 15 of the cluster's used by the port fix | the same sites and cells | BF1, `make check-spares` with the used list |
+| Skew within each clock and shift phase, flat | at most 100 ps | clk 30.2 ps, worst shift phase 25.5 ps | clk 30.2 ps, worst shift phase 25.5 ps | BF2, `make flat-skew` |
+| Static IR drop, sign-off share | partition 0.3% (0.33% for 1.1 GHz), cluster 2.1% (2.07%) | partition 0.284%, cluster 1.772% | partition 0.311%, cluster 1.948% | SSP12, BSC3; SSP13, BSC4 |
+| Static IR drop of both levels added, 1.25 times the pass-2 load | at most 3% | 1.075% (func, VSS) | 1.184% (func, VSS) | BF2, `make ir-sum` |
+| SLVT share | at most 25% (10% planned for the grade) | 0% | partition 1.1% (283 cells), top level 0.1% (13), cluster 1.0% | BF2, `make check-targets` |
+| Hold buffers | under 10% of cell area | partition 3.45%, top level 6.54%, cluster 3.70% | partition 3.47%, top level 6.60%, cluster 3.73% | BF2 |
+| Partition utilization, spares counted | 53 +- 3% | 56.0% (55.96% at sign-off) | 56.0% (55.97% at sign-off) | BF2; SSP12, SSP13 |
+| Spare groups | partition 12 on a 4 by 3 grid (at least 8), cluster 32 by the ports, rst_n and its paths | 12 and 32 groups, 180 and 480 cells, 20.47 and 54.59 um2; 15 of the cluster's used by the port fix | the same sites and cells | BF2, `make check-spares` with the used list |
 | Spare base against its start | only spares added, no cell moved | 180 and 480 added, 0 removed, 0 moved, 37 and 79 nets rerouted (release 1.2) | the same (release 2.2) | SSP4, SSC3; SSP5, SSC4 in SF5 |
-| Spare check seen failing | each bad input fails | spare input on a design net, group missing, used spares out of order | the same | BF1, `make check-spares-faults` |
+| Spare check seen failing | each bad input fails | spare input on a design net, group missing, used spares out of order | the same | BF2, `make check-spares-faults` |
 | New synthesis for the grade | only if it fits the outline | n/a | not taken: +53.0 um2 of cells before layout against 24.8 um2 left | GT1, `make grade-synth-trial` |
 | Outline, pins, macros, placement | those of release 1.1 | those of release 1.1 | abstract equal to 1.1's but for the SLVT implant obstruction; no cell moved | frozen check; `make grade-part-views` |
-| BIST run length | 2,566 at the partition; 2,670 / 2,941 polled at the cluster | 2,566 and 2,670 | 2,566 and 2,941 (goals met) | SSP10, BSC1; SSP11, BSC2 |
-| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 | 3,205 | BF1, `make check-mbist` |
-| Partition throughput | at most 736 cycles per 256 symbols | 664 | 664 | SSP10; SSP11 |
-| Cluster throughput | at least 2.78 samples per cycle | 2.844 | 2.844 per cycle, 3.13 GS/s at 1.101 GHz | BSC1; BSC2 |
-| Scan chains | at most 700 flops, within 10% | 678 to 682 | 678 to 682, the chains of release 1.1 | BF1 |
-| Scan shift through every chain, staggered phases | passes | 70 chains, 13 handovers | 70 chains, 13 handovers | BF1 |
-| Four-state after reset | no unknown control output | passes, three release orders | passes, three release orders | BF1 |
-| Ports in the first reset after power-up | no transfer once the logic behind the port is in reset | both ports low from the step after rst_n falls and on every edge after a unit's entry, 4,416 starts (RTL) and 3,648 from the four codes of PU1 (final netlist); the partition rule fails on release 1.2's RTL in 215 starts, the rst_n rule without `in_ready`'s AND in 3,862 | the same on the grade's netlist, at 0.908 ns | BF1, `make check-powerup check-powerup-netlist` and their fault runs |
+| BIST run length | 2,566 at the partition; 2,670 / 2,941 polled at the cluster | 2,566 and 2,670 | 2,566 and 2,941 (goals met) | SSP12, BSC3; SSP13, BSC4 |
+| Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 | 3,205 | BF2, `make check-mbist` |
+| Partition throughput | at most 736 cycles per 256 symbols | 664 | 664 | SSP12; SSP13 |
+| Cluster throughput | at least 2.78 samples per cycle | 2.844 | 2.844 per cycle, 3.13 GS/s at 1.101 GHz | BSC3; BSC4 |
+| Scan chains | at most 700 flops, within 10% | 678 to 682 | 678 to 682, the chains of release 1.1 | BF2 |
+| Scan shift through every chain, staggered phases | passes | 70 chains, 13 handovers | 70 chains, 13 handovers | BF2 |
+| Four-state after reset | no unknown control output | passes, three release orders | passes, three release orders | BF2 |
+| Ports in the first reset after power-up | no transfer once the logic behind the port is in reset | both ports low from the step after rst_n falls and on every edge after a unit's entry, 4,416 starts (RTL) and 3,648 from the four codes of PU1 (final netlist); the partition rule fails on release 1.2's RTL in 215 starts, the rst_n rule without `in_ready`'s AND in 3,862 | the same on the grade's netlist, at 0.908 ns | BF2, `make check-powerup check-powerup-netlist` and their fault runs |
 | ECO size, partition (release 1.1) | at most 250 added, 180 removed, none moved | 228 added, 174 removed | n/a | SP7 |
-| BIST start during traffic (release 1.1) | no fail bit | passes at both levels | passes at both levels; at the cluster 21/14/6/3 reads in flight at 0.900 to 1.0 ns | SSP10, BSC1; SSP11, BSC2, GB2 |
-| Memory faults: stuck-at, transition, coupling | exactly that partition's bit | each detected at both levels | each detected at both levels | SSP10, BSC1; SSP11, BSC2 |
-| Die area | 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | 10,779 and 129,193 um2 | SSP10, BSC1; SSP11, BSC2 |
-| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean, no spare in it | clean, no spare in it | BF1 |
-| Coverage, lines and branches | 90% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | SSP10, BSC1; SSP11, BSC2 |
-| Mutants, all and control | 85% and 70% | partition 96.7% and 80%, cluster 90% and 100% | partition 96.7% and 80%, cluster 90% and 100% | SSP10, BSC1; SSP11, BSC2 |
-| Power, typical corner | estimate | partition 31.46 mW, cluster 257.00 mW | partition 34.59 mW, cluster 282.59 mW | SSP10, BSC1; SSP11, BSC2 |
+| BIST start during traffic (release 1.1) | no fail bit | passes at both levels | passes at both levels; at the cluster 21/14/6/3 reads in flight at 0.900 to 1.0 ns | SSP12, BSC3; SSP13, BSC4, GB2 |
+| Memory faults: stuck-at, transition, coupling | exactly that partition's bit | each detected at both levels | each detected at both levels | SSP12, BSC3; SSP13, BSC4 |
+| Die area | 10,993 and 131,305 um2 | 10,779 and 129,193 um2 | 10,779 and 129,193 um2 | SSP12, BSC3; SSP13, BSC4 |
+| Keep-out, 40 x 40 um, no cells or routing below M8 | clean | clean, no spare in it | clean, no spare in it | BF2 |
+| Coverage, lines and branches | 90% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | partition 99.5% and 99.5%, cluster 98.6% and 96.3% | SSP12, BSC3; SSP13, BSC4 |
+| Mutants, all and control | 85% and 70% | partition 96.7% and 80%, cluster 90% and 100% | partition 96.7% and 80%, cluster 90% and 100% | SSP12, BSC3; SSP13, BSC4 |
+| Power, typical corner | estimate | partition 31.46 mW, cluster 257.00 mW | partition 34.59 mW, cluster 282.59 mW | SSP12, BSC3; SSP13, BSC4 |
 | Cluster aspect ratio, channels | about 2.5:1, at most 12 um | 2.44:1, 11.66 and 11.88 um | the same layout | layout of c05df42 |
 
 ## Hand-off
@@ -450,8 +465,8 @@ integration notes, section 9, describe the files. `make handoff RELEASE=1.3` (or
 PASS. `make handoff-fault` (with RELEASE=1.4 as its default, or 2.4) feeds it a changed GDS
 hash, an OPEN verdict, a missing report, constraints without grade.sdc, for a grade a clk
 of 1000 ps, and a cluster abstract that obstructs the keep-out, and must see each refused.
-In run HO8 `make handoff` handed off both levels of releases 1.4 and 2.4 from the build of
-BF1 at commit d1610a9 with a clean working tree (22 files for the partition, 25 for the
+In run HO9 `make handoff` handed off both levels of releases 1.4 and 2.4 from the build of
+BF2 at commit 1e0fefc with a clean working tree (22 files for the partition, 25 for the
 cluster, in each release), every manifest line checked with sha256sum; `make handoff-fault
 RELEASE=1.4` stopped on each of its five faults and `make handoff-fault RELEASE=2.4` on
 each of its six.
@@ -466,15 +481,14 @@ SPEF, GDS and views of both levels) with their SHA-256 of run SF5 in
 runs/release/sf5.sha256 (`make release-compare`), builds releases 1.3 and 2.3 (`make
 portfix13 portfix23`), and then runs `make signoff-bistfix`: the ECO of both grades (`make
 bistfix14 bistfix24`, in build/bistfix14 and build/bistfix24), and `make bistfix-checks`,
-that is the bench of both grades with the sweep and its fault run on the TAP of 1.3 and
-2.3, the power-up check on both final netlists with its fault run, the view check, the
+that is the bench of both grades with the sweep and the captures after the done rise, and
+its fault runs on the TAP of 1.3 and 2.3 and on two wrong mends, the power-up check on both final netlists with its fault run, the view check, the
 spare check and every own check with their fault runs on the new netlists
 (`BISTFIX14_CHECK_SETTINGS`, `BISTFIX24_CHECK_SETTINGS`), followed by the whole sign-off
 with the release bars of signoff/ftnd_part_spare.toml, ftnd_cluster_bistfix.toml,
-ftnd_part_1100_spare.toml and ftnd_cluster_1100_bistfix.toml. In run BF1 the build of
-every release took 30 minutes and `make bistfix-checks` 73 minutes (record BF1). That run
-was made step by step in one build folder, not as one `make signoff` from a clean
-checkout. Run SF7 made release 1.3's `make signoff` in 2 hours 36 minutes.
+ftnd_part_1100_spare.toml and ftnd_cluster_1100_bistfix.toml. Run BF2 made `make
+signoff` from a clean checkout of 1e0fefc in 2 hours 50 minutes, with SIGNOFF PASS at
+every level and every own check passed (record BF2).
 
 Each earlier release keeps its own target: `make signoff-1.0` for release 1.0 from its own
 sources, `make signoff-1000` for release 1.1 (the ECO, `make eco1`), `make signoff-1100`
@@ -550,9 +564,10 @@ run at a bound of 100 ps. `make portfix-fault` sees the stage stop on a design c
 list.
 
 Releases 1.4 and 2.4 add theirs. `make bistfix-bench` runs every run of each grade's design
-file on the new copy and requires the mbist run to report all 24 swept captures, and `make
-bistfix-bench-fault` sees the sweep fail on each grade's copy with the RTL patch taken
-back. `make check-view-arcs-bistfix` holds the new views to the bound D. CI runs the
+file on the new copy and requires the mbist run to report all 24 swept captures and all 70
+captures after the done rise on their planned edges. `make bistfix-bench-fault` sees the
+mbist run fail on each grade's copy with the RTL patch taken back, with done shown straight
+from the synchronizer and with the fail bits sampled until done shows. `make check-view-arcs-bistfix` holds the new views to the bound D. CI runs the
 benches of both new copies and the fault run (`make ci-bench-bistfix`).
 
 ## Open items
@@ -566,6 +581,12 @@ benches of both new copies and the fault run (`make ci-bench-bistfix`).
   first poll whose capture edge can read done, by the latencies of the specification, so
   a status path one tck edge longer would move it to 2,970. Step 5 of the BIST sequence in
   the integration notes takes 122 tck cycles for these releases.
+- The common constraints of the cluster give the maximum delays between tck and clk the
+  reason that the fail bits are read only once done is seen. Releases 1.4 and 2.4 sample
+  them on every tck edge until the synchronized done rises and then hold them. The file is
+  shared with releases 1.0 to 2.3, so the reason was left as it is (design review, B3).
+- The ECO stage of releases 1.4 and 2.4 fills the whole die again, so fillers far from the
+  new cells change size (design review, B4). The frozen check counts no filler.
 - The sweep and the bench run without delays. A fall of rst_n within a flop's setup and
   hold window of a tck edge is covered by the argument of the Detector Cluster
   Specification, section 10.2 (three high samples of done around the held sample), not by
