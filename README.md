@@ -95,13 +95,19 @@ earlier run BF1. Those of releases 1.3 and 2.3 are from run SF7.
 | Hold buffers, top level | 6.55% | 6.54% | 6.62% | 6.60% |
 
 Every flat slack moves by 2.0 ps or less, but for one: the hold of the `s_axi_rdata[11]`
-port path in shift mode reads 92.0 ps in release 1.4 against 109.6 ps in 1.3. In the
-1.1 GHz grade the same path reads 107.8 ps against 107.7 ps. That port's output delay is
-counted from the clock arrival at the register nearest the clock's mean arrival, which in
-release 1.4 is a partition's coefficient register. The 1.3 report with which to compare
-that reference was not rebuilt, so the cause is not confirmed. The 1.1 GHz cluster's worst
-setup, +14.8 ps at sign-off and +14.4 ps flat on the AXI read path, stays under the
-grade's aim of 20 ps, as in releases 2.2 and 2.3.
+port path in shift mode reads 92.0 ps in release 1.4 against 109.6 ps in 1.3. In the 1.1
+GHz grade the same path reads 107.8 ps against 107.7 ps. The path's own arrival is 562.6
+ps in both releases. Its output delay counts from the register nearest the mean arrival of
+shift_clk0, which is `u_spine.llr_stage_data[0][12]` (469.4 ps) in release 1.3 and
+`u_part0/u_ingress.entry[3][31]` (471.5 ps) in 1.4, on either side of the mean. The spine
+register shares the clock path with the AXI register down to the top gate, which earns
+26.4 ps of clock reconvergence pessimism removal. The partition's register shares it only
+to the second tree level, which earns 10.9 ps. The difference is therefore 15.5 ps of
+pessimism removal and 2.1 ps of arrival (flat timing of 1.3 in shift mode at the slow
+corner, run again on the build of BF2, record BF2). What moved the mean across the
+midpoint of the two registers was not traced. The 1.1 GHz cluster's worst setup, +14.8 ps
+at sign-off and +14.4 ps flat on the AXI read path, stays under the grade's aim of 20 ps,
+as in releases 2.2 and 2.3.
 
 ![Routed cluster of release 2.4 with its rerouted nets and new gates marked](runs/ftnd_cluster_1100_bistfix_layout.png)
 
@@ -592,7 +598,9 @@ benches of both new copies and the fault run (`make ci-bench-bistfix`).
   Specification, section 10.2 (three high samples of done around the held sample), not by
   a simulation.
 - The shift-mode hold of the `s_axi_rdata[11]` port path reads 17.6 ps less in release 1.4
-  than in 1.3, at 92.0 ps, and is unchanged in 2.4. Its cause is not confirmed (record BF1).
+  than in 1.3, at 92.0 ps, because the reference register of its output delay changed
+  (record BF2). What moved the mean arrival of shift_clk0 across the midpoint of the two
+  candidate registers was not traced.
 
 - Releases 1.3 and 2.3 close the miss of record PU1 only for a chip that meets their two
   integration conditions (asynchronous clear of the receiving flops by the same rst_n, and
