@@ -443,12 +443,14 @@ ci-bench-portfix: ci-bench-grade portfix-source
 
 # Releases 1.4 and 2.4: the cluster's benches with the sweep of rst_n across
 # the status capture, on their own copies, and the mbist run on the TAP of
-# releases 1.3 and 2.3 and on two wrong mends of it, which must fail
-ci-bench-bistfix: ci-bench-portfix bistfix-source
-	$(MAKE) bistfix-bench-fault
-	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster_bistfix.toml \
+# releases 1.3 and 2.3 and on two wrong mends of it, which must fail. They
+# take the layout's cores once the cluster is placed, beside the benches of
+# the earlier releases.
+ci-bench-bistfix: ci-model ci-top bistfix-source
+	$(MAKE) bistfix-bench-fault FUNCTION_CPUS=$(CPUS)
+	$(PIN) signoff run signoff/ftnd_cluster_bistfix.toml \
 	  --only lock,design,bench --out build/ci/ftnd_cluster_bistfix
-	$(FUNCTION_PIN) signoff run signoff/ftnd_cluster_1100_bistfix.toml \
+	$(PIN) signoff run signoff/ftnd_cluster_1100_bistfix.toml \
 	  --only lock,design,bench --out build/ci/ftnd_cluster_1100_bistfix
 
 ci-function: ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade ci-bench-portfix ci-bench-bistfix

@@ -569,12 +569,13 @@ run on a list in the wrong order, and the flat timing judges the new bound, with
 run at a bound of 100 ps. `make portfix-fault` sees the stage stop on a design cell in the
 list.
 
-Releases 1.4 and 2.4 add theirs. `make bistfix-bench` runs every run of each grade's design
-file on the new copy and requires the mbist run to report all 24 swept captures and all 70
-captures after the done rise on their planned edges. `make bistfix-bench-fault` sees the
-mbist run fail on each grade's copy with the RTL patch taken back, with done shown straight
-from the synchronizer and with the fail bits sampled until done shows. `make check-view-arcs-bistfix` holds the new views to the bound D. CI runs the
-benches of both new copies and the fault run (`make ci-bench-bistfix`).
+Releases 1.4 and 2.4 add theirs. `make bistfix-bench` runs every run of each grade's
+design file on the new copy and requires the mbist run to report all 24 swept captures and
+all 70 captures after the done rise on their planned edges. `make bistfix-bench-fault`
+sees the mbist run fail on each grade's copy with the RTL patch taken back, with done
+shown straight from the synchronizer and with the fail bits sampled until done shows.
+`make check-view-arcs-bistfix` holds the new views to the bound D. CI runs the benches of
+both new copies and the six bench fault runs (`make ci-bench-bistfix`).
 
 ## Open items
 
