@@ -530,8 +530,8 @@ patched copies (`signoff run --only lock,design,bench` on both ECO and both 1100
 configurations), with the grade's bench on release 1.0's comparator, which must fail
 (`make grade-bench-comparator`), the benches of releases 1.3 and 2.3 with the port
 rule (`signoff run --only lock,design,bench` on both portfix configurations), and those of
-releases 1.4 and 2.4 with the sweep of rst_n across the status capture, with the sweep's
-fault run.
+releases 1.4 and 2.4 with the sweep of rst_n across the status capture and the captures
+after the done rise, with their six fault runs.
 
 The project's own checks beside sign-off run on the final netlists with `make checks
 check-targets scan-description` (scan shift through every chain with the staggered phases,
