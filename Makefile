@@ -404,7 +404,7 @@ FUNCTION_CPUS    ?= 0-6
 FUNCTION_PIN     := taskset -c $(FUNCTION_CPUS)
 
 .PHONY: ci-function ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade ci-bench-portfix \
-        ci-bench-bistfix
+        ci-bench-bistfix ci-bench-fault
 
 ci-model:
 	python3 -m unittest discover -s model
@@ -453,7 +453,46 @@ ci-bench-bistfix: ci-model ci-top bistfix-source
 	$(PIN) signoff run signoff/ftnd_cluster_1100_bistfix.toml \
 	  --only lock,design,bench --out build/ci/ftnd_cluster_1100_bistfix
 
-ci-function: ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade ci-bench-portfix ci-bench-bistfix
+# Bench fault runs: each copies the sources, applies a one-line fault and
+# runs one run of a cluster bench, which must fail with the line given. The
+# fault of the clock generator holds its sequence in reset while the core
+# reset is released, so that scan_en leaves every gate open; the extra bench
+# of closed gates in scan shows it at the cluster's ports.
+BENCH_FAULT_DIR     := build/ci/bench_faults
+BENCH_FAULT_SECONDS := 180
+
+BENCH_FAULT_clock_sequence_reset_PATCH := tests/faults/clock_generator_reset.patch
+BENCH_FAULT_clock_sequence_reset_TOP   := ftnd_cluster_gates_tb
+BENCH_FAULT_clock_sequence_reset_RUN   := +seed=1
+BENCH_FAULT_clock_sequence_reset_LINE  := ERROR load from functional operation: .* changed on clk edge [0-9]* after scan_en changed, with every clock gate closed$$
+
+# $(1) fault
+define bench_fault
+	@rm -rf $(BENCH_FAULT_DIR)/$(1) && mkdir -p $(BENCH_FAULT_DIR)/$(1)
+	@cp -r rtl tb $(BENCH_FAULT_DIR)/$(1)/
+	@patch -s -p1 -d $(BENCH_FAULT_DIR)/$(1) -i $(CURDIR)/$(BENCH_FAULT_$(1)_PATCH)
+	@{ printf '%s\n' $(PORTFIX_CELL_MODELS); \
+	  python3 flow/bench_files.py --design designs/ftnd_cluster.json --config signoff/ftnd_cluster.toml \
+	    --extra $(BENCH_FAULT_$(1)_TOP) \
+	  | sed -E 's#^(rtl|tb)/#$(BENCH_FAULT_DIR)/$(1)/\1/#'; } > $(BENCH_FAULT_DIR)/$(1)/bench.f
+	@$(FUNCTION_PIN) timeout $(BENCH_FAULT_SECONDS) \
+	  $(call check_sim,$(BENCH_FAULT_$(1)_TOP),$(BENCH_FAULT_DIR)/$(1)/bench.f,$(BENCH_FAULT_DIR)/$(1)/run.log,\
+	    $(BENCH_FAULT_$(1)_RUN)); \
+	  status=$$?; log=$(BENCH_FAULT_DIR)/$(1)/run.log; \
+	  grep -m 2 -E "$(BENCH_FAULT_$(1)_LINE)" $$log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^BENCH FAIL$$" $$log \
+	     || ! grep -qE "$(BENCH_FAULT_$(1)_LINE)" $$log; then \
+	    echo "fault       $(1): $(BENCH_FAULT_$(1)_TOP) $(BENCH_FAULT_$(1)_RUN) did not fail on it, see $$log"; \
+	    exit 1; \
+	  fi
+	@echo "fault       $(1): caught by $(BENCH_FAULT_$(1)_TOP) $(BENCH_FAULT_$(1)_RUN)"
+endef
+
+ci-bench-fault: ci-model
+	$(call bench_fault,clock_sequence_reset)
+
+ci-function: ci-model ci-bench-part ci-bench-top ci-bench-eco ci-bench-grade ci-bench-portfix ci-bench-bistfix \
+             ci-bench-fault
 include flow/top_backend.mk
 
 # ============================================================================

@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--root", metavar="FROM=TO")
+    parser.add_argument("--extra", metavar="TOP", help="the configuration's extra bench of this top")
     args = parser.parse_args()
 
     with open(args.design) as file:
@@ -21,6 +22,11 @@ def main():
     with open(args.config, "rb") as file:
         config = tomllib.load(file)
     bench = design["bench"]
+    if args.extra:
+        extras = [entry for entry in config.get("extra_bench", []) if entry.get("top") == args.extra]
+        if len(extras) != 1:
+            sys.exit(f"bench_files: {args.config} has no extra bench {args.extra}")
+        bench = extras[0]
 
     # Macro models first, each behind the memory test package
     models = [path for macro in config.get("macro", []) for path in macro.get("model", [])]

@@ -97,6 +97,18 @@ stage  = "layout"
 reason = "the spine's scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+# The scan protocol at the cluster's ports: every output but tap_tdo holds
+# while the clock generator keeps its gates closed, with requests on the
+# inputs.
+[[extra_bench]]
+top       = "ftnd_cluster_gates_tb"
+files     = ["tests/ftnd_cluster_gates_tb.sv"]
+plusargs  = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
