@@ -10,9 +10,10 @@ CHECK_PIN        := taskset -c $(CHECK_CPUS)
 
 .PHONY: checks check-scan-part check-scan-cluster check-clocks-rtl check-xprop-rtl \
         check-xprop-netlist check-mbist check-mbist-rtl check-bist-egress check-powerup \
-        check-targets check-faults check-bist-egress-faults check-powerup-faults
+        check-targets check-faults check-bist-egress-faults check-powerup-faults \
+        check-gates-netlist check-gates-netlist-fault
 
-checks: check-scan-part check-clocks-rtl check-scan-cluster check-xprop-rtl \
+checks: check-scan-part check-clocks-rtl check-scan-cluster check-gates-netlist check-xprop-rtl \
         check-xprop-netlist check-mbist-rtl check-mbist check-bist-egress check-powerup \
         check-targets
 
@@ -233,6 +234,37 @@ $(CHECKS)/scan_cluster-$(FLAT_TAG).pass: $(SCAN_FLAT_FILES) $(SCAN_TOP_FILE) too
 	@touch $@
 
 # ============================================================================
+# Closed clock gates at the ports
+# ============================================================================
+
+# The cluster configuration's extra bench, which the coverage and mutant
+# checks run on the RTL, on the flat cluster netlist in four states with
+# both of its seeds: every output but tap_tdo holds through each span of
+# closed clock gates of the scan protocol. It runs at clk 1000 ps in every
+# grade, as the scan benches do.
+GATES_BENCH       := tests/ftnd_cluster_gates_tb.sv
+GATES_SEEDS       := 1 2
+GATES_FLAT_FILES   = $(CHECK_PKG) $(CELL_MODELS) $(CHECK_MACROS) $(CHECK_PART_V) $(CHECK_TOP_V) \
+                     $(GATES_BENCH)
+
+check-gates-netlist: $(CHECKS)/gates_netlist-$(FLAT_TAG).pass
+
+$(CHECKS)/gates_netlist-$(FLAT_TAG).pass: $(GATES_FLAT_FILES) tools/sim_checks.mk
+	$(shell mkdir -p $(CHECKS))
+	$(file >$(CHECKS)/gates_netlist-$(FLAT_TAG).f,$(call check_files,$(GATES_FLAT_FILES)))
+	@for seed in $(GATES_SEEDS); do \
+	  log=$(CHECKS)/gates_netlist-$(FLAT_TAG)-seed$$seed.log; \
+	  echo "check       gates_netlist-$(FLAT_TAG) seed $$seed"; \
+	  $(CHECK_PIN) $(call check_sim,ftnd_cluster_gates_tb,$(CHECKS)/gates_netlist-$(FLAT_TAG).f,$$log,+seed=$$seed); \
+	  status=$$?; \
+	  grep -hE "^(control|gates):|ERROR" $$log | head -4; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	    echo "check       gates_netlist-$(FLAT_TAG) seed $$seed FAILED, see $$log"; exit 1; \
+	  fi; \
+	done
+	@touch $@
+
+# ============================================================================
 # Four states after reset
 # ============================================================================
 
@@ -346,7 +378,8 @@ check-targets: $(CHECK_PART_DEF) $(CHECK_TOP_DEF) $(CHECK_PART_LEF) checks/targe
 # during the BIST, a cell and an M2 strap moved into the keep-out in a
 # copy of the cluster DEF, two flops of one chain swapped in a copy of
 # the cluster's scan description, and the output RAM read out during the
-# BIST or the egress reopened before rst_n in copies of the RTL. The
+# BIST or the egress reopened before rst_n in copies of the RTL, and the AXI
+# clock gate's test enable tied high in a copy of the cluster netlist. The
 # power-up check runs with its in_ready bound one edge short. The
 # cluster's layout comparison of release 1.1 is fed a 1.0 DEF with one
 # instance moved (eco-layout-fault).
@@ -369,6 +402,8 @@ READ_BIST_RTL    := $(FAULTS)/ftnd_egress.sv
 READ_BIST_FILES   = $(subst $(EGRESS_RTL),$(READ_BIST_RTL),$(BIST_EGRESS_FILES))
 REOPEN_RTL       := $(FAULTS)/collector.sv
 REOPEN_FILES      = $(subst $(COLLECTOR_RTL),$(REOPEN_RTL),$(BIST_EGRESS_FILES))
+AXI_OPEN_V       := $(FAULTS)/ftnd_cluster_axi_open.v
+AXI_OPEN_FILES    = $(subst $(CHECK_TOP_V),$(AXI_OPEN_V),$(GATES_FLAT_FILES))
 
 # $(1) run name, $(2) bench top, $(3) files, $(4) plusargs, $(5) defines,
 # $(6) the line that names the fault
@@ -413,6 +448,24 @@ $(REOPEN_RTL): $(COLLECTOR_RTL) checks/make_faults.py
 	@mkdir -p $(@D)
 	@python3 checks/make_faults.py reopen-egress $< $@
 
+$(AXI_OPEN_V): $(CHECK_TOP_V) checks/make_faults.py
+	@mkdir -p $(@D)
+	@python3 checks/make_faults.py open-axi-gate $< $@
+
+# The extra bench of closed clock gates, whose verdict is its own
+check-gates-netlist-fault: $(AXI_OPEN_FILES) tools/sim_checks.mk
+	$(shell mkdir -p $(FAULTS))
+	$(file >$(FAULTS)/axi_gate_open.f,$(call check_files,$(AXI_OPEN_FILES)))
+	@echo "fault       axi_gate_open"
+	@$(CHECK_PIN) $(call check_sim,ftnd_cluster_gates_tb,$(FAULTS)/axi_gate_open.f,$(FAULTS)/axi_gate_open.log,+seed=1); \
+	  status=$$?; \
+	  grep -h "with every clock gate closed" $(FAULTS)/axi_gate_open.log | head -2; \
+	  if [ $$status -eq 0 ] || ! grep -q "^BENCH FAIL$$" $(FAULTS)/axi_gate_open.log || \
+	     ! grep -q "^\[[0-9]*\] cycle [0-9]* ERROR load from functional operation: .* changed on clk edge [0-9]* after scan_en changed, with every clock gate closed$$" \
+	       $(FAULTS)/axi_gate_open.log; then \
+	    echo "fault       axi_gate_open was not found, see $(FAULTS)/axi_gate_open.log"; exit 1; \
+	  fi
+
 $(SWAP_SCAN): $(SCAN_TOP_FILE) checks/make_faults.py
 	@mkdir -p $(@D)
 	@python3 checks/make_faults.py swap-flops $< $@
@@ -433,7 +486,7 @@ check-powerup-faults: $(POWERUP_FILES) tools/sim_checks.mk
 # rules, whose fault runs are their own.
 POWERUP_FAULTS   ?= check-powerup-faults
 
-check-faults: check-bist-egress-faults $(POWERUP_FAULTS) eco-layout-fault \
+check-faults: check-bist-egress-faults $(POWERUP_FAULTS) eco-layout-fault check-gates-netlist-fault \
               $(CUT_PART_FILES) $(RING_FILES) $(HOLD_FILES) $(TAP_FILES) $(MBIST_FLAT_FILES) $(KEEPOUT_DEF) \
               $(SWAP_FILES) $(SWAP_SCAN) $(SCAN_PART_FILE) \
               $(CHECK_PART_DEF) $(CHECK_PART_LEF) checks/targets.py tools/sim_checks.mk

@@ -127,6 +127,16 @@ def ungate_out_valid(text):
                    "the rst_n gate of out_valid")
 
 
+def open_axi_gate(text):
+    """The AXI clock gate's test enable tied high in the cluster netlist, so
+    that axi_clk reaches the AXI domain while the gates must be closed."""
+    cell = re.search(r"\\u_clock_generator\.u_axi_gate\.u_cell\s*\([^;]*?\.SE\(([^)]+)\)", text)
+    if cell is None:
+        sys.exit("make_faults: the test enable of the AXI clock gate not found")
+    print("make_faults: test enable of the AXI clock gate on net %s tied high" % cell.group(1).strip())
+    return text[:cell.start(1)] + "1'b1" + text[cell.end(1):]
+
+
 FAULTS = {
     "cut-chain":     cut_chain,
     "enter-keepout": enter_keepout,
@@ -139,6 +149,7 @@ FAULTS = {
     "reopen-egress": reopen_egress,
     "ungate-in-ready":  ungate_in_ready,
     "ungate-out-valid": ungate_out_valid,
+    "open-axi-gate":    open_axi_gate,
 }
 
 if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:
