@@ -80,7 +80,9 @@ The figures of releases 1.4 and 2.4 are from run BF2: one `make signoff` from a 
 checkout of 1e0fefc into an empty folder, which built every release (with the 105 released
 files of 1.0 to 2.2 equal to run SF5's), ran the stage, `make bistfix-checks` and the four
 sign-offs SSP12, BSC3, SSP13 and BSC4 (runs/runs.rst, record BF2). They equal those of the
-earlier run BF1. Those of releases 1.3 and 2.3 are from run SF7.
+earlier run BF1. Those of releases 1.3 and 2.3 are from run SF7. Run BF3, one `make signoff`
+at 609b80e, which adds the bench of closed clock gates on the final netlists to the own
+checks, gave the same sign-off figures and verdicts (record BF3).
 
 | Figure | Release 1.3 | Release 1.4 | Release 2.3 | Release 2.4 |
 |---|---|---|---|---|
@@ -433,6 +435,7 @@ grade only is marked so; the grade's clocks and IR shares come from its own lock
 | Outline, pins, macros, placement | those of release 1.1 | those of release 1.1 | abstract equal to 1.1's but for the SLVT implant obstruction; no cell moved | frozen check; `make grade-part-views` |
 | BIST run length | 2,566 at the partition; 2,670 / 2,941 polled at the cluster | 2,566 and 2,670 | 2,566 and 2,941 (goals met) | SSP12, BSC3; SSP13, BSC4 |
 | Memory BIST, all 48 macros, final netlists | under 50,000 cycles | 2,910 | 3,205 | BF2, `make check-mbist` |
+| Outputs through the spans of closed clock gates in scan, final netlists | every output but tap_tdo held | held over 6 spans in each of two runs (150 and 159 clk edges); fails with the AXI gate's test enable tied high | the same | BF3, `make check-gates-netlist`, its fault run in `make check-faults`; CG1 |
 | Partition throughput | at most 736 cycles per 256 symbols | 664 | 664 | SSP12; SSP13 |
 | Cluster throughput | at least 2.78 samples per cycle | 2.844 | 2.844 per cycle, 3.13 GS/s at 1.101 GHz | BSC3; BSC4 |
 | Scan chains | at most 700 flops, within 10% | 678 to 682 | 678 to 682, the chains of release 1.1 | BF2 |
@@ -533,9 +536,24 @@ rule (`signoff run --only lock,design,bench` on both portfix configurations), an
 releases 1.4 and 2.4 with the sweep of rst_n across the status capture and the captures
 after the done rise, with their six fault runs.
 
+The cluster's configuration (signoff/ftnd_cluster.toml) names an extra bench,
+tests/ftnd_cluster_gates_tb.sv, which the coverage and mutant checks run beside the
+design's own bench. It applies the scan protocol of the Detector Cluster Integration Notes,
+section 6.2, at the cluster's ports, with five loads whose falls of scan_en meet every ring
+position. Through each span in which the clock generator keeps every gate closed (from the
+4th clk edge after scan_en rises from functional operation, and from the second capture
+pulse, until the first shift pulse) it holds every output but tap_tdo constant while it
+presents a read, a write and stream beats with out_ready high. The same requests must
+change outputs in functional operation before the test, and a read of ID must return it
+after the end of test. `make ci-bench-fault` runs it on a copy of the sources whose clock
+generator holds its sequence in reset while the core reset is released
+(tests/faults/clock_generator_reset.patch), and requires it to fail on an output that
+changes in the first span.
+
 The project's own checks beside sign-off run on the final netlists with `make checks
 check-targets scan-description` (scan shift through every chain with the staggered phases,
 the shift-to-capture handover and the test protocol, held to the scan description files,
+the extra bench of closed clock gates on the flat netlist (`make check-gates-netlist`),
 four-state simulation after reset, memory BIST of all 48 macros, the LLR words around a
 BIST run started in mid-traffic on the RTL, the ports in the first reset from every
 power-up code of the clock generator on the RTL, SLVT share, hold buffers, chains,
@@ -649,7 +667,13 @@ both new copies and the six bench fault runs (`make ci-bench-bistfix`).
   wrapper's read data register after a write. No bench run shows it, but it is not proved
   equal to the design: an equivalence run of the mutated patched RTL against the patched RTL
   gave no answer within an hour (record MU1), so it stands as a survivor. The cluster's
-  mutant 94 is now caught (record EP1).
+  mutant 94 is now caught (record EP1). In the configuration of release 1.0 the cluster's
+  mutant 29 is caught by the extra bench of closed clock gates (record CG1).
+- The extra bench of closed clock gates runs in the coverage and mutant checks of the
+  cluster's configuration of release 1.0 alone. Those checks take the design's own bench
+  alone at a release, netlist simulation in sign-off runs only the design's bench, and the
+  configurations of releases 1.1 to 2.4 do not name it. On the final netlists it runs as
+  `make check-gates-netlist`, within `make checks`.
 - The cluster's ingress is paced at 720 cycles per round of 16 windows by the partitions'
   sample FIFO drain, which leaves 2.3% over the 2.78 samples per cycle asked for.
 - In the partition, where free sites are scarce, a spare group spreads up to 3.6 um and 10
