@@ -545,7 +545,7 @@ position. Through each span in which the clock generator keeps every gate closed
 pulse, until the first shift pulse) it holds every output but tap_tdo constant while it
 presents a read, a write and stream beats with out_ready high. The same requests must
 change outputs in functional operation before the test, and a read of ID must return it
-after the end of test. `make ci-bench-fault` runs it on a copy of the sources whose clock
+after the end of test. `make ci-bench-fault`, part of `make ci`, runs it on a copy of the sources whose clock
 generator holds its sequence in reset while the core reset is released
 (tests/faults/clock_generator_reset.patch), and requires it to fail on an output that
 changes in the first span.
