@@ -674,6 +674,10 @@ both new copies and the six bench fault runs (`make ci-bench-bistfix`).
   alone at a release, netlist simulation in sign-off runs only the design's bench, and the
   configurations of releases 1.1 to 2.4 do not name it. On the final netlists it runs as
   `make check-gates-netlist`, within `make checks`.
+- The locked bench's test_mode run lowers test_mode 40 clk cycles after the last fall of
+  scan_en and asserts rst_n and axi_rst_n only afterwards, which step 5 of the test protocol
+  (Detector Cluster Integration Notes, section 6.2) no longer allows. The extra bench of
+  closed clock gates ends the test in the order of step 5.
 - The cluster's ingress is paced at 720 cycles per round of 16 windows by the partitions'
   sample FIFO drain, which leaves 2.3% over the 2.78 samples per cycle asked for.
 - In the partition, where free sites are scarce, a spare group spreads up to 3.6 um and 10
